@@ -1,0 +1,41 @@
+// Single-port 256x32 SRAM wrapper
+
+module bsp_sram_1p256 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  input  logic [31:0] wmask,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] dout;
+
+  // Tie the BIST port inactive and A_DLY high as the datasheet asks
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+  // Register the read data at the macro pins
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+endmodule

@@ -202,3 +202,326 @@ ties to the lower rank. With ``S_up`` and ``S_down`` the pair's values by direct
 
 A static target at bin 100 gives ``S_up = 6400`` and ``S_down = -6400``, so PAIR_RANGE is
 200 and PAIR_VELOCITY is 0. In the base revision bits 63:48 are always 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - clock gate
+     - memories
+   * - de-ramp
+     - ``u_deramp``, ``u_phasor``
+     - ``u_deramp.u_gate``
+     - phasor tables
+   * - record buffer
+     - ``u_recbuf``
+     - none
+     - record buffer banks
+   * - engine
+     - ``u_engine``
+     - ``u_engine.u_lane0.u_gate``, ``u_engine.u_lane1.u_gate``
+     - working banks, correction and twiddle tables
+   * - peak and pairing
+     - ``u_peak``
+     - ``u_peak.u_gate``
+     - none
+   * - AXI and register file
+     - ``u_axi``, ``u_regfile``, ``u_reset``
+     - ``u_regfile.u_gate``
+     - none
+
+De-ramp
+  The sample is registered at the port. Its phasor is read from table ``i mod 2`` at row
+  ``floor(i/2)`` while the sample waits beside it, conjugated for a down-chirp record and
+  multiplied in the unit's own complex multiplier, which has two register stages. The
+  product is rounded, and four consecutive outputs are collected into one row that is
+  written to the four record-buffer banks in one cycle. The path from the port to the
+  record buffer is under 10 cycles. The unit tracks ``Mrec`` over the record and drops
+  and counts records as the interface specification states.
+
+Record buffer
+  The four single-port banks hold two records, one in each half. Sample ``i`` of half
+  ``h`` is stored in bank ``(i + 2 floor(i/128)) mod 4`` at row ``256h + floor(i/4)``.
+  The four samples of a group share a row and fall in four different banks. For even
+  ``i``, the samples ``i``, ``i+1``, ``i+128`` and ``i+129`` also fall in four different
+  banks, because ``i+128`` moves the bank by exactly 2, so the first stage of a segment
+  reads its two butterflies in one cycle. A full half joins a queue with its direction,
+  sequence number and ``Mrec``. The de-ramp write has priority, and the engine treats a
+  refused read as a bubble. The engine frees the half after its last first-stage read of
+  segment 5.
+
+Engine
+  A sequencer runs the 16 stages of each of the six segments and then the ten stages of
+  the range transform on two lanes. Each lane does one radix-2 butterfly a cycle, so the
+  two lanes read four words and write four words, one read and one write in each
+  two-port working bank. A crossbar joins the lanes to the banks. The loop from a bank
+  read through the twiddle multiply to the write-back is at most six register stages,
+  including the register at the bank's pins, and each leg between a lane and a bank has
+  a full cycle. The same lane datapath does both the decimation-in-frequency and the
+  decimation-in-time butterfly at one depth. The block-floating-point shift is applied on
+  the write side, so a stage can start reading before the previous stage has finished.
+  The working-bank map, the butterfly order of every stage and the correction-table map
+  are fixed by the schedule model, which proves them free of bank conflicts and
+  read-after-write hazards.
+
+Peak
+  The unit takes four bins a cycle. It forms each magnitude in one stage, adds it to
+  the record's sum and decides each bin once both neighbours are known. Two adjacent bins
+  can never both be local maxima, so at most two candidates enter the eight-entry sorted
+  list in a cycle. Bins 0, 511, 512 and 1023 are decided after the last cycle from held
+  neighbours. The unit then forms the floor, drops weak candidates, refines each survivor
+  with a serial divider (a quotient of at most 6 bits) and sends the list. It holds one
+  finished list, and the engine waits for ``peak_ready`` before the range transform's
+  last stage.
+
+Pairing (final revision)
+  The unit keeps the ``S`` values, direction and sequence number of ranks 0 to 3 of the
+  previous list. When a list is complete, it matches the list's ranks 0 to 3 one at a
+  time against the kept words, before the first word is sent, and fills bits 63:48 as
+  the words go out. It then keeps the new list's values for the next record.
+
+AXI and register file
+  The AXI slave runs on ``aclk`` and holds one write and one read. It passes each access
+  to the register file on ``clk`` by a four-phase level handshake and returns the
+  response. The access commits at the first ``clk`` edge at which the request is valid
+  and no other access is active, and a write goes first when both are waiting. The
+  register file holds the registers, counters and interrupt status, and reaches the
+  tables over an internal bus that answers within 8 cycles. Interrupts reach ``aclk`` as
+  a level.
+
+Record time and latency
+-----------------------
+
+A 256-point stage is 128 butterflies, or 64 cycles on two lanes, and a 1,024-point
+stage is 256 cycles. The planned engine time for one record is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - cycles
+   * - 6 segments x 16 stages x 64 cycles
+     - 6,144
+   * - range transform, 10 stages x 256 cycles
+     - 2,560
+   * - turnaround, 106 stages x 2 cycles
+     - 212
+   * - first-stage bubbles, 6 x 10
+     - 60
+   * - segment and record starts
+     - 124
+   * - planned engine time
+     - 9,100
+   * - record time, the specification's
+     - 9,216
+
+The butterflies take 8,704 cycles, which leaves 512 cycles in the specification's record
+time, or about 4.8 for each of the 106 stages. The plan uses two cycles of turnaround a
+stage, which is possible because the next stage starts on data written early in the
+current one and applies its shift on the write side. A first stage lasts at most about
+74 cycles and the de-ramp unit writes a group at most every 8 cycles, so a first stage
+meets at most 10 writes. The 116 cycles left over let a backlog drain.
+
+The latency from a record's last sample to the acceptance of its last peak word is under
+10 cycles of de-ramp and buffer write, at most 9,100 cycles of engine, and under 300
+cycles of peak tail (the seam bins, the floor, eight divisions and eight words). That is
+under 9,410 cycles, against the specification's limit of 9,216 + 768 = 9,984. The bound
+holds when ``pk_ready`` is high and each record's last sample comes at least one record
+time after the previous record's, because the engine is then idle when a record is
+complete.
+
+Otherwise a backlog forms, in these cases:
+
+- Uneven record spacing. Records that start 9,216 cycles apart, the first at one sample
+  every 8 cycles (8,192 cycles) and the next at full rate (2,048 cycles), end only 3,072
+  cycles apart. The second record waits up to 9,100 - 3,072 = 6,028 cycles for the
+  engine.
+- ``pk_ready`` stalls. The peak unit holds one finished list and the engine waits before
+  the range transform's last stage. The record behind it fills the free half, and later
+  record starts are dropped while both halves are busy.
+
+Once records again end one record time apart, a backlog drains at 116 cycles a record.
+A backlog of one full engine time therefore clears after about 9,100 / 116 = 78 records.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - count
+     - macro
+     - instances
+     - contents and map
+   * - phasor table
+     - 2
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_phasor.u_table0``, ``u_table1``
+     - phasor ``i`` in table ``i mod 2``, row ``floor(i/2)``
+   * - record buffer
+     - 4
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_recbuf.u_bank0`` to ``u_bank3``
+     - two halves of 256 rows, map under Units
+   * - working bank
+     - 4
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``u_engine.u_bank0`` to ``u_bank3``
+     - rows 0 to 255 the range vector, rows 256 to 511 the segment workspace
+   * - correction table
+     - 3
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``u_engine.u_tables.u_corr0`` to ``u_corr2``
+     - 6 x 256 = 1,536 entries in 3 x 512 rows, spread so that the two reads of a cycle
+       hit different tables
+   * - twiddle table
+     - 2
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - ``u_engine.u_tables.u_twiddle0``, ``u_twiddle1``
+     - the quarter wave, one copy per lane
+
+Every macro sits behind a wrapper on the free-running ``clk``. At the slow corner the
+clock-to-output time is 6.6 ns (2P 512x32), 6.4 ns (1P 512x32) and 5.1 ns (1P 256x32).
+Against the 8.695 ns period, the worst leaves 8.695 - 6.6 - 0.26 = 1.8 ns before the
+register's setup, which is room for a wire and no logic. Every output is therefore
+registered at the macro's pins, and a read issued in one cycle gives its data two cycles
+later.
+
+The macro inputs need about 1 ns of hold at the slow corner, and up to 1.4 ns on the
+address pins at the largest input slew. A register next to the macro gives about 0.2 ns,
+so about 0.8 ns is missing on each driven input. The plan takes the SRAM clock pins from
+the tree about 0.8 ns ahead of the registers around them, which covers most of the hold
+and gains the same 0.8 ns on the read path. The input side, with a macro setup time of
+up to 0.85 ns, still has 8.695 - 0.8 - 0.85 - 0.26 = 6.8 ns. The delay cells still
+needed, or all of them where the early clock is not used, are counted in the size and
+area figures.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - definition
+   * - ``clk``
+     - func
+     - 8.695 ns
+     - on its port
+   * - ``aclk``
+     - func
+     - 17.39 ns
+     - generated from ``clk`` divided by two, on its own port
+   * - ``clk``, ``aclk``
+     - shift
+     - 40 ns
+     - both on their ports, ``scan_en`` at 1
+
+Paths between ``clk`` and ``aclk`` are timed as ordinary paths. Because the rising edges
+are aligned, the tightest crossing has one ``clk`` period for setup and a hold check at
+the same edge. Each crossing adds the pin-skew limit of the integration notes
+(KATAHDIN-BSP integration notes, section Clocks) to its uncertainty, which gives
+0.26 + 0.10 = 0.36 ns for setup and 0.05 + 0.10 = 0.15 ns for hold. The ``aclk`` tree is
+balanced to the ``clk`` tree at the registers that exchange data.
+
+The core reset passes three ``clk`` registers. The first is the port register, and the
+core enters reset after the third. The ``aclk`` side reads a level that is high from the
+first stage on, and drops its readies at its next edge. That edge comes at most two
+``clk`` cycles after the first stage, so the readies are low before the core is in
+reset, and no access can be accepted by a core in reset. The last stage drives the reset
+tree and has a full cycle for it. The AXI reset is one ``aclk`` register at the port.
+
+Each unit's clock gate is the latch-based gate of the kit, and its enable is ORed with
+the core reset, so that a synchronous reset reaches the gated flops. The SRAM wrappers
+and the record buffer run on the ungated ``clk``.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area over the core less the macros and the keep-out.
+The 15 macros take 9 x 0.0797 + 4 x 0.1507 + 2 x 0.0495 = 1.42 mm2. About 0.64 mm2 of
+standard cells at 51% need 0.64 / 0.51 = 1.255 mm2 of free core, which is the core less
+the macros and the part of the keep-out inside the core. The outline is ``W`` by
+``H = W / 1.6``, the core is inset by 10 um on every side, and the keep-out is ``W / 5``
+by ``H / 4``. Setting the free core to 1.255 mm2 gives an outline of about
+2,150 x 1,340 um, a core of about 2,130 x 1,320 um and a keep-out of about 430 x 335 um.
+The plan rounds these to 2,160 x 1,350 um and 432 x 338 um. They are first estimates. The outline
+is fixed from the routed base at RTL freeze and serves both revisions, and the final
+revision's 8% more logic then lands near 55%.
+
+The macros stand in four rows with their pin edges facing a street, so the rows form
+two horizontal streets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - pins
+     - orientation
+   * - D (top)
+     - working bank 3, record bank 2, phasor 1
+     - south
+     - R0
+   * - C
+     - working bank 2, record banks 0 and 1, phasor 0
+     - north
+     - MX
+   * - B
+     - working bank 1, twiddle 1, correction 2, record bank 3
+     - south
+     - R0
+   * - A (bottom)
+     - working bank 0, twiddle 0, correction 0 and 1
+     - north
+     - MX
+
+A full row is 685 + 3 x 417 + 3 x 40 = 2,055 um with 40 um gaps, which leaves about
+36 um at each end of the core. Row D has one table less, so it is 1,599 um long and ends
+about 70 um west of the keep-out. Every row is 220 um tall because each holds a working
+bank. Rows B and C stand back to back with a supply gap, and the 440 um of core height
+left by the four rows gives the two streets, each about 220 um tall.
+
+The engine street, between rows A and B, holds the lanes, the sequencer, the crossbar,
+the AXI slave and the register file. The AXI pins enter at the south edge's east end.
+The table street, between rows C and D, holds the de-ramp unit, record control and the
+table control, with the sample pins at its west end. The keep-out reaches about 100 um
+down into the table street, and the peak and pairing units stand at the table street's
+east end below it, next to the peak pins. The height of each street is set from the
+area of its units, pairing included, before the outline is frozen. Traffic between the
+streets runs through aligned gaps in rows B and C and past the rows' east ends, with
+pipeline registers as needed.
+
+Unrotated and mirrored macros keep their Metal4 supply bars vertical, which the grid
+needs. If the first synthesis gives a narrower outline, two tables move to rotated
+positions at the street ends, once the grid connection of a rotated macro has been
+proved. The utilization is never changed to make the floorplan fit.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Horizontal Metal5 straps run along every macro row
+and cross the SRAMs' vertical Metal4 bars (``VDD!``, ``VDDARRAY!``, ``VSS!``), and they
+are kept sparse over the standard cells because Metal5 also carries signals. Vertical
+TopMetal1 straps join the Metal5 straps and the rails below, and they are the block's
+supply pins. The chip joins them from TopMetal2. The grid stops at the keep-out's edge.
+
+The specification's static IR drop of 3% per rail is shared between the block and the
+chip grid, because their drops add. The block takes at most 1.5% (16 mV at the slow
+corner's 1.08 V), measured from its TopMetal1 pins, and the chip keeps the other 1.5%.
+
+Test structure
+--------------
+
+The design has full scan. The flow replaces every flop with a scan flop and stitches
+eight chains. Chains 0 to 6 hold the ``clk`` flops and are balanced, and chain 7 holds
+the ``aclk`` flops. No chain mixes the two clocks. The scan ports are declared in the
+RTL with ``scan_out`` tied low until stitching. Every clock gate takes ``scan_en`` as its
+test enable, so that all gated clocks run while you shift.

@@ -1,0 +1,237 @@
+KATAHDIN-BSP design review
+==========================
+
+Before design work began, the requirements and the plan were worked through by reviewers
+who had no part in the plan. They looked only for cases in which the design fails, worked
+each case step by step and recomputed the budgets. The plan was then fixed. The tables
+below keep each failing case with its severity, the fix or the reason for none, and the
+test or run that covers it. Any later change to the architecture gets the same review,
+and its cases are added here.
+
+Testbench runs are named by the ``+test`` argument that you give the simulator. A cover
+marked planned does not exist yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - Utilization was counted with the macros in it. The final revision's 8% more logic
+       then moved it from 51% to only about 52% instead of 55%, and the outline came out
+       near 2,600 x 1,625 um, far too large.
+     - high
+     - Utilization is the standard-cell area over the core less the macros and the
+       keep-out. The outline estimate became about 2,160 x 1,350 um, with four macro rows
+       around two streets.
+     - the floorplan check (``make check-floorplan``) in CI, and the placed base at 51%
+       and the final revision near 55% in the frozen outline (planned)
+   * - R2
+     - A synchronous reset never reaches flops behind a closed clock gate. With the
+       register file's gate closed, 16 cycles of ``rst_n`` low leave ENABLE and THRESHOLD
+       at their old values.
+     - high
+     - The core reset is ORed into the enable of every clock gate.
+     - ``+test=idle_reset``
+   * - R3
+     - Keeping outputs 64 to 255 is right only for a causal correction. A dispersion
+       correction centred on zero delay has taps on both sides, so the last kept outputs
+       held wrapped input and gave spurs near -40 dBc every 5.3 bins.
+     - high
+     - Segment ``k`` starts at sample ``192k - 32`` and keeps outputs 32 to 223 (32 to 95
+       for segment 5). The reference model refuses a correction whose impulse response
+       leaves taps -32 to +32.
+     - ``tests/test_model.py`` (a centred table against linear convolution, a 40-tap
+       delay refused), and ``+test=cases`` with the centred table
+   * - R4
+     - With an engine budget equal to the record time, a backlog never drains. Of two
+       records starting one record time apart, the first at one sample per 8 cycles and
+       the second at full rate, the second reached about 15,600 cycles of latency.
+     - high
+     - The engine takes at most 9,100 cycles, leaving 116 a record to drain a backlog.
+       The latency bound holds for records whose last samples are at least a record time
+       apart, and the specification states the other cases.
+     - ``model/schedule.py`` (engine cycle count) and ``+test=backpressure`` (uneven record
+       spacing, a long ``pk_ready`` stall and recovery)
+   * - R5
+     - A fixed latency goal of 9,984 cycles does not follow the measured record time.
+     - medium
+     - A second goal bounds the latency less the record time at 768 cycles.
+     - ``+test=workload`` figures in every sign-off run
+   * - R6
+     - In shift mode, ``aclk`` divided from ``clk`` would run at 80 ns against the 40 ns
+       shift clock.
+     - medium
+     - The chip bypasses its divider in shift mode and drives both clock pins with the
+       25 MHz shift clock. The shift-mode SDC defines both at 40 ns.
+     - sign-off timing in shift mode and the scan shift simulation at 25 MHz on both clocks
+   * - R7
+     - A reset of one domain during an AXI access had no outcome. A write handed over
+       just before ``aresetn`` falls was performed with no response, and a table read
+       accepted just before ``rst_n`` falls never returned data.
+     - medium
+     - The AXI side owns every response. An access commits at the first ``clk`` edge
+       after its handshakes. During a core reset, held accesses get SLVERR and nothing
+       new is accepted. Counters are not cleared by reading.
+     - ``+test=resets``
+   * - R8
+     - Tables could be written while records were captured, so a record could mix old
+       and new phasors, and an AXI write could meet a de-ramp read on one single-port
+       macro.
+     - medium
+     - Tables can be accessed only while the block is disabled and idle. Any other table
+       access gets SLVERR.
+     - ``+test=reload``
+   * - R9
+     - SRAM inputs need about 1 ns of hold at the slow corner. A register next to the
+       macro leaves about -0.8 ns on some 920 inputs, or about 1,800 delay cells.
+     - medium
+     - SRAM clock pins are taken from the tree about 0.8 ns early. Where that is not
+       done, the delay cells are counted in the size and area figures.
+     - clock-tree run (hold at the SRAM pins, both corners)
+   * - R10
+     - The first stage of each transform had no source for its shift. A quiet segment
+       followed by a full-scale one overflows (2.83 x 23,170 > 32,767), and the range
+       transform's first stage adds segments of different exponents.
+     - medium
+     - A segment's first stage uses the record's largest de-ramp magnitude. The range
+       transform's first stage uses the largest kept output after exponent alignment.
+     - ``tests/test_model.py`` and ``+test=cases`` (a quiet segment next to a full-scale
+       one, full-scale records)
+   * - R11
+     - Bins 0 and 512 stream in the first cycle and their neighbours 1023 and 511 in the
+       last, so peaks at the seams were lost or refined without a neighbour.
+     - medium
+     - The spectrum wraps. Bins 0, 511, 512 and 1023 are decided after the last cycle,
+       and the range field wraps modulo 1,024.
+     - ``+test=cases`` (peaks at bins 0, 511, 512 and 1023)
+   * - R12
+     - With complex samples a down-chirp target shows at a negative bin. Pairing unsigned
+       bins turned a static target at bin 100 (up) and 924 (down) into a false velocity.
+     - medium
+     - Pairing uses signed bins, and the correction tables hold both halves of each
+       segment's bins.
+     - ``+test=pairing`` (a static target gives zero velocity, a moving one its own)
+   * - R13
+     - The size plan counted only the units. Ties (about 2,000), hold cells and clock-tree
+       and repair buffers add 4,000 to 7,000 placed instances.
+     - medium
+     - These cells are counted apart from the units, and ties are shared.
+     - cell count by class at first synthesis and first placement
+   * - R14
+     - An allowance of 54 bubble cycles is not a bound, because a 74-cycle first stage
+       can meet 10 record-buffer writes.
+     - low
+     - The budget allows 60.
+     - ``model/schedule.py`` (worst case)
+   * - R15
+     - A full-scale sample at 45 degrees reaches 2,896 input steps per part, so the
+       de-ramp output has room for only 3 fraction bits. Negating a sine of -1.0 wraps.
+     - low
+     - The output has 3 fraction bits, tables stay within plus or minus 32767, and
+       conjugation saturates.
+     - ``+test=cases`` (full-scale samples at 45 degrees, down-chirp)
+   * - R16
+     - The record half was chosen by record number, so after a short record was dropped
+       the next record went to the busy half.
+     - low
+     - A record takes the next free half. Its direction, sequence number and largest
+       magnitude travel with the half.
+     - ``+test=overrun`` (a short record followed by two full ones)
+   * - R17
+     - A one-cycle ``clk`` event on an odd edge was missed by ``aclk`` logic, and a
+       one-cycle ``aclk`` command was seen twice by the core. AXI requests meeting on one
+       resource had no stated order.
+     - low
+     - Events are held as levels until taken, commands act once, and the interface
+       specification states the order.
+     - ``+test=axi`` (interrupt sources at both ``clk`` phases, a read and a write
+       together)
+   * - R18
+     - Which up and down records are paired was not stated.
+     - low
+     - A record is paired with the record directly before it when their directions
+       differ and neither was dropped. The format stays provisional.
+     - ``+test=pairing`` (up, down, up, down with one record dropped)
+   * - R19
+     - The cell ceiling of twice the estimate, with the sign-off command's ratio of 1.5,
+       admits three times the planned size.
+     - low
+     - None. The ceiling is wide on purpose, because synthesis settings alone move the
+       count by half. The size is held to the plan by the count against 30,000 at first
+       synthesis, which sets ``LANES``.
+     - cell count at first synthesis
+   * - R20
+     - A rule that no bank stands more than 400 um from a lane cannot hold for a crossbar,
+       whose far bank is about 1,270 um away.
+     - low
+     - The rule is removed. Each leg between a lane and a bank is a full cycle, so the
+       loop does not depend on distance.
+     - first placement (timing of the bank legs)
+
+The same review found a constraint on the working-bank map. With the range transform's
+last-stage order (``k, k+1, k+512, k+513``), no XOR bank map lets the inverse transform's
+last stage put adjacent butterflies on the two lanes, while pairing butterfly ``j`` with
+``j+2`` works. The schedule model's exhaustive check includes these orders.
+
+Second review
+-------------
+
+A second reading of the plan, done the same way, found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - Nothing limited the skew between the ``clk`` and ``aclk`` pins. A crossing that
+       signs off with zero hold slack fails in silicon when ``aclk`` arrives 0.2 ns late.
+     - high
+     - The integration notes set a limit of 0.10 ns on the pin-to-pin skew between
+       ``clk`` and ``aclk`` in every corner and mode, as a required chip-level check. The
+       block's constraints add it to the setup and hold uncertainty of every crossing
+       between the two clocks.
+     - the functional-mode SDC and sign-off timing
+   * - S2
+     - After a reset of the AXI side alone, the response of an older access could answer
+       a new one.
+     - high
+     - When ``aresetn`` ends, the readies stay low until the core has no earlier access
+       in progress, and that access's response is discarded.
+     - ``+test=resets``
+   * - S3
+     - A record cut off before the block was disabled kept it busy for good, so the
+       tables could never be loaded.
+     - medium
+     - Clearing ENABLE abandons a partly received record, frees its half and counts it as
+       short.
+     - ``+test=overrun``
+   * - S4
+     - The engine street is too small for its units and leaves no room for pairing
+       (0.43 mm2 of logic in a street of 0.475 mm2).
+     - high
+     - The peak and pairing units go to the east end of the table street, below the
+       keep-out. Each street's height is set from the area of its units, pairing
+       included, before the outline is frozen.
+     - first placement and the final revision's placement in the base outline
+       (planned)
+   * - S5
+     - AXI could accept a request after the core had entered reset. With a single port
+       register on ``rst_n``, the core entered reset one cycle later, while the ``aclk``
+       side could drop its readies only at its next edge.
+     - high
+     - The core reset is applied two ``clk`` cycles after the port register, and the
+       readies come from ``aclk`` registers that see the first reset stage.
+     - ``+test=resets`` (each reset at 0 to 3 ``clk`` cycles from a handshake)

@@ -1,0 +1,33 @@
+# KATAHDIN-BSP sign-off, base revision
+include = "signoff/bsp_base.limits.toml"
+design = "designs/bsp_base.json"
+patience = 4
+
+[files]
+synth = "build/base/results/ihp-sg13g2/katahdin_bsp/base/1_2_yosys.v"
+odb = "build/base/results/ihp-sg13g2/katahdin_bsp/base/6_final.odb"
+gds = "build/base/results/ihp-sg13g2/katahdin_bsp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching are done in placement; the RTL declares the scan ports with outputs tied low"

@@ -124,6 +124,8 @@ side, so a stage can start before the previous stage has finished writing.
 With ``M`` below the threshold of its shift, a radix-2 stage grows each part by at most
 2.83 times (the correction stage's worst case), which stays below 32,767. ``sat16`` is
 kept as a guard only. The segment's exponent ``e_k`` is the sum of its 16 shifts.
+A product is rounded once by ``cmul`` and the sum once more by the stage shift. The two
+roundings must not be merged into one, because the results differ in the last bit.
 
 Range transform
 ---------------
@@ -168,7 +170,10 @@ Peak detection and refinement
      - ``RANGE = (64 k + q) mod 65536``, 10 integer and 6 fraction bits, wrapping modulo 1,024 bins
 
 The spectrum wraps, so bins 0, 511, 512 and 1023 are decided after the last streamed
-cycle from held neighbours. A record with no surviving peak sends one word flagged empty.
+cycle from held neighbours. The floor is compared at its full width (up to 24 bits), so a
+large THRESHOLD can lift it above every magnitude. A record with no surviving peak sends
+one word flagged empty, which carries the record's EXP, DOWN and SEQ with RANGE, MAG,
+RANK and PAIR at 0.
 
 Up/down-chirp pairing (final revision)
 --------------------------------------

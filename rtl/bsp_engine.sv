@@ -149,6 +149,7 @@ module bsp_engine (
   // Place the working banks
   bsp_sram_2p512 u_bank0 (
     .clk        (clk),
+    .rst        (rst),
     .read       (bank_read[0]),
     .read_addr  (bank_read_row[0]),
     .rdata      (bank_data[0]),
@@ -159,6 +160,7 @@ module bsp_engine (
 
   bsp_sram_2p512 u_bank1 (
     .clk        (clk),
+    .rst        (rst),
     .read       (bank_read[1]),
     .read_addr  (bank_read_row[1]),
     .rdata      (bank_data[1]),
@@ -169,6 +171,7 @@ module bsp_engine (
 
   bsp_sram_2p512 u_bank2 (
     .clk        (clk),
+    .rst        (rst),
     .read       (bank_read[2]),
     .read_addr  (bank_read_row[2]),
     .rdata      (bank_data[2]),
@@ -179,6 +182,7 @@ module bsp_engine (
 
   bsp_sram_2p512 u_bank3 (
     .clk        (clk),
+    .rst        (rst),
     .read       (bank_read[3]),
     .read_addr  (bank_read_row[3]),
     .rdata      (bank_data[3]),

@@ -2,6 +2,7 @@
 
 module bsp_sram_2p512 (
   input  logic        clk,
+  input  logic        rst,
   input  logic        read,
   input  logic [8:0]  read_addr,
   output logic [31:0] rdata,
@@ -56,8 +57,9 @@ module bsp_sram_2p512 (
   end
 
   // Check that the schedule never reads and writes one row together
+  // The check waits for reset, since the engine's registers start at random values.
   always_ff @(posedge clk) begin
-    assert (!(read && write && read_addr == write_addr))
+    assert (rst || !(read && write && read_addr == write_addr))
       else $error("bsp_sram_2p512: read and write of row %0d in one cycle", read_addr);
   end
 

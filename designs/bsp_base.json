@@ -37,9 +37,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 4,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=idle_reset",
+      "+test=axi",
+      "+test=overrun",
+      "+test=backpressure",
+      "+test=cases",
+      "+test=reload",
+      "+test=pairing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -307,7 +307,7 @@ domain leaves the other domain's registers unchanged. SRAM contents are kept by 
      - AXI (``aclk``)
    * - ``rst_n`` sampled low at ``clk`` edge ``t``, first sampled high again at edge ``u``
      - core registers take their reset values at edges ``t + 3`` to ``u + 2``; the record in flight is abandoned; ``pk_valid`` is low after edge ``t + 3``; the first sample handled is the one at edge ``u + 3``
-     - after the first ``aclk`` edge that follows ``t``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until the core has left reset; an access accepted and not yet answered is answered with SLVERR (read data 0), and it was performed only if its commit edge came before ``t + 3``
+     - after the first ``aclk`` edge that follows ``t``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until the core has left reset; an access accepted and not yet answered is answered with SLVERR (read data 0); a register write whose commit edge came before ``t + 3`` is performed, a later one is not, and a table write may or may not be performed, so software repeats any access answered with SLVERR
    * - ``aresetn`` sampled low at ``aclk`` edge ``t``
      - processing continues; an access that reached its commit point is performed
      - after edge ``t + 1`` the AXI side is idle with all outputs low; after ``aresetn`` is high again, the readies stay low until any older access has finished in the core, and its response is discarded

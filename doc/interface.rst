@@ -180,9 +180,12 @@ AXI4-Lite
 ---------
 
 One write and one read can be outstanding. ``AW`` and ``W`` can arrive in either order or
-together; the write is performed once both are accepted. An access reaches its commit
-point at the first ``clk`` edge after both its handshakes (the address handshake for a
-read). Responses come in order per channel.
+together; the write is performed once both are accepted. The core takes one access at a
+time. An access reaches its commit point at the first ``clk`` edge after both its
+handshakes (the address handshake for a read), or, for a read accepted together with a
+write, at the first ``clk`` edge after the write has been answered by the core. While a
+read is open, ``s_axi_awready`` and ``s_axi_wready`` stay low. Responses come in order per
+channel.
 
 .. list-table::
    :header-rows: 1

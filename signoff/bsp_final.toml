@@ -31,3 +31,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and stitching are done in placement; the RTL declares the scan ports with outputs tied low"
+
+# byte addresses of 32-bit registers and table entries
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and table entry is a 32-bit word, so address bits 1:0 are ignored, as the interface states"

@@ -1,0 +1,96 @@
+# KATAHDIN-BSP build
+
+REV ?= base
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD ?= build/$(REV)
+RESULTS := $(BUILD)/results/ihp-sg13g2/katahdin_bsp/$(REV)
+REPORTS := $(BUILD)/reports/ihp-sg13g2/katahdin_bsp/$(REV)
+LOGS := $(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)
+
+ifeq ($(filter $(REV),base final),)
+$(error REV must be base or final, not '$(REV)')
+endif
+
+# Run a stage of OpenROAD-flow-scripts on this revision
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(BUILD)) \
+	FLOW_VARIANT=$(REV) \
+	REV=$(REV) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: all build synth floorplan place cts grt route final units timing check-floorplan check-floorplan-bad image clean
+
+all: final
+
+# Keep build/ a plain folder when the checkout has none
+build:
+	@test -d build || mkdir build
+
+synth: build
+	$(ORFS) synth
+	python3 scripts/unit_cells.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
+
+floorplan: build
+	$(ORFS) floorplan
+
+place: build
+	$(ORFS) place
+
+cts: build
+	$(ORFS) cts
+
+grt: build
+	$(ORFS) grt
+
+route: build
+	$(ORFS) route
+
+final: build
+	$(ORFS) finish
+
+# Run any other target of the stock flow, for example orfs-clean_place to restart from placement
+orfs-%: build
+	$(ORFS) $*
+
+# Count cells by unit, at synthesis and, once placed, in the placed design
+units:
+	python3 scripts/unit_cells.py $(REPORTS)/synth_stat.txt
+	test ! -f $(RESULTS)/3_place.odb || ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/unit_cells.tcl
+
+# Hold the placed design to the floorplan and scan targets
+CHECK := PIN_ORDER=flow/pin_order.txt FLOW_CONFIG=flow/config.mk REV=$(REV) \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+check-floorplan:
+	ODB=$(RESULTS)/3_place.odb $(CHECK)
+
+# Plant faults in a copy of the placed design and expect the check to find each of them
+check-floorplan-bad:
+	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BUILD)/bad_floorplan.odb \
+		openroad -no_init -no_splash -exit scripts/make_bad_floorplan.tcl
+	! ODB=$(BUILD)/bad_floorplan.odb $(CHECK) > $(BUILD)/bad_floorplan.log 2>&1
+	grep "FAIL: orientation: u_engine.u_bank0 " $(BUILD)/bad_floorplan.log
+	grep "FAIL: keep-out: [1-9][0-9]* cells inside" $(BUILD)/bad_floorplan.log
+	grep "FAIL: pins: .* astray pk_valid" $(BUILD)/bad_floorplan.log
+	@echo "The floorplan check found every planted fault"
+
+# Report the placed design's worst paths by class
+timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+# Draw the placed design
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+IMAGE_LEFS := $(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef,$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+image:
+	ODB=$(RESULTS)/3_place.odb DEF=$(abspath $(BUILD))/3_place.def \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(abspath $(BUILD))/3_place.def \
+		-rd png_file=$(abspath $(BUILD))/placed.png -rd lefs=$(IMAGE_LEFS)
+
+clean:
+	rm -rf $(BUILD)

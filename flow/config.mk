@@ -1,0 +1,84 @@
+# KATAHDIN-BSP flow settings
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design and revision
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = katahdin_bsp
+export DESIGN_NICKNAME = katahdin_bsp
+export REV ?= base
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+ifeq ($(REV),final)
+export VERILOG_DEFINES = -D BSP_FINAL
+endif
+export SDC_FILE = $(PROJECT)/constraints/flow.sdc
+export CONSTRAINTS_DIR = $(PROJECT)/constraints
+
+# SRAM views, kept outside the platform folder
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Corners, macros in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# Floorplan: the outline is 1.6:1, wide east-west, and follows from the core height alone.
+# The core height is rounded down to whole rows (3.78 um) and the width to whole sites (0.48 um).
+# The floorplan then snaps the core's corner to rows counted from the die's origin, which keeps the
+# cells on the 0.48 by 0.42 um tracks.
+export CORE_HEIGHT = 1350
+export CORE_MARGIN = 10.08
+OUTLINE := $(shell awk -v height=$(CORE_HEIGHT) -v margin=$(CORE_MARGIN) 'BEGIN { \
+	core_height = int(height / 3.78) * 3.78; \
+	die_height = core_height + 2 * margin; \
+	core_width = int((1.6 * die_height - 2 * margin) / 0.48) * 0.48; \
+	printf "%.2f %.2f %.2f %.2f", core_width + 2 * margin, die_height, core_width + margin, core_height + margin }')
+export DIE_AREA = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(word 3,$(OUTLINE)) $(word 4,$(OUTLINE))
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/pins.tcl
+export PIN_ORDER = $(PROJECT)/flow/pin_order.txt
+export TAPCELL_TCL = $(PROJECT)/flow/rows.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing, signals on Metal1 to Metal5 only
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
+
+# Finishing, fill without decap
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,108 @@
+# Pin placement
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Find each SRAM by its wrapper's instance path
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set path [string map {/ .} [$inst getName]]
+    regsub {\.u_macro$} $path {} path
+    dict set macros $path $inst
+  }
+}
+
+# Read the pin order
+set order [open $::env(PIN_ORDER)]
+set placed [dict create]
+set line_number 0
+while {[gets $order line] >= 0} {
+  incr line_number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set ports [lassign $line edge first last]
+  set vertical [expr {$edge in {west east}}]
+  if {$edge ni {west east south north}} {
+    error "Pins: line $line_number names no edge: $edge"
+  }
+
+  # Expand buses in the order written
+  set names {}
+  foreach port $ports {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus from to]} {
+      set step [expr {$to >= $from ? 1 : -1}]
+      for {set bit $from} {$bit != $to + $step} {incr bit $step} {
+        lappend names "$bus\[$bit\]"
+      }
+    } else {
+      lappend names $port
+    }
+  }
+
+  # Find the span between the two objects
+  if {$first eq "core"} {
+    set low [expr {$vertical ? [$core yMin] : [$core xMin]}]
+  } else {
+    set box [[dict get $macros $first] getBBox]
+    set low [expr {$vertical ? [$box yMax] : [$box xMax]}]
+  }
+  if {$last eq "core"} {
+    set high [expr {$vertical ? [$core yMax] : [$core xMax]}]
+  } else {
+    set box [[dict get $macros $last] getBBox]
+    set high [expr {$vertical ? [$box yMin] : [$box xMin]}]
+  }
+
+  # Spread the ports evenly, at least two tracks apart
+  set pitch [expr {($high - $low) / ([llength $names] + 1)}]
+  if {$pitch < round(0.96 * $micron)} {
+    error "Pins: [llength $names] ports on the $edge edge need more than the [expr {($high - $low) / double($micron)}] um from $first to $last"
+  }
+  set layer [expr {$vertical ? "Metal3" : "Metal2"}]
+  set size [expr {$vertical ? {1.0 0.2} : {0.2 1.0}}]
+  set index 0
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "Pins: line $line_number names no port $name"
+    }
+    if {[dict exists $placed $name]} {
+      error "Pins: $name is listed twice"
+    }
+    incr index
+    set position [expr {($low + $index * $pitch) / double($micron)}]
+    switch $edge {
+      west {
+        set location [list 0 $position]
+      }
+      east {
+        set location [list [expr {[$die xMax] / double($micron)}] $position]
+      }
+      south {
+        set location [list $position 0]
+      }
+      north {
+        set location [list $position [expr {[$die yMax] / double($micron)}]]
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    dict set placed $name $edge
+  }
+  puts [format "Pins: %3d on the %-5s edge from %8.2f to %8.2f um, %.2f um apart" [llength $names] $edge \
+    [expr {$low / double($micron)}] [expr {$high / double($micron)}] [expr {$pitch / double($micron)}]]
+}
+close $order
+
+# Check that every port has a place
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $placed [$term getName]]} {
+    error "Pins: [$term getName] is missing from the pin order"
+  }
+}

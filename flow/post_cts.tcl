@@ -1,0 +1,14 @@
+# Timing repair after the clock tree
+
+# Read the constraints again, so that port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/flow.sdc
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,470 @@
+# Floorplan and scan check
+
+set failures 0
+proc report {ok item message} {
+  if {$ok} {
+    puts "check: $item: $message"
+  } else {
+    puts "FAIL: $item: $message"
+    incr ::failures
+  }
+}
+
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}
+}
+
+# Follow a clock pin back through gates and buffers to its clock port
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Find the scan inputs and output ports that a net reaches, through buffers
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found $iterm
+      } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Read the design and the flow's settings
+foreach name {ODB PIN_ORDER FLOW_CONFIG REV} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL: setting: $name is not given"
+    exit 1
+  }
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+while {[gets $config line] >= 0} {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+puts "check: reading $::env(ODB), revision $::env(REV)"
+
+# Check the outline: 1.6 to 1, wide east-west
+set ratio [expr {[$die dx] / double([$die dy])}]
+report [expr {abs($ratio - 1.6) <= 0.005}] outline [format "%.2f x %.2f um, %.4f to 1" [expr {[$die dx] / $micron}] [expr {[$die dy] / $micron}] $ratio]
+
+# Find the keep-out, the hard placement blockage in the northeast corner
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$keepout eq ""} {
+  report 0 keep-out "no placement blockage in the northeast corner"
+  set keepout [odb::new_Rect 0 0 0 0]
+} else {
+  set wide [expr {[$keepout dx] >= [$die dx] / 5 && [$keepout dx] < [$die dx] / 5 + round(0.48 * $micron)}]
+  set tall [expr {[$keepout dy] >= [$die dy] / 4 && [$keepout dy] < [$die dy] / 4 + round(3.78 * $micron)}]
+  report [expr {$wide && $tall}] keep-out [format "%.2f x %.2f um, the outline's fifth by quarter is %.2f x %.2f um" \
+    [expr {[$keepout dx] / $micron}] [expr {[$keepout dy] / $micron}] [expr {[$die dx] / 5 / $micron}] [expr {[$die dy] / 4 / $micron}]]
+}
+
+# Check that the keep-out holds no cell, row, pin, wire or supply shape, and blocks routing on every layer
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keepout]} {
+    lappend intruders [$inst getName]
+  }
+}
+report [expr {[llength $intruders] == 0}] keep-out "[llength $intruders] cells inside [lrange $intruders 0 4]"
+set rows 0
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $keepout]} {
+    incr rows
+  }
+}
+report [expr {$rows == 0}] keep-out "$rows rows inside"
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box $keepout]} {
+        lappend pins [$bterm getName]
+      }
+    }
+  }
+}
+report [expr {[llength $pins] == 0}] keep-out "[llength $pins] pins inside [lrange $pins 0 4]"
+set supply_shapes 0
+set wire_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlaps $box $keepout]} {
+        incr supply_shapes
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+      if {[overlaps [$shape getBox] $keepout]} {
+        incr wire_shapes
+      }
+    }
+  }
+}
+report [expr {$supply_shapes == 0}] keep-out "$supply_shapes supply shapes inside"
+report [expr {$wire_shapes == 0}] keep-out "$wire_shapes signal wire shapes inside"
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin] && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set unblocked {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  if {$layer ni $blocked} {
+    lappend unblocked $layer
+  }
+}
+report [expr {[llength $unblocked] == 0}] keep-out "routing blocked on [lsort -unique $blocked], open on {$unblocked}"
+
+# Find the SRAMs and check that they lie legally in the core
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set path [string map {/ .} [$inst getName]]
+    regsub {\.u_macro$} $path {} path
+    dict set macros $path $inst
+  }
+}
+report [expr {[dict size $macros] == 15}] macros "[dict size $macros] SRAMs"
+dict for {path inst} $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+  set clear 1
+  dict for {other other_inst} $macros {
+    if {$other ne $path && [overlaps $box [$other_inst getBBox]]} {
+      set clear 0
+    }
+  }
+  if {[overlaps $box $keepout]} {
+    set clear 0
+  }
+  report [expr {$inside && $on_grid && $clear && [$inst isFixed]}] macros "$path [$inst getPlacementStatus], inside the core $inside, on the grid $on_grid, clear of others and the keep-out $clear"
+}
+
+# Check that each SRAM keeps its supply bars upright and faces its signal pins onto a street,
+# which means at least 100 um of core in front of them, clear of other SRAMs and the keep-out
+set depth [expr {round(100 * $micron)}]
+dict for {path inst} $macros {
+  set box [$inst getBBox]
+  set pin_y 0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set pin_y [expr {$pin_y + ([$pin yMin] + [$pin yMax]) / 2}]
+      incr pin_count
+    }
+  }
+  set north [expr {$pin_y / max($pin_count, 1) > ([$box yMin] + [$box yMax]) / 2}]
+  if {$north} {
+    set front [odb::new_Rect [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  } else {
+    set front [odb::new_Rect [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  }
+  set open [expr {[$front yMin] >= [$core yMin] && [$front yMax] <= [$core yMax] && ![overlaps $front $keepout]}]
+  dict for {other other_inst} $macros {
+    if {$other ne $path && [overlaps $front [$other_inst getBBox]]} {
+      set open 0
+    }
+  }
+  set upright [expr {[$inst getOrient] in {R0 MX MY R180}}]
+  report [expr {$open && $upright}] orientation "$path [$inst getOrient], pins [expr {$north ? "north" : "south"}], street in front $open"
+}
+
+# Measure utilization: cells without fill or decap over the core less the SRAMs and the keep-out
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set macro_area 0.0
+foreach inst [dict values $macros] {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [$box getDX] * double([$box getDY])}]
+}
+set keepout_in_core [expr {max(0, [$core xMax] - max([$keepout xMin], [$core xMin])) * double(max(0, [$core yMax] - max([$keepout yMin], [$core yMin])))}]
+if {[$keepout dx] == 0} {
+  set keepout_in_core 0.0
+}
+set free_area [expr {[$core dx] * double([$core dy]) - $macro_area - $keepout_in_core}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+
+# Hold the routed design within 1 point of the target, since the outline is set in whole rows and sites.
+# A placed design has no clock tree, hold buffers or timing repairs yet, which add 15 to 20% of the area,
+# so it must lie between the target less that growth and 2 points, and the target itself.
+set target [expr {$::env(REV) eq "final" ? 55.0 : 51.0}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage eq "routed"} {
+  set low [expr {$target - 1.0}]
+  set high [expr {$target + 1.0}]
+} else {
+  set low [expr {$target / 1.2 - 2.0}]
+  set high $target
+}
+report [expr {$utilization >= $low && $utilization <= $high}] utilization [format \
+  "%.1f%% (cells %.0f um2 over %.0f um2 of core less %.0f um2 of SRAMs and %.0f um2 of keep-out), %s window %.1f to %.1f%%" \
+  $utilization [expr {$cell_area / $micron / $micron}] [expr {[$core dx] * double([$core dy]) / $micron / $micron}] \
+  [expr {$macro_area / $micron / $micron}] [expr {$keepout_in_core / $micron / $micron}] $stage $low $high]
+
+# Check each port's edge and span against the pin order
+set order [open $::env(PIN_ORDER)]
+set listed [dict create]
+while {[gets $order line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set ports [lassign $line edge first last]
+  set vertical [expr {$edge in {west east}}]
+  if {$first eq "core"} {
+    set low [expr {$vertical ? [$core yMin] : [$core xMin]}]
+  } else {
+    set box [[dict get $macros $first] getBBox]
+    set low [expr {$vertical ? [$box yMax] : [$box xMax]}]
+  }
+  if {$last eq "core"} {
+    set high [expr {$vertical ? [$core yMax] : [$core xMax]}]
+  } else {
+    set box [[dict get $macros $last] getBBox]
+    set high [expr {$vertical ? [$box yMin] : [$box xMin]}]
+  }
+  set wrong {}
+  set count 0
+  foreach port $ports {
+    set names $port
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus from to]} {
+      set names {}
+      set step [expr {$to >= $from ? 1 : -1}]
+      for {set bit $from} {$bit != $to + $step} {incr bit $step} {
+        lappend names "$bus\[$bit\]"
+      }
+    }
+    foreach name $names {
+      dict set listed $name 1
+      incr count
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        lappend wrong $name
+        continue
+      }
+      set box [$bterm getBBox]
+      switch $edge {
+        west {
+          set on_edge [expr {[$box xMin] == [$die xMin]}]
+        }
+        east {
+          set on_edge [expr {[$box xMax] == [$die xMax] && [$box yMax] <= [$keepout yMin]}]
+        }
+        south {
+          set on_edge [expr {[$box yMin] == [$die yMin]}]
+        }
+        north {
+          set on_edge [expr {[$box yMax] == [$die yMax]}]
+        }
+      }
+      set position [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      if {!$on_edge || $position < $low || $position > $high} {
+        lappend wrong $name
+      }
+    }
+  }
+  report [expr {[llength $wrong] == 0}] pins "$count ports on the $edge edge between $first and $last, [llength $wrong] astray [lrange $wrong 0 4]"
+}
+close $order
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  }
+}
+report [expr {[llength $missing] == 0}] pins "[llength $missing] ports missing from the pin order [lrange $missing 0 4]"
+
+# Check the routing layers: the flow's limit, pins and wires below it, supply pins on TopMetal1, nothing on TopMetal2
+set top_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "(unset)"}]
+report [expr {$top_layer eq "Metal5"}] layers "MAX_ROUTING_LAYER is $top_layer"
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+set high_pins {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_layers [$layer getName]
+      } elseif {[$layer getRoutingLevel] > $top_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+report [expr {[llength $high_pins] == 0}] layers "[llength $high_pins] signal pins above Metal5"
+report [expr {[lsort -unique $supply_layers] eq "TopMetal1"}] layers "supply pins on [lsort -unique $supply_layers]"
+set high_wires 0
+set top_metal2 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_wires
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr top_metal2
+      }
+    }
+  }
+}
+report [expr {$high_wires == 0}] layers "$high_wires signal wire shapes above Metal5"
+report [expr {$top_metal2 == 0}] layers "$top_metal2 supply shapes on TopMetal2"
+
+# Check that every flop is a scan flop
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^sg13g2_df} $master]} {
+    lappend plain [$inst getName]
+  }
+}
+report [expr {[llength $plain] == 0}] scan "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+
+# Trace the chains from scan_in to scan_out: eight, each on one clock, chain 7 on aclk, every flop once
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chained [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clocks {}
+  set length 0
+  set ending ""
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {$length <= [llength $scan_flops]} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set names {}
+      foreach load $loads {
+        lappend names [expr {[string match *dbBTerm* $load] ? [$load getName] : [[$load getInst] getName]}]
+      }
+      set ending "[llength $loads] scan loads after $length flops ([lrange $names 0 3])"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match *dbBTerm* $load]} {
+      set ending [$load getName]
+      break
+    }
+    set inst [$load getInst]
+    if {[dict exists $chained [$inst getName]]} {
+      set ending "a loop at [$inst getName]"
+      break
+    }
+    dict set chained [$inst getName] $chain
+    incr length
+    lappend clocks [clock_port_of [$inst findITerm CLK]]
+    set net [[$inst findITerm Q] getNet]
+  }
+  set clocks [lsort -unique $clocks]
+  set expected [expr {$chain == 7 ? "aclk" : "clk"}]
+  report [expr {$ending eq "scan_out\[$chain\]" && $clocks eq $expected}] scan "chain $chain: $length flops on {$clocks}, ends at $ending"
+}
+set unchained 0
+set unenabled 0
+foreach inst $scan_flops {
+  if {![dict exists $chained [$inst getName]]} {
+    incr unchained
+  }
+  set enable [[$inst findITerm SCE] getNet]
+  while {$enable ne "NULL" && $enable ne $scan_enable} {
+    set driver "NULL"
+    foreach iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [[$iterm getInst] findITerm A]
+      }
+    }
+    set enable [expr {$driver eq "NULL" ? "NULL" : [$driver getNet]}]
+  }
+  if {$enable eq "NULL"} {
+    incr unenabled
+  }
+}
+report [expr {$unchained == 0}] scan "$unchained scan flops in no chain"
+report [expr {$unenabled == 0}] scan "$unenabled scan flops not enabled from scan_en"
+
+# Give the verdict
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -7,7 +7,6 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/$(REV)
 RESULTS := $(BUILD)/results/ihp-sg13g2/katahdin_bsp/$(REV)
 REPORTS := $(BUILD)/reports/ihp-sg13g2/katahdin_bsp/$(REV)
-LOGS := $(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)
 
 ifeq ($(filter $(REV),base final),)
 $(error REV must be base or final, not '$(REV)')

@@ -1,10 +1,59 @@
 # Setup repair at placement
 
+# Name every buffer in a run of four or more rebuffers, each the only load of the one before.
+# repair_timing strings such runs (49 long were seen) on a side path and then fails on that path.
+proc rebuffer_runs {} {
+  set next [dict create]
+  set fed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && [string match rebuffer* [lindex [split [$load getName] /] end]]} {
+      dict set next $inst $load
+      dict set fed $load 1
+    }
+  }
+  set names {}
+  foreach head [dict keys $next] {
+    if {[dict exists $fed $head]} {
+      continue
+    }
+    set run [list $head]
+    while {[dict exists $next [lindex $run end]]} {
+      lappend run [dict get $next [lindex $run end]]
+    }
+    if {[llength $run] >= 4} {
+      foreach inst $run {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return $names
+}
+
 # Repair setup before the clock tree, so that placed timing is judged on a repaired netlist; hold waits for the tree.
-# Work on the worst fifth of the failing endpoints only, which brings the worst slack down at a third of the run time.
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 20 -match_cell_footprint -verbose
-detailed_placement
+# Each pass works on the worst fifth of the failing endpoints, which gains most of the slack at a third of the time.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 20 -match_cell_footprint
+
+  # Take out the rebuffer runs, then legalize
+  set names [rebuffer_runs]
+  puts "Repair: pass $pass removes [llength $names] buffers in rebuffer runs"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  detailed_placement
+}
 optimize_mirroring
 estimate_parasitics -placement
 report_worst_slack -max

@@ -80,16 +80,17 @@ check-floorplan-bad:
 timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
-# Draw the placed design
-SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-IMAGE_LEFS := $(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef,$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+# Draw the placed design, or the database that ODB names, as build/REV/layout.png
+IMAGE_ODB = $(or $(ODB),$(RESULTS)/3_place.odb)
+IMAGE_SHAPES := $(BUILD)/layout_shapes.txt
 
+# KLayout runs with a hidden window on the offscreen platform, because its plain batch mode (-zz) has no fonts for the labels
 image:
-	ODB=$(RESULTS)/3_place.odb DEF=$(abspath $(BUILD))/3_place.def \
-		openroad -no_init -no_splash -exit scripts/layout_image.tcl
-	klayout -zz -r scripts/layout_image.py -rd def_file=$(abspath $(BUILD))/3_place.def \
-		-rd png_file=$(abspath $(BUILD))/placed.png -rd lefs=$(IMAGE_LEFS)
+	@mkdir -p $(BUILD)
+	ODB=$(IMAGE_ODB) SHAPES=$(IMAGE_SHAPES) \
+		openroad -no_init -no_splash -threads 2 -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_image.py \
+		-rd shapes=$(IMAGE_SHAPES) -rd png_file=$(BUILD)/layout.png -rd revision=$(REV)
 
 clean:
 	rm -rf $(BUILD)

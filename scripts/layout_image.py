@@ -1,23 +1,305 @@
 # Layout picture
 
+import sys
+
 import pya
 
-# Read the DEF against the technology, cell and SRAM LEFs
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split(",")
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE"
-view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-view.zoom_fit()
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.set_config("background-color", "#ffffff")
+# Size the picture
+width_pixels = 1000
+height_pixels = 640
+margin_pixels = 12
+row_pixels = 20
+column_pixels = 160
+bin_pixels = 5
+tick_pixels = 7
+oversampling = 3
 
-# Show cell outlines, pins and the top supply straps only, so the placement stays readable
-for layer in view.each_layer():
-    name = layer.source
-    layer.visible = any(word in name for word in ("OUTLINE", "TopMetal1", "PIN", "BLOCKAGE"))
-view.save_image(png_file, 2000, 1250)
-print(f"Image: wrote {png_file}")
+# Choose the colours
+macro_kinds = [
+    ("WB", "working bank", 0x1F4E8C),
+    ("REC", "record buffer", 0xB8541A),
+    ("PH", "phasor", 0x6B3FA0),
+    ("CORR", "correction", 0x1E7B4A),
+    ("TW", "twiddle", 0xA8323E),
+]
+cell_units = [
+    ("lanes", "engine lanes", 0x6FA8DC),
+    ("engine", "engine other", 0x93C47D),
+    ("peak", "peak", 0xF08A6C),
+    ("deramp", "deramp", 0xF1C232),
+    ("control", "regfile, AXI", 0xB4A0D8),
+    ("other", "other cells", 0xAAAAAA),
+]
+ink = 0x202020
+hatch = 0x8A8A8A
+keepout_fill = 0xEDEDED
+core_line = 0x9A9A9A
+
+# Stop with a failure, since KLayout exits cleanly on SystemExit with a message
+def fail(message):
+    print(f"Image: FAIL: {message}")
+    sys.exit(1)
+
+
+# Read the shapes
+print(f"Image: reading {shapes}")
+die = None
+core = None
+keepout = None
+database = ""
+macros = []
+cells = []
+pins = []
+with open(shapes) as source:
+    for line in source:
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        record = fields[0]
+        if record == "database":
+            database = fields[1]
+        elif record == "die":
+            die = pya.DBox(*map(float, fields[1:5]))
+        elif record == "core":
+            core = pya.DBox(*map(float, fields[1:5]))
+        elif record == "keepout":
+            keepout = pya.DBox(*map(float, fields[1:5]))
+        elif record == "macro":
+            macros.append((fields[1], fields[2], pya.DBox(*map(float, fields[3:7]))))
+        elif record == "cell":
+            cells.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
+        elif record == "pin":
+            pins.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
+for name, value in (("die", die), ("core", core), ("keep-out", keepout)):
+    if value is None:
+        fail(f"no {name} in {shapes}")
+print(f"Image: {len(macros)} SRAMs, {len(cells)} cells, {len(pins)} pins")
+
+# Fit the die above three legend rows
+legend_pixels = 3 * row_pixels
+scale = max(die.width() / (width_pixels - 2 * (margin_pixels + tick_pixels)),
+            die.height() / (height_pixels - 3 * margin_pixels - legend_pixels - tick_pixels))
+
+
+# Convert pixels to microns
+def pixels(count):
+    return count * scale
+
+
+canvas_left = die.center().x - pixels(width_pixels) / 2
+canvas_top = die.top + pixels(margin_pixels + 4)
+canvas = pya.DBox(canvas_left, canvas_top - pixels(height_pixels), canvas_left + pixels(width_pixels), canvas_top)
+legend_left = canvas.left + pixels(margin_pixels)
+legend_top = die.bottom - pixels(margin_pixels + 12)
+
+# Set up one layer per colour, drawn in the order of first use
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("KATAHDIN_BSP")
+colours = {}
+
+
+# Find or add a colour's layer
+def layer(colour):
+    if colour not in colours:
+        colours[colour] = layout.layer(len(colours) + 1, 0)
+    return top.shapes(colours[colour])
+
+
+# Cut diagonal stripes to a box
+def hatching(box, pitch, thickness):
+    stripes = pya.Region()
+    step = 0.0
+    while step < box.width() + box.height():
+        x = box.left - box.height() + step
+        stripe = pya.DPolygon([
+            pya.DPoint(x, box.bottom),
+            pya.DPoint(x + thickness, box.bottom),
+            pya.DPoint(x + thickness + box.height(), box.top),
+            pya.DPoint(x + box.height(), box.top),
+        ])
+        stripes.insert(stripe.to_itype(layout.dbu))
+        step += pitch
+    return stripes & pya.Region(box.to_itype(layout.dbu))
+
+
+# Draw a box outline as a ring
+def ring(colour, box, thickness):
+    outer = pya.Region(box.to_itype(layout.dbu))
+    inner = pya.Region(box.enlarged(-thickness, -thickness).to_itype(layout.dbu))
+    layer(colour).insert(outer - inner)
+
+
+# Sum the cell area of each unit in square bins
+bin_size = pixels(bin_pixels)
+bins = {}
+for unit, box in cells:
+    centre = box.center()
+    key = (int((centre.x - core.left) / bin_size), int((centre.y - core.bottom) / bin_size))
+    areas = bins.setdefault(key, {})
+    areas[unit] = areas.get(unit, 0.0) + box.area()
+
+# Shade each bin by its leading unit, paler where the cells around it are sparse
+unit_colours = {unit: colour for unit, _, colour in cell_units}
+bin_area = bin_size * bin_size
+
+# Average the density over each bin and its eight neighbours, so the shade does not flicker from row to row
+bands = [(0.3, 1.0), (0.12, 0.6), (0.02, 0.3)]
+
+
+# Mix a colour with white
+def tint(colour, strength):
+    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
+    mixed = [round(255 - strength * (255 - channel)) for channel in channels]
+    return (mixed[0] << 16) | (mixed[1] << 8) | mixed[2]
+
+
+for (column, row), areas in sorted(bins.items()):
+    box = pya.DBox(core.left + column * bin_size, core.bottom + row * bin_size,
+                   core.left + (column + 1) * bin_size, core.bottom + (row + 1) * bin_size) & core
+    around = [bins.get((column + dx, row + dy), {}) for dx in (-1, 0, 1) for dy in (-1, 0, 1)]
+    density = sum(sum(neighbour.values()) for neighbour in around) / (9 * bin_area)
+    leader = max(areas, key=areas.get)
+    for floor, strength in bands:
+        if density >= floor:
+            layer(tint(unit_colours[leader], strength)).insert(box)
+            break
+
+# Draw the keep-out
+layer(keepout_fill).insert(keepout)
+layer(hatch).insert(hatching(keepout, pixels(7), pixels(1.4)))
+
+# Draw the SRAMs
+kind_colours = {kind: colour for kind, _, colour in macro_kinds}
+for label, kind, box in macros:
+    layer(kind_colours[kind]).insert(box)
+
+# Draw the die and core outlines
+ring(core_line, core, pixels(1))
+ring(ink, die, pixels(2))
+
+# Draw each pin as a tick outward from its edge
+tick_length = pixels(tick_pixels)
+tick_width = pixels(1.2)
+for side, box in pins:
+    centre = box.center()
+    if side == "west":
+        tick = pya.DBox(die.left - tick_length, centre.y - tick_width / 2, die.left, centre.y + tick_width / 2)
+    elif side == "east":
+        tick = pya.DBox(die.right, centre.y - tick_width / 2, die.right + tick_length, centre.y + tick_width / 2)
+    elif side == "south":
+        tick = pya.DBox(centre.x - tick_width / 2, die.bottom - tick_length, centre.x + tick_width / 2, die.bottom)
+    else:
+        tick = pya.DBox(centre.x - tick_width / 2, die.top, centre.x + tick_width / 2, die.top + tick_length)
+    layer(ink).insert(tick)
+
+# Place the legend swatches on a grid
+swatch = pya.DBox(0, 0, pixels(14), pixels(10))
+legend_texts = []
+
+
+# Place a swatch and queue its text
+def legend_entry(row, column, text):
+    x = legend_left + pixels(column * column_pixels)
+    middle = legend_top - pixels((row + 0.5) * row_pixels)
+    legend_texts.append((text, pya.DPoint(x + pixels(20), middle)))
+    return swatch.moved(pya.DVector(x, middle - swatch.height() / 2))
+
+
+# Add the SRAM kinds and the keep-out
+for column, (kind, name, colour) in enumerate(macro_kinds):
+    layer(colour).insert(legend_entry(0, column, f"{kind}  {name}"))
+entry = legend_entry(0, len(macro_kinds), "keep-out")
+layer(keepout_fill).insert(entry)
+layer(hatch).insert(hatching(entry, pixels(4), pixels(1.2)))
+
+# Add the cell units
+for column, (unit, name, colour) in enumerate(cell_units):
+    layer(colour).insert(legend_entry(1, column, name))
+
+# Add the density shades
+entry = legend_entry(2, 3, "sparse to dense cells")
+third = entry.width() / 3
+for step, (_, strength) in enumerate(reversed(bands)):
+    part = pya.DBox(entry.left + step * third, entry.bottom, entry.left + (step + 1) * third, entry.top)
+    layer(tint(unit_colours["lanes"], strength)).insert(part)
+
+# Add the pin mark
+entry = legend_entry(2, 0, "signal pins")
+for offset in (3, 7, 11):
+    layer(ink).insert(pya.DBox(entry.left + pixels(offset) - tick_width / 2, entry.bottom,
+                               entry.left + pixels(offset) + tick_width / 2, entry.top))
+
+# Add a 500 um scale bar
+bar_left = legend_left + pixels(column_pixels)
+bar_middle = legend_top - pixels(2.5 * row_pixels)
+layer(ink).insert(pya.DBox(bar_left, bar_middle - pixels(1), bar_left + 500, bar_middle + pixels(1)))
+for x in (bar_left, bar_left + 250, bar_left + 500):
+    layer(ink).insert(pya.DBox(x - pixels(1), bar_middle - pixels(4), x + pixels(1), bar_middle + pixels(4)))
+legend_texts.append(("500 um", pya.DPoint(bar_left + 500 + pixels(8), bar_middle)))
+
+# Give every layer its colour, solid and framed in the same colour
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.clear_layers()
+for colour, index in colours.items():
+    properties = pya.LayerPropertiesNode()
+    info = layout.get_info(index)
+    properties.source = f"{info.layer}/{info.datatype}"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.max_hier()
+
+# Render the shapes
+image = view.get_image_with_options(width_pixels, height_pixels, 0, oversampling, 0, canvas, False)
+print(f"Image: drew {len(colours)} layers, {len(bins)} density bins of {bin_size:.1f} um")
+
+# Paint the labels with a system font, because the stroke font of KLayout has capitals only
+painter = pya.QPainter(image)
+painter.setRenderHint(pya.QPainter.Antialiasing, True)
+painter.setRenderHint(pya.QPainter.TextAntialiasing, True)
+
+
+# Write text level with a point in microns
+def write(text, point, size, colour, bold=False, align="left", backing=False):
+    font = pya.QFont("DejaVu Sans")
+    font.setPixelSize(size)
+    font.setBold(bold)
+    painter.setFont(font)
+    metrics = pya.QFontMetricsF(font)
+    centre = pya.QPointF((point.x - canvas.left) / scale, (canvas.top - point.y) / scale)
+    width = metrics.horizontalAdvance(text)
+    height = metrics.capHeight()
+    if align == "centre":
+        left = centre.x - width / 2
+    elif align == "right":
+        left = centre.x - width
+    else:
+        left = centre.x
+    baseline = centre.y + height / 2
+    if backing:
+        painter.fillRect(pya.QRectF(left - 5, baseline - height - 5, width + 10, height + 10), pya.QColor(255, 255, 255))
+    painter.setPen(pya.QColor((colour >> 16) & 0xFF, (colour >> 8) & 0xFF, colour & 0xFF))
+    painter.drawText(pya.QPointF(left, baseline), text)
+
+
+# Label the SRAMs and the keep-out
+for label, kind, box in macros:
+    write(label, box.center(), 13, 0xFFFFFF, bold=True, align="centre")
+write("keep-out", keepout.center(), 14, ink, align="centre", backing=True)
+
+# Write the legend and the caption
+for text, point in legend_texts:
+    write(text, point, 12, ink)
+caption = f"KATAHDIN-BSP {revision}, {database}"
+write(caption, pya.DPoint(canvas.right - pixels(margin_pixels), bar_middle), 12, ink, align="right")
+painter.end()
+
+# Save the picture
+if not image.save(png_file, "PNG"):
+    fail(f"cannot write {png_file}")
+print(f"Image: wrote {png_file}, {image.width()} x {image.height()} pixels")

@@ -19,15 +19,15 @@ WORKSPACE_BASE = 256
 WORKSPACE_AREA_ROWS = 64
 
 # Pipeline offsets from the cycle in which a slot presents its reads
-TABLE_READ = 1
+TABLE_READ = 2
 ALIGN_READY = -1
-SHIFT_USE = 7
-SHIFT_EVENT = 8
-WRITE = 9
-BINS = 9
+SHIFT_USE = 8
+SHIFT_EVENT = 9
+WRITE = 10
+BINS = 10
 RANGE_SHIFT_DELAY = 1
 EXPONENT_SETTLE = 3
-START = 2
+START = 3
 
 # Idle presentations in front of a stage
 GAP_INSIDE = 1

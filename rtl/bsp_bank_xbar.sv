@@ -12,16 +12,14 @@ module bsp_bank_xbar (
   output logic [3:0][31:0] operand,
 
   input  logic [3:0][31:0] result,
-  input  logic [3:0]       write_enable,
-  input  logic [3:0][1:0]  write_bank,
+  input  logic [3:0]       write_valid,
+  input  logic [3:0][3:0]  write_select,
   input  logic [3:0][8:0]  write_row,
   output logic [3:0]       bank_write,
   output logic [3:0][8:0]  bank_write_row,
   output logic [3:0][31:0] bank_write_data
 );
 
-  logic [3:0]       select_write;
-  logic [3:0][8:0]  select_row;
   logic [3:0][31:0] select_data;
 
   // Route bank or record-buffer words to the lane operands
@@ -40,15 +38,9 @@ module bsp_bank_xbar (
   // Route lane results to their banks
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      select_write[bank] = 1'b0;
-      select_row[bank] = '0;
       select_data[bank] = '0;
       for (int index = 0; index < 4; index++) begin
-        if (write_enable[index] && write_bank[index] == 2'(bank)) begin
-          select_write[bank] = 1'b1;
-          select_row[bank] = write_row[index];
-          select_data[bank] = result[index];
-        end
+        select_data[bank] = select_data[bank] | ({32{write_select[bank][index]}} & result[index]);
       end
     end
   end
@@ -58,12 +50,12 @@ module bsp_bank_xbar (
     if (rst) begin
       bank_write <= '0;
     end else begin
-      bank_write <= select_write;
+      bank_write <= write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_write_row <= select_row;
+    bank_write_row <= write_row;
     bank_write_data <= select_data;
   end
 

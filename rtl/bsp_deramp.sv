@@ -29,6 +29,7 @@ module bsp_deramp (
   output logic             done_half,
   output logic [15:0]      done_maxmag,
   output logic             buffer_write,
+  output logic             buffer_write_next,
   output logic             write_half,
   output logic [7:0]       write_row,
   output logic [3:0][31:0] write_data,
@@ -310,11 +311,13 @@ module bsp_deramp (
   end
 
   // Write the group with its fourth sample, rotated by the bank map
+  assign buffer_write_next = stage6_valid & (stage6_index[1:0] == 2'd3);
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       buffer_write <= 1'b0;
     end else begin
-      buffer_write <= stage6_valid & (stage6_index[1:0] == 2'd3);
+      buffer_write <= buffer_write_next;
     end
   end
 

@@ -16,7 +16,7 @@ module bsp_engine (
 
   output logic             eng_rd_req,
   output logic [3:0][8:0]  eng_rd_row,
-  input  logic             eng_rd_grant,
+  input  logic             eng_rd_grant_next,
   input  logic [3:0][31:0] eng_rd_data,
 
   input  logic             peak_ready,
@@ -73,8 +73,8 @@ module bsp_engine (
   logic [3:0]       large_high;
   logic [3:0]       full_scale;
 
-  logic [3:0]       write_enable;
-  logic [3:0][1:0]  write_bank;
+  logic [3:0]       write_valid;
+  logic [3:0][3:0]  write_select;
   logic [3:0][8:0]  write_row;
   logic             bins_load;
 
@@ -92,7 +92,7 @@ module bsp_engine (
     .rec_free_half          (rec_free_half),
     .eng_rd_req             (eng_rd_req),
     .eng_rd_row             (eng_rd_row),
-    .eng_rd_grant           (eng_rd_grant),
+    .eng_rd_grant_next      (eng_rd_grant_next),
     .peak_ready             (peak_ready),
     .engine_busy            (engine_busy),
     .bank_read              (bank_read),
@@ -115,8 +115,8 @@ module bsp_engine (
     .large_low              (large_low),
     .large_high             (large_high),
     .full_scale             (full_scale),
-    .write_enable           (write_enable),
-    .write_bank             (write_bank),
+    .write_valid            (write_valid),
+    .write_select           (write_select),
     .write_row              (write_row),
     .bins_load              (bins_load),
     .bins_valid             (bins_valid),
@@ -138,8 +138,8 @@ module bsp_engine (
     .route_zero      (route_zero),
     .operand         (operand),
     .result          (result),
-    .write_enable    (write_enable),
-    .write_bank      (write_bank),
+    .write_valid     (write_valid),
+    .write_select    (write_select),
     .write_row       (write_row),
     .bank_write      (bank_write),
     .bank_write_row  (bank_write_row),

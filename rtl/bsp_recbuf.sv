@@ -16,6 +16,7 @@ module bsp_recbuf (
   input  logic             done_half,
   input  logic [15:0]      done_maxmag,
   input  logic             buffer_write,
+  input  logic             buffer_write_next,
   input  logic             write_half,
   input  logic [7:0]       write_row,
   input  logic [3:0][31:0] write_data,
@@ -31,7 +32,7 @@ module bsp_recbuf (
 
   input  logic             eng_rd_req,
   input  logic [3:0][8:0]  eng_rd_row,
-  output logic             eng_rd_grant,
+  output logic             eng_rd_grant_next,
   output logic [3:0][31:0] eng_rd_data,
 
   output logic [1:0]       half_busy
@@ -129,7 +130,8 @@ module bsp_recbuf (
   assign rec_maxmag = half_maxmag[queue_head];
 
   // Give the de-ramp writes priority over engine reads
-  assign eng_rd_grant = ~buffer_write;
+  // The grant goes out a cycle ahead, because the engine registers it before use.
+  assign eng_rd_grant_next = ~buffer_write_next;
   assign bank_enable = buffer_write | eng_rd_req;
 
   always_comb begin

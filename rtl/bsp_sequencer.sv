@@ -15,7 +15,7 @@ module bsp_sequencer (
 
   output logic             eng_rd_req,
   output logic [3:0][8:0]  eng_rd_row,
-  input  logic             eng_rd_grant,
+  input  logic             eng_rd_grant_next,
 
   input  logic             peak_ready,
   output logic             engine_busy,
@@ -45,8 +45,8 @@ module bsp_sequencer (
   input  logic [3:0]       large_high,
   input  logic [3:0]       full_scale,
 
-  output logic [3:0]       write_enable,
-  output logic [3:0][1:0]  write_bank,
+  output logic [3:0]       write_valid,
+  output logic [3:0][3:0]  write_select,
   output logic [3:0][8:0]  write_row,
 
   output logic             bins_load,
@@ -58,7 +58,7 @@ module bsp_sequencer (
   output logic             bins_down
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 9;
 
   localparam logic [1:0] MODE_DIF = 2'd0;
   localparam logic [1:0] MODE_CORRECT = 2'd1;
@@ -85,21 +85,31 @@ module bsp_sequencer (
 
   logic [3:0][9:0]  next_position;
   logic [1:0][8:0]  next_twiddle;
-  logic signed [11:0] next_base;
-  logic signed [11:0] next_sample [4];
-  logic [3:0]       next_inside;
-  logic [3:0][1:0]  next_record_bank;
-  logic [3:0][1:0]  next_work_bank;
-  logic [3:0][8:0]  next_work_row;
-  logic [3:0][8:0]  next_bank_row;
-  logic [3:0][8:0]  next_record_row;
-  logic             next_reads_record;
-  logic             next_reads_bank;
-  logic [3:0][4:0]  next_align;
-  logic             next_correction;
-  logic [1:0][7:0]  next_bin;
-  logic [1:0][1:0]  next_table;
-  logic [1:0][8:0]  next_table_row;
+
+  // Slot staged for presentation
+  logic             staged_valid;
+  logic             staged_range;
+  logic [2:0]       staged_segment;
+  logic [3:0]       staged_stage;
+  logic [7:0]       staged_slot;
+  logic             staged_last;
+  logic [3:0][9:0]  staged_position;
+  logic [1:0][8:0]  staged_twiddle;
+  logic signed [11:0] staged_base;
+  logic signed [11:0] staged_sample [4];
+  logic [3:0]       staged_inside;
+  logic [3:0][1:0]  staged_record_bank;
+  logic [3:0][1:0]  staged_work_bank;
+  logic [3:0][8:0]  staged_work_row;
+  logic [3:0][8:0]  staged_bank_row;
+  logic [3:0][8:0]  staged_record_row;
+  logic             staged_reads_record;
+  logic             staged_reads_bank;
+  logic [3:0][4:0]  staged_align;
+  logic             staged_correction;
+  logic [1:0][7:0]  staged_bin;
+  logic [1:0][1:0]  staged_table;
+  logic [1:0][8:0]  staged_table_row;
 
   // Presented slot
   logic             present_valid;
@@ -117,6 +127,11 @@ module bsp_sequencer (
   logic             present_correction;
   logic [1:0]       present_swap;
   logic             present_conjugate;
+  logic [1:0]       present_twiddle_read;
+  logic [1:0][7:0]  present_twiddle_address;
+  logic [1:0]       present_correction_read;
+  logic [1:0][1:0]  present_correction_table;
+  logic [1:0][8:0]  present_correction_row;
 
   // Slot pipeline, index = cycles after presentation
   logic             pipe_valid [1:DEPTH];
@@ -134,15 +149,28 @@ module bsp_sequencer (
   logic [1:0]       pipe_swap [1:2];
   logic             pipe_conjugate [1:2];
 
-  // Write side
+  // Write side, addressed three cycles ahead of the results
+  localparam int POSITIONS = DEPTH - 3;
+  localparam int ADDRESSES = DEPTH - 2;
+
+  logic [3:0][9:0]  ahead_position;
+  logic [1:0][8:0]  ahead_twiddle;
   logic [3:0][9:0]  write_position;
-  logic [1:0][8:0]  write_twiddle;
   logic signed [11:0] write_base;
   logic signed [11:0] write_sample [4];
   logic [3:0][9:0]  write_vector;
   logic [3:0]       write_kept;
-  logic [3:0]       write_count;
   logic             write_final;
+  logic [3:0]       write_operand;
+  logic [3:0][1:0]  write_bank;
+  logic [3:0][8:0]  write_operand_row;
+  logic [3:0]       operand_write;
+  logic [3:0][1:0]  operand_bank;
+  logic [3:0][8:0]  operand_row;
+  logic [3:0]       write_bank_valid;
+  logic [3:0][3:0]  write_bank_select;
+  logic [3:0][8:0]  write_bank_row;
+  logic [3:0]       write_count;
   logic             write_bins;
 
   // Block floating point
@@ -158,6 +186,8 @@ module bsp_sequencer (
   logic [1:0]       shift_new;
   logic             stage_event;
   logic [1:0]       shift_current;
+  logic [1:0]       shift_current_next;
+  logic [1:0]       shift_record_start;
   logic [5:0]       segment_exponent;
   logic [5:0]       range_exponent;
   logic [5:0]       exponent [6];
@@ -166,7 +196,7 @@ module bsp_sequencer (
   logic             kept_full [6];
   logic [5:0]       exponent_peak;
   logic [5:0]       exponent_largest;
-  logic [5:0]       exponent_difference [6];
+  logic [4:0]       segment_align [6];
   logic             range_pending;
   logic             range_low;
   logic             range_high;
@@ -200,6 +230,14 @@ module bsp_sequencer (
   // Map range positions to rows
   function automatic logic [8:0] range_row(input logic [9:0] position);
     return {1'b0, position[9:3], position[1]};
+  endfunction
+
+  // Limit an alignment to 16, which already clears a part
+  function automatic logic [4:0] limit_align(input logic [5:0] difference);
+    if (difference < 6'd16) begin
+      return 5'(difference);
+    end
+    return 5'd16;
   endfunction
 
   // Reverse ten bits
@@ -282,15 +320,25 @@ module bsp_sequencer (
       record_half <= rec_half;
       bins_down <= rec_down;
       bins_seq <= rec_seq;
-      shift_record <= select_shift(rec_maxmag >= 16'd8192, rec_maxmag >= 16'd16384);
+      shift_record <= shift_record_start;
     end
   end
 
   assign engine_busy = running;
 
-  // Hold a refused record-buffer read. The grant comes back from the record buffer
-  // in the same cycle, so keep its fanout to these load enables.
-  assign stall = present_valid & present_record & ~eng_rd_grant;
+  // Hold a refused record-buffer read
+  // The record buffer gives its grant a cycle ahead, so that the hold of several hundred
+  // registers starts from a flop next to them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else if (advance) begin
+      stall <= staged_valid & staged_reads_record & ~eng_rd_grant_next;
+    end else begin
+      stall <= present_record & ~eng_rd_grant_next;
+    end
+  end
+
   assign advance = ~stall;
 
   // Wait for the peak unit before streaming bins
@@ -357,19 +405,40 @@ module bsp_sequencer (
     .twiddle       (next_twiddle)
   );
 
+  // Stage the slot with its positions
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid <= 1'b0;
+    end else if (advance) begin
+      staged_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      staged_range <= next_range;
+      staged_segment <= next_segment;
+      staged_stage <= next_stage;
+      staged_slot <= next_slot;
+      staged_last <= next_last;
+      staged_position <= next_position;
+      staged_twiddle <= next_twiddle;
+    end
+  end
+
   // Address the operands
   always_comb begin
-    next_base = segment_base(next_segment);
+    staged_base = segment_base(staged_segment);
     for (int operand = 0; operand < 4; operand++) begin
-      next_sample[operand] = next_base + 12'(next_position[operand]);
-      next_inside[operand] = next_sample[operand] >= 12'sd0 && next_sample[operand] < 12'sd1024;
-      next_record_bank[operand] = {next_sample[operand][1] ^ next_sample[operand][7], next_sample[operand][0]};
-      if (next_range) begin
-        next_work_bank[operand] = range_bank(next_position[operand]);
-        next_work_row[operand] = range_row(next_position[operand]);
+      staged_sample[operand] = staged_base + 12'(staged_position[operand]);
+      staged_inside[operand] = staged_sample[operand] >= 12'sd0 && staged_sample[operand] < 12'sd1024;
+      staged_record_bank[operand] = {staged_sample[operand][1] ^ staged_sample[operand][7], staged_sample[operand][0]};
+      if (staged_range) begin
+        staged_work_bank[operand] = range_bank(staged_position[operand]);
+        staged_work_row[operand] = range_row(staged_position[operand]);
       end else begin
-        next_work_bank[operand] = segment_bank(next_position[operand][7:0]);
-        next_work_row[operand] = {2'b10, next_segment[0], next_position[operand][7:2]};
+        staged_work_bank[operand] = segment_bank(staged_position[operand][7:0]);
+        staged_work_row[operand] = {2'b10, staged_segment[0], staged_position[operand][7:2]};
       end
     end
   end
@@ -377,109 +446,123 @@ module bsp_sequencer (
   // Steer rows to banks
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      next_bank_row[bank] = '0;
-      next_record_row[bank] = {record_half, 8'd0};
+      staged_bank_row[bank] = '0;
+      staged_record_row[bank] = {record_half, 8'd0};
       for (int operand = 0; operand < 4; operand++) begin
-        if (next_work_bank[operand] == 2'(bank)) begin
-          next_bank_row[bank] = next_work_row[operand];
+        if (staged_work_bank[operand] == 2'(bank)) begin
+          staged_bank_row[bank] = staged_work_row[operand];
         end
-        if (next_record_bank[operand] == 2'(bank) && next_inside[operand]) begin
-          next_record_row[bank] = {record_half, next_sample[operand][9:2]};
+        if (staged_record_bank[operand] == 2'(bank) && staged_inside[operand]) begin
+          staged_record_row[bank] = {record_half, staged_sample[operand][9:2]};
         end
       end
     end
-    next_reads_record = !next_range && next_stage == 4'd0 && (|next_inside);
-    next_reads_bank = next_range || next_stage != 4'd0;
+    staged_reads_record = !staged_range && staged_stage == 4'd0 && (|staged_inside);
+    staged_reads_bank = staged_range || staged_stage != 4'd0;
   end
 
   // Align segment exponents in the first range stage
   always_comb begin
     for (int operand = 0; operand < 4; operand++) begin
-      next_align[operand] = '0;
-      if (next_range && next_stage == 4'd0) begin
-        next_align[operand] = 5'd16;
-        if (exponent_difference[sample_owner(reverse_ten(next_position[operand]))] < 6'd16) begin
-          next_align[operand] = 5'(exponent_difference[sample_owner(reverse_ten(next_position[operand]))]);
-        end
+      staged_align[operand] = '0;
+      if (staged_range && staged_stage == 4'd0) begin
+        staged_align[operand] = segment_align[sample_owner(reverse_ten(staged_position[operand]))];
       end
     end
   end
 
   // Address the correction tables
   always_comb begin
-    next_correction = !next_range && (next_stage == 4'd7 || next_stage == 4'd8);
+    staged_correction = !staged_range && (staged_stage == 4'd7 || staged_stage == 4'd8);
     for (int lane = 0; lane < 2; lane++) begin
-      if (next_stage == 4'd7) begin
-        next_bin[lane] = reverse_eight(next_position[2 * lane][7:0]);
+      if (staged_stage == 4'd7) begin
+        staged_bin[lane] = reverse_eight(staged_position[2 * lane][7:0]);
       end else begin
-        next_bin[lane] = reverse_eight(next_position[2 * lane + 1][7:0]);
+        staged_bin[lane] = reverse_eight(staged_position[2 * lane + 1][7:0]);
       end
-      case ({next_segment, next_bin[lane][6]})
-        4'd0, 4'd3, 4'd6, 4'd9: next_table[lane] = 2'd0;
-        4'd1, 4'd4, 4'd7, 4'd10: next_table[lane] = 2'd1;
-        default: next_table[lane] = 2'd2;
+      case ({staged_segment, staged_bin[lane][6]})
+        4'd0, 4'd3, 4'd6, 4'd9: staged_table[lane] = 2'd0;
+        4'd1, 4'd4, 4'd7, 4'd10: staged_table[lane] = 2'd1;
+        default: staged_table[lane] = 2'd2;
       endcase
-      case ({next_segment, next_bin[lane][6]})
-        4'd0, 4'd1, 4'd2: next_table_row[lane] = {2'd0, next_bin[lane][7], next_bin[lane][5:0]};
-        4'd3, 4'd4, 4'd5: next_table_row[lane] = {2'd1, next_bin[lane][7], next_bin[lane][5:0]};
-        4'd6, 4'd7, 4'd8: next_table_row[lane] = {2'd2, next_bin[lane][7], next_bin[lane][5:0]};
-        default: next_table_row[lane] = {2'd3, next_bin[lane][7], next_bin[lane][5:0]};
+      case ({staged_segment, staged_bin[lane][6]})
+        4'd0, 4'd1, 4'd2: staged_table_row[lane] = {2'd0, staged_bin[lane][7], staged_bin[lane][5:0]};
+        4'd3, 4'd4, 4'd5: staged_table_row[lane] = {2'd1, staged_bin[lane][7], staged_bin[lane][5:0]};
+        4'd6, 4'd7, 4'd8: staged_table_row[lane] = {2'd2, staged_bin[lane][7], staged_bin[lane][5:0]};
+        default: staged_table_row[lane] = {2'd3, staged_bin[lane][7], staged_bin[lane][5:0]};
       endcase
     end
   end
 
-  // Present the next slot
+  // Present the staged slot
   always_ff @(posedge clk) begin
     if (rst) begin
       present_valid <= 1'b0;
       present_record <= 1'b0;
       bank_read <= '0;
       eng_rd_req <= 1'b0;
-      twiddle_read <= '0;
-      correction_read <= '0;
+      present_twiddle_read <= '0;
+      present_correction_read <= '0;
     end else if (advance) begin
-      present_valid <= issue;
-      present_record <= issue & next_reads_record;
-      bank_read <= {4{issue & next_reads_bank}};
-      eng_rd_req <= issue & next_reads_record;
-      twiddle_read <= {2{issue & ~next_correction}};
-      correction_read <= {2{issue & next_correction}};
+      present_valid <= staged_valid;
+      present_record <= staged_valid & staged_reads_record;
+      bank_read <= {4{staged_valid & staged_reads_bank}};
+      eng_rd_req <= staged_valid & staged_reads_record;
+      present_twiddle_read <= {2{staged_valid & ~staged_correction}};
+      present_correction_read <= {2{staged_valid & staged_correction}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      present_range <= next_range;
-      present_segment <= next_segment;
-      present_stage <= next_stage;
-      present_slot <= next_slot;
-      present_last <= next_last;
-      bank_read_row <= next_bank_row;
-      eng_rd_row <= next_record_row;
+      present_range <= staged_range;
+      present_segment <= staged_segment;
+      present_stage <= staged_stage;
+      present_slot <= staged_slot;
+      present_last <= staged_last;
+      bank_read_row <= staged_bank_row;
+      eng_rd_row <= staged_record_row;
       for (int operand = 0; operand < 4; operand++) begin
-        if (next_reads_bank) begin
-          present_route_bank[operand] <= next_work_bank[operand];
+        if (staged_reads_bank) begin
+          present_route_bank[operand] <= staged_work_bank[operand];
         end else begin
-          present_route_bank[operand] <= next_record_bank[operand];
+          present_route_bank[operand] <= staged_record_bank[operand];
         end
       end
-      present_route_record <= {4{~next_reads_bank}};
-      present_route_zero <= ~next_inside & {4{~next_reads_bank}};
-      if (next_range || next_stage >= 4'd8) begin
+      present_route_record <= {4{~staged_reads_bank}};
+      present_route_zero <= ~staged_inside & {4{~staged_reads_bank}};
+      if (staged_range || staged_stage >= 4'd8) begin
         present_mode <= MODE_DIT;
-      end else if (next_stage == 4'd7) begin
+      end else if (staged_stage == 4'd7) begin
         present_mode <= MODE_CORRECT;
       end else begin
         present_mode <= MODE_DIF;
       end
-      present_align <= next_align;
-      present_correction <= next_correction;
-      present_swap <= {next_twiddle[1][8], next_twiddle[0][8]};
-      present_conjugate <= !next_range && next_stage >= 4'd9;
-      twiddle_address <= {next_twiddle[1][7:0], next_twiddle[0][7:0]};
-      correction_table <= next_table;
-      correction_row <= next_table_row;
+      present_align <= staged_align;
+      present_correction <= staged_correction;
+      present_swap <= {staged_twiddle[1][8], staged_twiddle[0][8]};
+      present_conjugate <= !staged_range && staged_stage >= 4'd9;
+      present_twiddle_address <= {staged_twiddle[1][7:0], staged_twiddle[0][7:0]};
+      present_correction_table <= staged_table;
+      present_correction_row <= staged_table_row;
     end
+  end
+
+  // Read the tables a cycle after the banks, because the lanes align their operands first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      twiddle_read <= '0;
+      correction_read <= '0;
+    end else begin
+      twiddle_read <= present_twiddle_read;
+      correction_read <= present_correction_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    twiddle_address <= present_twiddle_address;
+    correction_table <= present_correction_table;
+    correction_row <= present_correction_row;
   end
 
   // Release the record half after its last read
@@ -553,45 +636,100 @@ module bsp_sequencer (
   end
 
   // Use the record shift in the first stage of a segment
-  always_comb begin
-    if (!pipe_range[7] && pipe_stage[7] == 4'd0) begin
-      lane_shift = shift_record;
+  // The lane shift is registered from the next values of both shifts, so the lanes see a flop.
+  always_ff @(posedge clk) begin
+    if (!pipe_range[DEPTH - 2] && pipe_stage[DEPTH - 2] == 4'd0) begin
+      lane_shift <= start ? shift_record_start : shift_record;
+    end else if (rst) begin
+      lane_shift <= '0;
     end else begin
-      lane_shift = shift_current;
+      lane_shift <= shift_current_next;
     end
   end
 
-  // Find the result positions
+  // Find the result positions three cycles ahead
   bsp_engine_slot u_write_slot (
-    .range_mode    (pipe_range[DEPTH]),
-    .stage         (pipe_stage[DEPTH]),
-    .slot          (pipe_slot[DEPTH]),
-    .position      (write_position),
-    .twiddle       (write_twiddle)
+    .range_mode    (pipe_range[POSITIONS]),
+    .stage         (pipe_stage[POSITIONS]),
+    .slot          (pipe_slot[POSITIONS]),
+    .position      (ahead_position),
+    .twiddle       (ahead_twiddle)
   );
+
+  always_ff @(posedge clk) begin
+    write_position <= ahead_position;
+  end
 
   // Address the write-back
   always_comb begin
-    write_final = !pipe_range[DEPTH] && pipe_stage[DEPTH] == 4'd15;
-    write_bins = pipe_range[DEPTH] && pipe_stage[DEPTH] == 4'd9;
-    write_base = segment_base(pipe_segment[DEPTH]);
+    write_final = !pipe_range[ADDRESSES] && pipe_stage[ADDRESSES] == 4'd15;
+    write_base = segment_base(pipe_segment[ADDRESSES]);
     for (int operand = 0; operand < 4; operand++) begin
       write_sample[operand] = write_base + 12'(write_position[operand]);
       write_vector[operand] = reverse_ten(write_sample[operand][9:0]);
-      write_kept[operand] = position_kept(pipe_segment[DEPTH], write_position[operand][7:0]);
-      if (pipe_range[DEPTH]) begin
+      write_kept[operand] = position_kept(pipe_segment[ADDRESSES], write_position[operand][7:0]);
+      if (pipe_range[ADDRESSES]) begin
         write_bank[operand] = range_bank(write_position[operand]);
-        write_row[operand] = range_row(write_position[operand]);
+        write_operand_row[operand] = range_row(write_position[operand]);
       end else if (write_final) begin
         write_bank[operand] = range_bank(write_vector[operand]);
-        write_row[operand] = range_row(write_vector[operand]);
+        write_operand_row[operand] = range_row(write_vector[operand]);
       end else begin
         write_bank[operand] = segment_bank(write_position[operand][7:0]);
-        write_row[operand] = {2'b10, pipe_segment[DEPTH][0], write_position[operand][7:2]};
+        write_operand_row[operand] = {2'b10, pipe_segment[ADDRESSES][0], write_position[operand][7:2]};
       end
-      write_count[operand] = pipe_valid[DEPTH] && !write_bins && (!write_final || write_kept[operand]);
+      write_operand[operand] = pipe_valid[ADDRESSES] && !(pipe_range[ADDRESSES] && pipe_stage[ADDRESSES] == 4'd9)
+                               && (!write_final || write_kept[operand]);
     end
-    write_enable = write_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_write <= '0;
+    end else begin
+      operand_write <= write_operand;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_bank <= write_bank;
+    operand_row <= write_operand_row;
+  end
+
+  // Pick one result for every bank, the highest operand first
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_bank_valid[bank] = 1'b0;
+      write_bank_select[bank] = '0;
+      write_bank_row[bank] = '0;
+      for (int operand = 0; operand < 4; operand++) begin
+        if (operand_write[operand] && operand_bank[operand] == 2'(bank)) begin
+          write_bank_valid[bank] = 1'b1;
+          write_bank_select[bank] = 4'b0001 << operand;
+          write_bank_row[bank] = operand_row[operand];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= '0;
+      write_count <= '0;
+    end else begin
+      write_valid <= write_bank_valid;
+      write_count <= operand_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_select <= write_bank_select;
+    write_row <= write_bank_row;
+  end
+
+  // Hand the last stage to the peak unit
+  always_comb begin
+    write_bins = pipe_range[DEPTH] && pipe_stage[DEPTH] == 4'd9;
     bins_load = pipe_valid[DEPTH] && write_bins;
   end
 
@@ -622,6 +760,17 @@ module bsp_sequencer (
   end
 
   // Choose each stage shift from the stage before
+  always_comb begin
+    shift_record_start = select_shift(rec_maxmag >= 16'd8192, rec_maxmag >= 16'd16384);
+    shift_current_next = shift_current;
+    if (!start && stage_event && (pipe_range[DEPTH] || pipe_stage[DEPTH] != 4'd15)) begin
+      shift_current_next = shift_new;
+    end
+    if (range_pending) begin
+      shift_current_next = shift_range;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       kept_low_accumulated <= 1'b0;
@@ -639,9 +788,6 @@ module bsp_sequencer (
         kept_low_accumulated <= 1'b0;
         kept_high_accumulated <= 1'b0;
         kept_full_accumulated <= 1'b0;
-        if (pipe_range[DEPTH] || pipe_stage[DEPTH] != 4'd15) begin
-          shift_current <= shift_new;
-        end
         if (!pipe_range[DEPTH] && pipe_stage[DEPTH] == 4'd15 && pipe_segment[DEPTH] == 3'd5) begin
           range_pending <= 1'b1;
         end
@@ -650,16 +796,14 @@ module bsp_sequencer (
         kept_high_accumulated <= merged_high;
         kept_full_accumulated <= merged_full;
       end
-      if (range_pending) begin
-        shift_current <= shift_range;
-      end
+      shift_current <= shift_current_next;
     end
   end
 
   // Sum segment and record exponents
   always_ff @(posedge clk) begin
     if (start) begin
-      segment_exponent <= 6'(select_shift(rec_maxmag >= 16'd8192, rec_maxmag >= 16'd16384));
+      segment_exponent <= 6'(shift_record_start);
     end else if (stage_event && !pipe_range[DEPTH]) begin
       if (pipe_stage[DEPTH] == 4'd15) begin
         segment_exponent <= 6'(shift_record);
@@ -699,7 +843,7 @@ module bsp_sequencer (
   always_ff @(posedge clk) begin
     exponent_largest <= exponent_peak;
     for (int segment = 0; segment < 6; segment++) begin
-      exponent_difference[segment] <= exponent_largest - exponent[segment];
+      segment_align[segment] <= limit_align(exponent_largest - exponent[segment]);
     end
   end
 
@@ -709,15 +853,15 @@ module bsp_sequencer (
     range_low = 1'b0;
     range_high = 1'b0;
     for (int segment = 0; segment < 6; segment++) begin
-      if (exponent_difference[segment] == 6'd0) begin
+      if (segment_align[segment] == 5'd0) begin
         range_low = range_low | kept_low[segment];
         range_high = range_high | kept_high[segment];
       end
-      if (exponent_difference[segment] == 6'd1) begin
+      if (segment_align[segment] == 5'd1) begin
         range_low = range_low | kept_high[segment];
         range_high = range_high | kept_full[segment];
       end
-      if (exponent_difference[segment] == 6'd2) begin
+      if (segment_align[segment] == 5'd2) begin
         range_low = range_low | kept_full[segment];
       end
     end

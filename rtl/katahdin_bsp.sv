@@ -94,6 +94,7 @@ module katahdin_bsp (
   logic             done_half;
   logic [15:0]      done_maxmag;
   logic             buffer_write;
+  logic             buffer_write_next;
   logic             write_half;
   logic [7:0]       write_row;
   logic [3:0][31:0] write_data;
@@ -108,7 +109,7 @@ module katahdin_bsp (
   logic             rec_free_half;
   logic             eng_rd_req;
   logic [3:0][8:0]  eng_rd_row;
-  logic             eng_rd_grant;
+  logic             eng_rd_grant_next;
   logic [3:0][31:0] eng_rd_data;
 
   logic             peak_ready;
@@ -249,6 +250,7 @@ module katahdin_bsp (
     .done_half    (done_half),
     .done_maxmag  (done_maxmag),
     .buffer_write (buffer_write),
+    .buffer_write_next (buffer_write_next),
     .write_half   (write_half),
     .write_row    (write_row),
     .write_data   (write_data),
@@ -274,6 +276,7 @@ module katahdin_bsp (
     .done_half     (done_half),
     .done_maxmag   (done_maxmag),
     .buffer_write  (buffer_write),
+    .buffer_write_next (buffer_write_next),
     .write_half    (write_half),
     .write_row     (write_row),
     .write_data    (write_data),
@@ -287,7 +290,7 @@ module katahdin_bsp (
     .rec_free_half (rec_free_half),
     .eng_rd_req    (eng_rd_req),
     .eng_rd_row    (eng_rd_row),
-    .eng_rd_grant  (eng_rd_grant),
+    .eng_rd_grant_next (eng_rd_grant_next),
     .eng_rd_data   (eng_rd_data),
     .half_busy     (half_busy)
   );
@@ -307,7 +310,7 @@ module katahdin_bsp (
     .rec_free_half (rec_free_half),
     .eng_rd_req    (eng_rd_req),
     .eng_rd_row    (eng_rd_row),
-    .eng_rd_grant  (eng_rd_grant),
+    .eng_rd_grant_next (eng_rd_grant_next),
     .eng_rd_data   (eng_rd_data),
     .peak_ready    (peak_ready),
     .bins_valid    (bins_valid),

@@ -20,6 +20,17 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REV=$(REV) \
 	NUM_CORES=$(NUM_CORES)
 
+# The project's tests, as CI runs them: the reference model, the engine's schedule, and the bench
+# with mutants on the RTL of both revisions
+.PHONY: test
+test: build
+	python3 -m pytest -q tests/test_model.py
+	python3 model/schedule.py
+	! python3 model/schedule.py --bad-map range > build/schedule_bad.log 2>&1
+	grep "SCHEDULE FAIL" build/schedule_bad.log
+	signoff run signoff/bsp_base.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/bsp_final.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+
 .PHONY: all build synth floorplan place cts grt route final units timing check-floorplan check-floorplan-bad image clean
 
 all: final

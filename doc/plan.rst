@@ -451,15 +451,17 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area over the core less the macros and the keep-out.
-The 15 macros take 9 x 0.0797 + 4 x 0.1507 + 2 x 0.0495 = 1.42 mm2. About 0.64 mm2 of
-standard cells at 51% need 0.64 / 0.51 = 1.255 mm2 of free core, which is the core less
-the macros and the part of the keep-out inside the core. The outline is ``W`` by
-``H = W / 1.6``, the core is inset by 10 um on every side, and the keep-out is ``W / 5``
-by ``H / 4``. Setting the free core to 1.255 mm2 gives an outline of about
-2,150 x 1,340 um, a core of about 2,130 x 1,320 um and a keep-out of about 430 x 335 um.
-The plan rounds these to 2,160 x 1,350 um and 432 x 338 um. They are first estimates. The outline
-is fixed from the routed base at RTL freeze and serves both revisions, and the final
-revision's 8% more logic then lands near 55%.
+The 15 macros take 9 x 0.0797 + 4 x 0.1507 + 2 x 0.0495 = 1.42 mm2. The plan's first
+estimate of 0.64 mm2 of standard cells gave an outline of about 2,160 x 1,350 um. The
+first placement of the full RTL holds about 0.86 mm2 of cells (scan flops, ties and
+placement repair included), so that outline was refused at 67% placed utilization. With
+about 20% more for the clock tree and the repairs after placement, the routed base needs
+about 1.03 mm2 of cells, which at 51% need 2.0 mm2 of free core. The keep-out takes a
+twentieth of the core, so the core is (2.0 + 1.42) / 0.95 = 3.6 mm2, which at 1.6:1 is
+about 2,400 x 1,500 um (an outline of 2,427 x 1,517 um with a 10 um margin) and a
+keep-out of about 485 x 379 um. ``CORE_HEIGHT`` in the flow settings holds this one
+figure. The outline is fixed from the routed base at RTL freeze and serves both
+revisions.
 
 The macros stand in four rows with their pin edges facing a street, so the rows form
 two horizontal streets.
@@ -488,21 +490,22 @@ two horizontal streets.
      - north
      - MX
 
-A full row is 685 + 3 x 417 + 3 x 40 = 2,055 um with 40 um gaps, which leaves about
-36 um at each end of the core. Row D has one table less, so it is 1,599 um long and ends
-about 70 um west of the keep-out. Every row is 220 um tall because each holds a working
-bank. Rows B and C stand back to back with a supply gap, and the 440 um of core height
-left by the four rows gives the two streets, each about 220 um tall.
+A full row is 685 + 3 x 417 + 3 x 40 = 2,055 um with 40 um gaps, in a core 2,406 um
+wide. Row D has one table less, so it is 1,599 um long and ends about 330 um west of the
+keep-out. Every row is 220 um tall because each holds a working bank. Rows B and C stand
+back to back with a supply gap, and the 620 um of core height left by the four rows gives
+two streets of about 300 um, 0.72 mm2 each.
 
-The engine street, between rows A and B, holds the lanes, the sequencer, the crossbar,
-the AXI slave and the register file. The AXI pins enter at the south edge's east end.
-The table street, between rows C and D, holds the de-ramp unit, record control and the
-table control, with the sample pins at its west end. The keep-out reaches about 100 um
-down into the table street, and the peak and pairing units stand at the table street's
-east end below it, next to the peak pins. The height of each street is set from the
-area of its units, pairing included, before the outline is frozen. Traffic between the
-streets runs through aligned gaps in rows B and C and past the rows' east ends, with
-pipeline registers as needed.
+The engine street, between rows A and B, holds the lanes, the sequencer and the
+crossbar. The table street, between rows C and D, holds the de-ramp unit, record control
+and the table control, with the sample pins at its west end. The keep-out reaches about
+160 um down into the table street. The placer is not fenced. In the first placements it
+put the peak unit (and the pairing unit of the final revision) at the engine street's
+east end next to the peak pins, the register file and the AXI slave at the south-east
+corner next to their pins, and one lane in the table street. The two streets
+give 1.44 mm2 together against 0.86 mm2 of placed cells in the base, and the final
+revision's pairing unit adds about 0.03 mm2. Traffic between the streets runs through aligned gaps in rows
+B and C and past the rows' east ends, with pipeline registers as needed.
 
 Unrotated and mirrored macros keep their Metal4 supply bars vertical, which the grid
 needs. If the first synthesis gives a narrower outline, two tables move to rotated

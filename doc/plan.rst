@@ -533,3 +533,17 @@ eight chains. Chains 0 to 6 hold the ``clk`` flops and are balanced, and chain 7
 the ``aclk`` flops. No chain mixes the two clocks. The scan ports are declared in the
 RTL with ``scan_out`` tied low until stitching. Every clock gate takes ``scan_en`` as its
 test enable, so that all gated clocks run while you shift.
+
+Size
+----
+
+The plan counted about 30,000 placed instances for the base and 32,500 for the final
+revision, with two lanes. The first placements hold 60,079 and 62,658 (runs P3 and P4 in
+``runs/``): 40,240 logic cells, 5,934 flops, 7,970 tie cells and 5,920 repair buffers in
+the base, of which the engine takes 27,057 and the peak unit 12,215. Two lanes are the
+least that meets the record time, since one lane would double the 8,704 butterfly cycles
+to 17,408 against 9,216. The engine therefore has no lane-count parameter, and the
+planned size is corrected to the measured figures. Nothing is padded or cut. Most tie
+cells hold the reset pin of a flop without a reset, because every flop of the kit has
+one. Sharing each tie among up to eight pins, as the review's finding on tie cells
+intended, would remove about 6,000 instances and is not done yet.

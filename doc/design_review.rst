@@ -31,8 +31,9 @@ Plan review
      - Utilization is the standard-cell area over the core less the macros and the
        keep-out. The outline estimate became about 2,160 x 1,350 um, with four macro rows
        around two streets.
-     - the floorplan check (``make check-floorplan``) in CI, and the placed base at 51%
-       and the final revision near 55% in the frozen outline (planned)
+     - the floorplan check (``make check-floorplan``) in CI; runs P3 and P4 (placed
+       42.2% and 44.2% in one outline); the routed base at 51% and the final revision
+       near 55% (planned)
    * - R2
      - A synchronous reset never reaches flops behind a closed clock gate. With the
        register file's gate closed, 16 cycles of ``rst_n`` low leave ENABLE and THRESHOLD
@@ -95,7 +96,8 @@ Plan review
      - medium
      - SRAM clock pins are taken from the tree about 0.8 ns early. Where that is not
        done, the delay cells are counted in the size and area figures.
-     - clock-tree run (hold at the SRAM pins, both corners)
+     - clock-tree run (hold at the SRAM pins, both corners) (planned); placed hold is
+       -0.68 ns on SRAM inputs with ideal clocks (run P3)
    * - R10
      - The first stage of each transform had no source for its shift. A quiet segment
        followed by a full-scale one overflows (2.83 x 23,170 > 32,767), and the range
@@ -124,7 +126,8 @@ Plan review
        and repair buffers add 4,000 to 7,000 placed instances.
      - medium
      - These cells are counted apart from the units, and ties are shared.
-     - cell count by class at first synthesis and first placement
+     - cell count by class in runs P1 to P4 (7,970 tie cells and 5,920 repair buffers in
+       the placed base); tie sharing is not in the flow yet (open)
    * - R14
      - An allowance of 54 bubble cycles is not a bound, because a 74-cycle first stage
        can meet 10 record-buffer writes.
@@ -165,16 +168,17 @@ Plan review
        admits three times the planned size.
      - low
      - None. The ceiling is wide on purpose, because synthesis settings alone move the
-       count by half. The size is held to the plan by the count against 30,000 at first
-       synthesis, which sets ``LANES``.
-     - cell count at first synthesis
+       count by half. The count at first synthesis was far above 30,000 with two lanes,
+       and one lane would miss the record time, so the planned size was corrected to the
+       measured count (specification, section Size).
+     - cell counts in runs P1 and P3
    * - R20
      - A rule that no bank stands more than 400 um from a lane cannot hold for a crossbar,
        whose far bank is about 1,270 um away.
      - low
      - The rule is removed. Each leg between a lane and a bank is a full cycle, so the
        loop does not depend on distance.
-     - first placement (timing of the bank legs)
+     - runs P2 and P3 (SRAM inputs +1.09 ns placed)
 
 The same review found a constraint on the working-bank map. With the range transform's
 last-stage order (``k, k+1, k+512, k+513``), no XOR bank map lets the inverse transform's
@@ -222,11 +226,11 @@ A second reading of the plan, done the same way, found five more cases.
      - The engine street is too small for its units and leaves no room for pairing
        (0.43 mm2 of logic in a street of 0.475 mm2).
      - high
-     - The peak and pairing units go to the east end of the table street, below the
-       keep-out. Each street's height is set from the area of its units, pairing
-       included, before the outline is frozen.
-     - first placement and the final revision's placement in the base outline
-       (planned)
+     - The outline was set from the measured cell area before freeze, so each street is
+       about 300 um tall (0.72 mm2, 1.44 mm2 together for 0.86 mm2 of cells). The
+       unfenced placer put the peak and pairing units at the engine street's east end
+       next to the peak pins.
+     - runs P3 and P4: the final revision places in the base outline at 44.2%
    * - S5
      - AXI could accept a request after the core had entered reset. With a single port
        register on ``rst_n``, the core entered reset one cycle later, while the ``aclk``

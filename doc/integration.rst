@@ -10,9 +10,10 @@ specification describes (KATAHDIN-BSP interface, sections Peak stream and AXI4-L
 Views
 -----
 
-``make views`` builds the hand-off views of the revision chosen by ``REV`` (``base`` by
-default, or ``final``) from a clean checkout, and writes them to ``build/base/views/`` or
-``build/final/views/``.
+The hand-off views below are to be built by ``make views`` for the revision chosen by
+``REV`` (``base`` by default, or ``final``) into ``build/base/views/`` or
+``build/final/views/``. The design is placed but not yet routed, so this target and the
+views do not exist yet; the README gives the current state.
 
 .. list-table::
    :header-rows: 1

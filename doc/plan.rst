@@ -264,9 +264,13 @@ Engine
   the range transform on two lanes. Each lane does one radix-2 butterfly a cycle, so the
   two lanes read four words and write four words, one read and one write in each
   two-port working bank. A crossbar joins the lanes to the banks. The loop from a bank
-  read through the twiddle multiply to the write-back is at most six register stages,
-  including the register at the bank's pins, and each leg between a lane and a bank has
-  a full cycle. The same lane datapath does both the decimation-in-frequency and the
+  read through the twiddle multiply to the write-back is nine register stages (the
+  register at the bank's pins, seven lane stages with the 17 x 16 products in Booth
+  carry-save form, and the crossbar's write register), so a write lands 10 cycles after
+  its read. The plan's first figure of six stages did not meet 115 MHz at the slow
+  corner (run P1 in ``runs/``). The depth costs little, because a stage starts on data
+  that the stage before wrote early: the schedule model counts 8,818 cycles a record
+  against the planned 9,100. Each leg between a lane and a bank has a full cycle. The same lane datapath does both the decimation-in-frequency and the
   decimation-in-time butterfly at one depth. The block-floating-point shift is applied on
   the write side, so a stage can start reading before the previous stage has finished.
   The working-bank map, the butterfly order of every stage and the correction-table map

@@ -89,6 +89,24 @@ def pairs_drop():
     return case, check_pairs_drop
 
 
+GREEDY_RANGES = [120, 135, 300, 310]
+GREEDY_AMPLITUDES = [[600, 400, 500, 700], [500, 700, 600, 400], [400, 600, 700, 500]]
+
+
+def pair_greedy():
+    case = Case("pair_greedy", "Records alternate up, down, up with four static targets at ranges 120, 135, 300 and "
+                "310 bins, ranked in a different order in each record. The down-chirp record sees every target 10.3 "
+                "bins further out, so some ranks find their nearest earlier word already taken. Every record is "
+                "accepted.")
+    for record, amplitudes in enumerate(GREEDY_AMPLITUDES):
+        down = record % 2 == 1
+        targets = [(signals.target_bin(distance, -10.3 if down else 0.0, down), amplitude)
+                   for distance, amplitude in zip(GREEDY_RANGES, amplitudes)]
+        case.add(signals.beat_record(targets, 3.0, 1800 + record, down=down), down)
+    case.threshold = 0x080
+    return case, check_pair_greedy
+
+
 def corner_samples(step):
     corners = [(-2048, -2048), (2047, -2048), (2047, 2047), (-2048, 2047)]
     index = (np.arange(1024) // 8 * step) % 4
@@ -195,6 +213,164 @@ def short():
     return case, check_short
 
 
+def spectrum_record(spectrum, dither):
+    # Add the sweep phase back and a small dither, whose seed picks one rounding of the samples
+    signal = np.fft.ifft(spectrum) * np.exp(1j * tables.residual_phase())
+    rng = np.random.default_rng(dither)
+    signal = signal + 0.3 * (rng.uniform(-1, 1, 1024) + 1j * rng.uniform(-1, 1, 1024))
+    return signals.quantize(signal)
+
+
+FLOOR_THRESHOLD = 0x160
+FLOOR_BIN = 121
+
+
+def floor_edge():
+    case = Case("floor_edge", "Two records share THRESHOLD 0x160. The target at bin 121 has a magnitude equal to "
+                "the noise floor in record 0, so it is dropped, and one above the floor in record 1, so it is kept. "
+                "Each record also has a strong target in the last streamed group of bins (1022 and 1023, or 510 "
+                "and 511).")
+    # Tune the amplitude at bin 121 so that its magnitude meets the floor exactly
+    case.add(signals.beat_record([(1022.7, 900), (300.2, 400), (650.4, 300), (120.6, 201.14)], 3.0, 1200))
+    case.add(signals.beat_record([(511.3, 800), (-200.6, 500), (700.1, 350), (120.6, 228.12)], 3.0, 1201))
+    case.threshold = FLOOR_THRESHOLD
+    return case, check_floor_edge
+
+
+LENGTH_BINS = [37, -95, 180, 262, -300, 410, -455]
+LENGTHS = [1, 5, 6, 7]
+
+
+def list_lengths():
+    case = Case("list_lengths", "Four records with 1, 5, 6 and 7 targets of falling amplitude, so the lists have "
+                "1, 5, 6 and 7 words.")
+    for record, count in enumerate(LENGTHS):
+        targets = [(LENGTH_BINS[index] + 0.3 * index, 700 - 60 * index) for index in range(count)]
+        case.add(signals.beat_record(targets, 2.0, 1500 + record))
+    return case, check_list_lengths
+
+
+# Bin pairs (k, k + 1) with the wanted mag[k + 1] - mag[k], the amplitude scale of bin k + 1,
+# and the dither seed of each record, tuned with the reference model
+TIE_RECORDS = [
+    (7054, [(0, 1, 0.9965016), (511, 0, 0.9900758), (100, 0, 1.0039247), (701, 0, 1.0499731)]),
+    (44, [(1023, 0, 0.956181), (512, 0, 0.9629517), (201, 0, 0.9980617), (600, 0, 1.0373666)]),
+    (271, [(1022, 0, 1.0308933), (510, 0, 1.0091082), (300, 1, 0.9785895), (801, 1, 0.9773314)]),
+    (69, [(0, 0, 0.9590817), (511, 1, 1.0269127), (401, 1, 1.0132277), (900, 1, 1.0407277)]),
+    (94, [(1023, 1, 1.0395767), (512, 1, 0.9868593), (450, 0, 1.0682482), (651, 0, 0.9890352)]),
+    (3, [(1022, 1, 0.950168), (510, 1, 1.010323), (250, 1, 1.0198692), (951, 1, 1.0047867)]),
+]
+
+
+def tie_spectrum(record, pairs):
+    rng = np.random.default_rng(1300 + record)
+    spectrum = np.zeros(1024, dtype=complex)
+    for first, difference, scale in pairs:
+        amplitude = 1024 * rng.uniform(200, 250)
+        spectrum[first] = amplitude * np.exp(2j * np.pi * rng.random())
+        spectrum[(first + 1) % 1024] = amplitude * scale * np.exp(2j * np.pi * rng.random())
+    return spectrum
+
+
+def ties():
+    case = Case("ties", "Six records of four peaks each. Every peak is a pair of neighbouring bins whose magnitudes "
+                "are equal or differ by exactly one, at the seams (bins 1022 to 1, 510 to 513) and inside both "
+                "halves with the larger bin even or odd. In record 0, bin 1 is one above bin 0 and bin 0 has "
+                "bits 3 and 4 clear. The correction is flat.")
+    flat(case)
+    for record, (dither, pairs) in enumerate(TIE_RECORDS):
+        case.add(spectrum_record(tie_spectrum(record, pairs), dither))
+    return case, check_ties
+
+
+ALIGNMENT_AMPLITUDE = 18000
+
+
+def alignment_background(seed):
+    rng = np.random.default_rng(seed)
+    position = np.arange(1024)
+
+    # Add three tones and noise, so that the range transform rounds odd values
+    filtered = np.zeros(1024, dtype=complex)
+    for frequency in rng.uniform(0, 1024, 3):
+        filtered += 300 * np.exp(1j * (2 * np.pi * frequency * position / 1024 + rng.uniform(0, 2 * np.pi)))
+    return filtered + 30 * (rng.standard_normal(1024) + 1j * rng.standard_normal(1024))
+
+
+def rotated_case(name, summary):
+    # Load a constant 45 degree phasor and a flat correction
+    case = Case(name, summary)
+    flat(case)
+    case.tables["phasor"] = tables.pack(np.full(1024, np.exp(1j * np.pi / 4)))
+    return case
+
+
+def rotated_record(filtered):
+    # Undo the constant 45 degree phasor and its gain of 8
+    return signals.quantize(filtered * np.exp(-1j * np.pi / 4) / 8)
+
+
+def alignment_record(segment):
+    filtered = alignment_background(1400 + segment)
+
+    # Put two impulses at segment positions p and p + 128, p being 32 or 34. With this ratio the
+    # last inverse stage adds its two inputs after turning one by its twiddle, so the kept output
+    # reaches 16384 while no stage before it does.
+    position = 32 if segment % 2 else 34
+    angle = 2 * np.pi * position / 256
+    gain = 1 / max(abs(np.cos(angle)), abs(np.sin(angle)))
+    filtered[192 * segment - 32 + position] = ALIGNMENT_AMPLITUDE
+    filtered[192 * segment + 96 + position] = (1 - gain) / (1 + gain) * ALIGNMENT_AMPLITUDE
+    return rotated_record(filtered)
+
+
+def alignment():
+    case = rotated_case("alignment",
+                        "Records 0 to 3 each put two impulses into segment 1 to 4, over three tones and noise. The "
+                        "larger impulse also lies in the discarded tail of the segment before, whose exponent is then "
+                        "one higher, so the impulse segment is aligned by exactly one and alone sets the shift of the "
+                        "first range stage. The phasor is a constant 45 degree rotation and the correction is flat.")
+    for segment in range(1, 5):
+        case.add(alignment_record(segment))
+    return case, check_alignment
+
+
+TIE_IMPULSES = [(300, 428, 9000, 5000), (100, 164, 8000, 8000)]
+
+
+def tie_order():
+    case = rotated_case("tie_order",
+                        "Two records of two impulses each, 128 and 64 samples apart, whose spectra repeat with exactly "
+                        "equal maxima in both halves. The list must hold the eight lowest of the strongest maxima, all "
+                        "in the lower half, so later lower-half candidates displace upper-half ones that streamed "
+                        "earlier. The tables are those of the alignment case and THRESHOLD is 1.0.")
+    for first, second, first_amplitude, second_amplitude in TIE_IMPULSES:
+        filtered = np.zeros(1024, dtype=complex)
+        filtered[first] = first_amplitude
+        filtered[second] = second_amplitude
+        case.add(rotated_record(filtered))
+    case.threshold = 0x010
+    return case, check_tie_order
+
+
+# Samples that only one segment reads
+SOLE_SAMPLES = [100, 290, 480, 670, 860, 1000]
+SOLE_AMPLITUDE = 12000
+
+
+def sole_segment():
+    case = rotated_case("sole_segment",
+                        "Records 0 to 5 each put one impulse into samples that only segment 0 to 5 reads, over three "
+                        "tones and noise. That segment has the largest exponent, a kept bound between 8192 and 16383, "
+                        "and alone sets the shift of the first range stage. The tables are those of the alignment "
+                        "case.")
+    for segment, sample in enumerate(SOLE_SAMPLES):
+        filtered = alignment_background(1600 + segment)
+        filtered[sample] = SOLE_AMPLITUDE
+        case.add(rotated_record(filtered))
+    return case, check_sole_segment
+
+
 # Check case promises
 
 def peak_bins(result):
@@ -208,6 +384,10 @@ def velocity(word):
 
 def pair_range(word):
     return word >> 53 & 0x3FF
+
+
+def signed_size(word):
+    return abs(bsp_model.signed_range(word))
 
 
 def check_targets(result, expected_bins):
@@ -253,6 +433,23 @@ def check_pairs_drop(case, outcome):
     unpaired(final, owners, 3)
     check_pairs(final, owners, 1, [(120, 0, 0), (500, -5, 1)])
     check_pairs(final, owners, 4, [(120, 0, 0), (500, -5, 1)])
+
+
+def check_pair_greedy(case, outcome):
+    base, final, owners, results, statistics = outcome
+    taken = 0
+    for record in (1, 2):
+        later = [signed_size(word) for (last, word), owner in zip(final, owners) if owner == record]
+        earlier = [signed_size(word) for (last, word), owner in zip(final, owners) if owner == record - 1]
+        assert len(later) == 4 and len(earlier) == 4, f"record {record}: {later}, {earlier}"
+        free = list(range(4))
+        for size in later:
+            nearest = min(range(4), key=lambda other: (abs(size - earlier[other]), other))
+            choice = min(free, key=lambda other: (abs(size - earlier[other]), other))
+            taken += nearest != choice
+            free.remove(choice)
+    assert taken >= 2, f"{taken} ranks found their nearest earlier word taken"
+    unpaired(final, owners, 0)
 
 
 def check_fullscale(case, outcome):
@@ -333,8 +530,81 @@ def check_short(case, outcome):
     assert (base[-1][1] >> 43 & 0x1F) == 2
 
 
-BUILDERS = [workload, updown, pairs_drop, fullscale, quiet_loud, edges, many_peaks, no_peak,
-            dispersion, reload, short]
+def check_floor_edge(case, outcome):
+    base, final, owners, results, statistics = outcome
+    for index, above in enumerate([0, 1]):
+        result = results[index]
+        magnitude = int(result.magnitude[FLOOR_BIN])
+        assert FLOOR_BIN in result.candidates[:8], f"record {index}: bin {FLOOR_BIN} not among the eight strongest"
+        assert magnitude - result.noise_floor == above, \
+            f"record {index}: magnitude {magnitude}, floor {result.noise_floor}"
+        assert (FLOOR_BIN in peak_bins(result)) == (above > 0), f"record {index}: peaks {peak_bins(result)}"
+
+
+def check_ties(case, outcome):
+    base, final, owners, results, statistics = outcome
+    for record, (dither, pairs) in enumerate(TIE_RECORDS):
+        magnitude = results[record].magnitude.astype(np.int64)
+        found = peak_bins(results[record])
+        assert len(found) == len(pairs), f"record {record}: peaks {found}"
+        for first, difference, scale in pairs:
+            second = (first + 1) % 1024
+            assert magnitude[second] - magnitude[first] == difference, \
+                f"record {record}: bins {first} and {second} have magnitudes {magnitude[first]} and {magnitude[second]}"
+            assert (second if difference > 0 else first) in found, f"record {record}: peaks {found}"
+    assert results[0].magnitude[0] & 0x18 == 0, f"record 0: bin 0 magnitude {results[0].magnitude[0]}"
+    assert results[0].magnitude[0] > results[0].magnitude[1023]
+
+
+def check_alignment(case, outcome):
+    base, final, owners, results, statistics = outcome
+    for record in range(4):
+        result = results[record]
+        segment = record + 1
+        exponents = result.segment_exponents
+        largest = max(exponents)
+        assert exponents[segment - 1] == largest and exponents[segment] == largest - 1, f"record {record}: {exponents}"
+        assert result.kept_bounds[segment] >= 16384, f"record {record}: kept bounds {result.kept_bounds}"
+        others = [bound >> (largest - exponent) for index, (bound, exponent)
+                  in enumerate(zip(result.kept_bounds, exponents)) if index != segment]
+        assert max(others) < 8192, f"record {record}: kept bounds {result.kept_bounds}"
+        assert result.range_shifts[0] == 1
+        assert result.peaks, f"record {record}: no peak"
+    assert statistics.clamps == 0, f"{statistics.clamps} sat16 clamps"
+
+
+def check_list_lengths(case, outcome):
+    base, final, owners, results, statistics = outcome
+    for record, count in enumerate(LENGTHS):
+        assert len(results[record].peaks) == count, f"record {record}: peaks {peak_bins(results[record])}"
+
+
+def check_tie_order(case, outcome):
+    base, final, owners, results, statistics = outcome
+    for record, result in results.items():
+        strongest = max(int(result.magnitude[index]) for index in result.candidates)
+        tied = sorted(index for index in result.candidates if result.magnitude[index] == strongest)
+        assert len([index for index in tied if index >= 512]) >= 8, f"record {record}: tied maxima {tied}"
+        assert peak_bins(result) == tied[:8] and tied[7] < 512, f"record {record}: peaks {peak_bins(result)}"
+
+
+def check_sole_segment(case, outcome):
+    base, final, owners, results, statistics = outcome
+    for segment in range(6):
+        result = results[segment]
+        exponents = result.segment_exponents
+        largest = max(exponents)
+        aligned = [bound >> (largest - exponent) for bound, exponent in zip(result.kept_bounds, exponents)]
+        assert exponents.count(largest) == 1 and exponents[segment] == largest, f"record {segment}: {exponents}"
+        assert 8192 <= aligned[segment] < 16384, f"record {segment}: kept bounds {result.kept_bounds}"
+        assert max(aligned[:segment] + aligned[segment + 1:]) < 8192, f"record {segment}: aligned bounds {aligned}"
+        assert result.range_shifts[0] == 1
+        assert result.peaks, f"record {segment}: no peak"
+
+
+BUILDERS = [workload, updown, pairs_drop, pair_greedy, fullscale, quiet_loud, edges, many_peaks, no_peak,
+            dispersion, reload, short, floor_edge, list_lengths, ties, alignment, sole_segment,
+            tie_order]
 
 
 # Write case files

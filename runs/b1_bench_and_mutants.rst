@@ -55,12 +55,51 @@ Mutants
    survivor 94 (control): rtl/bsp_sequencer.sv:716: 'exponent_difference[segment] == 6'd1' inverted
    survivor 95 (control): rtl/bsp_peak.sv:121: 'state != STATE_IDLE' stuck at 1 in 'state != STATE_IDLE || bins_valid'
 
-The first three get better tests (cases ``ties``, ``tie_order``, ``alignment``,
-``floor_edge`` and others in ``tests/cases/``; see the bench's ``cases`` run). The fourth
-holds the peak unit's clock gate open, which changes no output, so no functional test
-can see it; it stays listed as a survivor.
+The pipelined lanes of 0c71608 moved the draw: the default draw then caught 25 of 30 in
+the base revision (one short of the bar), with survivors in the lanes' full-scale flags,
+the peak detector's near-equal compare, the floor pipeline's valid and the sequencer's
+stall. Seven new model cases (``ties``, ``tie_order``, ``floor_edge``, ``alignment``,
+``sole_segment``, ``list_lengths``, ``pair_greedy``) and a paused-record check in the
+``overrun`` run answer them. Each case's generator asserts what it promises, for example
+a bin exactly one above its neighbour at 8192 (``ties``), a peak exactly on the floor and
+one just above it (``floor_edge``), and a segment aligned by exactly one that alone sets
+the range transform's first shift (``alignment``). With them, at 68c1830 plus the new
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, draw
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+   * - base, default
+     - 27 of 30
+     - 18 of 20
+   * - final, default
+     - 29 of 30
+     - 18 of 20
+   * - base, seed 2 and 3
+     - 28 and 29
+     - 19 and 18
+   * - final, seed 2 and 3
+     - 29 and 29
+     - 19 and 18
+
+The survivors that remain were analysed one by one and no test can reach them. The
+lanes' full-scale flags (``bsp_lane.sv`` lines 485 to 500) can never be set, because the
+inverse transform's last stage is bounded by 3M/2^s, at most 24,576, for any table; the
+peak unit's clock-gate enable held open changes no output; the sequencer's stall with
+the de-ramp write stuck on only delays the engine, which no port shows within the bench's
+records; others are overwritten before use or only add unused RAM reads. They are listed
+here as weaknesses: the full-scale logic is dead and is a candidate for removal by the
+RTL's owner.
+
+Coverage at 68c1830 (``signoff run --only coverage``): lines 99.86% (1,470 of 1,472)
+and branches 99.80% (497 of 498) in the base, 99.87% and 99.82% in the final revision.
+The one branch not reached is the peak unit's ``default`` state arm, which no input
+reaches. Coverage is not in CI yet.
 
 Unchecked
 ---------
 
-Coverage, gate-level simulation and equivalence were not run in B1 or B2.
+Gate-level simulation and equivalence were not run.

@@ -1904,6 +1904,24 @@ module bsp_tb;
       fail($sformatf("STATUS reads %08h after the record was abandoned", status));
     check_counters("after disabling in mid-record");
     expect_word(IRQ_STATUS_OFFSET, 32'h3, "IRQ_STATUS after the overrun cases");
+
+    // Pause a record long after its last sample has left the de-ramp unit
+    write_word(CTRL_OFFSET, 32'h1);
+    send_record(1, 100, 2, 1'b0, starts[7]);
+    for (int poll = 0; poll < 4; poll++) begin
+      wait_cycles(150);
+      read_word(STATUS_OFFSET, status);
+      if (!status[1] || status[0])
+        fail($sformatf("STATUS reads %08h while a record pauses after 100 samples", status));
+    end
+    progress("CAPTURE stays set while a record pauses");
+
+    // Abandon the paused record
+    write_word(CTRL_OFFSET, 32'h0);
+    expected_short++;
+    wait_cycles(40);
+    expect_word(STATUS_OFFSET, STATUS_IDLE, "STATUS after abandoning the paused record");
+    check_counters("after abandoning the paused record");
   endtask
 
   // Back-pressure run
@@ -1945,8 +1963,9 @@ module bsp_tb;
 
   // Arithmetic cases run
   task automatic run_cases();
-    string names [0:5];
-    names = '{"fullscale", "quiet_loud", "edges", "many_peaks", "no_peak", "dispersion"};
+    string names [0:11];
+    names = '{"fullscale", "quiet_loud", "edges", "many_peaks", "no_peak", "dispersion", "floor_edge", "list_lengths",
+              "ties", "alignment", "sole_segment", "tie_order"};
     ready_mode = READY_UNEVEN;
     foreach (names[index]) begin
       if (index > 0) begin
@@ -2024,6 +2043,12 @@ module bsp_tb;
     prepare_case("pairs_drop");
     send_case(DROP_BY_DISABLE);
     check_counters("after case pairs_drop");
+    @(negedge clk);
+    pulse_core_reset(8, 1'b0);
+    wait_cycles(4);
+    prepare_case("pair_greedy");
+    send_case(DROP_BY_DISABLE);
+    check_counters("after case pair_greedy");
   endtask
 
   // Run the test named on the command line

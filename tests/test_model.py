@@ -189,3 +189,32 @@ def test_pairing_example():
     assert paired >> 63 == 1
     assert gen_cases.pair_range(paired) == 200
     assert gen_cases.velocity(paired) == 0
+
+
+def test_local_maxima_ties_and_wrap():
+    magnitude = np.zeros(1024, dtype=np.int64)
+
+    # Place ties across both seams, one inside and a difference of one
+    magnitude[[1023, 0]] = 500
+    magnitude[[511, 512]] = 700
+    magnitude[[300, 301]] = 900
+    magnitude[100] = 400
+    magnitude[101] = 401
+    maxima = [int(index) for index in bsp_model.local_maxima(magnitude)]
+    report(f"maxima with ties and a difference of one: {maxima}")
+    assert maxima == [101, 300, 511, 1023]
+
+
+def test_floor_drops_equal_magnitude():
+    # Hold a flat background of 64 with one strong bin, so the mean is 65
+    for weak, kept in ((65, False), (66, True)):
+        real = np.full(1024, 64, dtype=np.int64)
+        real[10] = 1088
+        real[20] = weak
+        result = bsp_model.RecordResult()
+        result.spectrum = bsp_model.Complex(real, np.zeros(1024, dtype=np.int64))
+        bsp_model.detect_peaks(result, 0x010)
+        found = [index for index, magnitude, range_field in result.peaks]
+        report(f"floor {result.noise_floor}, bin 20 at {weak}: peaks {found}")
+        assert result.noise_floor == 65
+        assert found == ([10, 20] if kept else [10])

@@ -21,7 +21,7 @@ the northeast keep-out for the chip's fuse bank, and the standard cells coloured
 **Not signed off.** The design is placed, not routed: no clock tree, routing, GDS or
 whole `signoff run` exists yet, so every layout, timing-with-parasitics and deck check
 is open and listed in `signoff/pending`. The RTL is not frozen. Figures below come from
-commit `0c71608` (RTL, flow and constraints) unless a row says otherwise.
+commit `0c71608` (RTL, flow and constraints) unless a row says otherwise; the bench and mutant figures come from `e769834`, which adds test cases only.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -36,6 +36,7 @@ commit `0c71608` (RTL, flow and constraints) unless a row says otherwise.
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | flow settings and floorplan check pass | P3 |
 | static IR drop 3% per rail | not measured yet | open |
 | about 30,000 placed instances (base), 32,500 (final) | placed base 60,079, placed final 62,658 (7,970 and 8,290 of them tie cells); the plan's size figure is corrected to these | P3, P4 |
+| self-checking bench on the RTL, mutants, coverage 90% | nine runs pass on both revisions; mutants 27 and 29 of 30 (bar 26), 18 of 20 in control logic (bar 14); lines 99.86%, branches 99.80% (coverage not in CI yet) | B2 |
 | full scan, eight chains, clock gating | scan flops in every register; eight chains stitched, 0-6 on clk, 7 on aclk (127 flops) | P3 |
 
 ## Layout of the repository
@@ -77,5 +78,5 @@ The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
     make REV=base synth | floorplan | place | cts | route | final
     make REV=base units timing image check-floorplan
 
-`make place` is about 15 to 20 minutes on 8 threads. Routing and the whole sign-off run
+`make place` is about 15 to 20 minutes on 8 threads, and a whole CI run about 25 minutes, over the 20 minutes aimed at. Routing and the whole sign-off run
 are the next work (see `signoff/pending`).

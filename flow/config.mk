@@ -1,6 +1,7 @@
 # KATAHDIN-BSP flow settings
 
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_FLOW = $(PROJECT)/flow
 
 # Design and revision
 export PLATFORM = ihp-sg13g2

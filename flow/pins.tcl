@@ -5,15 +5,8 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Find each SRAM by its wrapper's instance path
-set macros [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set path [string map {/ .} [$inst getName]]
-    regsub {\.u_macro$} $path {} path
-    dict set macros $path $inst
-  }
-}
+source $::env(PROJECT_FLOW)/queries.tcl
+set macros [find_srams $block]
 
 # Read the pin order
 set order [open $::env(PIN_ORDER)]
@@ -31,32 +24,8 @@ while {[gets $order line] >= 0} {
     error "Pins: line $line_number names no edge: $edge"
   }
 
-  # Expand buses in the order written
-  set names {}
-  foreach port $ports {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus from to]} {
-      set step [expr {$to >= $from ? 1 : -1}]
-      for {set bit $from} {$bit != $to + $step} {incr bit $step} {
-        lappend names "$bus\[$bit\]"
-      }
-    } else {
-      lappend names $port
-    }
-  }
-
-  # Find the span between the two objects
-  if {$first eq "core"} {
-    set low [expr {$vertical ? [$core yMin] : [$core xMin]}]
-  } else {
-    set box [[dict get $macros $first] getBBox]
-    set low [expr {$vertical ? [$box yMax] : [$box xMax]}]
-  }
-  if {$last eq "core"} {
-    set high [expr {$vertical ? [$core yMax] : [$core xMax]}]
-  } else {
-    set box [[dict get $macros $last] getBBox]
-    set high [expr {$vertical ? [$box yMin] : [$box xMin]}]
-  }
+  set names [expand_ports $ports]
+  lassign [pin_span $block $macros $edge $first $last] low high
 
   # Spread the ports evenly, at least two tracks apart
   set pitch [expr {($high - $low) / ([llength $names] + 1)}]

@@ -4,34 +4,7 @@ set block [ord::get_db_block]
 set chain_count 8
 set core_chains 7
 
-# Follow a clock pin back through gates and buffers to its clock port
-proc clock_port_of {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set next "NULL"
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-        set next [$input getNet]
-      }
-    }
-    set net $next
-  }
-  return ""
-}
+source $::env(PROJECT_FLOW)/queries.tcl
 
 # Sort the scan flops by clock
 set scan_enable [[$block findBTerm scan_en] getNet]

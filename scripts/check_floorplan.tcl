@@ -1,5 +1,7 @@
 # Floorplan and scan check
 
+source [file join [file dirname [file normalize [info script]]] .. flow queries.tcl]
+
 set failures 0
 proc report {ok item message} {
   if {$ok} {
@@ -12,35 +14,6 @@ proc report {ok item message} {
 
 proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}
-}
-
-# Follow a clock pin back through gates and buffers to its clock port
-proc clock_port_of {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set next "NULL"
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-        set next [$input getNet]
-      }
-    }
-    set net $next
-  }
-  return ""
 }
 
 # Find the scan inputs and output ports that a net reaches, through buffers
@@ -178,14 +151,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 report [expr {[llength $unblocked] == 0}] keep-out "routing blocked on [lsort -unique $blocked], open on {$unblocked}"
 
 # Find the SRAMs and check that they lie legally in the core
-set macros [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set path [string map {/ .} [$inst getName]]
-    regsub {\.u_macro$} $path {} path
-    dict set macros $path $inst
-  }
-}
+set macros [find_srams $block]
 report [expr {[dict size $macros] == 15}] macros "[dict size $macros] SRAMs"
 dict for {path inst} $macros {
   set box [$inst getBBox]
@@ -281,56 +247,35 @@ while {[gets $order line] >= 0} {
   }
   set ports [lassign $line edge first last]
   set vertical [expr {$edge in {west east}}]
-  if {$first eq "core"} {
-    set low [expr {$vertical ? [$core yMin] : [$core xMin]}]
-  } else {
-    set box [[dict get $macros $first] getBBox]
-    set low [expr {$vertical ? [$box yMax] : [$box xMax]}]
-  }
-  if {$last eq "core"} {
-    set high [expr {$vertical ? [$core yMax] : [$core xMax]}]
-  } else {
-    set box [[dict get $macros $last] getBBox]
-    set high [expr {$vertical ? [$box yMin] : [$box xMin]}]
-  }
+  lassign [pin_span $block $macros $edge $first $last] low high
   set wrong {}
   set count 0
-  foreach port $ports {
-    set names $port
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus from to]} {
-      set names {}
-      set step [expr {$to >= $from ? 1 : -1}]
-      for {set bit $from} {$bit != $to + $step} {incr bit $step} {
-        lappend names "$bus\[$bit\]"
+  foreach name [expand_ports $ports] {
+    dict set listed $name 1
+    incr count
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      lappend wrong $name
+      continue
+    }
+    set box [$bterm getBBox]
+    switch $edge {
+      west {
+        set on_edge [expr {[$box xMin] == [$die xMin]}]
+      }
+      east {
+        set on_edge [expr {[$box xMax] == [$die xMax] && [$box yMax] <= [$keepout yMin]}]
+      }
+      south {
+        set on_edge [expr {[$box yMin] == [$die yMin]}]
+      }
+      north {
+        set on_edge [expr {[$box yMax] == [$die yMax]}]
       }
     }
-    foreach name $names {
-      dict set listed $name 1
-      incr count
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
-        lappend wrong $name
-        continue
-      }
-      set box [$bterm getBBox]
-      switch $edge {
-        west {
-          set on_edge [expr {[$box xMin] == [$die xMin]}]
-        }
-        east {
-          set on_edge [expr {[$box xMax] == [$die xMax] && [$box yMax] <= [$keepout yMin]}]
-        }
-        south {
-          set on_edge [expr {[$box yMin] == [$die yMin]}]
-        }
-        north {
-          set on_edge [expr {[$box yMax] == [$die yMax]}]
-        }
-      }
-      set position [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-      if {!$on_edge || $position < $low || $position > $high} {
-        lappend wrong $name
-      }
+    set position [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    if {!$on_edge || $position < $low || $position > $high} {
+      lappend wrong $name
     }
   }
   report [expr {[llength $wrong] == 0}] pins "$count ports on the $edge edge between $first and $last, [llength $wrong] astray [lrange $wrong 0 4]"

@@ -21,17 +21,17 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 
 # The project's tests, as CI runs them: the reference model, the engine's schedule, and the bench
-# with mutants on the RTL of both revisions
+# with mutants and coverage on the RTL of both revisions
 .PHONY: test
 test: build
 	python3 -m pytest -q tests/test_model.py
 	python3 model/schedule.py
 	! python3 model/schedule.py --bad-map range > build/schedule_bad.log 2>&1
 	grep "SCHEDULE FAIL" build/schedule_bad.log
-	signoff run signoff/bsp_base.toml --only lock,design,bench,mutants -j $(NUM_CORES)
-	signoff run signoff/bsp_final.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/bsp_base.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	signoff run signoff/bsp_final.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 
-.PHONY: all build synth floorplan place cts grt route final units timing check-floorplan check-floorplan-bad image clean
+.PHONY: all build synth floorplan place cts grt route final units timing clock-report check-floorplan check-floorplan-bad image clean
 
 all: final
 
@@ -91,6 +91,11 @@ check-floorplan-bad:
 timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
+# Report insertion delay, skew, the clk/aclk balance, port registers and SRAM clocks at one stage
+CLOCK_STAGE ?= 4_cts
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock CLOCK_STAGE=$(CLOCK_STAGE)
+
 # Draw the placed design, or the database that ODB names, as build/REV/layout.png
 IMAGE_ODB = $(or $(ODB),$(RESULTS)/3_place.odb)
 IMAGE_SHAPES := $(BUILD)/layout_shapes.txt
@@ -105,3 +110,19 @@ image:
 
 clean:
 	rm -rf $(BUILD)
+
+# Simulate the final netlist in four states through each reset
+FOUR_STATE_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: four-state four-state-bad
+
+four-state: build
+	python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --work $(BUILD)/four_state
+
+# Float the register behind pk_valid in a copy of the netlist and expect the simulation to fail
+four-state-bad: build
+	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --work $(BUILD)/four_state_bad --plant-fault \
+		> $(BUILD)/four_state_bad.log 2>&1
+	grep "plant: pk_valid comes from" $(BUILD)/four_state_bad.log
+	grep "FOUR-STATE FAIL: unknown control outputs .*: pk_valid$$" $(BUILD)/four_state_bad.log
+	@echo "The four-state simulation found the planted fault"

@@ -1,5 +1,11 @@
 # Timing repair after the clock tree
 
+# Clock the SRAMs ahead of their registers
+source $::env(PROJECT_FLOW)/sram_clocks.tcl
+
+# Balance the AXI clock's tree to the core clock's at the crossing registers
+source $::env(PROJECT_FLOW)/clock_balance.tcl
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc

@@ -37,3 +37,8 @@ reason = "scan replacement and stitching are done in placement; the RTL declares
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and table entry is a 32-bit word, so address bits 1:0 are ignored, as the interface states"
+
+# power over the workload's steady records, between the window marks that the bench prints
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

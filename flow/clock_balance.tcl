@@ -1,0 +1,44 @@
+# AXI clock balance
+
+# The aclk tree is three buffers deep and the clk tree about twelve, so aclk reaches its registers
+# about 3 ns before clk reaches the registers it exchanges data with. Add buffers at the aclk root
+# until the two mean arrivals at the crossing registers agree at the slow corner.
+source $::env(PROJECT_FLOW)/queries.tcl
+
+
+set crossing [crossing_clock_pins]
+puts "Balance: [llength [dict get $crossing clk]] clk and [llength [dict get $crossing aclk]] aclk registers at the crossing"
+
+# Place the added buffers beside the aclk pin, just inside the core
+set port_box [[[ord::get_db_block] findBTerm aclk] getBBox]
+set core_box [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$core_box yMin] / $dbu + 5.0}]]
+
+set root_net [get_nets [[[[ord::get_db_block] findBTerm aclk] getNet] getName]]
+set stage 0
+while {1} {
+  set core_mean [lindex [arrival_spread [dict get $crossing clk] arrival_max_rise] 0]
+  set axi_mean [lindex [arrival_spread [dict get $crossing aclk] arrival_max_rise] 0]
+  set gap [expr {$core_mean - $axi_mean}]
+  puts [format "Balance: stage %d, clk %.3f ns, aclk %.3f ns, gap %.3f ns" $stage $core_mean $axi_mean $gap]
+  if {$gap <= 0.0 || ($stage > 0 && $gap < $step / 2.0) || $stage >= 80} {
+    break
+  }
+
+  # Insert half the buffers that the last step predicts, and at least one, between the aclk port and the tree
+  set count 1
+  if {$stage > 0} {
+    set count [expr {max(1, int($gap / $step / 2.0))}]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net -location $location \
+      -buffer_name aclk_balance_$stage -net_name aclk_balance_$stage
+    incr stage
+  }
+  estimate_parasitics -placement
+  set new_mean [lindex [arrival_spread [dict get $crossing aclk] arrival_max_rise] 0]
+  set step [expr {($new_mean - $axi_mean) / $count}]
+}
+
+puts "Balance: $stage buffers added at the aclk root"

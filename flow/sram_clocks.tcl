@@ -1,0 +1,79 @@
+# SRAM clocks ahead of their registers
+
+# The SRAMs' clock-to-output takes most of the read cycle, and their inputs need about 1 ns of hold.
+# Clocking each macro about 0.8 ns before the registers around it gains the read path as much and
+# saves most of the hold buffers on its inputs. Each macro gets its own buffer, fed from the tree
+# net that arrives early enough, and placed beside the macro's clock pins.
+source $::env(PROJECT_FLOW)/queries.tcl
+set sram_lead 0.8
+set buffer_allowance 0.15
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+foreach macro [get_cells -hierarchical *u_macro] {
+  set name [get_full_name $macro]
+  set inst [$block findInst $name]
+
+  # Aim at the registers that feed the macro and take its data
+  set inputs [get_pins -of_objects $macro -filter "direction == input && !is_clock"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set neighbours [clock_pins_on [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] clk]
+  set target [expr {[lindex [arrival_spread $neighbours arrival_max_rise] 0] - $sram_lead}]
+
+  # Climb the tree from the macro's clock net to the first net driven early enough
+  set clock_iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      lappend clock_iterms $iterm
+    }
+  }
+  set net [[lindex $clock_iterms 0] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $driver_pin arrival_max_rise] + $buffer_allowance <= $target} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      break
+    }
+    set net $upper
+  }
+
+  # Feed the macro's clock pins from their own buffer on that net
+  set pin_box [[lindex $clock_iterms 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_lead"]
+  set lead_net [odb::dbNet_create $block "${name}_clock_lead"]
+  $lead_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $lead_net
+  foreach iterm $clock_iterms {
+    $iterm disconnect
+    $iterm connect $lead_net
+  }
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock: %s fed from %s, target %.3f ns" $name [$net getName] $target]
+}
+
+# Report how far ahead each macro is now clocked
+estimate_parasitics -placement
+foreach macro [get_cells -hierarchical *u_macro] {
+  set inputs [get_pins -of_objects $macro -filter "direction == input && !is_clock"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set neighbours [clock_pins_on [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] clk]
+  set around [lindex [arrival_spread $neighbours arrival_max_rise] 0]
+  set own [lindex [arrival_spread [get_pins -of_objects $macro -filter "is_clock"] arrival_max_rise] 0]
+  puts [format "SRAM clock: %s %+.3f ns against its registers" [get_full_name $macro] [expr {$own - $around}]]
+}

@@ -126,3 +126,49 @@ four-state-bad: build
 	grep "plant: pk_valid comes from" $(BUILD)/four_state_bad.log
 	grep "FOUR-STATE FAIL: unknown control outputs .*: pk_valid$$" $(BUILD)/four_state_bad.log
 	@echo "The four-state simulation found the planted fault"
+
+# Write the hand-off views of the finished layout, or of the database that ODB names, into build/REV/views
+VIEWS := $(BUILD)/views
+VIEWS_SCRIPT = REV=$(REV) ODB=$(or $(ODB),$(RESULTS)/6_final.odb) scripts/views.sh
+
+.PHONY: views views-bad
+
+views:
+	VIEWS=$(VIEWS) LOGS=$(BUILD)/logs/views $(VIEWS_SCRIPT)
+
+# Spoil a copy of the views and expect the check to find each fault, and a missing input
+BAD_VIEWS := $(BUILD)/views_bad
+
+views-bad:
+	! REV=$(REV) ODB=$(BUILD)/missing.odb VIEWS=$(BAD_VIEWS) LOGS=$(BUILD)/logs/views_bad scripts/views.sh > $(BUILD)/views_bad.log 2>&1
+	grep "FAIL: input missing.odb is missing" $(BUILD)/views_bad.log
+	rm -rf $(BAD_VIEWS)
+	cp -rs $(abspath $(VIEWS)) $(BAD_VIEWS)
+	rm $(BAD_VIEWS)/katahdin_bsp.lef $(BAD_VIEWS)/katahdin_bsp.gds $(BAD_VIEWS)/func.sdc $(BAD_VIEWS)/shift.sdc
+	touch $(BAD_VIEWS)/katahdin_bsp.gds
+	cp constraints/func.sdc $(BAD_VIEWS)/func.sdc
+	sed 's/sg13g2_buf_4/sg13g2_buf_9/' $(VIEWS)/shift.sdc > $(BAD_VIEWS)/shift.sdc
+	! VIEWS=$(BAD_VIEWS) LOGS=$(BUILD)/logs/views_bad $(VIEWS_SCRIPT) check >> $(BUILD)/views_bad.log 2>&1
+	grep "FAIL: katahdin_bsp.lef is missing" $(BUILD)/views_bad.log
+	grep "FAIL: katahdin_bsp.gds is empty" $(BUILD)/views_bad.log
+	grep "FAIL: func.sdc names /opt/signoff" $(BUILD)/views_bad.log
+	grep "FAIL: shift.sdc does not read back: .*sg13g2_buf_9" $(BUILD)/views_bad.log
+	@echo "The views check found every planted fault"
+
+# Shift through every scan chain of the routed final netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_WORK ?= $(BUILD)/scan_shift
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift: build
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --work $(SCAN_WORK)
+
+# Tie one scan input of chain 3 low in a copy of the netlist and expect the simulation to fail
+scan-shift-bad: build
+	@mkdir -p $(BUILD)
+	! python3 scripts/scan_shift.py $(SCAN_NETLIST) --work $(SCAN_WORK)_bad --plant-fault tie > $(BUILD)/scan_shift_bad.log 2>&1
+	grep "FAIL: chain 3: .* is fed from sg13g2_tielo planted_tie" $(BUILD)/scan_shift_bad.log
+	grep "FAIL: chain 3: [1-9][0-9]* of [0-9]* bits wrong with resets inactive" $(BUILD)/scan_shift_bad.log
+	grep "SCAN SHIFT FAIL" $(BUILD)/scan_shift_bad.log
+	@echo "The scan shift simulation found the planted fault"

@@ -27,7 +27,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-set_load 0.020 [get_ports {s_axi_*ready s_axi_bvalid s_axi_bresp* s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}]
+set_load 0.020 [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_bresp* s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}]
 set_max_fanout 8 [current_design]
 
 # Ports on the core clock: scan chains 0 to 6, samples, peaks

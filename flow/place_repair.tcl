@@ -1,5 +1,8 @@
 # Setup repair at placement
 
+# Share tie cells before repair
+source $::env(PROJECT_FLOW)/share_ties.tcl
+
 # Name every buffer in a run of four or more rebuffers, each the only load of the one before.
 # repair_timing strings such runs (49 long were seen) on a side path and then fails on that path.
 proc rebuffer_runs {} {

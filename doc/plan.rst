@@ -451,6 +451,24 @@ Each unit's clock gate is the latch-based gate of the kit, and its enable is ORe
 the core reset, so that a synchronous reset reaches the gated flops. The SRAM wrappers
 and the record buffer run on the ungated ``clk``.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built by the flow's tree builder with at most eight sinks a buffer, the
+kit's fanout limit, and ``sg13g2_buf_16`` throughout. Two steps of the project follow it,
+before timing repair:
+
+- Each SRAM gets a buffer of its own beside its clock pins, fed from the tree net that
+  arrives about 0.8 ns before the registers that feed the macro and take its data.
+- Buffers are added at the ``aclk`` root until the mean ``aclk`` arrival at the registers
+  that exchange data with ``clk`` equals the mean ``clk`` arrival at theirs, at the slow
+  corner. The ``aclk`` tree alone is three buffers deep, against about twelve for ``clk``.
+
+Port budgets count from each clock's mean arrival at its registers. ``make clock-report``
+gives the insertion delay and spread of each clock, the balance at the crossing at both
+corners, the distance of the port registers from the mean and each SRAM's offset.
+
+
 Floorplan
 ---------
 
@@ -519,11 +537,13 @@ proved. The utilization is never changed to make the floorplan fit.
 Power grid
 ----------
 
-Standard-cell rails are on Metal1. Horizontal Metal5 straps run along every macro row
-and cross the SRAMs' vertical Metal4 bars (``VDD!``, ``VDDARRAY!``, ``VSS!``), and they
-are kept sparse over the standard cells because Metal5 also carries signals. Vertical
-TopMetal1 straps join the Metal5 straps and the rails below, and they are the block's
-supply pins. The chip joins them from TopMetal2. The grid stops at the keep-out's edge.
+Standard-cell rails are on Metal1. Vertical TopMetal1 straps, 75.6 um apart, join the
+rails through a via stack at each crossing, and they are the block's supply pins. Over
+each SRAM, horizontal Metal5 straps cross the macro's vertical Metal4 bars (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps. The standard-cell area has no
+Metal5 straps: a Metal5 strap joined to a rail along its length needs via stacks down to
+Metal1 all the way, which no vertical wire on Metal2 to Metal4 can cross. The chip joins
+the TopMetal1 straps from TopMetal2. The grid stops at the keep-out's edge.
 
 The specification's static IR drop of 3% per rail is shared between the block and the
 chip grid, because their drops add. The block takes at most 1.5% (16 mV at the slow

@@ -40,13 +40,14 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Floorplan: the outline is 1.6:1, wide east-west, and follows from the core height alone.
-# The height gives 51% utilization at routing: the placed base holds 0.854 mm2 of cells, the tree and
-# repairs add about 20%, the SRAMs take 1.419 mm2 and the keep-out a twentieth of the core, so the core
-# needs (0.854 * 1.2 / 0.51 + 1.419) / 0.95 = 3.61 mm2, which is 2,400 x 1,500 um at 1.6 to 1.
+# The height gives 51% utilization with the base netlist. After the clock tree the base holds
+# 0.941 mm2 of cells; tie sharing takes about 0.044 mm2 off and routing adds about 0.5%, so the
+# routed base needs 0.902 / 0.51 = 1.768 mm2 of free core. With the SRAMs' 1.419 mm2 and the
+# keep-out taking 4.85% of the core, the core is 3.350 mm2, which is 2,321 x 1,443 um.
 # The core height is rounded down to whole rows (3.78 um) and the width to whole sites (0.48 um).
 # The floorplan then snaps the core's corner to rows counted from the die's origin, which keeps the
 # cells on the 0.48 by 0.42 um tracks.
-export CORE_HEIGHT = 1500
+export CORE_HEIGHT = 1443
 export CORE_MARGIN = 10.08
 OUTLINE := $(shell awk -v height=$(CORE_HEIGHT) -v margin=$(CORE_MARGIN) 'BEGIN { \
 	core_height = int(height / 3.78) * 3.78; \

@@ -5,19 +5,17 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [expr {round(3.78 * $micron)}]
 set site_width [expr {round(0.48 * $micron)}]
-set gap [expr {round(40.0 * $micron)}]
+# Rows B and C stand between the streets, so their gaps and a channel at their west end carry the
+# wires from the engine street to the working banks of rows C and D. With 40 um gaps and no channel,
+# global routing took those wires across the 2P macros. Rows A and D lie on the core's edges.
+set street_gap [expr {round(60.0 * $micron)}]
+set edge_gap [expr {round(40.0 * $micron)}]
+set west_channel [expr {round(100.0 * $micron)}]
 set supply_gap [expr {4 * $row_height}]
 
 # Find each SRAM by its wrapper's instance path
-set macros [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set path [string map {/ .} [$inst getName]]
-  regsub {\.u_macro$} $path {} path
-  dict set macros $path $inst
-}
+source $::env(PROJECT_FLOW)/queries.tcl
+set macros [find_srams $block]
 puts "Macros: found [dict size $macros]"
 
 # List the rows from south to north, west to east.
@@ -57,6 +55,11 @@ puts "Macros: streets [expr {$street / double($micron)}] um, rows B and C back t
 # Place each row against its back edge: A on the core's south edge, D on its north edge
 foreach {row orient paths} $rows {
   set x [$core xMin]
+  set gap $edge_gap
+  if {$row in {B C}} {
+    set x [expr {$x + $west_channel}]
+    set gap $street_gap
+  }
   foreach path $paths {
     set inst [dict get $macros $path]
     set master [$inst getMaster]
@@ -113,6 +116,10 @@ foreach {row orient paths} $rows {
     set west [[dict get $macros [lindex $paths [expr {$index - 1}]]] getBBox]
     set east [[dict get $macros [lindex $paths $index]] getBBox]
     odb::dbBlockage_create $block [$west xMax] $south [$east xMin] $north
+  }
+  set first [[dict get $macros [lindex $paths 0]] getBBox]
+  if {[$first xMin] > [$core xMin]} {
+    odb::dbBlockage_create $block [$core xMin] $south [$first xMin] $north
   }
 }
 

@@ -172,3 +172,33 @@ scan-shift-bad: build
 	grep "FAIL: chain 3: [1-9][0-9]* of [0-9]* bits wrong with resets inactive" $(BUILD)/scan_shift_bad.log
 	grep "SCAN SHIFT FAIL" $(BUILD)/scan_shift_bad.log
 	@echo "The scan shift simulation found the planted fault"
+
+# Hold the routed design to the floorplan and scan targets, utilization at its routed window
+check-routed:
+	ODB=$(RESULTS)/6_final.odb STAGE=routed $(CHECK)
+
+# Build both revisions to GDS from this checkout, then run the sign-off command and the
+# project's own checks on each. It takes hours and runs outside CI.
+.PHONY: signoff check-routed signoff-% ir-share-bad
+
+signoff: signoff-base signoff-final
+
+signoff-%:
+	$(MAKE) REV=$* final
+	$(MAKE) REV=$* check-routed
+	$(MAKE) REV=$* clock-report CLOCK_STAGE=6_final
+	$(MAKE) REV=$* scan-shift scan-shift-bad
+	$(MAKE) REV=$* four-state four-state-bad
+	$(MAKE) REV=$* views
+	signoff run signoff/bsp_$*.toml -j $(NUM_CORES)
+	python3 scripts/ir_share.py build/signoff/bsp_$*/report.json
+	$(MAKE) REV=$* ir-share-bad
+
+# Raise the drop in a copy of the sign-off report above the block's share and expect the check to fail
+IR_REPORT ?= build/signoff/bsp_$(REV)/report.json
+ir-share-bad: build
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['ir_drop_pct'] = 1.6; json.dump(report, open(sys.argv[2], 'w'))" \
+		$(IR_REPORT) $(BUILD)/ir_share_bad.json
+	! python3 scripts/ir_share.py $(BUILD)/ir_share_bad.json > $(BUILD)/ir_share_bad.log 2>&1
+	grep "FAIL: the drop exceeds the block's share" $(BUILD)/ir_share_bad.log
+	@echo "The IR share check found the planted drop"

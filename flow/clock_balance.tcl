@@ -17,19 +17,20 @@ set location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [
 
 set root_net [get_nets [[[[ord::get_db_block] findBTerm aclk] getNet] getName]]
 set stage 0
+set step 0.0
 while {1} {
   set core_mean [lindex [arrival_spread [dict get $crossing clk] arrival_max_rise] 0]
   set axi_mean [lindex [arrival_spread [dict get $crossing aclk] arrival_max_rise] 0]
   set gap [expr {$core_mean - $axi_mean}]
   puts [format "Balance: stage %d, clk %.3f ns, aclk %.3f ns, gap %.3f ns" $stage $core_mean $axi_mean $gap]
-  if {$gap <= 0.0 || ($stage > 0 && $gap < $step / 2.0) || $stage >= 80} {
+  if {$gap <= 0.0 || ($step > 0.0 && $gap < $step / 2.0) || $stage >= 80} {
     break
   }
 
-  # Insert half the buffers that the last step predicts, and at least one, between the aclk port and the tree
+  # Insert half the buffers that the last step predicts, one to sixteen, between the aclk port and the tree
   set count 1
-  if {$stage > 0} {
-    set count [expr {max(1, int($gap / $step / 2.0))}]
+  if {$step > 0.0} {
+    set count [expr {min(16, max(1, int($gap / $step / 2.0)))}]
   }
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell sg13g2_buf_16 -net $root_net -location $location \
@@ -37,8 +38,13 @@ while {1} {
     incr stage
   }
   estimate_parasitics -placement
+
+  # Measure the step from the second buffer on, because the first one mainly takes the port's
+  # long net off the input drive and added 0.02 ns where each later one adds about 0.1 ns
   set new_mean [lindex [arrival_spread [dict get $crossing aclk] arrival_max_rise] 0]
-  set step [expr {($new_mean - $axi_mean) / $count}]
+  if {$stage > 1} {
+    set step [expr {($new_mean - $axi_mean) / $count}]
+  }
 }
 
 puts "Balance: $stage buffers added at the aclk root"

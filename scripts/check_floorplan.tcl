@@ -16,6 +16,11 @@ proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}
 }
 
+# Tell buffers and hold-repair delay cells, which the chains and the scan enable may pass
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
 # Find the scan inputs and output ports that a net reaches, through buffers
 proc scan_loads {net} {
   set found {}
@@ -32,7 +37,7 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found $iterm
-      } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [is_buffer $inst]} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }
@@ -394,7 +399,7 @@ foreach inst $scan_flops {
   while {$enable ne "NULL" && $enable ne $scan_enable} {
     set driver "NULL"
     foreach iterm [$enable getITerms] {
-      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
         set driver [[$iterm getInst] findITerm A]
       }
     }

@@ -69,3 +69,50 @@ tried first, and pdngen could not repair the rails beside it (PDN-0179), because
 Metal5 landing of each TopMetal1 via stack overlaps a strap 1.9 um away. The west channel
 and the 60 um gaps in rows B and C stay, since the traffic between the streets needs them
 once the walls are gone. The result is run G4.
+
+G4: the grid without core Metal5 straps
+---------------------------------------
+
+G4 ran both revisions from synthesis at f37693b with the grid above, the 2,316 x 1,440 um
+core, tie sharing, and the aclk balance step measured from its second buffer. Global routing
+converged within five extra iterations with no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          261620        123567           47.23%             0 /  0 /  0
+   Metal3          375079        210213           56.04%             0 /  0 /  0
+   Metal4          423697         72508           17.11%             0 /  0 /  0
+   Metal5          526644        131941           25.05%             0 /  0 /  0
+   Total          1587040        538229           33.91%             0 /  0 /  0     (base)
+   Total          1587040        553368           34.87%             0 /  0 /  0     (final)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - base
+     - final
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS / TNS (ns)
+     - 0.00 / 0.00
+     - -0.03 / -0.03 (one endpoint)
+   * - hold, endpoints below 0 at the fast corner
+     - 9 (worst -0.13 ns, a lane's valid flag)
+     - 0
+   * - utilization (project's check)
+     - 51.8%
+     - 54.3%
+   * - wirelength (um)
+     - 4,945,269
+     - 5,099,572
+   * - antenna violations after repair
+     - 0
+     - 0
+
+The floorplan check traced no chain at first on the routed database, because hold repair
+puts ``sg13g2_dlygate`` cells on scan paths and the check followed only buffers. It now
+follows delay cells too, and both revisions pass it with eight chains. Both revisions
+went on to detailed routing from these databases.

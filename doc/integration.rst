@@ -10,36 +10,46 @@ specification describes (KATAHDIN-BSP interface, sections Peak stream and AXI4-L
 Views
 -----
 
-The hand-off views below are to be built by ``make views`` for the revision chosen by
-``REV`` (``base`` by default, or ``final``) into ``build/base/views/`` or
-``build/final/views/``. The design is placed but not yet routed, so this target and the
-views do not exist yet; the README gives the current state.
+``make views`` writes the hand-off views of the revision chosen by ``REV`` (``base`` by
+default, or ``final``) from its routed database into ``build/base/views/`` or
+``build/final/views/``. It then reads each constraint file back in a fresh session on
+the routed layout and fails unless the slack and warnings match those of the session
+that wrote it. The README gives the state of each revision, so check there whether the
+views come from a signed-off layout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - contents
+     - contents and source
    * - layout
      - ``katahdin_bsp.gds``
-     - full layout, SRAMs included
+     - full layout with the SRAMs, as streamed by the flow
    * - abstract
      - ``katahdin_bsp.lef``
-     - outline, pins, supply straps and obstructions
+     - outline, pins and supply straps; every routing layer that the block uses is
+       blocked whole, so that only TopMetal2 is free above it
    * - timing models
      - ``katahdin_bsp_slow_1p08V_125C.lib``, ``katahdin_bsp_typ_1p20V_25C.lib``,
        ``katahdin_bsp_fast_1p32V_m40C.lib``
-     - one per corner, with the clock insertion delays of the routed tree
-   * - netlist
-     - ``katahdin_bsp.v``
-     - routed netlist with scan and clock tree
+     - one per corner, each written in a session that loads only that corner, with the
+       routed clock tree and parasitics
+   * - netlists
+     - ``katahdin_bsp.v``, ``katahdin_bsp_lvs.v``
+     - routed netlist with scan and clock tree; the second keeps fill, tap and supply
+       connections for LVS
    * - parasitics
      - ``katahdin_bsp.spef``
-     - extracted from the routed layout
+     - extracted from the routed layout by the flow (nominal RC)
    * - constraints
      - ``func.sdc``, ``shift.sdc``
-     - one per mode, functional and scan shift
+     - one per mode, resolved on the routed layout: port delays count from a register
+       clock pin near each clock's mean arrival
+
+A timing model written with several corners loaded takes the slow corner's
+clock-to-output for the fast corner too, which hides hold misses at the chip level, so
+each corner's model comes from its own session.
 
 Clocks
 ------

@@ -474,16 +474,15 @@ Floorplan
 
 Utilization is the standard-cell area over the core less the macros and the keep-out.
 The 15 macros take 9 x 0.0797 + 4 x 0.1507 + 2 x 0.0495 = 1.42 mm2. The plan's first
-estimate of 0.64 mm2 of standard cells gave an outline of about 2,160 x 1,350 um. The
-first placement of the full RTL holds about 0.86 mm2 of cells (scan flops, ties and
-placement repair included), so that outline was refused at 67% placed utilization. With
-about 20% more for the clock tree and the repairs after placement, the routed base needs
-about 1.03 mm2 of cells, which at 51% need 2.0 mm2 of free core. The keep-out takes a
-twentieth of the core, so the core is (2.0 + 1.42) / 0.95 = 3.6 mm2, which at 1.6:1 is
-about 2,400 x 1,500 um (an outline of 2,427 x 1,517 um with a 10 um margin) and a
-keep-out of about 485 x 379 um. ``CORE_HEIGHT`` in the flow settings holds this one
-figure. The outline is fixed from the routed base at RTL freeze and serves both
-revisions.
+estimate of 0.64 mm2 of standard cells gave an outline of about 2,160 x 1,350 um, which
+the first placement of the full RTL (0.86 mm2 of cells) refused at 67% placed
+utilization. The outline is therefore set from the base after the clock tree, which held
+0.941 mm2 of cells on a trial outline. Tie sharing takes about 0.044 mm2 off and routing
+adds about 0.5%, so the routed base needs 0.902 / 0.51 = 1.77 mm2 of free core. With the
+macros and a keep-out of 4.9% of the core, the core is 3.35 mm2, which at 1.6:1 gives
+``CORE_HEIGHT`` 1443. Rounded to whole rows and sites, the core is 2,316 x 1,436 um and
+the die 2,336 x 1,460 um, with a keep-out of 467 x 368 um. The free core is 1.745 mm2.
+Both revisions use this outline, fixed at RTL freeze.
 
 The macros stand in four rows with their pin edges facing a street, so the rows form
 two horizontal streets.
@@ -512,22 +511,24 @@ two horizontal streets.
      - north
      - MX
 
-A full row is 685 + 3 x 417 + 3 x 40 = 2,055 um with 40 um gaps, in a core 2,406 um
-wide. Row D has one table less, so it is 1,599 um long and ends about 330 um west of the
-keep-out. Every row is 220 um tall because each holds a working bank. Rows B and C stand
-back to back with a supply gap, and the 620 um of core height left by the four rows gives
-two streets of about 300 um, 0.72 mm2 each.
+Every row is 220 um tall because each holds a working bank (686 x 220 um). Rows A and D
+lie on the core's south and north edges with 40 um gaps between macros, so row A is
+686 + 3 x 417 + 3 x 40 = 2,057 um long. Row D has one table less (1,600 um) and ends
+259 um west of the keep-out. Rows B and C stand back to back with a supply gap between
+the streets. They start 100 um east of the core's west edge and have 60 um gaps, which
+makes them 2,217 um long. The west channel and the wider gaps carry the wires from the
+engine street to the working banks of rows C and D, whose pins face the table street.
+Placement blockages keep cells out of the gaps and the channel. The 556 um of core height
+left by the four rows gives two streets of 268 um.
 
 The engine street, between rows A and B, holds the lanes, the sequencer and the
 crossbar. The table street, between rows C and D, holds the de-ramp unit, record control
 and the table control, with the sample pins at its west end. The keep-out reaches about
-160 um down into the table street. The placer is not fenced. In the first placements it
+135 um down into the table street. The placer is not fenced. In the first placements it
 put the peak unit (and the pairing unit of the final revision) at the engine street's
 east end next to the peak pins, the register file and the AXI slave at the south-east
-corner next to their pins, and one lane in the table street. The two streets
-give 1.44 mm2 together against 0.86 mm2 of placed cells in the base, and the final
-revision's pairing unit adds about 0.03 mm2. Traffic between the streets runs through aligned gaps in rows
-B and C and past the rows' east ends, with pipeline registers as needed.
+corner next to their pins, and one lane in the table street. Traffic between the streets runs through the west channel, the aligned gaps in rows B
+and C and past the rows' east ends, with pipeline registers as needed.
 
 Unrotated and mirrored macros keep their Metal4 supply bars vertical, which the grid
 needs. If the first synthesis gives a narrower outline, two tables move to rotated

@@ -202,3 +202,11 @@ ir-share-bad: build
 	! python3 scripts/ir_share.py $(BUILD)/ir_share_bad.json > $(BUILD)/ir_share_bad.log 2>&1
 	grep "FAIL: the drop exceeds the block's share" $(BUILD)/ir_share_bad.log
 	@echo "The IR share check found the planted drop"
+
+# Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl)
+RC_SOURCE ?= the routed $(REV)
+correlate-rc: build
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlate_rc.tcl RUN_LOG_NAME_STEM=5_5_rc RC_CSV=$(abspath $(BUILD))/net_rc.csv
+	python3 scripts/correlate_rc.py $(BUILD)/net_rc.csv --source "$(RC_SOURCE)" --out flow/set_rc.tcl
+
+.PHONY: correlate-rc

@@ -66,6 +66,11 @@ export PIN_ORDER = $(PROJECT)/flow/pin_order.txt
 export TAPCELL_TCL = $(PROJECT)/flow/rows.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 
+# Wire parasitics for every estimate, fitted to the extracted layout. The platform's Metal5 value is
+# half the extracted one, which hid 1.4 ns of setup on the long wires between the streets.
+export PRE_RESIZE_TCL = $(PROJECT)/flow/set_rc.tcl
+export PRE_CTS_TCL = $(PROJECT)/flow/set_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0

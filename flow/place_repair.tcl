@@ -1,5 +1,8 @@
 # Setup repair at placement
 
+# Estimate wires with the layer parasitics of the extracted layout
+source $::env(PROJECT_FLOW)/set_rc.tcl
+
 # Share tie cells before repair
 source $::env(PROJECT_FLOW)/share_ties.tcl
 

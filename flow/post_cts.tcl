@@ -1,5 +1,8 @@
 # Timing repair after the clock tree
 
+# Estimate wires with the layer parasitics of the extracted layout
+source $::env(PROJECT_FLOW)/set_rc.tcl
+
 # Clock the SRAMs ahead of their registers
 source $::env(PROJECT_FLOW)/sram_clocks.tcl
 

@@ -52,9 +52,11 @@ foreach macro [get_cells -hierarchical *u_macro] {
   }
 
   # Feed the macro's clock pins from their own buffer on that net
+  # Name them without '/', which parasitics readers take for hierarchy and then miss the buffer
   set pin_box [[lindex $clock_iterms 0] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_lead"]
-  set lead_net [odb::dbNet_create $block "${name}_clock_lead"]
+  set lead_name "[string map {/ _} $name]_clock_lead"
+  set buffer [odb::dbInst_create $block $buffer_master $lead_name]
+  set lead_net [odb::dbNet_create $block $lead_name]
   $lead_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $lead_net

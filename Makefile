@@ -203,10 +203,11 @@ ir-share-bad: build
 	grep "FAIL: the drop exceeds the block's share" $(BUILD)/ir_share_bad.log
 	@echo "The IR share check found the planted drop"
 
-# Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl)
+# Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl).
+# The sign-off's slow corner takes the extracted capacitance times 1.12, and setup is repaired there.
 RC_SOURCE ?= the routed $(REV)
 correlate-rc: build
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/correlate_rc.tcl RUN_LOG_NAME_STEM=5_5_rc RC_CSV=$(abspath $(BUILD))/net_rc.csv
-	python3 scripts/correlate_rc.py $(BUILD)/net_rc.csv --source "$(RC_SOURCE)" --out flow/set_rc.tcl
+	python3 scripts/correlate_rc.py $(BUILD)/net_rc.csv --source "$(RC_SOURCE)" --cap-scale 1.12 --out flow/set_rc.tcl
 
 .PHONY: correlate-rc

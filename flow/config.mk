@@ -83,7 +83,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Repair margins. The routed base missed setup by 0.86 ns at sign-off where global routing showed
+# +0.03 ns, hold by 0.12 ns at the fast corner, and the slew limit on 183 pins (run R2).
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.08
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing, signals on Metal1 to Metal5 only
 export MIN_ROUTING_LAYER = Metal2

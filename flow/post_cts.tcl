@@ -6,6 +6,9 @@ source $::env(PROJECT_FLOW)/set_rc.tcl
 # Clock the SRAMs ahead of their registers
 source $::env(PROJECT_FLOW)/sram_clocks.tcl
 
+# Buffer the clock pins that hang far from their driver
+source $::env(PROJECT_FLOW)/clock_leaves.tcl
+
 # Balance the AXI clock's tree to the core clock's at the crossing registers
 source $::env(PROJECT_FLOW)/clock_balance.tcl
 

@@ -52,11 +52,12 @@ foreach macro [get_cells -hierarchical *u_macro] {
   }
 
   # Feed the macro's clock pins from their own buffer on that net
-  # Name them without '/', which parasitics readers take for hierarchy and then miss the buffer
+  # Name them without '/', which parasitics readers take for hierarchy and then miss the buffer,
+  # and give the net a name of its own, since a Verilog netlist can't hold a wire and a cell of one name
   set pin_box [[lindex $clock_iterms 0] getBBox]
   set lead_name "[string map {/ _} $name]_clock_lead"
   set buffer [odb::dbInst_create $block $buffer_master $lead_name]
-  set lead_net [odb::dbNet_create $block $lead_name]
+  set lead_net [odb::dbNet_create $block "${lead_name}_net"]
   $lead_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $lead_net

@@ -3,8 +3,10 @@ KATAHDIN-BSP runs
 
 Every run that decided something, newest last. Timing is setup at the slow corner in
 ``func`` mode with scan flops, clock gates, 5% OCV and 0.26 ns uncertainty; hold is at
-the fast corner. Before the clock tree both use ideal clocks. Overflow and DRC count
-come with global and detailed routing, which no run has reached yet. Area is the
+the fast corner. Before the clock tree both use ideal clocks. Overflow is the global router's
+total after its extra iterations, and DRC count the detailed router's. R1 is timed on the
+flow's own extraction at nominal RC; from R2 on, WNS, TNS and hold are the sign-off
+command's, on its extraction (slow corner at 1.12 times the capacitance). Area is the
 standard-cell area without fill.
 
 .. list-table::
@@ -70,5 +72,161 @@ standard-cell area without fill.
      - 0.885
      - 62,658
      - :doc:`p3_pipelined_engine`
+   * - C1
+     - working tree after 4e3e428
+     - base
+     - clock tree, stock tree, trial outline
+     - -0.01
+     - 
+     - -0.13
+     - n/a
+     - n/a
+     - 
+     - 
+     - :doc:`c1_clock_tree`
+   * - C2
+     - working tree after 4e3e428
+     - final
+     - clock tree, aclk balanced
+     - -0.17
+     - 
+     - +0.03
+     - n/a
+     - n/a
+     - 
+     - 
+     - :doc:`c1_clock_tree`
+   * - C3
+     - bbf0efb
+     - base
+     - clock tree, SRAM clocks and aclk balance
+     - 0.00
+     - 
+     - +0.02
+     - n/a
+     - n/a
+     - 0.941
+     - 
+     - :doc:`c1_clock_tree`
+   * - C3
+     - bbf0efb
+     - final
+     - clock tree, SRAM clocks and aclk balance
+     - -0.001
+     - 
+     - +0.02
+     - n/a
+     - n/a
+     - 0.993
+     - 
+     - :doc:`c1_clock_tree`
+   * - G1
+     - bbf0efb
+     - base
+     - global route, trial outline, stopped
+     - 
+     - 
+     - 
+     - 28,426
+     - n/a
+     - 
+     - 
+     - :doc:`g1_global_route`
+   * - G2
+     - working tree after 50d5868
+     - base
+     - global route, 51% outline, stopped
+     - 
+     - 
+     - 
+     - 29,594
+     - n/a
+     - 
+     - 
+     - :doc:`g1_global_route`
+   * - G3
+     - working tree after 50d5868
+     - base
+     - global route, west channel, stopped
+     - 
+     - 
+     - 
+     - 34,033
+     - n/a
+     - 
+     - 
+     - :doc:`g1_global_route`
+   * - G4
+     - f37693b
+     - base
+     - global route, no core Metal5 straps
+     - 0.00
+     - 0.00
+     - -0.13
+     - 0
+     - n/a
+     - 0.903
+     - 
+     - :doc:`g1_global_route`
+   * - G4
+     - f37693b
+     - final
+     - global route, no core Metal5 straps
+     - -0.03
+     - -0.03
+     - +0.04
+     - 0
+     - n/a
+     - 0.948
+     - 
+     - :doc:`g1_global_route`
+   * - R1
+     - f37693b
+     - base
+     - detailed route, extracted timing
+     - -1.44
+     - 
+     - -0.18
+     - 0
+     - 0
+     - 0.903
+     - 
+     - :doc:`r1_detailed_route`
+   * - R1
+     - f37693b
+     - final
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`r1_detailed_route`
+   * - R2
+     - 30b8619
+     - base
+     - GDS, whole sign-off run
+     - -0.863
+     - -10.18
+     - -0.118
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.912
+     - 
+     - :doc:`r2_signoff`
+   * - R2
+     - 30b8619
+     - final
+     - GDS, whole sign-off run
+     - -0.807
+     - -22.93
+     - -0.153
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.950
+     - 
+     - :doc:`r2_signoff`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

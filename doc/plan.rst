@@ -460,6 +460,9 @@ before timing repair:
 
 - Each SRAM gets a buffer of its own beside its clock pins, fed from the tree net that
   arrives about 0.8 ns before the registers that feed the macro and take its data.
+- Each register clock pin that lies more than 150 um from its tree driver gets a buffer
+  beside it. The tree builder hangs some registers straight on upper branches whose
+  wires run over 1 mm, and their clock slew then breaks the 150 ps limit.
 - Buffers are added at the ``aclk`` root until the mean ``aclk`` arrival at the registers
   that exchange data with ``clk`` equals the mean ``clk`` arrival at theirs, at the slow
   corner. The ``aclk`` tree alone is three buffers deep, against about twelve for ``clk``.
@@ -570,5 +573,5 @@ least that meets the record time, since one lane would double the 8,704 butterfl
 to 17,408 against 9,216. The engine therefore has no lane-count parameter, and the
 planned size is corrected to the measured figures. Nothing is padded or cut. Most tie
 cells hold the reset pin of a flop without a reset, because every flop of the kit has
-one. Sharing each tie among up to eight pins, as the review's finding on tie cells
-intended, would remove about 6,000 instances and is not done yet.
+one. The flow shares each tie cell among up to eight tied pins within 40 um, which
+removes 6,394 of the base's 7,970 tie cells and 6,693 of the final's 8,290 (run G4).

@@ -16,6 +16,21 @@ proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}
 }
 
+# Run a script on each shape of a routed wire, with the shape in the named variable
+proc foreach_wire_shape {wire name script} {
+  upvar 1 $name shape
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      uplevel 1 $script
+    }
+  }
+}
+
 # Tell buffers and hold-repair delay cells, which the chains and the scan enable may pass
 proc is_buffer {inst} {
   regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
@@ -128,10 +143,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
+    foreach_wire_shape $wire shape {
       if {[overlaps [$shape getBox] $keepout]} {
         incr wire_shapes
       }
@@ -319,10 +331,7 @@ set top_metal2 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
+    foreach_wire_shape $wire shape {
       if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
         incr high_wires
       }

@@ -23,9 +23,10 @@ foreach macro [get_cells -hierarchical *u_macro] {
   set target [expr {[lindex [arrival_spread $neighbours arrival_max_rise] 0] - $sram_lead}]
 
   # Climb the tree from the macro's clock net to the first net driven early enough
+  # Take the port clocks only: the BIST clocks are CLOCK pins too, but stay tied off
   set clock_iterms {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
       lappend clock_iterms $iterm
     }
   }

@@ -228,5 +228,29 @@ standard-cell area without fill.
      - 0.950
      - 
      - :doc:`r2_signoff`
+   * - R3
+     - 4a9e998
+     - base
+     - GDS, whole sign-off run
+     - +0.022
+     - 0.00
+     - -0.201
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.932
+     - 58,733
+     - :doc:`r3_signoff`
+   * - R3
+     - 4a9e998
+     - final
+     - GDS, whole sign-off run
+     - +0.337
+     - 0.00
+     - -0.198
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.984
+     - 61,644
+     - :doc:`r3_signoff`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

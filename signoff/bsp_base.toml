@@ -38,6 +38,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and table entry is a 32-bit word, so address bits 1:0 are ignored, as the interface states"
 
+# reserved bits of the peak word, zero in this revision
+[[allow]]
+what = "constant_output"
+names = ["pk_data[48]", "pk_data[49]", "pk_data[50]", "pk_data[51]", "pk_data[52]", "pk_data[53]", "pk_data[54]", "pk_data[55]", "pk_data[56]", "pk_data[57]", "pk_data[58]", "pk_data[59]", "pk_data[60]", "pk_data[61]", "pk_data[62]", "pk_data[63]"]
+reason = "bits 63:48 of the peak word are reserved and zero in the base revision; the final revision carries range and velocity there, as the interface states"
+
 # power over the workload's steady records, between the window marks that the bench prints
 [power]
 from_ns = "power_from_ns"

@@ -10,34 +10,54 @@ SG13G2 at 115 MHz with 15 SRAMs, built by OpenROAD-flow-scripts and the project'
 hooks. Two revisions come from one tree: `base`, and `final`, which adds up/down-chirp
 pairing (define `BSP_FINAL`) in the same outline and pin placement.
 
-![Placed base revision](runs/img/base_place.png)
+![Routed base revision](runs/img/base_route.png)
 
-The placed base revision (run P3 in `runs/`): working banks (WB), record buffer (REC),
+The routed base revision (run R3 in `runs/`): working banks (WB), record buffer (REC),
 phasor (PH), correction (CORR) and twiddle (TW) SRAMs in four rows around two streets,
 the northeast keep-out for the chip's fuse bank, and the standard cells coloured by unit.
 
 ## Status
 
-**Not signed off.** The design is placed, not routed: no clock tree, routing, GDS or
-whole `signoff run` exists yet, so every layout, timing-with-parasitics and deck check
-is open and listed in `signoff/pending`. The RTL is not frozen. Figures below come from
-commit `0c71608` (RTL, flow and constraints) unless a row says otherwise; the bench and mutant figures come from `e769834`, which adds test cases only.
+**Not signed off.** Both revisions are routed to GDS and have had whole `signoff run`s
+(run R3, RTL and flow at `4a9e998`). DRC is clean and LVS matches in both, and setup is
+met at every corner. What is open, each item with its figure in `signoff/pending`:
 
-| target (specification) | measured | run |
-|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | placed base: WNS +0.03 ns, TNS 0; placed final: WNS +0.03 ns, TNS 0 (ideal clocks, no tree yet) | P3, P4 |
-| hold 50 ps | not judged yet: needs the clock tree | open |
-| AXI clock 57.5 MHz, generated from clk; scan shift 25 MHz | constraints pass `signoff run --early` in both modes | P3 (early run) |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | constraints pass `--early`; placed slack: input ports +3.6 ns, output ports +6.7 ns | P3 |
-| record time 9,216 cycles | engine 8,818 cycles (8,878 with ten refusals a first stage); bench `record_cycles` 8,848 | schedule model, B2 |
-| latency at most record time + 768 | bench `latency_cycles` 8,905 (57 over `record_cycles`) | B2 |
-| outline 1.6:1 with the northeast keep-out (one fifth by one quarter) | 2,427 x 1,517 um, keep-out 486 x 379 um, empty of cells, rows, pins and supply | P3, floorplan check |
-| utilization 51% (base, routed), near 55% (final) | placed base 42.2%, placed final 44.2%; routed figures open | P3, P4 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | flow settings and floorplan check pass | P3 |
-| static IR drop 3% per rail | not measured yet | open |
-| about 30,000 placed instances (base), 32,500 (final) | placed base 60,079, placed final 62,658 (7,970 and 8,290 of them tie cells); the plan's size figure is corrected to these | P3, P4 |
-| self-checking bench on the RTL, mutants, coverage 90% | nine runs pass on both revisions; mutants 27 and 29 of 30 (bar 26), 18 of 20 in control logic (bar 14); lines 99.86%, branches 99.80% (coverage not in CI yet) | B2 |
-| full scan, eight chains, clock gating | scan flops in every register; eight chains stitched, 0-6 on clk, 7 on aclk (127 flops) | P3 |
+- hold at the `clk`/`aclk` crossing and on some scan inputs, -0.20 ns at the fast corner
+  (51 endpoints in the base, 79 in the final), because `aclk` arrives 0.12 to 0.17 ns
+  (fast) and 0.39 to 0.42 ns (slow) after `clk` at the crossing registers once routed;
+- a few pins over the slew or capacitance limit (6 and 1 in the base, 2 and 1 in the final);
+- utilization: the timing margins of R3 took the routed base to 53.4% and the final to
+  56.4%, against 51% and about 55%, so the outline must grow before it is fixed;
+- the SRAM BIST clock pins were clocked by the flow (equivalence); fixed at `cb5fb20`,
+  whose run (R4) had not been signed off when these figures were taken;
+- the RTL-to-netlist register comparison (`rtl`) leaves registers of the peak unit unproved.
+
+The RTL is frozen at `0c71608`: no RTL change has been made since, and none of the runs
+called for one. From here on an RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit. The outline that gives 51% for the routed base is
+open: with the 0.932 mm2 of R3 it needs 1.83 mm2 of free core, about a 2,340 x 1,460 um
+core, against 1.745 mm2 (2,316 x 1,436 um) now.
+
+Figures below come from run R3 at `4a9e998` unless a row says otherwise. Sign-off figures
+are the `signoff` command's.
+
+| target (specification) | base | final | run |
+|---|---|---|---|
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup met at every corner | setup met at every corner | R3 |
+| hold 50 ps | -0.201 ns at the fast corner, 51 endpoints | -0.198 ns, 79 endpoints | R3 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk 0.418 ns (slow) and 0.169 ns (fast) after clk at the crossing registers (open) | 0.385 and 0.115 ns | R3, `make clock-report` |
+| scan shift 25 MHz | timed in the shift mode; shift simulation passes on all eight chains | shift simulation passes | R3 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met in sign-off's port checks | met | R3 |
+| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | R3 (bench) |
+| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | R3 (bench) |
+| outline 1.6:1 with the northeast keep-out | 2,336 x 1,460 um die, keep-out 468 x 368 um, empty | same outline and pins | R3, `make check-routed` |
+| utilization 51% (base), near 55% (final) | 53.4% routed (miss) | 56.4% routed (miss) | R3, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R3 |
+| static IR drop 3% per rail | 0.27% (3.2 mV), within the block's 1.5% share | 0.45% (5.4 mV) | R3 |
+| DRC and LVS | clean, matched | clean, matched | R3 |
+| about 30,000 placed instances (base), 32,500 (final) | 58,733 placed cells; the size is corrected in the plan | 61,644 placed cells | R3 |
+| self-checking bench, mutants, coverage 90% | nine runs pass on RTL and netlist; mutants 27 of 30; lines 99.86%, branches 99.80% (in CI) | nine runs pass; mutants 29 of 30 | R3 |
+| full scan, eight chains, clock gating | 5,934 scan flops in eight chains; shift and four-state simulations pass | 6,270 scan flops | R3 |
 
 ## Layout of the repository
 
@@ -57,6 +77,7 @@ commit `0c71608` (RTL, flow and constraints) unless a row says otherwise; the be
 ## Tools
 
 The project needs the tools of this machine image: Yosys with `read_slang`, Verilator 5,
+Icarus Verilog 13,
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3 with NumPy and
 pytest, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the
 project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
@@ -68,15 +89,29 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's tests, the schedule model (and its planted bad map, which
-must fail), and `signoff run --only lock,design,bench,mutants` on both revisions. CI
-(`.ci/run`) then places the base revision, runs `signoff run --early` on it and on the
-final revision's synthesized netlist, and holds the placed base to the floorplan and scan
-targets with `make check-floorplan`, which is also shown failing on a planted bad floorplan.
+must fail), and `signoff run --only lock,design,bench,mutants,coverage` on both
+revisions. CI (`.ci/run`) then places the base revision, runs `signoff run --early` on it
+and on the final revision's synthesized netlist, and holds the placed base to the
+floorplan and scan targets with `make check-floorplan`, which is also shown failing on a
+planted bad floorplan. A whole CI run took 853 s on this machine at `4a9e998`.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 
-    make REV=base synth | floorplan | place | cts | route | final
-    make REV=base units timing image check-floorplan
+    make REV=base synth | floorplan | place | cts | grt | route | final
+    make REV=base units timing image check-floorplan check-routed clock-report
 
-`make place` is about 15 to 20 minutes on 8 threads, and a whole CI run took 18 minutes on this machine (1,077 s at 3c5fade). Routing and the whole sign-off run
-are the next work (see `signoff/pending`).
+Checks of the routed design and the hand-off views:
+
+    make REV=final scan-shift scan-shift-bad     # shift through every chain at 25 MHz
+    make REV=final four-state four-state-bad     # no unknown control output after each reset
+    make REV=final views views-bad               # GDS, LEF, Liberty per corner, netlists, SPEF, SDC
+    make correlate-rc                            # fit flow/set_rc.tcl to the routed base's extraction
+
+Each `-bad` target plants a fault in a copy and expects its check to fail.
+
+`make signoff` rebuilds both revisions from a clean checkout to GDS and runs the
+project's own checks and `signoff run` on each, and then the block's IR share
+(`scripts/ir_share.py`, 1.5% of the 3%). It has not yet been run as one command: for R3
+its steps were run one by one, the two revisions side by side. On this machine placement
+takes about 5 minutes, global routing 6 to 8, detailed routing 30 to 45 at 5 to 7 threads
+and a whole `signoff run` about 25, most of it DRC.

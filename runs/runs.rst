@@ -252,5 +252,29 @@ standard-cell area without fill.
      - 0.984
      - 61,644
      - :doc:`r3_signoff`
+   * - R4
+     - cb5fb20
+     - base
+     - GDS, whole sign-off run
+     - +0.254
+     - 0.00
+     - -0.208
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.934
+     - 58,833
+     - :doc:`r4_signoff`
+   * - R4
+     - cb5fb20
+     - final
+     - GDS, whole sign-off run
+     - +0.157
+     - 0.00
+     - -0.210
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.976
+     - 61,183
+     - :doc:`r4_signoff`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

@@ -3,6 +3,7 @@
 # The tree builder hangs some registers straight on upper branches, whose wires run over 1 mm
 # (run R2: 20 clock pins over the 150 ps slew limit, up to 387 ps). Give each clock pin that lies
 # more than 150 um from its driver a buffer of its own beside it.
+source $::env(PROJECT_FLOW)/queries.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {150 * $dbu}]
@@ -11,12 +12,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  set driver [net_driver $net]
   if {$driver eq ""} {
     continue
   }

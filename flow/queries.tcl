@@ -48,6 +48,16 @@ proc expand_ports {ports} {
   return $names
 }
 
+# Find the cell pin that drives a net, or "" where a port or nothing drives it
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Follow a clock pin back through gates and buffers to its clock port
 proc clock_port_of {iterm} {
   set net [$iterm getNet]
@@ -57,15 +67,11 @@ proc clock_port_of {iterm} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
+    set output [net_driver $net]
+    if {$output eq ""} {
       return ""
     }
+    set driver [$output getInst]
     set next "NULL"
     foreach input [$driver getITerms] {
       if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {

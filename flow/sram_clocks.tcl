@@ -22,7 +22,6 @@ foreach macro [get_cells -hierarchical *u_macro] {
   set neighbours [clock_pins_on [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] clk]
   set target [expr {[lindex [arrival_spread $neighbours arrival_max_rise] 0] - $sram_lead}]
 
-  # Climb the tree from the macro's clock net to the first net driven early enough
   # Take the port clocks only: the BIST clocks are CLOCK pins too, but stay tied off
   set clock_iterms {}
   foreach iterm [$inst getITerms] {
@@ -30,14 +29,11 @@ foreach macro [get_cells -hierarchical *u_macro] {
       lappend clock_iterms $iterm
     }
   }
+
+  # Climb the tree from the macro's clock net to the first net driven early enough
   set net [[lindex $clock_iterms 0] getNet]
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       break
     }

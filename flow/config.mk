@@ -40,14 +40,13 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Floorplan: the outline is 1.6:1, wide east-west, and follows from the core height alone.
-# The height gives 51% utilization with the base netlist. After the clock tree the base holds
-# 0.941 mm2 of cells; tie sharing takes about 0.044 mm2 off and routing adds about 0.5%, so the
-# routed base needs 0.902 / 0.51 = 1.768 mm2 of free core. With the SRAMs' 1.419 mm2 and the
-# keep-out taking 4.85% of the core, the core is 3.350 mm2, which is 2,321 x 1,443 um.
+# The height gives 51% utilization with the base netlist. The routed base holds 0.934 mm2 of cells
+# (run R4), so it needs 0.934 / 0.51 = 1.831 mm2 of free core. With the SRAMs' 1.419 mm2 and the
+# keep-out taking 4.89% of the core, the core is 3.418 mm2, which is 2,346 x 1,459 um.
 # The core height is rounded down to whole rows (3.78 um) and the width to whole sites (0.48 um).
 # The floorplan then snaps the core's corner to rows counted from the die's origin, which keeps the
 # cells on the 0.48 by 0.42 um tracks.
-export CORE_HEIGHT = 1443
+export CORE_HEIGHT = 1460
 export CORE_MARGIN = 10.08
 OUTLINE := $(shell awk -v height=$(CORE_HEIGHT) -v margin=$(CORE_MARGIN) 'BEGIN { \
 	core_height = int(height / 3.78) * 3.78; \
@@ -81,6 +80,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# No non-default rule on the upper tree levels. Placement and global-route estimates can't see the
+# rule's double width and spacing, so they put the 1.85 mm clk input wire 0.35 ns slower than
+# extraction did, and aclk was balanced that much late at the crossing registers (run R4).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 # Repair margins. The routed base missed setup by 0.86 ns at sign-off where global routing showed

@@ -31,7 +31,7 @@ test: build
 	signoff run signoff/bsp_base.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	signoff run signoff/bsp_final.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 
-.PHONY: all build synth floorplan place cts grt route final units timing clock-report check-floorplan check-floorplan-bad image clean
+.PHONY: all build synth floorplan place cts grt route final eco units timing clock-report check-floorplan check-floorplan-bad image clean
 
 all: final
 
@@ -60,6 +60,20 @@ route: build
 
 final: build
 	$(ORFS) finish
+
+# Repair the finished layout on its extracted parasitics into the variant REV_eco, then write its
+# final database, netlist, parasitics and GDS there
+ECO_VARIANT := $(REV)_eco
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/katahdin_bsp/$(ECO_VARIANT)
+ECO_REPORTS := $(BUILD)/reports/ihp-sg13g2/katahdin_bsp/$(ECO_VARIANT)
+ORFS_ECO := $(subst FLOW_VARIANT=$(REV),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+
+eco: build
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco \
+		ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS))
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # Run any other target of the stock flow, for example orfs-clean_place to restart from placement
 orfs-%: build
@@ -91,10 +105,11 @@ check-floorplan-bad:
 timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
-# Report insertion delay, skew, the clk/aclk balance, port registers and SRAM clocks at one stage
+# Report insertion delay, skew, the clk/aclk balance, port registers and SRAM clocks at one stage,
+# the finished layout after its ECO for 6_final
 CLOCK_STAGE ?= 4_cts
 clock-report:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock CLOCK_STAGE=$(CLOCK_STAGE)
+	$(if $(filter 6_final,$(CLOCK_STAGE)),$(ORFS_ECO),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock CLOCK_STAGE=$(CLOCK_STAGE)
 
 # Draw the placed design, or the database that ODB names, as build/REV/layout.png
 IMAGE_ODB = $(or $(ODB),$(RESULTS)/3_place.odb)
@@ -112,7 +127,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Simulate the final netlist in four states through each reset
-FOUR_STATE_NETLIST ?= $(RESULTS)/6_final.v
+FOUR_STATE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 .PHONY: four-state four-state-bad
 
@@ -129,7 +144,7 @@ four-state-bad: build
 
 # Write the hand-off views of the finished layout, or of the database that ODB names, into build/REV/views
 VIEWS := $(BUILD)/views
-VIEWS_SCRIPT = REV=$(REV) ODB=$(or $(ODB),$(RESULTS)/6_final.odb) scripts/views.sh
+VIEWS_SCRIPT = REV=$(REV) ODB=$(or $(ODB),$(ECO_RESULTS)/6_final.odb) scripts/views.sh
 
 .PHONY: views views-bad
 
@@ -156,7 +171,7 @@ views-bad:
 	@echo "The views check found every planted fault"
 
 # Shift through every scan chain of the routed final netlist
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
 SCAN_WORK ?= $(BUILD)/scan_shift
 
 .PHONY: scan-shift scan-shift-bad
@@ -175,7 +190,7 @@ scan-shift-bad: build
 
 # Hold the routed design to the floorplan and scan targets, utilization at its routed window
 check-routed:
-	ODB=$(RESULTS)/6_final.odb STAGE=routed $(CHECK)
+	ODB=$(ECO_RESULTS)/6_final.odb STAGE=routed $(CHECK)
 
 # Build both revisions to GDS from this checkout, then run the sign-off command and the
 # project's own checks on each. It takes hours and runs outside CI.
@@ -184,7 +199,7 @@ check-routed:
 signoff: signoff-base signoff-final
 
 signoff-%:
-	$(MAKE) REV=$* final
+	$(MAKE) REV=$* final eco
 	$(MAKE) REV=$* check-routed
 	$(MAKE) REV=$* clock-report CLOCK_STAGE=6_final
 	$(MAKE) REV=$* scan-shift scan-shift-bad

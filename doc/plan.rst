@@ -467,6 +467,11 @@ before timing repair:
   that exchange data with ``clk`` equals the mean ``clk`` arrival at theirs, at the slow
   corner. The ``aclk`` tree alone is three buffers deep, against about twelve for ``clk``.
 
+The upper tree levels get no non-default rule. Placement and global-route estimates
+can't see a rule's double width and spacing, and with it they put the 1.85 mm ``clk``
+input wire 0.35 ns slower than extraction did, which left ``aclk`` that much late at the
+crossing once routed.
+
 Port budgets count from each clock's mean arrival at its registers. ``make clock-report``
 gives the insertion delay and spread of each clock, the balance at the crossing at both
 corners, the distance of the port registers from the mean and each SRAM's offset.
@@ -479,12 +484,12 @@ Utilization is the standard-cell area over the core less the macros and the keep
 The 15 macros take 9 x 0.0797 + 4 x 0.1507 + 2 x 0.0495 = 1.42 mm2. The plan's first
 estimate of 0.64 mm2 of standard cells gave an outline of about 2,160 x 1,350 um, which
 the first placement of the full RTL (0.86 mm2 of cells) refused at 67% placed
-utilization. The outline is therefore set from the base after the clock tree, which held
-0.941 mm2 of cells on a trial outline. Tie sharing takes about 0.044 mm2 off and routing
-adds about 0.5%, so the routed base needs 0.902 / 0.51 = 1.77 mm2 of free core. With the
-macros and a keep-out of 4.9% of the core, the core is 3.35 mm2, which at 1.6:1 gives
-``CORE_HEIGHT`` 1443. Rounded to whole rows and sites, the core is 2,316 x 1,436 um and
-the die 2,336 x 1,460 um, with a keep-out of 467 x 368 um. The free core is 1.745 mm2.
+utilization. The outline is therefore set from the routed base. The base routed on a
+trial outline held 0.934 mm2 of cells (run R4), so it needs 0.934 / 0.51 = 1.83 mm2 of
+free core. With the macros and a keep-out of 4.9% of the core, the core is 3.42 mm2,
+which at 1.6:1 gives ``CORE_HEIGHT`` 1460. Rounded to whole rows and sites, the core is
+2,346 x 1,459 um and the die 2,366 x 1,479 um, with a keep-out of 473 x 372 um. The free
+core is 1.829 mm2, and the base routed in it comes to 50.9% (run R5).
 Both revisions use this outline, fixed at RTL freeze.
 
 The macros stand in four rows with their pin edges facing a street, so the rows form
@@ -537,6 +542,22 @@ Unrotated and mirrored macros keep their Metal4 supply bars vertical, which the 
 needs. If the first synthesis gives a narrower outline, two tables move to rotated
 positions at the street ends, once the grid connection of a rotated macro has been
 proved. The utilization is never changed to make the floorplan fit.
+
+Repair after routing
+--------------------
+
+Estimates before routing miss the extracted layout by up to about 0.2 ns on single
+paths, which leaves a few hold, slew and capacitance misses at sign-off (run R5). The
+``eco`` step (``flow/eco.tcl``) therefore repairs the finished layout itself. It reads
+the final report's extracted parasitics, scaled to the slow and fast corners as the
+sign-off scales them. Each SRAM input over its slew limit gets a buffer beside the pin,
+and each driver over its capacitance limit a buffer beside it that takes its loads,
+because the resizer sees the new nets without wires and would call them mended. Then the
+resizer repairs slew and capacitance with a 10% margin and hold and setup with 0.05 ns.
+Only new and resized cells are legalized, and only the nets of changed cells are routed
+again, with antenna repair and new fill. The result is the variant ``REV_eco`` in the
+build folder, which holds the final database, netlist, parasitics and GDS that the
+sign-off and the hand-off views read.
 
 Power grid
 ----------

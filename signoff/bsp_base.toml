@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/base/results/ihp-sg13g2/katahdin_bsp/base/1_2_yosys.v"
-odb = "build/base/results/ihp-sg13g2/katahdin_bsp/base/6_final.odb"
-gds = "build/base/results/ihp-sg13g2/katahdin_bsp/base/6_final.gds"
+odb = "build/base/results/ihp-sg13g2/katahdin_bsp/base_eco/6_final.odb"
+gds = "build/base/results/ihp-sg13g2/katahdin_bsp/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"

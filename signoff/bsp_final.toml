@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/final/results/ihp-sg13g2/katahdin_bsp/final/1_2_yosys.v"
-odb = "build/final/results/ihp-sg13g2/katahdin_bsp/final/6_final.odb"
-gds = "build/final/results/ihp-sg13g2/katahdin_bsp/final/6_final.gds"
+odb = "build/final/results/ihp-sg13g2/katahdin_bsp/final_eco/6_final.odb"
+gds = "build/final/results/ihp-sg13g2/katahdin_bsp/final_eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -12,7 +12,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # Read the final report's extracted parasitics, scaled to each corner as the sign-off does.
 # The design is not extracted again here: after an extraction in the same session the detailed
-# router stopped on the SRAM and port pins' access wires (DRT-1010, run R1).
+# router stopped on the SRAM and port pins' access wires (DRT-1010, runs R1 and R5).
 proc read_corners {spef} {
   set stream [open $spef]
   set text [read $stream]
@@ -38,6 +38,115 @@ proc report_eco {label} {
 
 read_corners $::env(RESULTS_DIR)/6_final.spef
 report_eco "routed design as read"
+
+# End each scan chain on a register near its clock's mean arrival
+# Chains end on their southernmost flop, wherever the tree puts its clock, and the last flop is a
+# port register, held to 0.5 ns from the mean. In the base, chain 0 ended 0.516 ns late behind a
+# long branch of the register tree (run R6). Move the flop of the chain's last 16 that is nearest
+# the mean to the end when the last one is more than 0.3 ns away.
+source $::env(PROJECT_FLOW)/queries.tcl
+
+proc is_scan_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+# Follow a net back through buffers to the flop or port that drives it
+proc scan_source {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_scan_buffer $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc clock_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+
+set rewired [dict create]
+foreach clock {clk aclk} {
+  set means($clock) [lindex [arrival_spread [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] arrival_max_rise] 0]
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+
+  # Collect the chain's last flops, the last one first, and the buffer pin that leads to the port
+  set out_pin ""
+  set net [$bterm getNet]
+  while {1} {
+    set inst [[net_driver $net] getInst]
+    if {![is_scan_buffer $inst]} {
+      break
+    }
+    set out_pin [$inst findITerm A]
+    set net [$out_pin getNet]
+  }
+  set tail [list $inst]
+  while {[llength $tail] < 16} {
+    set previous [scan_source [[[lindex $tail end] findITerm SCD] getNet]]
+    if {$previous eq "" || [$previous findITerm SCD] eq "NULL"} {
+      break
+    }
+    lappend tail $previous
+  }
+  set last [lindex $tail 0]
+  set mean $means([clock_port_of [$last findITerm CLK]])
+  if {abs([clock_arrival $last] - $mean) <= 0.3} {
+    continue
+  }
+  set best 0
+  for {set index 1} {$index < [llength $tail]} {incr index} {
+    if {abs([clock_arrival [lindex $tail $index]] - $mean) < abs([clock_arrival [lindex $tail $best]] - $mean)} {
+      set best $index
+    }
+  }
+  if {$best == 0 || abs([clock_arrival [lindex $tail $best]] - $mean) > 0.3} {
+    puts "ECO: [$bterm getName] ends on [$last getName], [format %+.3f [expr {[clock_arrival $last] - $mean}]] ns from the mean,\
+      with no flop within 0.3 ns near the end"
+    continue
+  }
+
+  # Take the chosen flop out of its place, feeding its successor from its own scan input, and put it last
+  set chosen [lindex $tail $best]
+  set successor [lindex $tail [expr {$best - 1}]]
+  set chosen_in [[$chosen findITerm SCD] getNet]
+  set chosen_out [[$chosen findITerm Q] getNet]
+  set last_out [[$last findITerm Q] getNet]
+  set successor_in [[$successor findITerm SCD] getNet]
+  [$successor findITerm SCD] disconnect
+  [$successor findITerm SCD] connect $chosen_in
+  [$chosen findITerm SCD] disconnect
+  [$chosen findITerm SCD] connect $last_out
+  $out_pin disconnect
+  $out_pin connect $chosen_out
+  foreach net [list $chosen_in $chosen_out $last_out $successor_in] {
+    dict set rewired [$net getName] $net
+  }
+
+  # Remove the hold buffers that fed the successor and now feed nothing
+  set net $successor_in
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![is_scan_buffer $inst]} {
+      break
+    }
+    set upper [[$inst findITerm A] getNet]
+    dict unset rewired [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+  puts "ECO: [$bterm getName] ends on [$chosen getName], [format %+.3f [expr {[clock_arrival $chosen] - $mean}]] ns\
+    from the mean, where [$last getName] was [format %+.3f [expr {[clock_arrival $last] - $mean}]] ns"
+}
 
 # Note each cell's master and place
 set before [dict create]
@@ -137,6 +246,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net [dict values $rewired] {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {

@@ -32,8 +32,9 @@ Plan review
        keep-out. The outline estimate became about 2,160 x 1,350 um, with four macro rows
        around two streets.
      - the floorplan check (``make check-floorplan``) in CI; runs P3 and P4 (placed
-       42.2% and 44.2% in one outline); the routed base at 51% and the final revision
-       near 55% (planned)
+       42.2% and 44.2% in one outline); run R7: the routed base at 50.9% and the final
+       revision at 53.3% in the base's outline (``make check-routed``), the final below
+       55% because its logic adds 4.7% of cell area, not 8%
    * - R2
      - A synchronous reset never reaches flops behind a closed clock gate. With the
        register file's gate closed, 16 cycles of ``rst_n`` low leave ENABLE and THRESHOLD
@@ -96,8 +97,10 @@ Plan review
      - medium
      - SRAM clock pins are taken from the tree about 0.8 ns early. Where that is not
        done, the delay cells are counted in the size and area figures.
-     - clock-tree run (hold at the SRAM pins, both corners) (planned); placed hold is
-       -0.68 ns on SRAM inputs with ideal clocks (run P3)
+     - placed hold is -0.68 ns on SRAM inputs with ideal clocks (run P3); clock-tree
+       run C1; ``make clock-report`` on the routed layouts of run R7: the SRAM clocks come
+       0.73 to 1.11 ns ahead of their registers at the slow corner, and hold at the SRAM
+       inputs is met at both corners
    * - R10
      - The first stage of each transform had no source for its shift. A quiet segment
        followed by a full-scale one overflows (2.83 x 23,170 > 32,767), and the range

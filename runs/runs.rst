@@ -276,5 +276,77 @@ standard-cell area without fill.
      - 0.976
      - 61,183
      - :doc:`r4_signoff`
+   * - R5
+     - 850533b, ECO step of 7dc3578 without the hand repairs
+     - base
+     - GDS and routed ECO, whole sign-off run, 51% outline
+     - +0.101
+     - 0.00
+     - +0.019
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.931
+     - 58,663
+     - :doc:`r5_outline_and_eco`
+   * - R5
+     - 850533b, ECO step of 7dc3578 without the hand repairs
+     - final
+     - GDS and routed ECO, whole sign-off run
+     - +0.259
+     - 0.00
+     - +0.008
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.974
+     - 60,985
+     - :doc:`r5_outline_and_eco`
+   * - R6
+     - 7dc3578
+     - base
+     - routed ECO of R5's layout, whole sign-off run
+     - +0.101
+     - 0.00
+     - +0.019
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.931
+     - 58,667
+     - :doc:`r5_outline_and_eco`
+   * - R6
+     - 7dc3578
+     - final
+     - routed ECO of R5's layout, whole sign-off run
+     - +0.261
+     - 0.00
+     - +0.008
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.974
+     - 60,987
+     - :doc:`r5_outline_and_eco`
+   * - R7
+     - 360588d
+     - base
+     - routed ECO with chain ends moved, whole sign-off run
+     - +0.101
+     - 0.00
+     - +0.020
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.931
+     - 58,666
+     - :doc:`r5_outline_and_eco`
+   * - R7
+     - 360588d
+     - final
+     - routed ECO with chain ends moved, whole sign-off run
+     - +0.259
+     - 0.00
+     - +0.009
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.974
+     - 60,987
+     - :doc:`r5_outline_and_eco`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

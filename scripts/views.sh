@@ -20,7 +20,7 @@ fi
 
 # Inputs and outputs
 design=katahdin_bsp
-results=build/$REV/results/ihp-sg13g2/$design/$REV
+results=build/$REV/results/ihp-sg13g2/$design/${REV}_eco
 ODB=${ODB:-$results/6_final.odb}
 GDS=${GDS:-${ODB%.odb}.gds}
 if [ -z "${SPEF+set}" ] && [ -f "${ODB%.odb}.spef" ]; then

@@ -12,51 +12,56 @@ pairing (define `BSP_FINAL`) in the same outline and pin placement.
 
 ![Routed base revision](runs/img/base_route.png)
 
-The routed base revision (run R4 in `runs/`): working banks (WB), record buffer (REC),
+The routed base revision (run R7 in `runs/`): working banks (WB), record buffer (REC),
 phasor (PH), correction (CORR) and twiddle (TW) SRAMs in four rows around two streets,
 the northeast keep-out for the chip's fuse bank, and the standard cells coloured by unit.
 
 ## Status
 
-**Not signed off.** Both revisions are routed to GDS and have had whole `signoff run`s
-(run R4, RTL and flow at `cb5fb20`). DRC is clean, LVS matches, equivalence between the
-synthesized and routed netlists holds, and setup is met at every corner in both. What is
-open, each item with its figure in `signoff/pending`:
+**Not signed off.** Both revisions are routed to GDS in the 51% outline, repaired by the
+routed ECO step and taken through whole `signoff run`s (run R7, flow at `360588d`). Setup
+and hold are met at every corner in both modes, DRC is clean, LVS matches, equivalence
+between the synthesized and routed netlists holds, and slew, capacitance, fanout, antenna,
+clock and IR checks pass. What is open, each item with its figure in `signoff/pending`:
 
-- hold at the `clk`/`aclk` crossing, about -0.21 ns at the fast corner (90 endpoints in
-  the base, 67 in the final), because `aclk` arrives 0.15 to 0.17 ns (fast) and 0.43 to
-  0.45 ns (slow) after `clk` at the crossing registers once routed;
-- a few pins over the slew or capacitance limit (10 in the base, 4 in the final), and one
-  net over the antenna ratio in the final;
-- the RTL-to-netlist register comparison (`rtl`) leaves registers of the peak unit unproved;
-- utilization: the timing margins took the routed base to 53.5% against 51%; the final is
-  at 55.9%.
+- the RTL-to-netlist register comparison (`rtl`) in both revisions: the synthesized
+  netlist names the peak unit's unpacked array `entry [8]` as two 256-bit words, so the
+  command pairs those registers with the wrong RTL bits;
+- the final revision's routed utilization, 53.3% against near 55%: its pairing unit adds
+  4.7% of cell area to the base, not the 8% that the specification expects, and the
+  outline is fixed by the base at 50.9%.
 
-The RTL is frozen at `0c71608`: no RTL change has been made since, and none of the runs
-called for one. From here on an RTL change needs a reason from a report, a review finding
+One item passes by a thin margin and is listed as a weakness: in the base, scan chain 0
+starts on `u_engine/u_xbar/bank_write_data[4]`, whose clock arrives 0.495 ns after the
+mean at the slow corner against the 0.5 ns that port registers are held to. The ECO step
+moves chain ends to registers near the mean, not chain starts.
+
+The RTL is frozen at `0c71608`: no RTL change has been made since. The register
+comparison may call for one, since its cause is the synthesized names of one unpacked
+array. From here on an RTL change needs a reason from a report, a review finding
 or a failing test, named in its commit. The outline that gives 51% for the routed base is
-open: with the 0.934 mm2 of R4 it needs 1.83 mm2 of free core, about a 2,340 x 1,460 um
-core, against 1.745 mm2 (2,316 x 1,436 um) now.
+fixed: a 2,346 x 1,459 um core in a 2,366 x 1,479 um die (`CORE_HEIGHT` 1460 in
+`flow/config.mk`), where the routed base comes to 50.9%.
 
-Figures below come from run R4 at `cb5fb20`. Sign-off figures are the `signoff` command's.
+Figures below come from run R7 at `360588d`. Sign-off figures are the `signoff` command's.
 
 | target (specification) | base | final | run |
 |---|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.254 ns, met at every corner | +0.157 ns, met at every corner | R4 |
-| hold 50 ps | -0.208 ns at the fast corner, 90 endpoints (open) | -0.210 ns, 67 endpoints (open) | R4 |
-| AXI clock 57.5 MHz, generated from clk, synchronous | aclk 0.426 ns (slow) and 0.171 ns (fast) after clk at the crossing registers (open) | 0.450 and 0.150 ns | R4, `make clock-report` |
-| scan shift 25 MHz | shift-mode setup met, hold open as above; the shift simulation passes on all eight chains | same | R4 |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | setup met on every port path; port registers within the skew limit | same | R4 |
-| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | R4 (bench) |
-| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | R4 (bench) |
-| outline 1.6:1 with the northeast keep-out | 2,336 x 1,460 um die, keep-out 468 x 368 um, empty | same outline and pins | R4, `make check-routed` |
-| utilization 51% (base), near 55% (final) | 53.5% routed (miss) | 55.9% routed | R4, `make check-routed` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R4 |
-| static IR drop 3% per rail | 0.28% (3.4 mV), within the block's 1.5% share | 0.45% (5.4 mV) | R4 |
-| DRC and LVS | clean, matched | clean, matched | R4 |
-| about 30,000 placed instances (base), 32,500 (final) | 58,833 placed cells; the size is corrected in the plan | 61,183 | R4 |
-| self-checking bench, mutants, coverage 90% | nine runs pass on RTL and netlist; mutants 27 of 30; lines 99.86%, branches 99.80% (in CI) | nine runs pass; mutants 29 of 30 | R4 |
-| full scan, eight chains, clock gating | 5,934 scan flops in eight chains; shift and four-state simulations pass | 6,270 scan flops | R4 |
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.101 ns, met at every corner | +0.259 ns, met at every corner | R7 |
+| hold 50 ps | +0.020 ns at the fast corner, met | +0.009 ns, met | R7 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.349 ns (slow) and +0.091 ns (fast) after clk at the crossing registers | +0.178 and +0.007 ns | R7, `make clock-report` |
+| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | R7 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | setup and hold met on every port path; port registers within the skew limit, worst 0.495 ns against 0.5 ns | worst 0.379 ns | R7 |
+| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | R7 (bench) |
+| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | R7 (bench) |
+| outline 1.6:1 with the northeast keep-out | 2,366 x 1,479 um die, keep-out 473 x 372 um, empty | same outline and pins | R7, `make check-routed` |
+| utilization 51% (base), near 55% (final) | 50.9% routed | 53.3% routed (miss, see above) | R7, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R7 |
+| static IR drop 3% per rail | 0.25% (3.0 mV), within the block's 1.5% share | 0.28% (3.3 mV) | R7 |
+| DRC and LVS | clean, matched | clean, matched | R7 |
+| about 30,000 placed instances (base), 32,500 (final) | 58,666 placed cells; the size is corrected in the plan | 60,987 | R7 |
+| self-checking bench, mutants, coverage 90% | nine runs pass on RTL and netlist; mutants 27 of 30; lines 99.86%, branches 99.80% (in CI) | nine runs pass; mutants 29 of 30 | R7 |
+| full scan, eight chains, clock gating | 5,934 scan flops in eight chains; shift and four-state simulations pass | 6,270 scan flops | R7 |
 
 ## Layout of the repository
 
@@ -96,8 +101,13 @@ planted bad floorplan. A whole CI run took 940 s on this machine at `03460bd`.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 
-    make REV=base synth | floorplan | place | cts | grt | route | final
+    make REV=base synth | floorplan | place | cts | grt | route | final | eco
     make REV=base units timing image check-floorplan check-routed clock-report
+
+`make eco` repairs the finished layout on its extracted parasitics and writes the signed
+layout, netlist, parasitics and GDS into the variant `REV_eco` (for example
+`build/base/results/ihp-sg13g2/katahdin_bsp/base_eco`), which the sign-off
+configurations, the routed checks and the views read.
 
 Checks of the routed design and the hand-off views:
 
@@ -111,6 +121,6 @@ Each `-bad` target plants a fault in a copy and expects its check to fail.
 `make signoff` rebuilds both revisions from a clean checkout to GDS and runs the
 project's own checks and `signoff run` on each, and then the block's IR share
 (`scripts/ir_share.py`, 1.5% of the 3%). It has not yet been run as one command: for R3
-and R4 its steps were run one by one, the two revisions side by side. On this machine placement
-takes about 5 minutes, global routing 6 to 8, detailed routing 30 to 45 at 5 to 7 threads
-and a whole `signoff run` about 25, most of it DRC.
+to R7 its steps were run one by one, the two revisions side by side. On this machine placement
+takes about 5 minutes, global routing 6 to 8, detailed routing 30 to 45 at 5 to 7 threads,
+the ECO step about 20 and a whole `signoff run` about 25, most of it DRC.

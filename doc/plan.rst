@@ -455,8 +455,8 @@ Clock trees
 ~~~~~~~~~~~
 
 Both trees are built by the flow's tree builder with at most eight sinks a buffer, the
-kit's fanout limit, and ``sg13g2_buf_16`` throughout. Two steps of the project follow it,
-before timing repair:
+kit's fanout limit, and ``sg13g2_buf_16`` throughout. Three steps of the project follow
+it, before timing repair:
 
 - Each SRAM gets a buffer of its own beside its clock pins, fed from the tree net that
   arrives about 0.8 ns before the registers that feed the macro and take its data.

@@ -46,10 +46,6 @@ report_eco "routed design as read"
 # the mean to the end when the last one is more than 0.3 ns away.
 source $::env(PROJECT_FLOW)/queries.tcl
 
-proc is_scan_buffer {inst} {
-  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
-}
-
 # Follow a net back through buffers to the flop or port that drives it
 proc scan_source {net} {
   while {1} {
@@ -58,7 +54,7 @@ proc scan_source {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![is_scan_buffer $inst]} {
+    if {![is_buffer $inst]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
@@ -83,7 +79,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   while {1} {
     set inst [[net_driver $net] getInst]
-    if {![is_scan_buffer $inst]} {
+    if {![is_buffer $inst]} {
       break
     }
     set out_pin [$inst findITerm A]
@@ -135,7 +131,7 @@ foreach bterm [$block getBTerms] {
   set net $successor_in
   while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set inst [[lindex [$net getITerms] 0] getInst]
-    if {![is_scan_buffer $inst]} {
+    if {![is_buffer $inst]} {
       break
     }
     set upper [[$inst findITerm A] getNet]

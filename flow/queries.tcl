@@ -58,6 +58,11 @@ proc net_driver {net} {
   return ""
 }
 
+# Tell buffers and hold-repair delay cells, which scan chains and the scan enable may pass
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
 # Follow a clock pin back through gates and buffers to its clock port
 proc clock_port_of {iterm} {
   set net [$iterm getNet]

@@ -31,11 +31,6 @@ proc foreach_wire_shape {wire name script} {
   }
 }
 
-# Tell buffers and hold-repair delay cells, which the chains and the scan enable may pass
-proc is_buffer {inst} {
-  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
-}
-
 # Find the scan inputs and output ports that a net reaches, through buffers
 proc scan_loads {net} {
   set found {}

@@ -5,8 +5,9 @@ kit = "ihp-sg13g2"
 # planned about 30,000 placed instances; a ceiling at twice that
 cells = 60000
 
+# static drop on each rail: the block's share of the chip's 3%, since the chip grid's drop adds to it
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"
@@ -83,3 +84,8 @@ max = 9984
 figure = "latency_over_record_cycles"
 value = "bench_latency_cycles - bench_record_cycles"
 max = 768
+
+# outline fixed at RTL freeze: 51% utilization with the base netlist, die 2,366.40 x 1,479.24 um (1.6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 3500474

@@ -41,7 +41,9 @@ module bsp_peak_select (
   logic [63:0] weaker;
   logic [15:0] weaker_magnitude;
 
-  logic [63:0] entry [8];
+  // Packed, so that synthesis keeps one register per bit. As an unpacked array it was inferred as a
+  // memory and regrouped into two 256-bit words, and the registers no longer matched the RTL's names.
+  logic [7:0][63:0] entry;
   logic [63:0] entry_next [8];
   logic [63:0] entry_above [8];
   logic [63:0] entry_above_two [8];

@@ -190,7 +190,7 @@ scan-shift-bad: build
 
 # Hold the routed design to the floorplan and scan targets, utilization at its routed window
 check-routed:
-	ODB=$(ECO_RESULTS)/6_final.odb STAGE=routed $(CHECK)
+	ODB=$(ECO_RESULTS)/6_final.odb STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)/5_1_grt.log $(CHECK)
 
 # Build both revisions to GDS from this checkout, then run the sign-off command and the
 # project's own checks on each. It takes hours and runs outside CI. With make -j2 the two revisions

@@ -232,17 +232,17 @@ if {[$keepout dx] == 0} {
 set free_area [expr {[$core dx] * double([$core dy]) - $macro_area - $keepout_in_core}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 
-# Hold the routed design within 1 point of the target, since the outline is set in whole rows and sites.
+# Hold the routed base within 1 point of 51%, since the outline is set in whole rows and sites.
+# The final revision shares the base's outline, and the 8% growth that the specification expects
+# must fit in it, so the routed final may come to at most 56%.
 # A placed design has no clock tree, hold buffers or timing repairs yet, which add 15 to 20% of the area,
-# so it must lie between the target less that growth and 2 points, and the target itself.
-set target [expr {$::env(REV) eq "final" ? 55.0 : 51.0}]
+# so it must lie between the routed window's floor less that growth and 2 points, and its ceiling less 1 point.
+set low 50.0
+set high [expr {$::env(REV) eq "final" ? 56.0 : 52.0}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
-if {$stage eq "routed"} {
-  set low [expr {$target - 1.0}]
-  set high [expr {$target + 1.0}]
-} else {
-  set low [expr {$target / 1.2 - 2.0}]
-  set high $target
+if {$stage ne "routed"} {
+  set low [expr {$low / 1.2 - 2.0}]
+  set high [expr {$high - 1.0}]
 }
 report [expr {$utilization >= $low && $utilization <= $high}] utilization [format \
   "%.1f%% (cells %.0f um2 over %.0f um2 of core less %.0f um2 of SRAMs and %.0f um2 of keep-out), %s window %.1f to %.1f%%" \
@@ -388,6 +388,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr length
     lappend clocks [clock_port_of [$inst findITerm CLK]]
     set net [[$inst findITerm Q] getNet]
+# Check that global routing ended without overflow
+if {$stage eq "routed"} {
+  set overflow ""
+  if {[info exists ::env(GRT_LOG)] && [file exists $::env(GRT_LOG)]} {
+    set log [open $::env(GRT_LOG)]
+    while {[gets $log line] >= 0} {
+      regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)$} $line -> overflow
+    }
+    close $log
+  }
+  if {$overflow eq ""} {
+    report 0 overflow "no global-route congestion total in [expr {[info exists ::env(GRT_LOG)] ? $::env(GRT_LOG) : {GRT_LOG, which is not set}}]"
+  } else {
+    report [expr {$overflow == 0}] overflow "$overflow global-route overflow after the last iteration"
+  }
+}
+
   }
   set clocks [lsort -unique $clocks]
   set expected [expr {$chain == 7 ? "aclk" : "clk"}]

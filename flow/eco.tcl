@@ -39,11 +39,11 @@ proc report_eco {label} {
 read_corners $::env(RESULTS_DIR)/6_final.spef
 report_eco "routed design as read"
 
-# End each scan chain on a register near its clock's mean arrival
-# Chains end on their southernmost flop, wherever the tree puts its clock, and the last flop is a
-# port register, held to 0.5 ns from the mean. In the base, chain 0 ended 0.516 ns late behind a
-# long branch of the register tree (run R6). Move the flop of the chain's last 16 that is nearest
-# the mean to the end when the last one is more than 0.3 ns away.
+# Start and end each scan chain on a register near its clock's mean arrival
+# A chain's first and last flops are port registers, held to 0.5 ns from the mean, and stitching by
+# location puts them wherever the tree puts their clocks. In the base, chain 0 ended 0.516 ns late
+# (run R6) and started 0.495 ns late (run R7) behind a long branch of the register tree. When an end
+# flop is more than 0.3 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
 source $::env(PROJECT_FLOW)/queries.tcl
 
 # Follow a net back through buffers to the flop or port that drives it
@@ -65,69 +65,58 @@ proc clock_arrival {inst} {
   get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
 }
 
-set rewired [dict create]
-foreach clock {clk aclk} {
-  set means($clock) [lindex [arrival_spread [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] arrival_max_rise] 0]
+proc offset {inst} {
+  format %+.3f [expr {[clock_arrival $inst] - $::chain_mean}]
 }
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} {
-    continue
-  }
 
-  # Collect the chain's last flops, the last one first, and the buffer pin that leads to the port
-  set out_pin ""
+# List a chain's flops from scan_in to scan_out
+proc chain_flops {bterm} {
   set net [$bterm getNet]
   while {1} {
     set inst [[net_driver $net] getInst]
     if {![is_buffer $inst]} {
       break
     }
-    set out_pin [$inst findITerm A]
-    set net [$out_pin getNet]
+    set net [[$inst findITerm A] getNet]
   }
-  set tail [list $inst]
-  while {[llength $tail] < 16} {
-    set previous [scan_source [[[lindex $tail end] findITerm SCD] getNet]]
+  set flops [list $inst]
+  while {1} {
+    set previous [scan_source [[[lindex $flops 0] findITerm SCD] getNet]]
     if {$previous eq "" || [$previous findITerm SCD] eq "NULL"} {
-      break
+      return $flops
     }
-    lappend tail $previous
+    set flops [linsert $flops 0 $previous]
   }
-  set last [lindex $tail 0]
-  set mean $means([clock_port_of [$last findITerm CLK]])
-  if {abs([clock_arrival $last] - $mean) <= 0.3} {
-    continue
-  }
-  set best 0
-  for {set index 1} {$index < [llength $tail]} {incr index} {
-    if {abs([clock_arrival [lindex $tail $index]] - $mean) < abs([clock_arrival [lindex $tail $best]] - $mean)} {
-      set best $index
-    }
-  }
-  if {$best == 0 || abs([clock_arrival [lindex $tail $best]] - $mean) > 0.3} {
-    puts "ECO: [$bterm getName] ends on [$last getName], [format %+.3f [expr {[clock_arrival $last] - $mean}]] ns from the mean,\
-      with no flop within 0.3 ns near the end"
-    continue
-  }
+}
 
-  # Take the chosen flop out of its place, feeding its successor from its own scan input, and put it last
-  set chosen [lindex $tail $best]
-  set successor [lindex $tail [expr {$best - 1}]]
-  set chosen_in [[$chosen findITerm SCD] getNet]
-  set chosen_out [[$chosen findITerm Q] getNet]
-  set last_out [[$last findITerm Q] getNet]
+# Find the input pin on the last flop's output that leads to the port, or the port itself
+proc scan_port_pin {bterm} {
+  set pin bterm
+  set net [$bterm getNet]
+  while {1} {
+    set inst [[net_driver $net] getInst]
+    if {![is_buffer $inst]} {
+      return $pin
+    }
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+  }
+}
+
+# Move a pin to another net, and note both nets for routing
+proc rewire {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::rewired [$old getName] $old
+  dict set ::rewired [$net getName] $net
+}
+
+# Take a flop out of its chain, feeding its successor from the flop's own scan input, and remove
+# the hold buffers that fed the successor and now feed nothing
+proc cut_from_chain {chosen successor} {
   set successor_in [[$successor findITerm SCD] getNet]
-  [$successor findITerm SCD] disconnect
-  [$successor findITerm SCD] connect $chosen_in
-  [$chosen findITerm SCD] disconnect
-  [$chosen findITerm SCD] connect $last_out
-  $out_pin disconnect
-  $out_pin connect $chosen_out
-  foreach net [list $chosen_in $chosen_out $last_out $successor_in] {
-    dict set rewired [$net getName] $net
-  }
-
-  # Remove the hold buffers that fed the successor and now feed nothing
+  rewire [$successor findITerm SCD] [[$chosen findITerm SCD] getNet]
   set net $successor_in
   while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set inst [[lindex [$net getITerms] 0] getInst]
@@ -135,14 +124,92 @@ foreach bterm [$block getBTerms] {
       break
     }
     set upper [[$inst findITerm A] getNet]
-    dict unset rewired [$net getName]
+    dict unset ::rewired [$net getName]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+    dict set ::rewired [$upper getName] $upper
     set net $upper
   }
-  puts "ECO: [$bterm getName] ends on [$chosen getName], [format %+.3f [expr {[clock_arrival $chosen] - $mean}]] ns\
-    from the mean, where [$last getName] was [format %+.3f [expr {[clock_arrival $last] - $mean}]] ns"
 }
+
+# Choose the first candidate within 0.15 ns of the mean, since it is nearest the end and needs the
+# shortest scan wire, else the nearest within 0.3 ns. Give none when the end flop is near enough.
+proc nearest_flop {candidates} {
+  set distances {}
+  foreach flop $candidates {
+    lappend distances [expr {abs([clock_arrival $flop] - $::chain_mean)}]
+  }
+  if {[lindex $distances 0] <= 0.3} {
+    return -1
+  }
+  set best 0
+  for {set index 1} {$index < [llength $candidates]} {incr index} {
+    if {[lindex $distances $index] <= 0.15} {
+      return $index
+    }
+    if {[lindex $distances $index] < [lindex $distances $best]} {
+      set best $index
+    }
+  }
+  if {[lindex $distances $best] > 0.3} {
+    puts "ECO:   no flop within 0.3 ns of the mean among the [llength $candidates] at this end"
+    return -1
+  }
+  return $best
+}
+
+set ::rewired [dict create]
+foreach clock {clk aclk} {
+  set means($clock) [lindex [arrival_spread [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] arrival_max_rise] 0]
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set flops [chain_flops $bterm]
+  set count [llength $flops]
+  set ::chain_mean $means([clock_port_of [[lindex $flops 0] findITerm CLK]])
+  puts "ECO: [$bterm getName]: $count flops, first [[lindex $flops 0] getName] [offset [lindex $flops 0]] ns,\
+    last [[lindex $flops end] getName] [offset [lindex $flops end]] ns from the mean"
+
+  # Move the chosen flop to the end, after the last one, and drive the port's path from it
+  set last [lindex $flops end]
+  set best [nearest_flop [lreverse [lrange $flops end-63 end]]]
+  if {$best > 0} {
+    set chosen [lindex $flops [expr {$count - 1 - $best}]]
+    cut_from_chain $chosen [lindex $flops [expr {$count - $best}]]
+    set last_out [[$last findITerm Q] getNet]
+    set chosen_out [[$chosen findITerm Q] getNet]
+    rewire [$chosen findITerm SCD] $last_out
+    set port_pin [scan_port_pin $bterm]
+    if {$port_pin eq "bterm"} {
+      $bterm disconnect
+      $bterm connect $chosen_out
+      dict set ::rewired [$chosen_out getName] $chosen_out
+      dict set ::rewired [$last_out getName] $last_out
+    } else {
+      rewire $port_pin $chosen_out
+    }
+    puts "ECO:   ends on [$chosen getName] now, [offset $chosen] ns from the mean"
+    set flops [chain_flops $bterm]
+  }
+
+  # Move the chosen flop to the start, ahead of the first one
+  set first [lindex $flops 0]
+  set best [nearest_flop [lrange $flops 0 63]]
+  if {$best > 0} {
+    set chosen [lindex $flops $best]
+    cut_from_chain $chosen [lindex $flops [expr {$best + 1}]]
+    rewire [$chosen findITerm SCD] [[$first findITerm SCD] getNet]
+    rewire [$first findITerm SCD] [[$chosen findITerm Q] getNet]
+    puts "ECO:   starts on [$chosen getName] now, [offset $chosen] ns from the mean"
+    set flops [chain_flops $bterm]
+  }
+  if {[llength $flops] != $count} {
+    error "ECO: [$bterm getName] has [llength $flops] flops after the move, not $count"
+  }
+}
+set rewired $::rewired
 
 # Note each cell's master and place
 set before [dict create]

@@ -55,6 +55,8 @@ set groups {
   east_ports clk {pk_ready} {pk_valid pk_last pk_data*}
   axi_ports aclk {aresetn s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}
     {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}
+  scan_chains_clk clk {scan_in*} {scan_out*}
+  scan_chain_aclk aclk {scan_in*} {scan_out*}
 }
 foreach {group clock inputs outputs} $groups {
   set objects {}

@@ -99,6 +99,8 @@ check-floorplan-bad:
 	grep "FAIL: orientation: u_engine.u_bank0 " $(BUILD)/bad_floorplan.log
 	grep "FAIL: keep-out: [1-9][0-9]* cells inside" $(BUILD)/bad_floorplan.log
 	grep "FAIL: pins: .* astray pk_valid" $(BUILD)/bad_floorplan.log
+	grep "FAIL: supply: VDD: .* SRAMs u_phasor.u_table1" $(BUILD)/bad_floorplan.log
+	grep "FAIL: supply: VDD: u_phasor.u_table1 VDD! has [1-9][0-9]* of" $(BUILD)/bad_floorplan.log
 	@echo "The floorplan check found every planted fault"
 
 # Report the placed design's worst paths by class

@@ -211,6 +211,145 @@ dict for {path inst} $macros {
   report [expr {$open && $upright}] orientation "$path [$inst getOrient], pins [expr {$north ? "north" : "south"}], street in front $open"
 }
 
+# Check that every cell and rail reaches the grid of its net.
+# The tool's warnings name each unconnected shape, hundreds for one floating rail, so they are
+# silenced here and read back from its error file instead.
+puts "check: supply: tracing VDD and VSS"
+suppress_message PSM 38
+suppress_message PSM 39
+close [file tempfile errors_file]
+foreach net_name {VDD VSS} {
+  set connected [expr {![catch {check_power_grid -net $net_name -error_file $errors_file} result]}]
+  set cells {}
+  set shapes 0
+  if {[file exists $errors_file]} {
+    set errors [open $errors_file]
+    while {[gets $errors line] >= 0} {
+      if {[regexp {srcs: inst:(\S+)} $line -> name]} {
+        lappend cells $name
+      } elseif {[string match "violation type: Unconnected shape*" $line]} {
+        incr shapes
+      }
+    }
+    close $errors
+    file delete $errors_file
+  }
+
+  # Name the SRAMs, and the rows and span of the cells, that are off the grid
+  set srams {}
+  set rows {}
+  set row_cells {}
+  set west [$die xMax]
+  set east [$die xMin]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} {
+      dict for {path sram} $macros {
+        if {$sram eq $inst} {
+          lappend srams $path
+        }
+      }
+      continue
+    }
+    lappend row_cells $name
+    set box [$inst getBBox]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$box yMin] >= [$row_box yMin] && [$box yMax] <= [$row_box yMax] && [overlaps $box $row_box]} {
+        lappend rows [format "%s (y %.2f um)" [$row getName] [expr {[$row_box yMin] / $micron}]]
+      }
+    }
+  }
+  set rows [lsort -unique $rows]
+  if {$connected} {
+    report 1 supply "$net_name grid reaches every cell, rail and SRAM"
+  } else {
+    set message "$net_name: [llength $cells] cells and $shapes shapes off the grid ($result)"
+    if {[llength $srams]} {
+      append message ", SRAMs $srams"
+    }
+    if {[llength $row_cells]} {
+      set where [expr {[llength $rows] ? [join [lrange $rows 0 4] ", "] : "no row"}]
+      append message [format ", cells in %s from x %.2f to %.2f um, %s" $where \
+        [expr {$west / $micron}] [expr {$east / $micron}] [lrange $row_cells 0 4]]
+    }
+    report 0 supply $message
+  }
+}
+
+# Collect the Metal4 to Metal5 vias of each net
+set grid_vias [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal4"} {
+        dict lappend grid_vias $net_name $box
+      }
+    }
+  }
+}
+
+# Check that each SRAM supply pin is on its net and every Metal4 bar of it carries a via of that net
+set supply_faults 0
+dict for {path inst} $macros {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set local_vias($net_name) {}
+    foreach via [dict get $grid_vias $net_name] {
+      if {[overlaps $via $box]} {
+        lappend local_vias($net_name) $via
+      }
+    }
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    lappend pins $pin
+    set expected [expr {$pin eq "VSS!" ? "VSS" : "VDD"}]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      report 0 supply "$expected: $path $pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      incr supply_faults
+      continue
+    }
+    set bars 0
+    set open 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer bar
+      if {[$layer getName] ne "Metal4"} {
+        continue
+      }
+      incr bars
+      set touched 0
+      foreach via $local_vias($expected) {
+        if {[overlaps $via $bar]} {
+          set touched 1
+          break
+        }
+      }
+      if {!$touched} {
+        incr open
+      }
+    }
+    if {$bars == 0 || $open > 0} {
+      report 0 supply "$expected: $path $pin has $open of $bars Metal4 bars off the grid"
+      incr supply_faults
+    }
+  }
+  if {[lsort $pins] ne {VDD! VDDARRAY! VSS!}} {
+    report 0 supply "$path has supply pins {[lsort $pins]}, not VDD! VDDARRAY! VSS!"
+    incr supply_faults
+  }
+}
+if {$supply_faults == 0} {
+  report 1 supply "[dict size $macros] SRAMs with VDD!, VDDARRAY! and VSS! on their nets, every Metal4 bar under a grid via"
+}
+
 # Measure utilization: cells without fill or decap over the core less the SRAMs and the keep-out
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -248,6 +387,23 @@ report [expr {$utilization >= $low && $utilization <= $high}] utilization [forma
   "%.1f%% (cells %.0f um2 over %.0f um2 of core less %.0f um2 of SRAMs and %.0f um2 of keep-out), %s window %.1f to %.1f%%" \
   $utilization [expr {$cell_area / $micron / $micron}] [expr {[$core dx] * double([$core dy]) / $micron / $micron}] \
   [expr {$macro_area / $micron / $micron}] [expr {$keepout_in_core / $micron / $micron}] $stage $low $high]
+
+# Check that global routing ended without overflow
+if {$stage eq "routed"} {
+  set overflow ""
+  if {[info exists ::env(GRT_LOG)] && [file exists $::env(GRT_LOG)]} {
+    set log [open $::env(GRT_LOG)]
+    while {[gets $log line] >= 0} {
+      regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)$} $line -> overflow
+    }
+    close $log
+  }
+  if {$overflow eq ""} {
+    report 0 overflow "no global-route congestion total in [expr {[info exists ::env(GRT_LOG)] ? $::env(GRT_LOG) : {GRT_LOG, which is not set}}]"
+  } else {
+    report [expr {$overflow == 0}] overflow "$overflow global-route overflow after the last iteration"
+  }
+}
 
 # Check each port's edge and span against the pin order
 set order [open $::env(PIN_ORDER)]
@@ -388,23 +544,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     incr length
     lappend clocks [clock_port_of [$inst findITerm CLK]]
     set net [[$inst findITerm Q] getNet]
-# Check that global routing ended without overflow
-if {$stage eq "routed"} {
-  set overflow ""
-  if {[info exists ::env(GRT_LOG)] && [file exists $::env(GRT_LOG)]} {
-    set log [open $::env(GRT_LOG)]
-    while {[gets $log line] >= 0} {
-      regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ / +\d+ / +(\d+)$} $line -> overflow
-    }
-    close $log
-  }
-  if {$overflow eq ""} {
-    report 0 overflow "no global-route congestion total in [expr {[info exists ::env(GRT_LOG)] ? $::env(GRT_LOG) : {GRT_LOG, which is not set}}]"
-  } else {
-    report [expr {$overflow == 0}] overflow "$overflow global-route overflow after the last iteration"
-  }
-}
-
   }
   set clocks [lsort -unique $clocks]
   set expected [expr {$chain == 7 ? "aclk" : "clk"}]

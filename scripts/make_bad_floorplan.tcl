@@ -1,6 +1,6 @@
 # Floorplan with known faults
 
-# Plant three faults in a copy of the placed design, each of which the floorplan check must find
+# Plant four faults in a copy of the placed design, each of which the floorplan check must find
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -35,5 +35,33 @@ set x [expr {[$die xMax] / 2}]
 odb::dbBox_create $bpin [[ord::get_db_tech] findLayer Metal2] $x [expr {[$die yMax] - 1000}] [expr {$x + 200}] [$die yMax]
 $bpin setPlacementStatus PLACED
 puts "Fault: pk_valid moved to the north edge"
+
+# Cut the grid's vias onto one phasor table's VDD! bars, leaving its Metal5 straps in place
+set table [$block findInst u_phasor/u_table1/u_macro]
+set bars {}
+foreach geometry [[$table findITerm VDD!] getGeometries] {
+  lassign $geometry layer bar
+  if {[$layer getName] eq "Metal4"} {
+    lappend bars $bar
+  }
+}
+set vias {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "Metal4"} {
+      continue
+    }
+    foreach bar $bars {
+      if {[$box xMin] < [$bar xMax] && [$box xMax] > [$bar xMin] && [$box yMin] < [$bar yMax] && [$box yMax] > [$bar yMin]} {
+        lappend vias $box
+        break
+      }
+    }
+  }
+}
+foreach via $vias {
+  odb::dbSBox_destroy $via
+}
+puts "Fault: [llength $vias] Metal5 to Metal4 vias cut over the [llength $bars] VDD! bars of u_phasor.u_table1"
 
 write_db $::env(BAD_ODB)

@@ -10,22 +10,6 @@ set block [ord::get_db_block]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
-# Read the final report's extracted parasitics, scaled to each corner as the sign-off does.
-# The design is not extracted again here: after an extraction in the same session the detailed
-# router stopped on the SRAM and port pins' access wires (DRT-1010, runs R1 and R5).
-proc read_corners {spef} {
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(ECO_RESULTS)/6_2_eco_$corner.spef
-    set stream [open $scaled w]
-    puts -nonewline $stream [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $stream
-    read_spef -corner $corner $scaled
-  }
-}
-
 proc report_eco {label} {
   puts "ECO: $label"
   foreach corner {slow fast} {
@@ -36,7 +20,11 @@ proc report_eco {label} {
   puts "ECO:   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-read_corners $::env(RESULTS_DIR)/6_final.spef
+# Read the final report's extracted parasitics, scaled to each corner as the sign-off does.
+# The design is not extracted again here: after an extraction in the same session the detailed
+# router stopped on the SRAM and port pins' access wires (DRT-1010, runs R1 and R5).
+source $::env(PROJECT_FLOW)/queries.tcl
+read_corner_spef $::env(RESULTS_DIR)/6_final.spef $::env(ECO_RESULTS)/6_2_eco
 report_eco "routed design as read"
 
 # Start and end each scan chain on a register near its clock's mean arrival
@@ -44,7 +32,6 @@ report_eco "routed design as read"
 # location puts them wherever the tree puts their clocks. In the base, chain 0 ended 0.516 ns late
 # (run R6) and started 0.495 ns late (run R7) behind a long branch of the register tree. When an end
 # flop is more than 0.3 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
-source $::env(PROJECT_FLOW)/queries.tcl
 
 # Follow a net back through buffers to the flop or port that drives it
 proc scan_source {net} {
@@ -211,6 +198,84 @@ foreach bterm [$block getBTerms] {
 }
 set rewired $::rewired
 
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Trim the AXI clock's balance on the extracted layout
+# The balance after the clock tree works on placement estimates, which put the 2 mm wire from the
+# clk pin to the tree's root about 0.15 ns slower than extraction does, so aclk came 0.25 ns late
+# at the crossing registers in the routed base (run R7). Take buffers off the end of the balance
+# chain, or add them at its start, by the count that brings the slow and fast gaps nearest zero.
+set axi_net [[$block findBTerm aclk] getNet]
+set balance {}
+set net $axi_net
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[string match aclk_balance_* [[$iterm getInst] getName]] && [$iterm getIoType] eq "INPUT"} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend balance $next
+  set net [[$next findITerm X] getNet]
+}
+set crossing [crossing_clock_pins]
+lassign [crossing_gaps $crossing] slow_gap fast_gap
+puts [format "ECO: %d aclk balance buffers, clk minus aclk at the crossing %+.3f ns slow, %+.3f ns fast" \
+  [llength $balance] $slow_gap $fast_gap]
+if {[llength $balance] < 2} {
+  error "ECO: no aclk balance chain to trim"
+}
+
+# Take each buffer's delay from the chain, at each corner
+set chain_in [get_pins [[lindex $balance 0] getName]/A]
+set chain_out [get_pins [[lindex $balance end] getName]/X]
+set slow_step [expr {([get_property $chain_out arrival_max_rise] - [get_property $chain_in arrival_max_rise]) / [llength $balance]}]
+set fast_step [expr {([get_property $chain_out arrival_min_rise] - [get_property $chain_in arrival_min_rise]) / [llength $balance]}]
+set best 0
+set best_miss [expr {max(abs($slow_gap), abs($fast_gap))}]
+for {set count [expr {1 - [llength $balance]}]} {$count <= 8} {incr count} {
+  set miss [expr {max(abs($slow_gap - $count * $slow_step), abs($fast_gap - $count * $fast_step))}]
+  if {$miss < $best_miss} {
+    set best $count
+    set best_miss $miss
+  }
+}
+puts [format "ECO: %+d aclk balance buffers of %.3f ns slow and %.3f ns fast each, for %+.3f and %+.3f ns" \
+  $best $slow_step $fast_step [expr {$slow_gap - $best * $slow_step}] [expr {$fast_gap - $best * $fast_step}]]
+
+# Remove a buffer by moving its loads onto its input net
+for {set index 0} {$index < -$best} {incr index} {
+  set buffer [lindex $balance end-$index]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  dict set rewired [$input_net getName] $input_net
+  dict unset rewired [$output_net getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+# Add buffers between the aclk pin and the chain, beside its first buffer
+set location [pin_location [get_pins [[lindex $balance 0] getName]/A]]
+for {set index 0} {$index < $best} {incr index} {
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$axi_net getName]] -location $location \
+    -buffer_name aclk_trim_$index -net_name aclk_trim_$index
+}
+lassign [crossing_gaps $crossing] slow_gap fast_gap
+puts [format "ECO: clk minus aclk at the crossing now %+.3f ns slow, %+.3f ns fast, on the changed nets' old wires" \
+  $slow_gap $fast_gap]
+
 # Note each cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -247,10 +312,6 @@ set violators [electrical_violators $::env(ECO_REPORTS)/6_2_eco_electrical.rpt]
 # Repair them by hand where the resizer's estimate of the new nets, which have no extracted wires,
 # would call them mended. An SRAM input over its slew limit gets a buffer beside it, and a driver
 # over its capacitance limit a buffer beside it that takes its loads.
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 set index 0
 foreach name [dict get $violators slew] {
   set pin [get_pins $name]

@@ -155,3 +155,30 @@ proc arrival_spread {pins property} {
   }
   return [list [expr {$sum / $count}] $least $largest $count]
 }
+
+# Core clock's mean arrival less the AXI clock's at the crossing registers, late at the slow corner
+# and early at the fast corner
+proc crossing_gaps {crossing} {
+  set gaps {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set core_mean [lindex [arrival_spread [dict get $crossing clk] $property] 0]
+    set axi_mean [lindex [arrival_spread [dict get $crossing aclk] $property] 0]
+    lappend gaps [expr {$core_mean - $axi_mean}]
+  }
+  return $gaps
+}
+
+# Read extracted parasitics scaled to each corner as the sign-off scales them, through copies
+# named from a prefix
+proc read_corner_spef {spef prefix} {
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled ${prefix}_$corner.spef
+    set stream [open $scaled w]
+    puts -nonewline $stream [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $stream
+    read_spef -corner $corner $scaled
+  }
+}

@@ -5,11 +5,11 @@ source $::env(PROJECT_FLOW)/queries.tcl
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "4_cts"}]
 load_design $stage.odb $stage.sdc
 
-# Use extracted parasitics where the stage has them
+# Use extracted parasitics where the stage has them, scaled to each corner as the sign-off does
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-  read_spef $spef
-  puts "Clock: parasitics from $spef"
+  read_corner_spef $spef $::env(RESULTS_DIR)/${stage}_clock
+  puts "Clock: parasitics from $spef, capacitance times 1.12 at the slow corner and 0.88 at the fast corner"
 } elseif {$stage eq "4_cts"} {
   estimate_parasitics -placement
   puts "Clock: parasitics estimated from placement"

@@ -72,7 +72,10 @@ export PRE_CTS_TCL = $(PROJECT)/flow/set_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement pulls the SRAM read paths and the lane registers together. On the
+# base, it gave +0.70 ns of placed setup slack against +0.09 ns without, and 0.019 mm2 less area
+# after repair, for 2.5 minutes of global placement against 0.8 (run P5).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl

@@ -348,5 +348,17 @@ standard-cell area without fill.
      - 0.974
      - 60,987
      - :doc:`r5_outline_and_eco`
+   * - P5
+     - 03f992b (RTL), e968c7e (rows)
+     - base, final
+     - global route, timing-driven placement on
+     - +0.48 / +0.31 (global route)
+     - 0.00
+     - n/a
+     - 0 / 0
+     - n/a
+     - 0.897 / 0.948
+     - 
+     - :doc:`p5_timing_driven_placement`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

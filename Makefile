@@ -155,21 +155,31 @@ views:
 
 # Spoil a copy of the views and expect the check to find each fault, and a missing input
 BAD_VIEWS := $(BUILD)/views_bad
+SLOW_MODEL := katahdin_bsp_slow_1p08V_125C.lib
 
 views-bad:
 	! REV=$(REV) ODB=$(BUILD)/missing.odb VIEWS=$(BAD_VIEWS) LOGS=$(BUILD)/logs/views_bad scripts/views.sh > $(BUILD)/views_bad.log 2>&1
 	grep "FAIL: input missing.odb is missing" $(BUILD)/views_bad.log
 	rm -rf $(BAD_VIEWS)
 	cp -rs $(abspath $(VIEWS)) $(BAD_VIEWS)
-	rm $(BAD_VIEWS)/katahdin_bsp.lef $(BAD_VIEWS)/katahdin_bsp.gds $(BAD_VIEWS)/func.sdc $(BAD_VIEWS)/shift.sdc
+	rm $(BAD_VIEWS)/katahdin_bsp_lvs.v $(BAD_VIEWS)/katahdin_bsp.gds $(BAD_VIEWS)/func.sdc $(BAD_VIEWS)/shift.sdc
+	rm $(BAD_VIEWS)/katahdin_bsp.lef $(BAD_VIEWS)/$(SLOW_MODEL)
 	touch $(BAD_VIEWS)/katahdin_bsp.gds
 	cp constraints/func.sdc $(BAD_VIEWS)/func.sdc
 	sed 's/sg13g2_buf_4/sg13g2_buf_9/' $(VIEWS)/shift.sdc > $(BAD_VIEWS)/shift.sdc
+	# Move pk_valid 20 um north along the east edge
+	perl -pe 'if (/^  PIN pk_valid$$/ .. /^  END pk_valid$$/) { s/RECT (\S+) (\S+) (\S+) (\S+)/sprintf("RECT %s %.3f %s %.3f", $$1, $$2 + 20, $$3, $$4 + 20)/e }' \
+		$(VIEWS)/katahdin_bsp.lef > $(BAD_VIEWS)/katahdin_bsp.lef
+	# Add 0.2 ns to the setup of smp_valid at the slow corner
+	perl -0pe 's/(pin\("smp_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . sprintf("%.5f", $$2 + 0.2)/se' \
+		$(VIEWS)/$(SLOW_MODEL) > $(BAD_VIEWS)/$(SLOW_MODEL)
 	! VIEWS=$(BAD_VIEWS) LOGS=$(BUILD)/logs/views_bad $(VIEWS_SCRIPT) check >> $(BUILD)/views_bad.log 2>&1
-	grep "FAIL: katahdin_bsp.lef is missing" $(BUILD)/views_bad.log
+	grep "FAIL: katahdin_bsp_lvs.v is missing" $(BUILD)/views_bad.log
 	grep "FAIL: katahdin_bsp.gds is empty" $(BUILD)/views_bad.log
 	grep "FAIL: func.sdc names /opt/signoff" $(BUILD)/views_bad.log
 	grep "FAIL: shift.sdc does not read back: .*sg13g2_buf_9" $(BUILD)/views_bad.log
+	grep "FAIL: lef: layout: .*pk_valid has 1 shapes" $(BUILD)/views_bad.log
+	grep "FAIL: liberty slow: smp_valid setup_rising clk rise: model" $(BUILD)/views_bad.log
 	@echo "The views check found every planted fault"
 
 # Shift through every scan chain of the routed final netlist
@@ -196,18 +206,18 @@ check-routed:
 
 # Build both revisions to GDS from this checkout, then run the sign-off command and the
 # project's own checks on each. It takes hours and runs outside CI. With make -j2 the two revisions
-# run side by side, and their sign-off runs take turns at the run table.
+# run side by side, each revision's steps in order, and their sign-off runs take turns at the run table.
 .PHONY: signoff check-routed signoff-%
 
 signoff: signoff-base signoff-final
 
 signoff-%:
-	$(MAKE) REV=$* final eco
-	$(MAKE) REV=$* check-routed
-	$(MAKE) REV=$* clock-report CLOCK_STAGE=6_final
-	$(MAKE) REV=$* scan-shift scan-shift-bad
-	$(MAKE) REV=$* four-state four-state-bad
-	$(MAKE) REV=$* views views-bad
+	$(MAKE) -j1 REV=$* final eco
+	$(MAKE) -j1 REV=$* check-routed
+	$(MAKE) -j1 REV=$* clock-report CLOCK_STAGE=6_final
+	$(MAKE) -j1 REV=$* scan-shift scan-shift-bad
+	$(MAKE) -j1 REV=$* four-state four-state-bad
+	$(MAKE) -j1 REV=$* views views-bad
 	flock build/signoff.lock signoff run signoff/bsp_$*.toml -j $(NUM_CORES) --record
 
 # Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl).

@@ -464,17 +464,25 @@ it, before timing repair:
   beside it. The tree builder hangs some registers straight on upper branches whose
   wires run over 1 mm, and their clock slew then breaks the 150 ps limit.
 - Buffers are added at the ``aclk`` root until the mean ``aclk`` arrival at the registers
-  that exchange data with ``clk`` equals the mean ``clk`` arrival at theirs, at the slow
-  corner. The ``aclk`` tree alone is three buffers deep, against about twelve for ``clk``.
+  that exchange data with ``clk`` meets the mean ``clk`` arrival at theirs, on the sum of
+  the late gap at the slow corner and the early gap at the fast corner. The ``aclk`` tree
+  alone is three buffers deep, against about twelve for ``clk``, so about 30 buffers are
+  added. They are legalized before each measurement, because their spread over the rows
+  added 0.085 ns once legalized (run R7).
 
 The upper tree levels get no non-default rule. Placement and global-route estimates
 can't see a rule's double width and spacing, and with it they put the 1.85 mm ``clk``
 input wire 0.35 ns slower than extraction did, which left ``aclk`` that much late at the
-crossing once routed.
+crossing once routed. Without the rule the estimate of that wire, which has no repeater
+and runs about 2 mm from the west pin to the tree's root, is still about 0.15 ns slow,
+because the fitted wire resistance suits short signal nets. The ``eco`` step therefore
+trims the balance on the extracted layout (section Repair after routing).
 
 Port budgets count from each clock's mean arrival at its registers. ``make clock-report``
 gives the insertion delay and spread of each clock, the balance at the crossing at both
-corners, the distance of the port registers from the mean and each SRAM's offset.
+corners, the distance of the port registers (scan chain ends included) from the mean and
+each SRAM's offset. On a routed stage it reads the extraction scaled to each corner as
+the sign-off does.
 
 
 Floorplan
@@ -550,7 +558,12 @@ Estimates before routing miss the extracted layout by up to about 0.2 ns on sing
 paths, which leaves a few hold, slew and capacitance misses at sign-off (run R5). The
 ``eco`` step (``flow/eco.tcl``) therefore repairs the finished layout itself. It reads
 the final report's extracted parasitics, scaled to the slow and fast corners as the
-sign-off scales them. Each SRAM input over its slew limit gets a buffer beside the pin,
+sign-off scales them. First it moves scan chain ends: a chain's first and last flops are
+port registers, held to 0.5 ns from their clock's mean, and when either is more than
+0.3 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
+Then it trims the ``aclk`` balance: from the delay of one balance buffer at each corner
+it takes the count of buffers to remove or add that brings the slow and fast gaps at
+the crossing nearest zero. Each SRAM input over its slew limit gets a buffer beside the pin,
 and each driver over its capacitance limit a buffer beside it that takes its loads,
 because the resizer sees the new nets without wires and would call them mended. Then the
 resizer repairs slew and capacitance with a 10% margin and hold and setup with 0.05 ns.

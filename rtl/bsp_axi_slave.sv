@@ -70,6 +70,9 @@ module bsp_axi_slave (
   logic read_open_next;
   logic core_wait_next;
   logic ready_allowed;
+  logic awready_held;
+  logic wready_held;
+  logic arready_held;
 
   // Detect handshakes
   assign aw_take = s_axi_awvalid & s_axi_awready;
@@ -142,15 +145,21 @@ module bsp_axi_slave (
   // Drive the readies
   always_ff @(posedge aclk) begin
     if (axi_rst) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      awready_held <= 1'b0;
+      wready_held <= 1'b0;
+      arready_held <= 1'b0;
     end else begin
-      s_axi_awready <= ready_allowed & ~aw_full_next & ~read_open_next;
-      s_axi_wready <= ready_allowed & ~w_full_next & ~read_open_next;
-      s_axi_arready <= ready_allowed & ~ar_full_next;
+      awready_held <= ready_allowed & ~aw_full_next & ~read_open_next;
+      wready_held <= ready_allowed & ~w_full_next & ~read_open_next;
+      arready_held <= ready_allowed & ~ar_full_next;
     end
   end
+
+  // Drop the readies in the cycle that the registered AXI reset asserts, because the held
+  // readies only fall one edge later, and a handshake at that edge would be lost in the reset.
+  assign s_axi_awready = awready_held & ~axi_rst;
+  assign s_axi_wready = wready_held & ~axi_rst;
+  assign s_axi_arready = arready_held & ~axi_rst;
 
   // Drive the request channel
   always_ff @(posedge aclk) begin

@@ -1,9 +1,15 @@
 KATAHDIN-BSP interface
 ======================
 
-This is what you see at the block's ports and registers. The arithmetic behind the peak
-words is in the specification (KATAHDIN-BSP specification). Every rule here is one the
-testbench can check.
+KATAHDIN-BSP takes chirp records of complex beat samples on its west edge and sends a
+list of refined peaks for each record on its east edge. Software loads the tables and
+controls the block through an AXI4-Lite port on its south edge. This is what you see at
+those ports and registers, in enough detail to check the block cycle by cycle. The
+arithmetic behind the peak words is in the specification (KATAHDIN-BSP specification).
+
+Cycle rules count rising edges of ``clk``. Every second ``clk`` edge is also a rising
+edge of ``aclk`` (an ``aclk`` edge). A sample, a handshake or a reset level is at edge
+``e`` when edge ``e`` samples it.
 
 Ports
 -----
@@ -34,19 +40,19 @@ Ports
      - 1
      - clk
      - west
-     - a sample is present; at most every second cycle
+     - a sample is present, at most every second cycle
    * - ``smp_first``
      - in
      - 1
      - clk
      - west
-     - with ``smp_valid``: this sample is sample 0 of a record
+     - with ``smp_valid``, the sample is sample 0 of a record
    * - ``smp_down``
      - in
      - 1
      - clk
      - west
-     - with ``smp_first``: the record is a down-chirp
+     - with ``smp_first``, the record is a down-chirp
    * - ``smp_i``, ``smp_q``
      - in
      - 12 each
@@ -58,7 +64,7 @@ Ports
      - 1 each
      - clk
      - east
-     - peak stream handshake; a word moves when both are high at a ``clk`` edge
+     - peak stream handshake (a word moves at a ``clk`` edge where both are high)
    * - ``pk_last``
      - out
      - 1
@@ -88,27 +94,29 @@ Ports
      - 
      - aclk
      - south
-     - AXI4-Lite slave: ``awaddr``/``araddr`` 16 bits, ``wdata``/``rdata`` 32 bits, ``wstrb`` 4 bits, ``bresp``/``rresp`` 2 bits; no ``prot``
+     - AXI4-Lite slave with 16-bit ``awaddr`` and ``araddr``, 32-bit ``wdata`` and ``rdata``, 4-bit ``wstrb`` and 2-bit ``bresp`` and ``rresp``, without ``prot``
    * - ``irq``
      - out
      - 1
      - aclk
      - south
-     - interrupt, a level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - interrupt level, registered on ``aclk`` from ``IRQ_STATUS & IRQ_ENABLE``
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
      - both
      - south
-     - scan shift; ``scan_en`` is 0 in functional use; chains are stitched in layout
+     - scan shift, with ``scan_en`` at 0 in functional use (the chains are stitched in layout)
 
 Sample stream
 -------------
 
-A record is 1,024 samples. ``smp_valid`` with ``smp_first`` starts a record; the next
+A record is 1,024 samples. ``smp_valid`` with ``smp_first`` starts a record, and the next
 1,023 samples with ``smp_valid`` and without ``smp_first`` complete it. The stream has
 no ready. The block numbers every record start with a 6-bit sequence number that counts
-from 0 after reset and wraps, whether the record is kept or dropped.
+from 0 after a core reset and wraps, whether the record is kept or dropped. An accepted
+record is written to one of two record halves, and records go through the engine in the
+order of their starts.
 
 .. list-table::
    :header-rows: 1
@@ -116,30 +124,30 @@ from 0 after reset and wraps, whether the record is kept or dropped.
    * - case
      - outcome
    * - start while ``CTRL.ENABLE`` = 1 and a record half is free
-     - accepted; the record takes the free half (the one not taken last, when both are free)
+     - Accepted. The record takes the free half, or the one not taken last when both are free (half 0 first after a core reset).
    * - start while ``CTRL.ENABLE`` = 0 or both halves are busy
-     - dropped; ``DROPPED`` counts it; its remaining samples are discarded and not counted
-   * - start before the current record has 1,024 samples
-     - the current record is abandoned, its half freed, ``SHORT`` counts it; the new start is then treated as above
+     - Dropped and counted in ``DROPPED``. The record's remaining samples, up to its 1,024th, are discarded and not counted.
+   * - start while a record is being received
+     - The record being received is abandoned, its half is freed and ``SHORT`` counts it. The new start is then handled as above and can take the freed half.
    * - ``CTRL.ENABLE`` cleared while a record is being received
-     - the record is abandoned, its half freed, ``SHORT`` counts it; its remaining samples are discarded and not counted
+     - The record is abandoned, its half is freed and ``SHORT`` counts it. Its remaining samples are discarded and not counted.
    * - sample without ``smp_first`` when no record is being received or discarded
-     - ``STRAY`` counts it
+     - Counted in ``STRAY``. Samples after a record's 1,024th are counted this way.
    * - ``smp_valid`` in two consecutive cycles
-     - outside the contract; the outcome is undefined
+     - Outside the contract, and the outcome is undefined.
 
-Records already complete when ``CTRL.ENABLE`` is cleared are still processed and their
-lists sent. The block is idle once its lists have been taken.
+A half is busy (``STATUS.HALF_BUSY``) from the accepted start until the engine has read
+the record for the last time, which is in the last overlap-save segment, or until the
+record is abandoned. Records already complete when ``CTRL.ENABLE`` is cleared are still
+processed and their lists sent. The block is idle once its lists have been taken.
 
 Peak stream
 -----------
 
-Each accepted record gives one list: its surviving peaks strongest first (at most eight
-words), or one word with ``EMPTY`` set. ``pk_last`` is high on the list's last word.
-``pk_valid``, once high, stays high with ``pk_data`` and ``pk_last`` unchanged until the
-word is taken. The block holds one finished list. If the list has not been taken by the
-time the next record's list is due, processing waits; later records may then be dropped
-at the input.
+Each accepted record gives one list, which is its surviving peaks strongest first (at
+most eight words) or one word with ``EMPTY`` set. Lists leave in the order of the
+records' starts. ``pk_last`` is high on the list's last word. ``pk_valid``, once high,
+stays high with ``pk_data`` and ``pk_last`` unchanged until the word is taken.
 
 .. list-table::
    :header-rows: 1
@@ -164,64 +172,125 @@ at the input.
      - 0 for the strongest peak
    * - 42
      - EMPTY
-     - the record has no peak; RANGE, MAG and RANK are 0
+     - the record has no peak, and RANGE, MAG and RANK are 0
    * - 47:43
      - SEQ
      - low five bits of the record's sequence number
    * - 63:48
      - PAIR
-     - 0 in the base revision; pairing fields in the final revision (provisional)
+     - 0 in the base revision, pairing fields in the final revision (provisional)
 
 Latency from a record's last sample to the acceptance of its last peak word is at most
 the record time (9,216 cycles) plus 768 cycles, when ``pk_ready`` is high and each
 record's last sample comes at least one record time after the previous record's.
 
+The block holds one finished list. The engine starts the last stage of the next record's
+range transform only after the held list has been taken completely, and the records
+behind it can still fill the two halves. With ``pk_ready`` held low the block therefore
+keeps four records (one list in the peak unit, one record in the engine and two in the
+halves), and later starts are dropped while both halves are busy. No list is lost,
+and processing resumes when ``pk_ready`` rises.
+
 AXI4-Lite
 ---------
 
-One write and one read can be outstanding. ``AW`` and ``W`` can arrive in either order or
-together; the write is performed once both are accepted. The core takes one access at a
-time. An access reaches its commit point at the first ``clk`` edge after both its
-handshakes (the address handshake for a read), or, for a read accepted together with a
-write, at the first ``clk`` edge after the write has been answered by the core. While a
-read is open, ``s_axi_awready`` and ``s_axi_wready`` stay low. Responses come in order per
-channel.
+One write and one read can be outstanding, and each channel answers in order. ``AW`` and
+``W`` can arrive in either order or together. The AXI side passes one access at a time to
+the core, a write once both its handshakes are done and a read once its address
+handshake is done. It passes an access at the ``aclk`` edge of its last handshake or, if
+the core still holds an earlier access, one ``aclk`` cycle after the earlier access's
+``s_axi_bvalid`` or ``s_axi_rvalid`` rises. When a write and a read can pass at the same
+edge, the write goes first.
 
-.. list-table::
+The core carries out an access at its commit edge, which is the ``clk`` edge after the
+``aclk`` edge at which the access was passed. A write takes effect at its commit edge,
+and the core uses the new value from the following cycle. A read returns what the
+register or table entry held just before its commit edge.
+
+.. list-table:: Ready outputs
+   :header-rows: 1
+
+   * - output
+     - driven low
+     - driven high again
+   * - ``s_axi_awready``
+     - at the ``aclk`` edge of a write address handshake, or of a read address handshake
+     - at the ``aclk`` edge of that write's response handshake, or at the edge at which that read's ``s_axi_rvalid`` rises
+   * - ``s_axi_wready``
+     - at the ``aclk`` edge of a write data handshake, or of a read address handshake
+     - at the ``aclk`` edge of that write's response handshake, or at the edge at which that read's ``s_axi_rvalid`` rises
+   * - ``s_axi_arready``
+     - at the ``aclk`` edge of a read address handshake
+     - at the ``aclk`` edge of that read's data handshake
+
+Each reset also holds the readies low, as given in section Resets. A write whose address
+or data is still missing when a read is accepted therefore waits until the read has been
+answered.
+
+.. list-table:: Address map
    :header-rows: 1
 
    * - address
      - window
-     - access
    * - 0x0000 .. 0x0027
      - registers
-     - any time
    * - 0x1000 .. 0x1FFF
      - phasor table, entry ``i`` at ``0x1000 + 4i``
-     - only while disabled and idle
    * - 0x2000 .. 0x37FF
      - correction table, segment ``k`` bin ``b`` at ``0x2000 + 4 (256k + b)``
-     - only while disabled and idle
    * - 0x4000 .. 0x43FF
-     - twiddle table, entry ``m`` at ``0x4000 + 4m``; a write goes to both lane copies, a read returns lane 0's
-     - only while disabled and idle
+     - twiddle table, entry ``m`` at ``0x4000 + 4m``
    * - anything else
+     - unmapped
+
+Address bits 1:0 are ignored. A twiddle write goes to both lane copies in the same
+cycle, and a twiddle read returns the copy of lane 0, which always equals that of lane 1.
+The tables can be accessed only while the block is disabled and idle, which means
+``CTRL.ENABLE`` = 0 and ``STATUS.IDLE`` = 1 just before the access's commit edge.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - access
+     - response
+     - effect
+     - read data
+   * - register read
+     - OKAY
      - none
-     - DECERR, nothing changes, read data 0
+     - register value
+   * - register write
+     - OKAY
+     - RW fields are written under the byte strobes, and RO registers are unchanged
+     - 
+   * - table read or write while disabled and idle
+     - OKAY
+     - the entry is read, or written under the byte strobes as bit masks
+     - entry
+   * - table read or write at any other time
+     - SLVERR
+     - none
+     - 0
+   * - unmapped address
+     - DECERR
+     - none
+     - 0
+   * - access cut by a core reset
+     - SLVERR
+     - as given in section Resets
+     - 0
 
-Address bits 1:0 are ignored. Disabled and idle means ``CTRL.ENABLE`` = 0 and
-``STATUS.IDLE`` = 1. A table access at any other time gets SLVERR and changes nothing.
-Byte strobes apply to tables (as bit masks) and registers alike. Read data is 0 with any
-error response.
+Registers
+---------
 
-.. list-table:: Registers
+.. list-table::
    :header-rows: 1
 
    * - offset
      - name
      - access
      - reset
-     - fields
+     - contents
    * - 0x00
      - ID
      - RO
@@ -231,51 +300,130 @@ error response.
      - CTRL
      - RW
      - 0
-     - bit 0 ENABLE
+     - enable
    * - 0x08
      - STATUS
      - RO
      - 0x1
-     - bit 0 IDLE, bit 1 CAPTURE (a record being received), bit 2 ENGINE (a record in the engine), bit 3 PEAK (a list being formed, held or sent), bits 5:4 HALF_BUSY (record halves 0 and 1 in use)
+     - activity of the units and halves
    * - 0x0C
      - THRESHOLD
      - RW
      - 0x040
-     - bits 11:0, noise-floor factor with 4 fraction bits (0x040 is 4.0)
+     - noise-floor factor
    * - 0x10
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 LIST (a list's last word was taken), bit 1 DROP (a record dropped or cut short, or a stray sample)
+     - interrupt sources
    * - 0x14
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 1:0
+     - interrupt enables
    * - 0x18
      - RECORDS
      - RO
      - 0
-     - bits 15:0, lists whose last word was taken
+     - lists whose last word was taken
    * - 0x1C
      - DROPPED
      - RO
      - 0
-     - bits 15:0, record starts dropped
+     - record starts dropped
    * - 0x20
      - SHORT
      - RO
      - 0
-     - bits 15:0, records cut short or abandoned
+     - records abandoned
    * - 0x24
      - STRAY
      - RO
      - 0
-     - bits 15:0, samples outside a record
+     - samples outside a record
 
-Counters wrap at 16 bits, are not cleared by reading and ignore writes. Writes to RO
-registers are ignored and answered OKAY. An IRQ_STATUS bit that is set by an event in
-the same cycle as a write clears it stays set.
+.. list-table:: Register fields
+   :header-rows: 1
+
+   * - register
+     - bits
+     - field
+     - meaning
+   * - CTRL
+     - 0
+     - ENABLE
+     - records are accepted
+   * - STATUS
+     - 0
+     - IDLE
+     - bits 5:1 are all 0
+   * - STATUS
+     - 1
+     - CAPTURE
+     - a record is being received, or its samples are still in the de-ramp unit
+   * - STATUS
+     - 2
+     - ENGINE
+     - a record is in the engine, from its take until its last range bins have passed to the peak unit
+   * - STATUS
+     - 3
+     - PEAK
+     - a list is being formed, held or sent
+   * - STATUS
+     - 5:4
+     - HALF_BUSY
+     - bit 4 for half 0 and bit 5 for half 1 (section Sample stream)
+   * - THRESHOLD
+     - 11:0
+     - FACTOR
+     - noise-floor factor with 4 fraction bits (0x040 is 4.0)
+   * - IRQ_STATUS, IRQ_ENABLE
+     - 0
+     - LIST
+     - a list's last word was taken
+   * - IRQ_STATUS, IRQ_ENABLE
+     - 1
+     - DROP
+     - a record start was dropped, a record was abandoned or a stray sample came
+   * - RECORDS, DROPPED, SHORT, STRAY
+     - 15:0
+     - COUNT
+     - event count, wrapping at 16 bits
+
+Bits not listed read as 0 and ignore writes. A field is written only where the strobe of
+its byte is set. Writing 1 to an IRQ_STATUS bit clears it, and writing 0 leaves it. The
+counters are not cleared by reading and ignore writes. ``irq`` follows
+``IRQ_STATUS & IRQ_ENABLE`` at the next ``aclk`` edge.
+
+The events are counted, and their IRQ_STATUS bit is set, at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counter
+     - bit
+     - edge
+   * - record start dropped, sample at edge ``e``
+     - DROPPED
+     - DROP
+     - ``e + 2``
+   * - record abandoned by a start at edge ``e``
+     - SHORT
+     - DROP
+     - ``e + 2``
+   * - record abandoned by a CTRL write that commits at edge ``c``
+     - SHORT
+     - DROP
+     - ``c + 2``
+   * - stray sample at edge ``e``
+     - STRAY
+     - DROP
+     - ``e + 2``
+   * - last word of a list taken at edge ``p``
+     - RECORDS
+     - LIST
+     - ``p + 1``
 
 Requests that meet
 ------------------
@@ -285,35 +433,87 @@ Requests that meet
 
    * - case
      - outcome
-   * - a read and a write reach the core together
-     - the write is performed first; the read returns the written value
-   * - a table access while enabled or busy
-     - SLVERR, nothing changes
-   * - a record start while both halves are busy
-     - dropped and counted (sample stream table)
-   * - ``pk_ready`` held low across the next record's list
-     - processing of that record waits; later starts may be dropped
-   * - a stray or dropping event in the same cycle as an IRQ_STATUS clear
-     - the bit stays set
+   * - a write's last handshake and a read's address handshake at the same ``aclk`` edge
+     - The write is passed first. A read of the same register or table entry returns the written value.
+   * - a read's address handshake before a write's last handshake
+     - The read is passed first and returns the old value. The write's missing handshake waits until the read's ``s_axi_rvalid`` rises.
+   * - a read accepted while an earlier write is still in the core
+     - The read is passed one ``aclk`` cycle after the write's ``s_axi_bvalid`` rises, and returns the written value.
+   * - a table access while ``CTRL.ENABLE`` = 1 or ``STATUS.IDLE`` = 0
+     - SLVERR, and nothing changes. The de-ramp unit and the engine use the tables only while a record is in the block, so an accepted table access does not meet them.
+   * - a CTRL write that sets ENABLE, committing at edge ``c``
+     - A start at edge ``c`` or later is accepted if a half is free. A start before ``c`` is dropped.
+   * - a CTRL write that clears ENABLE, committing at edge ``c``
+     - A start at edge ``c`` or later is dropped. A record whose 1,024th sample is at edge ``c`` or later is abandoned. A record whose 1,024th sample came before ``c`` is processed and its list sent.
+   * - a THRESHOLD write while records are in the block
+     - The peak unit reads THRESHOLD once for each record, when it forms the noise floor after the record's last range bins. A write committed while the record is in the engine applies to it, and a write committed after the first word of its list has appeared does not. In between, the outcome depends on the cycle, so write THRESHOLD while the block is disabled and idle when each record must use a known value.
+   * - a register read at the edge of an event
+     - The read returns the counts and bits held just before its commit edge. An event counted at the commit edge shows in the next read.
+   * - an IRQ_STATUS bit set at the commit edge of a write that clears it
+     - The bit stays set. A bit set before the commit edge is cleared.
+   * - an IRQ_STATUS or IRQ_ENABLE write and ``irq``
+     - ``irq`` takes the new level at the ``aclk`` edge at which the write's ``s_axi_bvalid`` rises, unless an event sets a bit again.
+   * - a record start while a list waits for ``pk_ready``
+     - The start is accepted while a half is free (section Peak stream).
+   * - samples while ``CTRL.ENABLE`` = 0
+     - Starts are dropped, the rest of a dropped record is discarded and other samples are stray (section Sample stream). These samples do not read a table, so a table access can run while they arrive.
+   * - a reset of one domain during an access, a record or a list
+     - As given in section Resets.
 
 Resets
 ------
 
 Each reset is synchronous to its own clock and is registered at the port. A reset of one
-domain leaves the other domain's registers unchanged. SRAM contents are kept by both.
+domain leaves the other domain's registers unchanged, and SRAM contents are kept by both.
 
-.. list-table::
+In the first table ``rst_n`` is sampled low at edge ``t`` and first sampled high again at
+edge ``u``.
+
+.. list-table:: Core reset alone
    :header-rows: 1
 
-   * - event
-     - core (``clk``)
-     - AXI (``aclk``)
-   * - ``rst_n`` sampled low at ``clk`` edge ``t``, first sampled high again at edge ``u``
-     - core registers take their reset values at edges ``t + 3`` to ``u + 2``; the record in flight is abandoned; ``pk_valid`` is low after edge ``t + 3``; the first sample handled is the one at edge ``u + 3``
-     - after the first ``aclk`` edge that follows ``t``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low until the core has left reset; an access accepted and not yet answered is answered with SLVERR (read data 0); a register write whose commit edge came before ``t + 3`` is performed, a later one is not, and a table write may or may not be performed, so software repeats any access answered with SLVERR
-   * - ``aresetn`` sampled low at ``aclk`` edge ``t``
-     - processing continues; an access that reached its commit point is performed
-     - after edge ``t + 1`` the AXI side is idle with all outputs low; after ``aresetn`` is high again, the readies stay low until any older access has finished in the core, and its response is discarded
+   * - what
+     - outcome
+   * - core registers
+     - take their reset values at edges ``t + 3`` to ``u + 2``
+   * - sample stream
+     - Samples at edges ``t + 1`` to ``u + 2`` are ignored, and the records, lists and counts of earlier samples are cleared. The first sample seen is the one at edge ``u + 3``. Because ``CTRL.ENABLE`` is 0 after the reset, a start there is dropped and any other sample is stray.
+   * - peak stream
+     - A word can be taken up to edge ``t + 3``, and ``pk_valid`` is low from edge ``t + 3`` until the first list after the reset. The list being sent ends without ``pk_last``, and the lists of the other records in the block are lost.
+   * - ``irq``
+     - low from the first ``aclk`` edge after ``t + 3``
+   * - AXI readies
+     - Driven low at the first ``aclk`` edge after ``t``, so a handshake can still complete at that edge. They are driven high again at the first ``aclk`` edge after ``u + 2``, and an access can be taken from the next ``aclk`` edge.
+   * - access passed to the core at or before edge ``t``
+     - Carried out. Its response is the usual one if it appears at or before edge ``t``, and otherwise SLVERR (read data 0) at the first ``aclk`` edge after ``t``. A register write is then undone by the reset, and a table write stays in the table.
+   * - access accepted but not passed to the core by edge ``t``
+     - Answered SLVERR (read data 0) at the first ``aclk`` edge after ``t``, with no effect. This includes an access whose last handshake is at that edge.
+   * - write with only its address or only its data accepted
+     - Held. The rest is accepted after the reset, and the write is carried out as usual.
+
+In the second table ``aresetn`` is sampled low at ``aclk`` edge ``t`` and first sampled
+high again at ``aclk`` edge ``v``. The master must hold ``s_axi_awvalid``,
+``s_axi_wvalid`` and ``s_axi_arvalid`` low while ``aresetn`` is low, as AXI requires.
+
+.. list-table:: AXI reset alone
+   :header-rows: 1
+
+   * - what
+     - outcome
+   * - AXI registers
+     - take their reset values at the ``aclk`` edges after ``t`` up to ``v``. The readies are low from edge ``t``, so no handshake completes at the next ``aclk`` edge, and the other AXI outputs are low from the first ``aclk`` edge after ``t``.
+   * - core
+     - Processing continues, and registers, counters and tables are unchanged.
+   * - access passed to the core at or before edge ``t``
+     - Carried out. Its response is lost unless its handshake completes by the first ``aclk`` edge after ``t``.
+   * - access accepted but not passed to the core by edge ``t``
+     - Dropped with no effect and no response. This includes a write with only its address or only its data accepted.
+   * - AXI readies
+     - Driven high again at the first ``aclk`` edge after ``v`` at which the core holds no access from before the reset. An access can be taken from the next ``aclk`` edge.
+   * - ``irq``
+     - follows ``IRQ_STATUS & IRQ_ENABLE`` again from the first ``aclk`` edge after ``v``
 
 An access presented in the first cycle in which the readies are high again, and a
-sample at edge ``u + 3``, are handled normally.
+sample at edge ``u + 3``, are handled as usual. Because a table write answered SLVERR
+across a core reset may have been carried out, software repeats any access answered
+SLVERR after a core reset.

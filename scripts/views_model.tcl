@@ -22,6 +22,5 @@ eval $text
 read_spef $::env(SPEF)
 
 # Write the model
-set library [file rootname [file tail $::env(MODEL)]]
-write_timing_model -library_name $library -cell_name [[ord::get_db_block] getName] $::env(MODEL)
+write_timing_model -library_name $::env(LIBRARY) -cell_name [[ord::get_db_block] getName] $::env(MODEL)
 puts "views: wrote $::env(MODEL)"

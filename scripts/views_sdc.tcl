@@ -11,7 +11,9 @@ foreach corner {slow fast typ} {
 }
 
 # Read the parasitics before the constraints, because the clock arrival is measured while they are read
-read_spef $::env(SPEF)
+foreach corner {slow fast typ} {
+  read_spef -corner $corner $::env([string toupper $corner]_SPEF)
+}
 
 # Read the constraints with propagated clocks
 set clock_tree_built 1
@@ -23,7 +25,9 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 set_propagated_clock [all_clocks]
 
 # Read the parasitics again, because a load set after them is timed wrongly until then
-read_spef $::env(SPEF)
+foreach corner {slow fast typ} {
+  read_spef -corner $corner $::env([string toupper $corner]_SPEF)
+}
 
 # Report the worst slack of each corner
 foreach corner {slow fast typ} {

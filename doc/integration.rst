@@ -1,55 +1,134 @@
 KATAHDIN-BSP integration notes
 ==============================
 
-KATAHDIN-BSP is one flat hard block for one fiber channel of the receiver, so you place
-two copies. Both revisions, ``base`` and ``final``, have the same outline, pins and
-supply straps, and either can be dropped into the same place. Their only visible
-difference is the PAIR field of the peak word and the ID register, as the interface
-specification describes (KATAHDIN-BSP interface, sections Peak stream and AXI4-Lite).
+KATAHDIN-BSP is one flat hard block for one fiber channel of the receiver, and the
+receiver SoC carries two copies. Both revisions, ``base`` and ``final``, have the same
+outline, pins and supply straps, so either revision can be placed in either copy's place
+without a change to the chip's floorplan, grid or routing. Their only visible difference
+is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
+Peak stream and Registers). Figures in these notes come from run R7, the layouts that
+the sign-off read at commit ``360588d``. Neither revision is signed off yet
+(KATAHDIN-BSP README, section Status).
 
 Views
 -----
 
-``make views`` writes the hand-off views of the revision chosen by ``REV`` (``base`` by
-default, or ``final``) from its routed database into ``build/base/views/`` or
-``build/final/views/``. It then reads each constraint file back in a fresh session on
-the routed layout and fails unless the slack and warnings match those of the session
-that wrote it. The README gives the state of each revision, so check there whether the
-views come from a signed-off layout.
+You write the hand-off views of one revision with ``make REV=base views`` or
+``make REV=final views``. They are taken from the revision's repaired layout (the
+``REV_eco`` variant of the build) and written into ``build/base/views/`` or
+``build/final/views/``. The run takes about 4.5 minutes with at most four sessions at a
+time (263 s for the base and 260 s for the final revision on the R7 layouts).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - contents and source
+     - contents
    * - layout
      - ``katahdin_bsp.gds``
-     - full layout with the SRAMs, as streamed by the flow
+     - full layout with the SRAMs
    * - abstract
      - ``katahdin_bsp.lef``
-     - outline, pins and supply straps; every routing layer that the block uses is
-       blocked whole, so that only TopMetal2 is free above it
+     - outline, signal pins, TopMetal1 supply pins, obstructions (see Abstract)
    * - timing models
      - ``katahdin_bsp_slow_1p08V_125C.lib``, ``katahdin_bsp_typ_1p20V_25C.lib``,
        ``katahdin_bsp_fast_1p32V_m40C.lib``
-     - one per corner, each written in a session that loads only that corner, with the
-       routed clock tree and parasitics
+     - functional mode, one corner each, each written in a session that loads only
+       that corner
    * - netlists
      - ``katahdin_bsp.v``, ``katahdin_bsp_lvs.v``
-     - routed netlist with scan and clock tree; the second keeps fill, tap and supply
-       connections for LVS
+     - routed netlist with scan and clock tree, and the same with fill, decap and
+       supply connections for LVS
    * - parasitics
-     - ``katahdin_bsp.spef``
-     - extracted from the routed layout by the flow (nominal RC)
+     - ``katahdin_bsp_slow_1p08V_125C.spef``, ``katahdin_bsp_typ_1p20V_25C.spef``,
+       ``katahdin_bsp_fast_1p32V_m40C.spef``
+     - the routed extraction with capacitance scaled by 1.12, 1.0 and 0.88, as the
+       block's sign-off scales it
    * - constraints
      - ``func.sdc``, ``shift.sdc``
-     - one per mode, resolved on the routed layout: port delays count from a register
-       clock pin near each clock's mean arrival
+     - one per mode, with port delays resolved on the routed layout
 
-A timing model written with several corners loaded takes the slow corner's
-clock-to-output for the fast corner too, which hides hold misses at the chip level, so
-each corner's model comes from its own session.
+The LEF and the three Liberty files of each revision are also kept in the repository
+under ``views/base/`` and ``views/final/``. Their first line names the command that
+generated them. The files hold no date or path, so a rebuild from the same commit gives
+identical files, and the sign-off compares the kept copies with the rebuilt ones.
+
+The constraints name the block's own register clock pins as reference pins
+(``-reference_pin``), because the port budgets count from each clock's mean arrival
+inside the block. They apply to a flat run with the block's netlist and parasitics. At
+the chip level you time the block by its Liberty model and check the neighbours against
+the budgets in the pin table below.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` ends by checking what it wrote, and fails on any miss:
+
+- Each constraint file is read back on the routed layout in a fresh session and must
+  give the same worst slack at every corner and no new warning.
+- The abstract must have every port of the routed database with the same direction,
+  layer and rectangle, and every signal pin on the edge, within the span and in the
+  order that the pin order gives. Supply pins must be on TopMetal1, nothing may lie in
+  the keep-out or above TopMetal1, and each layer from Metal1 to TopMetal1 must be at
+  least 85% covered.
+- Each timing model is compared with a timing run of the routed netlist and that
+  corner's parasitics, with zero port delays, no derate and no uncertainty. Setup and
+  hold of every input must agree within 1 ps. Clock to output is compared at loads of
+  5, 20 and 80 fF. The model may lie at most 1 ps above the timed path and at most
+  100 ps below it, for the reason given in the next section. Every port with a timed
+  path must have an arc.
+
+``make views-bad`` plants faults in a copy (a missing netlist, an empty GDS, constraints
+that source a file of the sign-off command or name an unknown cell, a pin moved by 20 um and a setup
+value raised by 0.2 ns) and fails unless the check reports each of them.
+
+.. list-table:: Worst difference between the models and the routed netlist (run R7)
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - setup and hold
+     - clock to output
+   * - base
+     - slow / typ / fast
+     - 0.0 / 0.0 / 0.0 ps
+     - 58.1 / 34.4 / 20.7 ps
+   * - final
+     - slow / typ / fast
+     - 0.0 / 0.0 / 0.0 ps
+     - 53.0 / 30.5 / 17.4 ps
+
+What the timing models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models describe the ports only. You should know these limits before you time the
+chip with them:
+
+- Paths between ``clk`` and ``aclk`` inside the block are not in the models. Only the
+  block's own sign-off times them, with the 0.10 ns pin skew of section Clocks added to
+  their uncertainty.
+- The models carry no on-chip variation derate and no clock uncertainty. Apply the
+  chip's own to the block's arcs.
+- Clock to output leaves out the resistance of the wire from each output buffer to its
+  pin. The model's value therefore lies below the routed netlist's by up to the
+  figures in the table above, worst on ``s_axi_rresp[0]`` and ``s_axi_rdata[0]``. Keep
+  60 ps of margin on the block's outputs at the slow corner, or time the block flat.
+- Only the functional mode is modelled. Shift mode is timed by the block's own
+  sign-off.
+
+Abstract
+--------
+
+The abstract is 2,366.40 x 1,479.24 um. Signal pins lie on Metal2 (south edge) and
+Metal3 (west and east edges). Obstructions cover Metal1 to TopMetal1 everywhere outside
+the keep-out, with a gap of the layer's minimum spacing around each pin. TopMetal2 is
+left to the chip over the whole block.
+
+The northeast keep-out, 473.28 x 371.70 um from (1,893.12, 1,107.54) to the block's
+corner, is left free on every layer for the chip's fuse bank and its programming
+supply. It holds no cell, wire, strap, pin or obstruction of the block. The abstract
+declares no symmetry, so the block is placed unrotated (R0) in both copies.
 
 Clocks
 ------
@@ -72,84 +151,185 @@ The block has two clock pins and no internal clock source.
      - 0
      - 1
 
-You make ``aclk`` outside the block by dividing ``clk`` by two. The block times every
-path between the two clocks as an ordinary synchronous path, with no synchronizer. The
-pin-to-pin skew between ``clk`` and ``aclk`` must stay within 0.10 ns in every corner and
-mode. This is a required chip-level check, because the block's constraints assume it
-and a larger skew can break hold on the paths between the clocks.
+You make ``aclk`` outside the block by dividing ``clk`` by two, with its rising edges
+aligned to those of ``clk``. The block times every path between the two clocks as an
+ordinary synchronous path, with no synchronizer. The skew between the ``clk`` and
+``aclk`` pins must stay within 0.10 ns in every corner and mode. This is a chip-level
+check that you must run, because the block's constraints assume it and a larger skew can
+break hold on the paths between the clocks.
 
-In shift mode you bypass the divider and drive both clock pins with the 25 MHz shift
-clock, so that ``aclk`` is not slowed to 80 ns.
+In shift mode you bypass the divider and drive both clock pins from one 25 MHz shift
+clock, so that ``aclk`` is not slowed to 80 ns. The same 0.10 ns skew limit applies.
+
+Inside the block, the ``aclk`` tree is balanced to the ``clk`` tree at the registers
+that exchange data. In run R7, ``aclk`` arrives 0.349 ns (slow) and 0.091 ns (fast)
+after ``clk`` at those registers in the base, and 0.178 and 0.007 ns after it in the
+final revision.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``aresetn`` the AXI side. Both are active low and
-synchronous to their own clock. Your reset controller must assert and release each one
-in step with its clock, and both clocks must run while a reset is asserted. Each reset
-is registered at its pin. You can reset either domain alone, and the outcome of each
-case is given in the interface specification (KATAHDIN-BSP interface, section Resets).
-SRAM contents are kept through both resets, so software loads the tables after power-up.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - active
+     - stages
+     - resets
+   * - ``rst_n``
+     - ``clk``
+     - low
+     - 3 ``clk`` registers, the first at the pin
+     - the core registers on ``clk``
+   * - ``aresetn``
+     - ``aclk``
+     - low
+     - 1 ``aclk`` register at the pin
+     - the AXI registers on ``aclk``
+
+Both resets are synchronous. Assert and release each one in step with its own clock,
+with both clocks running. One cycle low is enough for either. The two resets can be
+asserted and released in either order, and either domain can be reset alone. While the
+core is in reset the AXI side holds its ready outputs low, so no access reaches a core
+in reset, and software can start as soon as both resets are released. The outcome of
+each case is given in the interface (KATAHDIN-BSP interface, section Resets). SRAM
+contents are kept through both resets, so software loads the tables after power-up.
 
 Pins
 ----
 
-Both revisions are placed from one committed pin order (``flow/pin_order.txt``), so
-their pins are identical. The abstract gives each pin's position.
+Both revisions are placed from one pin order, ``flow/pin_order.txt``, so their pins are
+identical. Each group below lies between the two objects given, listed from south to
+north on the west and east edges and from west to east on the south edge. The abstract
+gives every position.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
+     - layer
+     - span
+     - pins, in order
      - clock
-     - external delay assumed
+     - external delay (setup budget)
    * - west
-     - ``clk``, ``rst_n``, ``smp_valid``, ``smp_first``, ``smp_down``, ``smp_i[11:0]``,
-       ``smp_q[11:0]``
+     - Metal3
+     - from working bank 2 up to working bank 3 (table street)
+     - ``smp_q[0:11]``, ``smp_i[0:11]``, ``smp_down``, ``smp_first``, ``smp_valid``,
+       ``rst_n``, ``clk``
      - ``clk``
      - 3.5 ns input
-   * - east, below the keep-out
-     - ``pk_valid``, ``pk_ready``, ``pk_last``, ``pk_data[63:0]``
+   * - east
+     - Metal3
+     - from correction table 1 up to record bank 3 (engine street), below the keep-out
+     - ``pk_ready``, ``pk_valid``, ``pk_last``, ``pk_data[0:63]``
      - ``clk``
      - 3.9 ns output, 3.9 ns on ``pk_ready``
-   * - south, east end
-     - ``aclk``, ``aresetn``, ``s_axi_*``, ``irq``
-     - ``aclk``
-     - 9.6 ns each way
    * - south
-     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - between twiddle table 0 and correction table 0
+     - ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
      - shift clock
      - 16 ns each way in shift mode
+   * - south
+     - Metal2
+     - from correction table 1 to the core's east end
+     - ``aclk``, ``aresetn``, ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
+       ``s_axi_r*``, ``irq``, in the order of the pin order
+     - ``aclk``
+     - 9.6 ns each way
 
-The west edge is meant to abut the decimator, and the east edge the point-cloud packer.
-Signal pins are on Metal1 to Metal5.
+Budgets count from the clock's mean arrival at the block's registers, and every minimum
+delay is 0 ns. The west edge is meant to abut the decimator and the east edge the
+point-cloud packer.
 
 Power
 -----
 
-The supply pins are the block's vertical TopMetal1 straps (``VDD`` and ``VSS``). Join
-them from your TopMetal2 grid, which runs over the block. The block uses no TopMetal2.
+The supply pins are the block's vertical TopMetal1 straps, 31 for ``VDD`` and 31 for
+``VSS``. Each strap is 2.2 um wide, straps of one net are 75.6 um apart, and each
+``VDD`` strap lies 4.0 um east of a ``VSS`` strap. The first ``VSS`` strap spans x =
+22.58 to 24.78 um and the first ``VDD`` strap x = 28.78 to 30.98 um. Straps run from
+about y = 11 um to 1,466.86 um, and those below the keep-out stop at 1,105.90 um. Join them
+from your TopMetal2 grid. The block uses no TopMetal2.
 
-The specification's static IR drop of 3% per rail is shared between the block and the
-chip grid, because the two drops add. The block takes at most 1.5%, measured from its
+The static IR drop limit of the specification, 3% per rail, covers the block and the
+chip grid together, because their drops add. The block takes 1.5%, measured from its
 TopMetal1 pins, and leaves 1.5% to the chip grid up to those pins.
 
-The northeast corner keep-out, one fifth of the width by one quarter of the height, is
-reserved for the chip's fuse bank and its programming supply. It holds no cell, wire,
-supply strap or pin of the block on any layer.
+.. list-table:: Power and static drop (run R7)
+   :header-rows: 1
+
+   * - revision
+     - total power
+     - of which clock
+     - of which SRAMs
+     - leakage
+     - worst static drop
+   * - base
+     - 106.3 mW
+     - 31.3 mW
+     - 33.7 mW
+     - 0.017 mW
+     - 3.0 mV (0.25%)
+   * - final
+     - 106.2 mW
+     - 31.4 mW
+     - 33.7 mW
+     - 0.017 mW
+     - 3.3 mV (0.28%)
+
+Power is the sign-off's figure at the typical corner (1.20 V, 25 C) with the routed
+parasitics and the activity of the testbench's sustained workload run, between 276,359
+and 601,868 ns of that run. The drop is the sign-off's figure at the same power.
 
 Scan
 ----
 
 Every flop is on one of eight scan chains. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0 to 6 hold the ``clk`` flops, chain 7 holds the ``aclk`` flops,
-and no chain mixes the two clocks. ``scan_en`` opens every clock gate and selects the
-scan path. Hold it at 1 while shifting and at 0 in functional use.
+``scan_out[n]``, and no chain mixes the two clocks.
 
-Sign-off status
----------------
+.. list-table::
+   :header-rows: 1
 
-The README gives the sign-off status of each revision, with every target against its
-measured figure. Until it shows both revisions signed off, treat the views as
-preliminary and check them against that table.
+   * - chains
+     - clock
+     - flops
+   * - 0 to 6
+     - ``clk``
+     - the core's flops, balanced over the seven chains
+   * - 7
+     - ``aclk``
+     - the AXI side's flops
+
+The base holds 5,934 scan flops and the final revision 6,270 (run R7). ``scan_en`` opens
+every clock gate and selects the scan path. Hold it at 1 while shifting and at 0 in
+functional use. ``make REV=final scan-shift`` shifts through all eight chains of the
+routed netlist at 25 MHz.
+
+Peak word of the final revision
+-------------------------------
+
+In the final revision, bits 63:48 of the peak word carry the up/down-chirp pairing
+result. The format is provisional until the customer approves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - contents
+   * - 63
+     - PAIRED
+     - 1 for a matched word of the later list of a pair
+   * - 62:53
+     - PAIR_RANGE
+     - range of the pair, in half bins
+   * - 52:48
+     - PAIR_VELOCITY
+     - radial velocity of the pair, in half bins, two's complement
+
+The specification gives the matching rule and the arithmetic (KATAHDIN-BSP
+specification, section Up/down-chirp pairing). In the base revision bits 63:48 are
+always 0, so software that ignores them works with either revision.

@@ -44,6 +44,7 @@
       "+test=resets",
       "+test=idle_reset",
       "+test=axi",
+      "+test=axi_reset",
       "+test=overrun",
       "+test=backpressure",
       "+test=cases",

@@ -487,7 +487,7 @@ edge ``u``.
    * - access passed to the core at or before edge ``t``
      - Carried out. Its response is the usual one if it appears at or before edge ``t``, and otherwise SLVERR (read data 0) at the first ``aclk`` edge after ``t``. A register write is then undone by the reset, and a table write stays in the table.
    * - access accepted but not passed to the core by edge ``t``
-     - Answered SLVERR (read data 0) at the first ``aclk`` edge after ``t``, with no effect. This includes an access whose last handshake is at that edge.
+     - Answered SLVERR (read data 0) at the first ``aclk`` edge after ``t``, with no effect. This includes an access whose last handshake is at the first ``aclk`` edge after ``t``. An access whose last handshake is at edge ``t`` is passed at ``t``.
    * - write with only its address or only its data accepted
      - Held. The rest is accepted after the reset, and the write is carried out as usual.
 

@@ -44,6 +44,7 @@ module bsp_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_UNEVEN = 2;
+  localparam int READY_HOLD_LAST = 3;
 
   // Ways a scenario drops a record of a case
   localparam int DROP_BY_CUT = 0;
@@ -194,6 +195,7 @@ module bsp_tb;
   // Peak stream monitor
   int ready_mode = READY_HIGH;
   logic [15:0] ready_pattern = 16'hACE1;
+  longint ready_take_edge = 0;
   bit word_held = 1'b0;
   longint word_held_edge = 0;
   logic [63:0] held_data = '0;
@@ -328,6 +330,12 @@ module bsp_tb;
           || s_axi_bresp != 2'b00 || s_axi_rresp != 2'b00 || s_axi_rdata != 32'h0)
         fail("an AXI output is high while aresetn holds the AXI side idle");
     end
+
+    // Readies fall at the edge that samples aresetn low, one edge ahead of the other outputs
+    if (!aclk && (axi_reset_edges >= 1 || axi_previous_reset_edges >= 1)
+        && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("an AXI ready is high at aclk edge %0d while the AXI side is in reset (aresetn sampled low at edge %0d)",
+                     edge_count + 1, axi_reset_low_edge));
   end
 
   // Check the readies around a core reset
@@ -403,6 +411,7 @@ module bsp_tb;
     case (ready_mode)
       READY_HIGH: pk_ready = 1'b1;
       READY_LOW: pk_ready = 1'b0;
+      READY_HOLD_LAST: pk_ready = !(pk_valid && pk_last) || edge_count + 1 == ready_take_edge;
       default: pk_ready = ready_pattern[0] ^ ready_pattern[7];
     endcase
 
@@ -1316,16 +1325,16 @@ module bsp_tb;
       fail($sformatf("latency_cycles %0d exceeds record_cycles %0d by more than %0d", latency_cycles, record_cycles, LATENCY_MARGIN));
   endtask
 
-  // Whether the last access across rst_n had an outcome the reset table leaves open
-  bit core_write_open = 1'b0;
-
   // Apply one reset near an AXI access and judge the outcome
   task automatic reset_near_access(input bit core_domain, input bit write, input int offset, input logic [15:0] address,
                                    input logic [31:0] value, input int hold, output bit performed);
     longint base;
     longint handshake;
     longint reset_edge;
+    longint first_aclk_edge;
+    longint rise_edge;
     logic [1:0] response;
+    logic [1:0] expected;
     logic [31:0] data;
     bit answered;
     string outcome;
@@ -1361,35 +1370,42 @@ module bsp_tb;
     else
       handshake = read_address_edge;
 
-    // Judge a core reset by the commit edge
-    core_write_open = 1'b0;
+    // Judge a core reset by the edges of the handshake and of the response. Aclk edges have odd
+    // numbers, and an idle AXI side passes an access at its last handshake.
     if (core_domain) begin
       reset_edge = core_reset_low_edge;
-      if (handshake == 0)
-        fail("the access was never taken across rst_n");
-      if (handshake + 1 < reset_edge + 3) begin
-        performed = response == OKAY;
-        core_write_open = response != OKAY;
-        outcome = "committed before the reset";
-        if (response != OKAY && response != SLVERR)
-          fail($sformatf("rst_n: access committed before the reset answered %0d", response));
-      end else if (handshake <= core_reset_high_edge + 2) begin
+      first_aclk_edge = reset_edge[0] ? reset_edge + 2 : reset_edge + 1;
+      rise_edge = (write ? write_response_edge : read_response_edge) - 2;
+      if (handshake == 0 || !answered)
+        fail("rst_n: the access was not taken and answered across the reset");
+      if (handshake <= reset_edge) begin
+        performed = 1'b1;
+        expected = rise_edge <= reset_edge ? OKAY : SLVERR;
+        outcome = "passed at or before the reset";
+        if (rise_edge > reset_edge && rise_edge != first_aclk_edge)
+          fail($sformatf("rst_n: response to an access passed at edge %0d rose at edge %0d, reset at %0d, expected at %0d",
+                         handshake, rise_edge, reset_edge, first_aclk_edge));
+      end else if (handshake <= first_aclk_edge) begin
         performed = 1'b0;
-        outcome = "taken as the reset began";
-        if (response != SLVERR)
-          fail($sformatf("rst_n: access taken at edge %0d, reset at %0d, answered %0d, expected SLVERR", handshake, reset_edge, response));
+        expected = SLVERR;
+        outcome = "taken but not passed by the reset";
+        if (rise_edge != first_aclk_edge)
+          fail($sformatf("rst_n: response to an access taken at edge %0d rose at edge %0d, reset at %0d, expected at %0d",
+                         handshake, rise_edge, reset_edge, first_aclk_edge));
       end else begin
         performed = 1'b1;
+        expected = OKAY;
         outcome = "taken after the reset";
-        if (response != OKAY)
-          fail($sformatf("rst_n: access taken after the reset answered %0d", response));
       end
+      if (response != expected)
+        fail($sformatf("rst_n: access %s (taken at edge %0d, reset at %0d, response at %0d) answered %0d, expected %0d",
+                       outcome, handshake, reset_edge, rise_edge, response, expected));
       if (!write && response != OKAY && data != '0)
         fail("rst_n: a read answered SLVERR returned data");
       if (!write && response == OKAY && data != value)
         fail($sformatf("rst_n: read of %04h returned %08h, expected %08h", address, data, value));
-      progress($sformatf("rst_n at offset %0d from the access: %s (taken at edge %0d, reset at %0d), response %0d",
-                         offset, outcome, handshake, reset_edge, response));
+      progress($sformatf("rst_n at offset %0d from the access: %s (taken at edge %0d, reset at %0d, response at %0d), response %0d",
+                         offset, outcome, handshake, reset_edge, rise_edge, response));
     end
 
     // Judge an AXI reset by the handshakes
@@ -1425,6 +1441,7 @@ module bsp_tb;
     bit answered;
     longint base;
     int records_before;
+    bit after_reset;
     prepare_case("workload");
 
     // Reset the AXI side while a record is processed
@@ -1442,26 +1459,27 @@ module bsp_tb;
     wait_idle("before the reset sweeps");
 
     // Sweep rst_n across table writes and reads
-    for (int offset = -3; offset <= 3; offset++) begin
+    for (int offset = -3; offset <= 7; offset++) begin
       original = phasor_shadow[1000 + offset];
       reset_near_access(1'b1, 1'b1, offset, PHASOR_BASE + 16'(4 * (1000 + offset)), ~original, 8, performed);
       read_word(PHASOR_BASE + 16'(4 * (1000 + offset)), data);
-
-      // Accept either outcome of a write committed before the reset and answered SLVERR,
-      // because the reset table only states when such a write is not performed
-      if (performed && data != ~original)
-        fail($sformatf("phasor entry %0d reads %08h after a write answered OKAY across rst_n, expected %08h",
-                       1000 + offset, data, ~original));
-      if (data != original && data != ~original)
-        fail($sformatf("phasor entry %0d reads %08h after a write across rst_n, neither %08h nor %08h",
-                       1000 + offset, data, original, ~original));
-      if (core_write_open && !performed)
-        progress($sformatf("the write answered SLVERR was %0s", data == original ? string'("not performed") : string'("performed")));
+      if (data != (performed ? ~original : original))
+        fail($sformatf("phasor entry %0d reads %08h after a write across rst_n, expected %08h", 1000 + offset, data,
+                       performed ? ~original : original));
+      progress($sformatf("phasor entry %0d %s", 1000 + offset, performed ? string'("written") : string'("unchanged")));
       phasor_shadow[1000 + offset] = data;
     end
-    for (int offset = -3; offset <= 3; offset++) begin
+    for (int offset = -3; offset <= 7; offset++) begin
       reset_near_access(1'b1, 1'b0, offset, TWIDDLE_BASE + 16'(4 * (20 + offset)), twiddle_shadow[20 + offset], 8, performed);
     end
+
+    // Sweep rst_n across register writes, which the reset undoes unless they come after it
+    for (int offset = -3; offset <= 7; offset++) begin
+      reset_near_access(1'b1, 1'b1, offset, THRESHOLD_OFFSET, 32'h100 + 32'(offset + 3), 8, performed);
+      after_reset = write_address_edge > core_reset_high_edge && write_data_edge > core_reset_high_edge;
+      expect_word(THRESHOLD_OFFSET, after_reset ? 32'h100 + 32'(offset + 3) : THRESHOLD_RESET, "THRESHOLD written across rst_n");
+    end
+    write_word(THRESHOLD_OFFSET, THRESHOLD_RESET);
 
     // Sweep aresetn across table writes and reads
     for (int offset = -3; offset <= 3; offset++) begin
@@ -1529,6 +1547,169 @@ module bsp_tb;
     send_record(0, RECORD_SAMPLES, 2, 1'b1, starts[3]);
     wait_list(starts[3]);
     check_counters("after a record on the kept tables");
+  endtask
+
+  // Present one access around an aresetn pulse and judge its handshakes and responses. Drive the
+  // pins here, because the AXI servers raise their valids only one aclk cycle after aresetn rises.
+  task automatic access_across_axi_reset(input bit write, input int reset_cycles, input int address_start,
+                                         input int data_start, input logic [15:0] address, input logic [31:0] value);
+    bit address_taken;
+    bit data_taken;
+    longint address_edge;
+    longint data_edge;
+    longint last_edge;
+    longint response_edge;
+    longint reset_edge;
+    longint ready_edge;
+    int write_responses;
+    int read_responses;
+    int responses;
+    logic [1:0] response;
+    logic [31:0] data;
+    string what;
+    string outcome;
+    address_taken = 1'b0;
+    data_taken = !write;
+    address_edge = 0;
+    data_edge = 0;
+    response_edge = 0;
+    write_responses = 0;
+    read_responses = 0;
+    response = OKAY;
+    data = '0;
+    if (write)
+      what = $sformatf("write of %04h, aresetn low for %0d, address from cycle %0d, data from cycle %0d", address,
+                       reset_cycles, address_start, data_start);
+    else
+      what = $sformatf("read of %04h, aresetn low for %0d, address from cycle %0d", address, reset_cycles, address_start);
+
+    // Start from an idle AXI side with its readies high
+    wait_sample_point();
+    if (!s_axi_awready || !s_axi_wready || !s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+      fail($sformatf("%s: the AXI side is not idle with its readies high", what));
+    write_outstanding = write;
+    read_outstanding = !write;
+
+    // Step through aclk cycles, with aresetn low from cycle 0
+    wait_drive_point();
+    for (int cycle = -3; cycle < 24; cycle++) begin
+      aresetn = !(cycle >= 0 && cycle < reset_cycles);
+      if (!aresetn && ((!address_taken && address_start < cycle) || (!data_taken && data_start < cycle)))
+        fail($sformatf("%s: the access was not taken before aresetn fell", what));
+
+      // Raise each valid from its start cycle and hold it until taken
+      if (write) begin
+        s_axi_awaddr = address;
+        s_axi_wdata = value;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = aresetn && !address_taken && cycle >= address_start;
+        s_axi_wvalid = aresetn && !data_taken && cycle >= data_start;
+      end else begin
+        s_axi_araddr = address;
+        s_axi_arvalid = aresetn && !address_taken && cycle >= address_start;
+      end
+
+      // Note the handshakes at the next aclk edge
+      wait_sample_point();
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready)) begin
+        address_taken = 1'b1;
+        address_edge = edge_count + 1;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_taken = 1'b1;
+        data_edge = edge_count + 1;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        write_responses++;
+        response = s_axi_bresp;
+        response_edge = edge_count + 1;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        read_responses++;
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+        response_edge = edge_count + 1;
+      end
+      wait_drive_point();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+
+    // Refuse a handshake from the reset up to the edge after the readies rise again
+    reset_edge = axi_reset_low_edge;
+    ready_edge = axi_reset_high_edge + 2;
+    if (!write)
+      data_edge = address_edge;
+    if (!address_taken || !data_taken)
+      fail($sformatf("%s: the access was never taken", what));
+    if ((address_edge > reset_edge && address_edge <= ready_edge) || (data_edge > reset_edge && data_edge <= ready_edge))
+      fail($sformatf("%s: handshake at edge %0d while the AXI side was in reset (aresetn sampled low at edge %0d, high again at %0d)",
+                     what, address_edge > data_edge ? address_edge : data_edge, reset_edge, axi_reset_high_edge));
+
+    // Expect one response, which may be lost only for an access taken before the reset
+    last_edge = address_edge > data_edge ? address_edge : data_edge;
+    responses = write ? write_responses : read_responses;
+    if ((write ? read_responses : write_responses) != 0)
+      fail($sformatf("%s: a response came on the other channel", what));
+    if (last_edge < reset_edge) begin
+      outcome = responses != 0 ? string'("taken before the reset and answered") : string'("taken before the reset, response lost");
+      if (responses > 1 || (responses == 1 && response_edge > reset_edge + 2))
+        fail($sformatf("%s: %0d responses, the last at edge %0d, to an access taken at edge %0d before aresetn at %0d",
+                       what, responses, response_edge, last_edge, reset_edge));
+    end else begin
+      outcome = "taken after the reset";
+      if (responses != 1)
+        fail($sformatf("%s: %0d responses to an access taken at edge %0d after aresetn at %0d, expected one",
+                       what, responses, last_edge, reset_edge));
+    end
+    if (responses != 0 && response != OKAY)
+      fail($sformatf("%s: answered %0d, expected OKAY", what, response));
+    if (responses != 0 && !write && data != value)
+      fail($sformatf("%s: returned %08h, expected %08h", what, data, value));
+    progress($sformatf("%s: %s (taken at edge %0d, aresetn low at edge %0d, response at %0d)", what, outcome, last_edge,
+                       reset_edge, response_edge));
+  endtask
+
+  // AXI reset run
+  task automatic run_axi_reset();
+    logic [15:0] targets [0:1];
+    logic [31:0] value;
+    int starts [0:4];
+    int round;
+    targets = '{THRESHOLD_OFFSET, CORRECTION_BASE + 16'(4 * 321)};
+    round = 0;
+
+    // Sweep the valids' start over the first cycles after a short aresetn, and before it
+    for (int reset_cycles = 1; reset_cycles <= 2; reset_cycles++) begin
+      starts = '{reset_cycles, reset_cycles + 1, reset_cycles + 2, -1, -2};
+      foreach (targets[target]) begin
+        foreach (starts[index]) begin
+          value = target == 0 ? 32'h200 + 32'(round) : 32'hC0DE_0000 + 32'(round);
+          access_across_axi_reset(1'b1, reset_cycles, starts[index], starts[index], targets[target], value);
+          expect_word(targets[target], value, "entry written across aresetn");
+          access_across_axi_reset(1'b0, reset_cycles, starts[index], starts[index], targets[target], value);
+          round++;
+        end
+      end
+    end
+
+    // Split the write's address and data after a one-cycle aresetn
+    for (int lead = -2; lead <= 2; lead++) begin
+      if (lead == 0)
+        continue;
+      value = 32'h300 + 32'(lead + 2);
+      access_across_axi_reset(1'b1, 1, lead > 0 ? 1 + lead : 1, lead < 0 ? 1 - lead : 1, THRESHOLD_OFFSET, value);
+      expect_word(THRESHOLD_OFFSET, value, "THRESHOLD written across aresetn");
+    end
+    progress($sformatf("%0d accesses across aresetn, each with at most one response and none taken in reset", 2 * round + 4));
+
+    // Leave the core untouched by the AXI resets
+    expect_word(CTRL_OFFSET, 32'h0, "CTRL after the AXI resets");
+    expect_word(STATUS_OFFSET, STATUS_IDLE, "STATUS after the AXI resets");
+    check_counters("after the AXI resets");
   endtask
 
   // Idle reset run
@@ -1794,6 +1975,44 @@ module bsp_tb;
       write_word(address, old_value);
     end
 
+    // Read one to three aclk cycles behind a write to the same register or table entry
+    for (int round = 0; round < 12; round++) begin
+      logic [15:0] address;
+      logic [31:0] old_value;
+      longint write_edge;
+      int target;
+      int gap;
+      target = round % 4;
+      gap = 1 + round / 4;
+      address = target == 0 ? THRESHOLD_OFFSET : target == 1 ? PHASOR_BASE + 16'(4 * 13) :
+                target == 2 ? CORRECTION_BASE + 16'(4 * 13) : TWIDDLE_BASE + 16'(4 * 13);
+      old_value = target == 0 ? case_meta[1] : target == 1 ? phasor_shadow[13] : target == 2 ? correction_shadow[13] : twiddle_shadow[13];
+      write_data = target == 0 ? 32'h3C5 : ~old_value;
+      fork
+        write_word(address, write_data);
+        begin
+          repeat (gap)
+            wait_drive_point();
+          read_word(address, data);
+        end
+      join
+
+      // Check the spacing of the handshakes, then the data
+      write_edge = write_address_edge > write_data_edge ? write_address_edge : write_data_edge;
+      if (read_address_edge != write_edge + 2 * gap)
+        fail($sformatf("read of %04h taken at edge %0d, expected %0d, %0d aclk cycles after the write", address,
+                       read_address_edge, write_edge + 2 * gap, gap));
+      if (read_response_edge <= write_response_edge)
+        fail($sformatf("read of %04h answered at edge %0d, not after the write's response at %0d", address,
+                       read_response_edge, write_response_edge));
+      if (data != write_data)
+        fail($sformatf("read of %04h %0d aclk cycles behind a write returned %08h, expected the written %08h", address,
+                       gap, data, write_data));
+      progress($sformatf("read of %04h taken %0d aclk cycles after the write at edge %0d returned the written %08h",
+                         address, gap, write_edge, data));
+      write_word(address, old_value);
+    end
+
     // Refuse table access while enabled
     write_word(CTRL_OFFSET, 32'h1);
     expect_response(1'b1, PHASOR_BASE + 16'(4 * 11), 32'h1234_5678, SLVERR, "phasor write while enabled");
@@ -1834,6 +2053,44 @@ module bsp_tb;
     expect_word(CORRECTION_BASE + 16'(4 * 11), correction_shadow[11], "correction entry 11 after refused writes");
     expect_word(TWIDDLE_BASE + 16'(4 * 11), twiddle_shadow[11], "twiddle entry 11 after refused writes");
     check_counters("after the record");
+
+    // Take a list's last word around the commit edge of a clear of LIST. The clear is taken
+    // at edge base + 7 and commits at base + 8, where a word taken at base + 7 sets LIST.
+    write_word(CTRL_OFFSET, 32'h1);
+    ready_mode = READY_HOLD_LAST;
+    for (int offset = -3; offset <= 2; offset++) begin
+      ready_take_edge = 0;
+      send_record(0, RECORD_SAMPLES, 2, 1'b1, start);
+      while (!(pk_valid && pk_last))
+        @(negedge clk);
+      write_word(IRQ_STATUS_OFFSET, 32'h1);
+      expect_word(IRQ_STATUS_OFFSET, 32'h0, "IRQ_STATUS with a last word held");
+
+      // Schedule the take, then the clear
+      wait_sample_point();
+      base = edge_count;
+      ready_take_edge = base + 7 + offset;
+      repeat (2)
+        wait_sample_point();
+      write_word(IRQ_STATUS_OFFSET, 32'h1);
+      if (write_address_edge != base + 7 || write_data_edge != base + 7)
+        fail($sformatf("scheduling error: clear of LIST taken at edge %0d, not %0d", write_address_edge, base + 7));
+      wait_list(start);
+      if (start_done_edge[start] != base + 7 + offset)
+        fail($sformatf("scheduling error: last word taken at edge %0d, not %0d", start_done_edge[start], base + 7 + offset));
+
+      // Expect LIST set from a word taken at or after the clear's handshake
+      read_word(IRQ_STATUS_OFFSET, data);
+      if (data[0] != (offset >= 0))
+        fail($sformatf("IRQ_STATUS reads %08h with the last word taken %0d cycles from the clear's handshake, expected LIST %0d",
+                       data, offset, offset >= 0));
+      progress($sformatf("last word taken %0d cycles from the clear's handshake: LIST %s", offset,
+                         data[0] ? string'("stays set") : string'("cleared")));
+    end
+    ready_mode = READY_HIGH;
+    write_word(IRQ_STATUS_OFFSET, 32'h1);
+    write_word(CTRL_OFFSET, 32'h0);
+    check_counters("after the LIST sweep");
   endtask
 
   // Overrun run
@@ -2071,6 +2328,7 @@ module bsp_tb;
       end
       "resets": run_resets();
       "idle_reset": run_idle_reset();
+      "axi_reset": run_axi_reset();
       "axi": run_axi();
       "overrun": run_overrun();
       "backpressure": run_backpressure();

@@ -32,6 +32,20 @@ proc pin_span {block macros edge first last} {
   return [list $low $high]
 }
 
+# Read the pin order as a list of edge, first object, last object and ports
+proc read_pin_order {path} {
+  set entries {}
+  set order [open $path]
+  while {[gets $order line] >= 0} {
+    set line [string trim $line]
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend entries $line
+    }
+  }
+  close $order
+  return $entries
+}
+
 # Expand the buses of a pin order line in the order written
 proc expand_ports {ports} {
   set names {}

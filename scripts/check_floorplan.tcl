@@ -406,13 +406,8 @@ if {$stage eq "routed"} {
 }
 
 # Check each port's edge and span against the pin order
-set order [open $::env(PIN_ORDER)]
 set listed [dict create]
-while {[gets $order line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
+foreach line [read_pin_order $::env(PIN_ORDER)] {
   set ports [lassign $line edge first last]
   set vertical [expr {$edge in {west east}}]
   lassign [pin_span $block $macros $edge $first $last] low high
@@ -448,7 +443,6 @@ while {[gets $order line] >= 0} {
   }
   report [expr {[llength $wrong] == 0}] pins "$count ports on the $edge edge between $first and $last, [llength $wrong] astray [lrange $wrong 0 4]"
 }
-close $order
 set missing {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {

@@ -98,13 +98,8 @@ set keepout [list [expr {$width - $width / 5}] [expr {$height - $height / 4}] $w
 set macros [find_srams $block]
 
 # Check each port's edge, span and order against the pin order
-set order [open $::env(PIN_ORDER)]
 set listed [dict create]
-while {[gets $order line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
+foreach line [read_pin_order $::env(PIN_ORDER)] {
   set ports [lassign $line edge first last]
   set vertical [expr {$edge in {west east}}]
   lassign [pin_span $block $macros $edge $first $last] low high
@@ -144,7 +139,6 @@ while {[gets $order line] >= 0} {
   report [expr {[llength $astray] == 0}] order "$count pins on the $edge edge between $first and $last,\
     [llength $astray] astray[expr {[llength $astray] ? ": [join [lrange $astray 0 4] {; }]" : ""}]"
 }
-close $order
 
 # Check the layers: signals on Metal1 to Metal5 and in the pin order, supplies on TopMetal1
 set top_signal [[$tech findLayer Metal5] getRoutingLevel]

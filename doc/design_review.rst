@@ -130,7 +130,8 @@ Plan review
      - medium
      - These cells are counted apart from the units, and ties are shared.
      - cell count by class in runs P1 to P4 (7,970 tie cells and 5,920 repair buffers in
-       the placed base); tie sharing is not in the flow yet (open)
+       the placed base); tie sharing in the flow removes 6,394 of the base's 7,970 tie
+       cells (run G4)
    * - R14
      - An allowance of 54 bubble cycles is not a bound, because a 74-cycle first stage
        can meet 10 record-buffer writes.

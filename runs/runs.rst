@@ -360,5 +360,29 @@ standard-cell area without fill.
      - 0.897 / 0.948
      - 
      - :doc:`p5_timing_driven_placement`
+   * - R8
+     - 9bcd35e
+     - base
+     - make signoff from a clean checkout, whole sign-off run
+     - +0.899
+     - 0.00
+     - -0.036
+     - 0
+     - 2 Metal5 shorts (ECO route)
+     - 0.900
+     - 
+     - :doc:`r8_clean_signoff`
+   * - R8
+     - 9bcd35e
+     - final
+     - make signoff from a clean checkout, whole sign-off run
+     - +0.359
+     - 0.00
+     - -0.041
+     - 0
+     - 0 (sign-off DRC clean)
+     - 0.951
+     - 
+     - :doc:`r8_clean_signoff`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

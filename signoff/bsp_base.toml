@@ -48,3 +48,12 @@ reason = "bits 63:48 of the peak word are reserved and zero in the base revision
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# hand-off views kept in the repository, compared with the ones make views has just built
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/base/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/base/views/*.lib"

@@ -42,3 +42,12 @@ reason = "every register and table entry is a 32-bit word, so address bits 1:0 a
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# hand-off views kept in the repository, compared with the ones make views has just built
+[[rebuilt]]
+committed = "views/final/*.lef"
+built = "build/final/views/*.lef"
+
+[[rebuilt]]
+committed = "views/final/*.lib"
+built = "build/final/views/*.lib"

@@ -613,7 +613,7 @@ removes 6,394 of the base's 7,970 tie cells and 6,693 of the final's 8,290 (run 
 The pairing unit of the final revision was expected to add about 8% of logic, which
 would have taken the final from 51% to about 55% in the base's outline. Like the cell
 counts, that was an estimate. Measured, the final holds 4.7% more standard-cell area
-than the base (0.974 against 0.931 mm2 routed, run R7), so it lands near 53% in the same
+than the base (0.974 against 0.931 mm2 routed, run R7, and 5.7% in run R8), so it lands near 53% in the same
 outline, and no logic is added to reach a size. The routed check holds the final to the
 base's outline and pins, to a global route without overflow, and to at most 56%, which
 is what a growth of 8% from 51% would need.

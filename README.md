@@ -12,56 +12,56 @@ pairing (define `BSP_FINAL`) in the same outline and pin placement.
 
 ![Routed base revision](runs/img/base_route.png)
 
-The routed base revision (run R7 in `runs/`): working banks (WB), record buffer (REC),
+The routed base revision (run R8 in `runs/`): working banks (WB), record buffer (REC),
 phasor (PH), correction (CORR) and twiddle (TW) SRAMs in four rows around two streets,
 the northeast keep-out for the chip's fuse bank, and the standard cells coloured by unit.
 
 ## Status
 
-**Not signed off.** Both revisions are routed to GDS in the 51% outline, repaired by the
-routed ECO step and taken through whole `signoff run`s (run R7, flow at `360588d`). Setup
-and hold are met at every corner in both modes, DRC is clean, LVS matches, equivalence
-between the synthesized and routed netlists holds, and slew, capacitance, fanout, antenna,
-clock and IR checks pass. What is open, each item with its figure in `signoff/pending`:
+**Not signed off.** Run R8 was the first `make signoff` of both revisions from a clean
+checkout, at `9bcd35e`. Both revisions reach GDS in the fixed outline and pass DRC,
+antenna, the register comparison (`rtl`), equivalence, gate simulation, electrical,
+clock, port-skew, power and IR checks, and setup at every corner in both modes. What is
+open, each item with its figure in `signoff/pending`:
 
-- the RTL-to-netlist register comparison (`rtl`) in both revisions: the synthesized
-  netlist names the peak unit's unpacked array `entry [8]` as two 256-bit words, so the
-  command pairs those registers with the wrong RTL bits;
-- the final revision's routed utilization, 53.3% against near 55%: its pairing unit adds
-  4.7% of cell area to the base, not the 8% that the specification expects, and the
-  outline is fixed by the base at 50.9%.
+- hold at the fast corner, -0.036 ns (base) and -0.041 ns (final), on a few paths from
+  a lane's registers to the bank crossbar, which the routed ECO step's repair did not
+  see on its stale parasitics;
+- in the base, a Metal5 short between `u_peak/u_select/weaker[20]` and the supply straps,
+  left by the ECO step's route (sign-off `routing` and `lvs`);
+- the base's routed utilization, 49.2% against 51%: with timing-driven placement the
+  routed base holds 0.900 mm2 of cells, against the 0.931 mm2 from which the outline was
+  fixed;
+- the base's slow Liberty model, whose clock to output on `s_axi_rresp[0]` lies 114.6 ps
+  below the routed netlist's, beyond the views check's 100 ps.
 
-One item passes by a thin margin and is listed as a weakness: in the base, scan chain 0
-starts on `u_engine/u_xbar/bank_write_data[4]`, whose clock arrives 0.495 ns after the
-mean at the slow corner against the 0.5 ns that port registers are held to. The ECO step
-moves chain ends to registers near the mean, not chain starts.
+The base's `make signoff` stopped at its failing routed check; its remaining steps ran
+by hand with the same commands (run R8). The bench runs added after `9bcd35e` for the AXI
+reset's first edge were run on the RTL (CI), not yet in a sign-off run. The RTL changed
+twice after R7, each for a failing check: the peak unit's candidate list is a packed
+array, so that the register comparison pairs its bits, and the AXI readies drop in the
+cycle that the AXI reset asserts. The outline is a 2,346 x 1,459 um core in a
+2,366.40 x 1,479.24 um die (`CORE_HEIGHT` 1460 in `flow/config.mk`).
 
-The RTL is frozen at `0c71608`: no RTL change has been made since. The register
-comparison may call for one, since its cause is the synthesized names of one unpacked
-array. From here on an RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit. The outline that gives 51% for the routed base is
-fixed: a 2,346 x 1,459 um core in a 2,366 x 1,479 um die (`CORE_HEIGHT` 1460 in
-`flow/config.mk`), where the routed base comes to 50.9%.
-
-Figures below come from run R7 at `360588d`. Sign-off figures are the `signoff` command's.
+Figures below come from run R8 at `9bcd35e`. Sign-off figures are the `signoff` command's.
 
 | target (specification) | base | final | run |
 |---|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.101 ns, met at every corner | +0.259 ns, met at every corner | R7 |
-| hold 50 ps | +0.020 ns at the fast corner, met | +0.009 ns, met | R7 |
-| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.349 ns (slow) and +0.091 ns (fast) after clk at the crossing registers | +0.178 and +0.007 ns | R7, `make clock-report` |
-| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | R7 |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | setup and hold met on every port path; port registers within the skew limit, worst 0.495 ns against 0.5 ns | worst 0.379 ns | R7 |
-| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | R7 (bench) |
-| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | R7 (bench) |
-| outline 1.6:1 with the northeast keep-out | 2,366 x 1,479 um die, keep-out 473 x 372 um, empty | same outline and pins | R7, `make check-routed` |
-| utilization 51% (base), near 55% (final) | 50.9% routed | 53.3% routed (miss, see above) | R7, `make check-routed` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R7 |
-| static IR drop 3% per rail | 0.25% (3.0 mV), within the block's 1.5% share | 0.28% (3.3 mV) | R7 |
-| DRC and LVS | clean, matched | clean, matched | R7 |
-| about 30,000 placed instances (base), 32,500 (final) | 58,666 placed cells; the size is corrected in the plan | 60,987 | R7 |
-| self-checking bench, mutants, coverage 90% | nine runs pass on RTL and netlist; mutants 27 of 30; lines 99.86%, branches 99.80% (in CI) | nine runs pass; mutants 29 of 30 | R7 |
-| full scan, eight chains, clock gating | 5,934 scan flops in eight chains; shift and four-state simulations pass | 6,270 scan flops | R7 |
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.899 ns, met at every corner | +0.359 ns, met | R8 |
+| hold 50 ps | -0.036 ns at the fast corner on 3 endpoints (miss) | -0.041 ns on 2 endpoints (miss) | R8 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.018 ns (slow) and +0.041 ns (fast) after clk at the crossing registers | +0.010 and +0.053 ns | R8, `make clock-report` |
+| scan shift 25 MHz | shift-mode setup met, hold as above; the shift simulation passes on all eight chains | same | R8 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.14 ns of the mean, scan chain ends within 0.40 ns (limit 0.5) | within 0.17 ns, scan chain ends 0.42 ns | R8 |
+| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | R8 (bench) |
+| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | R8 (bench) |
+| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473 x 372 um, empty | same outline and pins | R8 |
+| utilization 51% (base), near 55% (final) | 49.2% routed (miss) | 52.0% routed: the pairing unit adds 5.7% of cell area, not 8% | R8, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R8 |
+| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | met | met | R8 |
+| DRC and LVS | DRC clean; LVS fails on one short (miss) | clean, matched | R8 |
+| about 30,000 placed instances (base), 32,500 (final) | about 58,000 placed cells; the size is corrected in the plan | about 61,000 | R7 |
+| self-checking bench, mutants, coverage | 13 runs pass on RTL and netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | mutants 29 of 30 | R8 |
+| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | R8 |
 
 ## Layout of the repository
 
@@ -118,9 +118,16 @@ Checks of the routed design and the hand-off views:
 
 Each `-bad` target plants a fault in a copy and expects its check to fail.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS and runs the
-project's own checks and `signoff run` on each, and then the block's IR share
-(`scripts/ir_share.py`, 1.5% of the 3%). It has not yet been run as one command: for R3
-to R7 its steps were run one by one, the two revisions side by side. On this machine placement
-takes about 5 minutes, global routing 6 to 8, detailed routing 30 to 45 at 5 to 7 threads,
-the ECO step about 20 and a whole `signoff run` about 25, most of it DRC.
+`make signoff` rebuilds both revisions from a clean checkout to GDS, runs the project's
+own checks (routed check, clock report, scan shift and four-state with their planted
+faults, views and views-bad) and `signoff run --record` on each. Run it as
+`make -j2 signoff NUM_CORES=6` to build the two revisions side by side; R8 took 1 hour
+47 minutes to its first failure. On this machine placement takes about 5 minutes, global
+routing 7 to 9, detailed routing about 40 at 6 threads, the ECO step about 20, `make
+views` about 5 and a whole `signoff run` about 25 to 45, most of it DRC.
+
+The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
+Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF
+per corner, SDC per mode). The LEF and Liberty files of both revisions are kept under
+`views/` and compared by the sign-off with the ones just built. The integration notes
+(`doc/integration.rst`) describe them.

@@ -7,7 +7,8 @@ outline, pins and supply straps, so either revision can be placed in either copy
 without a change to the chip's floorplan, grid or routing. Their only visible difference
 is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
 Peak stream and Registers). Figures in these notes come from run R7, the layouts that
-the sign-off read at commit ``360588d``. Neither revision is signed off yet
+the sign-off read at commit ``360588d``, except where run R8 (commit ``9bcd35e``) is named.
+The views kept under ``views/`` are R8's. Neither revision is signed off yet
 (KATAHDIN-BSP README, section Status).
 
 Views
@@ -162,9 +163,9 @@ In shift mode you bypass the divider and drive both clock pins from one 25 MHz s
 clock, so that ``aclk`` is not slowed to 80 ns. The same 0.10 ns skew limit applies.
 
 Inside the block, the ``aclk`` tree is balanced to the ``clk`` tree at the registers
-that exchange data. In run R7, ``aclk`` arrives 0.349 ns (slow) and 0.091 ns (fast)
-after ``clk`` at those registers in the base, and 0.178 and 0.007 ns after it in the
-final revision.
+that exchange data, and the balance is trimmed on the extracted layout. In run R8,
+``aclk`` arrives 0.018 ns (slow) and 0.041 ns (fast) after ``clk`` at those registers in
+the base, and 0.010 and 0.053 ns after it in the final revision.
 
 Resets
 ------

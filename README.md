@@ -97,7 +97,7 @@ must fail), and `signoff run --only lock,design,bench,mutants,coverage` on both
 revisions. CI (`.ci/run`) then places the base revision, runs `signoff run --early` on it
 and on the final revision's synthesized netlist, and holds the placed base to the
 floorplan and scan targets with `make check-floorplan`, which is also shown failing on a
-planted bad floorplan. A whole CI run took 702 s on this machine at `4f2ca0d`.
+planted bad floorplan. A whole CI run took 681 s on this machine at `d79902e`.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 

@@ -59,7 +59,7 @@ Figures below come from run R8 at `9bcd35e`. Sign-off figures are the `signoff` 
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R8 |
 | static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | met | met | R8 |
 | DRC and LVS | DRC clean; LVS fails on one short (miss) | clean, matched | R8 |
-| about 30,000 placed instances (base), 32,500 (final) | about 58,000 placed cells; the size is corrected in the plan | about 61,000 | R7 |
+| about 30,000 placed instances (base), 32,500 (final) | 58,666 placed cells; the size is corrected in the plan | 60,987 | R7 (not read for R8) |
 | self-checking bench, mutants, coverage | 13 runs pass on RTL and netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | mutants 29 of 30 | R8 |
 | full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | R8 |
 

@@ -70,7 +70,10 @@ ORFS_ECO := $(subst FLOW_VARIANT=$(REV),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
 eco: build
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco ECO_STEP=6_2_eco \
+		ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS))
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_3_eco ECO_STEP=6_3_eco \
 		ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS))
 	$(ORFS_ECO) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -211,14 +214,18 @@ check-routed:
 
 signoff: signoff-base signoff-final
 
+# Once the layout is built, every check runs even when one before it fails, and the target then fails.
 signoff-%:
 	$(MAKE) -j1 REV=$* final eco
-	$(MAKE) -j1 REV=$* check-routed
-	$(MAKE) -j1 REV=$* clock-report CLOCK_STAGE=6_final
-	$(MAKE) -j1 REV=$* scan-shift scan-shift-bad
-	$(MAKE) -j1 REV=$* four-state four-state-bad
-	$(MAKE) -j1 REV=$* views views-bad
-	flock build/signoff.lock signoff run signoff/bsp_$*.toml -j $(NUM_CORES) --record
+	status=0; \
+	$(MAKE) -j1 REV=$* check-routed || status=1; \
+	$(MAKE) -j1 REV=$* clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) -j1 REV=$* scan-shift scan-shift-bad || status=1; \
+	$(MAKE) -j1 REV=$* four-state four-state-bad || status=1; \
+	$(MAKE) -j1 REV=$* views views-bad || status=1; \
+	flock build/signoff.lock signoff run signoff/bsp_$*.toml -j $(NUM_CORES) --record || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check of $* failed, see above"; fi; \
+	exit $$status
 
 # Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl).
 # The sign-off's slow corner takes the extracted capacitance times 1.12, and setup is repaired there.

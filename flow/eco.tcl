@@ -22,9 +22,13 @@ proc report_eco {label} {
 
 # Read the final report's extracted parasitics, scaled to each corner as the sign-off does.
 # The design is not extracted again here: after an extraction in the same session the detailed
-# router stopped on the SRAM and port pins' access wires (DRT-1010, runs R1 and R5).
+# router stopped on the SRAM and port pins' access wires (DRT-1010, runs R1 and R5). The step
+# therefore runs twice, and the second round reads the extraction of the first round's result.
+# In run R8 the first round saw +0.050 ns of hold on wires that it then routed again, and the
+# sign-off found -0.041 ns on the new wires.
+set step $::env(ECO_STEP)
 source $::env(PROJECT_FLOW)/queries.tcl
-read_corner_spef $::env(RESULTS_DIR)/6_final.spef $::env(ECO_RESULTS)/6_2_eco
+read_corner_spef $::env(RESULTS_DIR)/6_final.spef $::env(ECO_RESULTS)/$step
 report_eco "routed design as read"
 
 # Start and end each scan chain on a register near its clock's mean arrival
@@ -121,6 +125,14 @@ proc cut_from_chain {chosen successor} {
 
 # Choose the first candidate within 0.15 ns of the mean, since it is nearest the end and needs the
 # shortest scan wire, else the nearest within 0.3 ns. Give none when the end flop is near enough.
+# Candidates within 100 um of the end flop come first, so that the new wire to the port takes the old
+# one's way. In run R8 a flop 200 um away was chosen, and its new wire crossed an SRAM on Metal5, where
+# the router left it shorted to the straps.
+proc manhattan {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
 proc nearest_flop {candidates} {
   set distances {}
   foreach flop $candidates {
@@ -129,20 +141,28 @@ proc nearest_flop {candidates} {
   if {[lindex $distances 0] <= 0.3} {
     return -1
   }
-  set best 0
-  for {set index 1} {$index < [llength $candidates]} {incr index} {
-    if {[lindex $distances $index] <= 0.15} {
-      return $index
+  foreach reach {100 1e9} {
+    set best -1
+    for {set index 1} {$index < [llength $candidates]} {incr index} {
+      if {[manhattan [lindex $candidates 0] [lindex $candidates $index]] > $reach} {
+        continue
+      }
+      if {[lindex $distances $index] <= 0.15} {
+        return $index
+      }
+      if {$best < 0 || [lindex $distances $index] < [lindex $distances $best]} {
+        set best $index
+      }
     }
-    if {[lindex $distances $index] < [lindex $distances $best]} {
-      set best $index
+    if {$best >= 0 && [lindex $distances $best] <= 0.3} {
+      return $best
+    }
+    if {$reach == 100} {
+      puts "ECO:   no flop within 0.3 ns of the mean and 100 um of the end, looking further"
     }
   }
-  if {[lindex $distances $best] > 0.3} {
-    puts "ECO:   no flop within 0.3 ns of the mean among the [llength $candidates] at this end"
-    return -1
-  }
-  return $best
+  puts "ECO:   no flop within 0.3 ns of the mean among the [llength $candidates] at this end"
+  return -1
 }
 
 set ::rewired [dict create]
@@ -307,7 +327,7 @@ proc electrical_violators {report} {
   close $stream
   return $found
 }
-set violators [electrical_violators $::env(ECO_REPORTS)/6_2_eco_electrical.rpt]
+set violators [electrical_violators $::env(ECO_REPORTS)/${step}_electrical.rpt]
 
 # Repair them by hand where the resizer's estimate of the new nets, which have no extracted wires,
 # would call them mended. An SRAM input over its slew limit gets a buffer beside it, and a driver
@@ -383,12 +403,80 @@ puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
 
-set route_args [list -output_drc $::env(ECO_REPORTS)/6_2_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# List the signal nets in the detailed router's violation report, and count its violations
+proc drc_nets {report} {
+  set nets [dict create]
+  set count 0
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*bbox = } $line] || [string trim $line] eq ""} {
+      continue
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+          error "ECO: $report names net $name, which the design does not have"
+        }
+        if {![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    } else {
+      error "ECO: unparsed line in $report: $line"
+    }
+  }
+  close $stream
+  return [list $count $nets]
+}
 
-# Repair antennas on the new wires
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
+# Route, then route again every signal net that the router left in a violation, up to twice.
+# In run R8 the route left a rerouted scan net shorted to the Metal5 straps.
+proc route_once {report} {
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  if {![file exists $report]} {
+    error "ECO: the detailed router wrote no $report"
+  }
+}
+proc route_clean {report} {
+  route_once $report
+  for {set attempt 1} {1} {incr attempt} {
+    lassign [drc_nets $report] count nets
+    if {$count == 0} {
+      puts "ECO: detailed route clean"
+      return
+    }
+    set stream [open $report]
+    puts [read $stream]
+    close $stream
+    if {$attempt > 2 || [dict size $nets] == 0} {
+      error "ECO: $count routing violations left in $report"
+    }
+    puts "ECO: $count routing violations on [dict size $nets] signal nets, routing them again (attempt $attempt)"
+    global_route -start_incremental
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    route_once $report
+  }
+}
+# Skip the route when the round changed nothing
+set drc_report $::env(ECO_REPORTS)/${step}_drc.rpt
+if {[dict size $touched] > 0} {
+  route_clean $drc_report
+
+  # Repair antennas on the new wires
+  if {[repair_antennas]} {
+    route_clean $drc_report
+  }
 }
 check_antennas
 

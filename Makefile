@@ -37,7 +37,7 @@ all: final
 
 # Keep build/ a plain folder when the checkout has none
 build:
-	@test -d build || mkdir build
+	@mkdir -p build
 
 synth: build
 	$(ORFS) synth

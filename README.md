@@ -97,7 +97,7 @@ must fail), and `signoff run --only lock,design,bench,mutants,coverage` on both
 revisions. CI (`.ci/run`) then places the base revision, runs `signoff run --early` on it
 and on the final revision's synthesized netlist, and holds the placed base to the
 floorplan and scan targets with `make check-floorplan`, which is also shown failing on a
-planted bad floorplan. A whole CI run took 681 s on this machine at `d79902e`.
+planted bad floorplan. A whole CI run took 658 s on this machine at `640c974`, beside a `make signoff`.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 
@@ -107,7 +107,9 @@ The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 `make eco` repairs the finished layout on its extracted parasitics and writes the signed
 layout, netlist, parasitics and GDS into the variant `REV_eco` (for example
 `build/base/results/ihp-sg13g2/katahdin_bsp/base_eco`), which the sign-off
-configurations, the routed checks and the views read.
+configurations, the routed checks and the views read. It runs in two rounds, the second
+on the extraction of the first one's result, and stops with an error when its detailed
+route leaves a violation that a second route of the named nets does not clear.
 
 Checks of the routed design and the hand-off views:
 
@@ -120,7 +122,8 @@ Each `-bad` target plants a fault in a copy and expects its check to fail.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, runs the project's
 own checks (routed check, clock report, scan shift and four-state with their planted
-faults, views and views-bad) and `signoff run --record` on each. Run it as
+faults, views and views-bad) and `signoff run --record` on each. Once a revision's layout
+is built, every check runs even when one before it fails, and the target then fails. Run it as
 `make -j2 signoff NUM_CORES=6` to build the two revisions side by side; R8 took 1 hour
 47 minutes to its first failure. On this machine placement takes about 5 minutes, global
 routing 7 to 9, detailed routing about 40 at 6 threads, the ECO step about 20, `make

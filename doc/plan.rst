@@ -543,8 +543,16 @@ and the table control, with the sample pins at its west end. The keep-out reache
 135 um down into the table street. The placer is not fenced. In the first placements it
 put the peak unit (and the pairing unit of the final revision) at the engine street's
 east end next to the peak pins, the register file and the AXI slave at the south-east
-corner next to their pins, and one lane in the table street. Traffic between the streets runs through the west channel, the aligned gaps in rows B
-and C and past the rows' east ends, with pipeline registers as needed.
+corner next to their pins, and one lane in the table street. Traffic between the
+streets runs through the west channel, the aligned gaps in rows B and C and past the
+rows' east ends, with pipeline registers as needed.
+
+Each output's buffer is placed at its pin, at least a ``sg13g2_buf_4``, so that the wire
+to the pin is short. The hand-off timing model lumps that wire into the pin's
+capacitance, and in run R8 a buffer 142 um from its pin made the model's clock to output
+115 ps short. In run R9's placement the functional outputs' buffers lie within 25 um of
+their pins. The scan outputs' pins lie between two SRAMs on the south edge, and their
+buffers stand 173 to 179 um away, where the legalizer finds room.
 
 Unrotated and mirrored macros keep their Metal4 supply bars vertical, which the grid
 needs. If the first synthesis gives a narrower outline, two tables move to rotated
@@ -561,6 +569,8 @@ the final report's extracted parasitics, scaled to the slow and fast corners as 
 sign-off scales them. First it moves scan chain ends: a chain's first and last flops are
 port registers, held to 0.5 ns from their clock's mean, and when either is more than
 0.3 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
+Flops within 100 um of the end are tried first, so that the new wire to the port takes
+the old one's way.
 Then it trims the ``aclk`` balance: from the delay of one balance buffer at each corner
 it takes the count of buffers to remove or add that brings the slow and fast gaps at
 the crossing nearest zero. Each SRAM input over its slew limit gets a buffer beside the pin,
@@ -568,9 +578,13 @@ and each driver over its capacitance limit a buffer beside it that takes its loa
 because the resizer sees the new nets without wires and would call them mended. Then the
 resizer repairs slew and capacitance with a 10% margin and hold and setup with 0.05 ns.
 Only new and resized cells are legalized, and only the nets of changed cells are routed
-again, with antenna repair and new fill. The result is the variant ``REV_eco`` in the
-build folder, which holds the final database, netlist, parasitics and GDS that the
-sign-off and the hand-off views read.
+again, with antenna repair and new fill. The router's violation report is read after
+each route. Nets that it names are routed once more, and the step stops with an error if
+violations remain. The result is extracted, and a second round repeats the step on that
+extraction, because the first round times its rerouted nets on their old wires (in run
+R8 it read +0.050 ns of hold where the sign-off found -0.041 ns). The result is the
+variant ``REV_eco`` in the build folder, which holds the final database, netlist,
+parasitics and GDS that the sign-off and the hand-off views read.
 
 Power grid
 ----------

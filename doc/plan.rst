@@ -568,9 +568,11 @@ paths, which leaves a few hold, slew and capacitance misses at sign-off (run R5)
 the final report's extracted parasitics, scaled to the slow and fast corners as the
 sign-off scales them. First it moves scan chain ends: a chain's first and last flops are
 port registers, held to 0.5 ns from their clock's mean, and when either is more than
-0.3 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
-Flops within 100 um of the end are tried first, so that the new wire to the port takes
-the old one's way.
+0.45 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
+Flops within 100 um of the end are tried first. Each move gives the new end flop's net
+a long wire to the port, which the step's route can fail on. In run R9, moves of ends
+at 0.38 and 0.42 ns left such a net shorted to an SRAM's straps in both revisions, so
+ends within 0.45 ns stay where stitching put them.
 Then it trims the ``aclk`` balance: from the delay of one balance buffer at each corner
 it takes the count of buffers to remove or add that brings the slow and fast gaps at
 the crossing nearest zero. Each SRAM input over its slew limit gets a buffer beside the pin,

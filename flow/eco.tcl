@@ -35,7 +35,10 @@ report_eco "routed design as read"
 # A chain's first and last flops are port registers, held to 0.5 ns from the mean, and stitching by
 # location puts them wherever the tree puts their clocks. In the base, chain 0 ended 0.516 ns late
 # (run R6) and started 0.495 ns late (run R7) behind a long branch of the register tree. When an end
-# flop is more than 0.3 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
+# flop is more than 0.45 ns away, one of the 64 flops at that end that is nearer the mean takes its place.
+# Each move gives the new end flop's net the long wire to the port, and the step's route can fail on it:
+# in run R9 it left such a net shorted to an SRAM's straps in both revisions, after moves of ends at
+# 0.38 and 0.42 ns. Ends within 0.45 ns therefore stay.
 
 # Follow a net back through buffers to the flop or port that drives it
 proc scan_source {net} {
@@ -124,7 +127,7 @@ proc cut_from_chain {chosen successor} {
 }
 
 # Choose the first candidate within 0.15 ns of the mean, since it is nearest the end and needs the
-# shortest scan wire, else the nearest within 0.3 ns. Give none when the end flop is near enough.
+# shortest scan wire, else the nearest within 0.3 ns. Give none when the end flop is within 0.45 ns.
 # Candidates within 100 um of the end flop come first, so that the new wire to the port takes the old
 # one's way. In run R8 a flop 200 um away was chosen, and its new wire crossed an SRAM on Metal5, where
 # the router left it shorted to the straps.
@@ -138,7 +141,7 @@ proc nearest_flop {candidates} {
   foreach flop $candidates {
     lappend distances [expr {abs([clock_arrival $flop] - $::chain_mean)}]
   }
-  if {[lindex $distances 0] <= 0.3} {
+  if {[lindex $distances 0] <= 0.45} {
     return -1
   }
   foreach reach {100 1e9} {

@@ -384,5 +384,53 @@ standard-cell area without fill.
      - 0.951
      - 
      - :doc:`r8_clean_signoff`
+   * - R9
+     - 640c974
+     - base
+     - make signoff from a clean checkout, stopped in the ECO step (route check)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6 Metal5 shorts (ECO route)
+     - n/a
+     - 
+     - :doc:`r9_eco_route_stop`
+   * - R9
+     - 640c974
+     - final
+     - make signoff from a clean checkout, stopped in the ECO step (route check)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6 Metal5 shorts (ECO route)
+     - n/a
+     - 
+     - :doc:`r9_eco_route_stop`
+   * - R10
+     - ebeb99c
+     - base
+     - two-round ECO and every check on R9's layouts
+     - +0.533
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (sign-off DRC clean); 1 antenna net
+     - 0.903
+     - 
+     - :doc:`r10_two_round_eco`
+   * - R10
+     - ebeb99c
+     - final
+     - two-round ECO and every check on R9's layouts
+     - +0.328
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); 1 antenna net
+     - 0.952
+     - 
+     - :doc:`r10_two_round_eco`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

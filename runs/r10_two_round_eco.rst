@@ -1,0 +1,124 @@
+R10: the two-round ECO step and every check on R9's layouts
+===========================================================
+
+Run R10 is ``make -j2 signoff NUM_CORES=6`` started again at 15:35 in run R9's clone,
+pulled to ``ebeb99c``. The flow up to routing did not change between the two commits, so
+OpenROAD-flow-scripts found every stage up to ``finish`` built (it merged the pre-ECO GDS
+again), and the run went on from R9's routed layouts: both ECO rounds, the project's
+checks and ``signoff run --record`` on each revision. Since the first stages come from
+R9's clone, R10 is not one ``make signoff`` from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base
+     - final
+   * - ECO step, both rounds with their reports and GDS
+     - 15:35 to 16:10
+     - 15:35 to 16:11
+   * - project checks (routed check, clock report, scan shift, four-state, views)
+     - to about 16:21
+     - to about 16:22
+   * - sign-off run (drc 25 minutes of it)
+     - to 16:47
+     - 16:47 to 17:11
+
+The second round showed why it is needed. On the extraction of the first round's
+result, hold was negative again at the fast corner, and the round mended it:
+
+.. code-block:: text
+
+   round 1, base:  after the ECO, new wires not extracted ... fast corner: setup 3.148 ns, hold 0.051 ns
+   round 2, base:  routed design as read ...                  fast corner: setup 3.147 ns, hold -0.021 ns
+   round 2, final: routed design as read ...                  fast corner: setup 3.143 ns, hold -0.012 ns
+   round 2, both:  ECO: detailed route clean
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   bsp_base   FAIL  rebuilt  views/base/katahdin_bsp_*.lib: 1402 to 1411 entries differ from build/base/views
+              FAIL  antenna  nets: 1 nets break an antenna rule: u_engine/net23725 on Metal2 at
+                             u_engine/u_xbar/bank_write_row[10]$_DFF_P_/D (ratio 415.08, at most 200.00)
+              FAIL  slack, routing, lvs  pending/*: nothing fails under the pending row ...: remove the row
+              SIGNOFF FAIL bsp_base (not signed off): 25 passed; failed: routing, antenna, lvs, slack, rebuilt
+   bsp_final  FAIL  rebuilt  views/final/katahdin_bsp_*.lib: 1257 to 1302 entries differ
+              FAIL  antenna  nets: 1 nets break an antenna rule: u_engine/u_lane0/prepared_passed_real[12]
+                             on Metal2 at u_engine/u_lane0/_10359_/A (ratio 411.70, at most 200.00)
+              FAIL  slack    pending/*: nothing fails under the pending row bsp_*:slack: remove the row
+              SIGNOFF FAIL bsp_final (not signed off): 27 passed; failed: antenna, slack, rebuilt
+
+Hold, the Metal5 short, LVS and the base's Liberty clock to output, each open after R8,
+now pass, and their pending rows failed only because nothing failed under them. The
+``rebuilt`` failures are expected: the committed Liberty models are R8's, and the output
+buffers moved. The LEF files compared equal, since the pins did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base R8
+     - base R10
+     - final R8
+     - final R10
+   * - setup, worst (ns)
+     - +0.899
+     - +0.533
+     - +0.359
+     - +0.328
+   * - hold, worst, fast (ns)
+     - -0.036
+     - +0.048
+     - -0.041
+     - +0.050
+   * - cell area (mm2), routed utilization
+     - 0.900, 49.2%
+     - 0.903, 49.4%
+     - 0.951, 52.0%
+     - 0.952, 52.1%
+   * - aclk minus clk at the crossing, slow / fast (ns)
+     - +0.018 / +0.041
+     - +0.023 / +0.050
+     - +0.010 / +0.053
+     - +0.004 / +0.052
+   * - port registers other than scan, largest distance, slow (ns)
+     - 0.14
+     - 0.129 (AXI)
+     - 0.17
+     - 0.176 (samples)
+   * - scan chain ends, largest distance, slow / fast (ns)
+     - 0.396 / 0.191
+     - 0.388 / 0.191
+     - 0.415 / 0.164
+     - 0.433 / 0.174
+   * - Liberty clock to output below the routed netlist, slow / typ / fast (ps)
+     - 114.6 (miss) / - / -
+     - 39.5 / 22.0 / 13.2
+     - within 100
+     - 34.4 / 19.5 / 11.9
+   * - power (mW, typical)
+     - 103.7
+     - 103.8
+     - 104.1
+     - 104.1
+
+The worst clock to output in both revisions is now on ``scan_out[0]``, whose buffer
+stands 175 um from its pin (plan, section Floorplan). DRC, the register comparison,
+equivalence, gate simulation, crossings, electrical, clocks, port skew, IR, power and the
+goals passed in both revisions. The project's checks passed in both, with their planted
+faults found, except the base's routed utilization: 49.4% against 50 to 52%.
+
+Cause and fix
+-------------
+
+The antenna misses are the ECO step's own: it repaired antennas once, and its
+``check_antennas`` then reported one net in each revision (``ANT-0002 Found 1 net
+violations``) without stopping. The step now repairs again on the routed wires while
+the checker finds a violation, up to three rounds, and stops with an error if any
+remain (``8a0c464``). Run R11 repeats the ECO step with that change on the same routed
+layouts and writes the views that are committed.
+
+``runs/signoff.csv`` holds R10's figures of both revisions, written by
+``signoff run --record``.

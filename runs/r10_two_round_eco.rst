@@ -117,8 +117,22 @@ The antenna misses are the ECO step's own: it repaired antennas once, and its
 ``check_antennas`` then reported one net in each revision (``ANT-0002 Found 1 net
 violations``) without stopping. The step now repairs again on the routed wires while
 the checker finds a violation, up to three rounds, and stops with an error if any
-remain (``8a0c464``). Run R11 repeats the ECO step with that change on the same routed
-layouts and writes the views that are committed.
+remain (``8a0c464``).
 
-``runs/signoff.csv`` holds R10's figures of both revisions, written by
+Run R11 repeated the ECO step at ``8a0c464`` on R9's routed layouts, from 17:10. It did
+not close the miss. In the base, ``repair_antennas`` added nothing more after the route,
+and the checker still named the net after three rounds
+(``ECO: antenna violations left on the routed wires, repair round 3``), so the step was
+heading for its error; the final was in its second round. Both were stopped at 17:31, so
+R11 wrote no layout. A diode beside each gate of the named net, placed by the step and
+routed again, was then tried on R10's base layout and was not kept: the checker still
+named ``u_engine/net23725`` after the route, most likely because the router reached the
+diode through a higher layer, which leaves the Metal2 wire at the gate unprotected.
+
+So at ``8a0c464`` and later, ``make signoff`` stops in the ECO step of a revision whose
+route leaves an antenna miss. That is the next work: a fix that shortens or splits the
+Metal2 wire at the gate (a layer jumper, or the diode connected on Metal2).
+
+The Liberty models of R10, which passed the views check in both revisions, are kept
+under ``views/``. ``runs/signoff.csv`` holds R10's figures of both revisions, written by
 ``signoff run --record``.

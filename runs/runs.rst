@@ -432,5 +432,29 @@ standard-cell area without fill.
      - 0.952
      - 
      - :doc:`r10_two_round_eco`
+   * - R11
+     - 8a0c464
+     - base
+     - ECO step with repeated antenna repair on R9's layouts, stopped in its third round
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0; 1 antenna net left
+     - n/a
+     - 
+     - :doc:`r10_two_round_eco`
+   * - R11
+     - 8a0c464
+     - final
+     - ECO step with repeated antenna repair on R9's layouts, stopped in its second round
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0; 1 antenna net left
+     - n/a
+     - 
+     - :doc:`r10_two_round_eco`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

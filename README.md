@@ -12,56 +12,57 @@ pairing (define `BSP_FINAL`) in the same outline and pin placement.
 
 ![Routed base revision](runs/img/base_route.png)
 
-The routed base revision (run R8 in `runs/`): working banks (WB), record buffer (REC),
+The routed base revision (run R10 in `runs/`): working banks (WB), record buffer (REC),
 phasor (PH), correction (CORR) and twiddle (TW) SRAMs in four rows around two streets,
 the northeast keep-out for the chip's fuse bank, and the standard cells coloured by unit.
 
 ## Status
 
-**Not signed off.** Run R8 was the first `make signoff` of both revisions from a clean
-checkout, at `9bcd35e`. Both revisions reach GDS in the fixed outline and pass DRC,
-antenna, the register comparison (`rtl`), equivalence, gate simulation, electrical,
-clock, port-skew, power and IR checks, and setup at every corner in both modes. What is
-open, each item with its figure in `signoff/pending`:
+**Not signed off.** Run R10 (commit `ebeb99c`) ran the two-round ECO step, the project's
+checks and `signoff run` on both revisions, from the routed layouts of run R9, a
+`make signoff` from a clean clone at `640c974` that had stopped in the ECO step. Both
+revisions pass DRC, LVS, routing, the register comparison (`rtl`), equivalence, gate
+simulation, crossings, electrical, clock, port-skew, power, IR and goal checks, and
+setup and hold at every corner in both modes. The scan shift, four-state and views
+checks pass with their planted faults found. What R10 left open:
 
-- hold at the fast corner, -0.036 ns (base) and -0.041 ns (final), on a few paths from
-  a lane's registers to the bank crossbar, which the routed ECO step's repair did not
-  see on its stale parasitics;
-- in the base, a Metal5 short between `u_peak/u_select/weaker[20]` and the supply straps,
-  left by the ECO step's route (sign-off `routing` and `lvs`);
-- the base's routed utilization, 49.2% against 51%: with timing-driven placement the
-  routed base holds 0.900 mm2 of cells, against the 0.931 mm2 from which the outline was
-  fixed;
-- the base's slow Liberty model, whose clock to output on `s_axi_rresp[0]` lies 114.6 ps
-  below the routed netlist's, beyond the views check's 100 ps.
+- one net in each revision over the antenna ratio on Metal2 (415 and 412 against 200),
+  left by the ECO step's routes. Since `8a0c464` the step repairs antennas again on the
+  routed wires and stops if the checker still names a net. In run R11 on R9's layouts
+  the repair did not clear the nets, so `make signoff` now stops in the ECO step of
+  such a revision. A diode beside each gate of the net was tried and did not clear it
+  either (runs/r10_two_round_eco.rst);
+- the views: `views/` holds R10's LEF and Liberty models, which passed the views check,
+  and a layout changed by the antenna fix must be followed by new ones before a run can
+  pass the sign-off's comparison of rebuilt views;
+- the base's routed utilization, 49.4% against 51% (`signoff/pending`): the outline was
+  fixed at RTL freeze from 51% of run R4's routed base, and the routed base now holds
+  0.903 mm2 of cells against the 0.934 mm2 that set it.
 
-The base's `make signoff` stopped at its failing routed check; its remaining steps ran
-by hand with the same commands (run R8). The bench runs added after `9bcd35e` for the AXI
-reset's first edge were run on the RTL (CI), not yet in a sign-off run. The RTL changed
-twice after R7, each for a failing check: the peak unit's candidate list is a packed
-array, so that the register comparison pairs its bits, and the AXI readies drop in the
-cycle that the AXI reset asserts. The outline is a 2,346 x 1,459 um core in a
-2,366.40 x 1,479.24 um die (`CORE_HEIGHT` 1460 in `flow/config.mk`).
+No `make signoff` from a clean checkout has yet passed, so release 1.0 waits. The outline
+is a 2,346 x 1,459 um core in a 2,366.40 x 1,479.24 um die (`CORE_HEIGHT` 1460 in
+`flow/config.mk`).
 
-Figures below come from run R8 at `9bcd35e`. Sign-off figures are the `signoff` command's.
+Figures below come from run R10 at `ebeb99c` unless another run is named. Sign-off
+figures are the `signoff` command's.
 
 | target (specification) | base | final | run |
 |---|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.899 ns, met at every corner | +0.359 ns, met | R8 |
-| hold 50 ps | -0.036 ns at the fast corner on 3 endpoints (miss) | -0.041 ns on 2 endpoints (miss) | R8 |
-| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.018 ns (slow) and +0.041 ns (fast) after clk at the crossing registers | +0.010 and +0.053 ns | R8, `make clock-report` |
-| scan shift 25 MHz | shift-mode setup met, hold as above; the shift simulation passes on all eight chains | same | R8 |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.14 ns of the mean, scan chain ends within 0.40 ns (limit 0.5) | within 0.17 ns, scan chain ends 0.42 ns | R8 |
-| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | R8 (bench) |
-| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | R8 (bench) |
-| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473 x 372 um, empty | same outline and pins | R8 |
-| utilization 51% (base), near 55% (final) | 49.2% routed (miss) | 52.0% routed: the pairing unit adds 5.7% of cell area, not 8% | R8, `make check-routed` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R8 |
-| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | met | met | R8 |
-| DRC and LVS | DRC clean; LVS fails on one short (miss) | clean, matched | R8 |
-| about 30,000 placed instances (base), 32,500 (final) | 58,666 placed cells; the size is corrected in the plan | 60,987 | R7 (not read for R8) |
-| self-checking bench, mutants, coverage | 13 runs pass on RTL and netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | mutants 29 of 30 | R8 |
-| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | R8 |
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.533 ns, met at every corner | +0.328 ns, met | R10 |
+| hold 50 ps | +0.048 ns at the fast corner, met | +0.050 ns, met | R10 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.023 ns (slow) and +0.050 ns (fast) after clk at the crossing registers | +0.004 and +0.052 ns | R10, `make clock-report` |
+| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | R10 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | R10 |
+| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | R10 (bench) |
+| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | R10 (bench) |
+| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473 x 372 um, empty | same outline and pins | R10 |
+| utilization 51% (base), near 55% (final) | 49.4% routed (miss, see Status) | 52.1% routed: the pairing unit adds 5.4% of cell area, not 8% | R10, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R10 |
+| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | met | met | R10 |
+| DRC and LVS | clean, matched; antenna: 1 net (miss, see Status) | clean, matched; antenna: 1 net (miss) | R10 |
+| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan | 55,451 and 59,024 | R9 |
+| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | lines 99.87%, branches 99.82% | R10 |
+| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | R10 |
 
 ## Layout of the repository
 
@@ -124,10 +125,10 @@ Each `-bad` target plants a fault in a copy and expects its check to fail.
 own checks (routed check, clock report, scan shift and four-state with their planted
 faults, views and views-bad) and `signoff run --record` on each. Once a revision's layout
 is built, every check runs even when one before it fails, and the target then fails. Run it as
-`make -j2 signoff NUM_CORES=6` to build the two revisions side by side; R8 took 1 hour
-47 minutes to its first failure. On this machine placement takes about 5 minutes, global
-routing 7 to 9, detailed routing about 40 at 6 threads, the ECO step about 20, `make
-views` about 5 and a whole `signoff run` about 25 to 45, most of it DRC.
+`make -j2 signoff NUM_CORES=6` to build the two revisions side by side. In runs R9 and
+R10 placement took about 5 minutes, the clock tree 3, global routing 6, detailed routing
+and finishing about 37 at 6 threads, the two ECO rounds about 35, the project's checks
+about 10, and a whole `signoff run` about 25, most of it DRC.
 
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF

@@ -7,8 +7,8 @@ outline, pins and supply straps, so either revision can be placed in either copy
 without a change to the chip's floorplan, grid or routing. Their only visible difference
 is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
 Peak stream and Registers). Figures in these notes come from run R7, the layouts that
-the sign-off read at commit ``360588d``, except where run R8 (commit ``9bcd35e``) is named.
-The views kept under ``views/`` are R8's. Neither revision is signed off yet
+the sign-off read at commit ``360588d``, except where run R10 (commit ``ebeb99c``) is
+named. The views kept under ``views/`` are R10's. Neither revision is signed off yet
 (KATAHDIN-BSP README, section Status).
 
 Views
@@ -18,7 +18,7 @@ You write the hand-off views of one revision with ``make REV=base views`` or
 ``make REV=final views``. They are taken from the revision's repaired layout (the
 ``REV_eco`` variant of the build) and written into ``build/base/views/`` or
 ``build/final/views/``. The run takes about 4.5 minutes with at most four sessions at a
-time (263 s for the base and 260 s for the final revision on the R7 layouts).
+time (262 s for the base and 259 s for the final revision on the R10 layouts).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ Checks of the views
 that source a file of the sign-off command or name an unknown cell, a pin moved by 20 um and a setup
 value raised by 0.2 ns) and fails unless the check reports each of them.
 
-.. list-table:: Worst difference between the models and the routed netlist (run R7)
+.. list-table:: Worst difference between the models and the routed netlist (run R10)
    :header-rows: 1
 
    * - revision
@@ -94,11 +94,11 @@ value raised by 0.2 ns) and fails unless the check reports each of them.
    * - base
      - slow / typ / fast
      - 0.0 / 0.0 / 0.0 ps
-     - 58.1 / 34.4 / 20.7 ps
+     - 39.5 / 22.0 / 13.2 ps
    * - final
      - slow / typ / fast
      - 0.0 / 0.0 / 0.0 ps
-     - 53.0 / 30.5 / 17.4 ps
+     - 34.4 / 19.5 / 11.9 ps
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,9 +112,10 @@ chip with them:
 - The models carry no on-chip variation derate and no clock uncertainty. Apply the
   chip's own to the block's arcs.
 - Clock to output leaves out the resistance of the wire from each output buffer to its
-  pin. The model's value therefore lies below the routed netlist's by up to the
-  figures in the table above, worst on ``s_axi_rresp[0]`` and ``s_axi_rdata[0]``. Keep
-  60 ps of margin on the block's outputs at the slow corner, or time the block flat.
+  pin. Every output's buffer stands at its pin, a ``sg13g2_buf_4`` at least, so the
+  functional outputs differ less than the scan outputs. The scan outputs' buffers stand about 175 um from
+  their pins, and the worst difference in the table above is on ``scan_out[0]``. Keep
+  40 ps of margin on the block's outputs at the slow corner, or time the block flat.
 - Only the functional mode is modelled. Shift mode is timed by the block's own
   sign-off.
 
@@ -163,9 +164,9 @@ In shift mode you bypass the divider and drive both clock pins from one 25 MHz s
 clock, so that ``aclk`` is not slowed to 80 ns. The same 0.10 ns skew limit applies.
 
 Inside the block, the ``aclk`` tree is balanced to the ``clk`` tree at the registers
-that exchange data, and the balance is trimmed on the extracted layout. In run R8,
-``aclk`` arrives 0.018 ns (slow) and 0.041 ns (fast) after ``clk`` at those registers in
-the base, and 0.010 and 0.053 ns after it in the final revision.
+that exchange data, and the balance is trimmed on the extracted layout. In run R10,
+``aclk`` arrives 0.023 ns (slow) and 0.050 ns (fast) after ``clk`` at those registers in
+the base, and 0.004 and 0.052 ns after it in the final revision.
 
 Resets
 ------

@@ -113,25 +113,29 @@ faults found, except the base's routed utilization: 49.4% against 50 to 52%.
 Cause and fix
 -------------
 
-The antenna misses are the ECO step's own: it repaired antennas once, and its
-``check_antennas`` then reported one net in each revision (``ANT-0002 Found 1 net
-violations``) without stopping. The step now repairs again on the routed wires while
-the checker finds a violation, up to three rounds, and stops with an error if any
-remain (``8a0c464``).
+The antenna misses come from the routing stage, not from the ECO step. The checker
+names the same net on R9's routed layout before the ECO step, and the flow's own
+antenna repair after detailed routing ended there in both revisions with one net left
+after five rounds of one diode each (``GRT-0015 Inserted 1 diodes`` then
+``ANT-0002 Found 1 net violations``, in ``5_2_route.log``). The ECO step never routed
+that net again, and its own ``check_antennas`` reported it without stopping. The step
+now stops with an error while the checker names a net (``8a0c464``).
 
-Run R11 repeated the ECO step at ``8a0c464`` on R9's routed layouts, from 17:10. It did
-not close the miss. In the base, ``repair_antennas`` added nothing more after the route,
-and the checker still named the net after three rounds
-(``ECO: antenna violations left on the routed wires, repair round 3``), so the step was
-heading for its error; the final was in its second round. Both were stopped at 17:31, so
-R11 wrote no layout. A diode beside each gate of the named net, placed by the step and
-routed again, was then tried on R10's base layout and was not kept: the checker still
-named ``u_engine/net23725`` after the route, most likely because the router reached the
-diode through a higher layer, which leaves the Metal2 wire at the gate unprotected.
+Run R11 repeated the ECO step at ``8a0c464`` on R9's routed layouts, from 17:10. Its
+extra repair rounds added nothing for the net, since ``repair_antennas`` judges the
+global route, and the checker still named it after three rounds
+(``ECO: antenna violations left on the routed wires, repair round 3``). Both revisions
+were stopped at 17:31, so R11 wrote no layout. A diode beside each gate of the named
+net, placed by the step and routed again, was then tried on R10's base layout and was
+not kept: the checker still named ``u_engine/net23725`` after the route. The routing
+stage's own diodes had not cleared it either. The likely cause, not yet checked on the
+layout, is that the diodes are reached through a higher layer, which leaves the long
+Metal2 wire at the gate unprotected.
 
 So at ``8a0c464`` and later, ``make signoff`` stops in the ECO step of a revision whose
-route leaves an antenna miss. That is the next work: a fix that shortens or splits the
-Metal2 wire at the gate (a layer jumper, or the diode connected on Metal2).
+route leaves an antenna miss. The next work is to read that net's wires, and to shorten
+or split its Metal2 at the gate in the routing stage (a layer jumper, or a diode joined
+on Metal2).
 
 The Liberty models of R10, which passed the views check in both revisions, are kept
 under ``views/``. ``runs/signoff.csv`` holds R10's figures of both revisions, written by

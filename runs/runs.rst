@@ -416,7 +416,7 @@ standard-cell area without fill.
      - 0.00
      - +0.048
      - 0
-     - 0 (sign-off DRC clean); 1 antenna net
+     - 0 (sign-off DRC clean); 1 antenna net from the route
      - 0.903
      - 
      - :doc:`r10_two_round_eco`
@@ -428,7 +428,7 @@ standard-cell area without fill.
      - 0.00
      - +0.050
      - 0
-     - 0 (sign-off DRC clean); 1 antenna net
+     - 0 (sign-off DRC clean); 1 antenna net from the route
      - 0.952
      - 
      - :doc:`r10_two_round_eco`

@@ -26,12 +26,11 @@ simulation, crossings, electrical, clock, port-skew, power, IR and goal checks, 
 setup and hold at every corner in both modes. The scan shift, four-state and views
 checks pass with their planted faults found. What R10 left open:
 
-- one net in each revision over the antenna ratio on Metal2 (415 and 412 against 200),
-  left by the ECO step's routes. Since `8a0c464` the step repairs antennas again on the
-  routed wires and stops if the checker still names a net. In run R11 on R9's layouts
-  the repair did not clear the nets, so `make signoff` now stops in the ECO step of
-  such a revision. A diode beside each gate of the net was tried and did not clear it
-  either (runs/r10_two_round_eco.rst);
+- one net in each revision over the antenna ratio on Metal2 (415 and 412 against 200).
+  The routing stage leaves it, after five rounds of its own antenna repair. Since
+  `8a0c464` the ECO step stops while the checker names a net, so `make signoff` now
+  stops in the ECO step of such a revision. Repair rounds in the ECO step (run R11) and
+  a diode beside each gate of the net did not clear it (runs/r10_two_round_eco.rst);
 - the views: `views/` holds R10's LEF and Liberty models, which passed the views check,
   and a layout changed by the antenna fix must be followed by new ones before a run can
   pass the sign-off's comparison of rebuilt views;

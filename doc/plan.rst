@@ -582,7 +582,7 @@ resizer repairs slew and capacitance with a 10% margin and hold and setup with 0
 Only new and resized cells are legalized, and only the nets of changed cells are routed
 again, with antenna repair and new fill. The router's violation report is read after
 each route. Nets that it names are routed once more, and the step stops with an error if
-violations remain. The result is extracted, and a second round repeats the step on that
+violations remain, or if the antenna checker names a net. The result is extracted, and a second round repeats the step on that
 extraction, because the first round times its rerouted nets on their old wires (in run
 R8 it read +0.050 ns of hold where the sign-off found -0.041 ns). The result is the
 variant ``REV_eco`` in the build folder, which holds the final database, netlist,

@@ -476,20 +476,18 @@ set drc_report $::env(ECO_REPORTS)/${step}_drc.rpt
 if {[dict size $touched] > 0} {
   route_clean $drc_report
 
-  # Repair antennas on the new wires, and again on the routed wires while the checker finds any.
-  # In run R10 one round left u_engine/net23725 at a ratio of 415 on Metal2 against 200.
+  # Repair antennas on the new wires
   if {[repair_antennas]} {
     route_clean $drc_report
   }
-  for {set round 1} {[check_antennas] > 0 && $round <= 3} {incr round} {
-    puts "ECO: antenna violations left on the routed wires, repair round $round"
-    repair_antennas
-    route_clean $drc_report
-  }
 }
+
+# Stop on any net that breaks an antenna rule.
+# In run R10 the routing stage had left u_engine/net23725 at a ratio of 415 on Metal2 against 200,
+# and more rounds of repair_antennas here added nothing for it (run R11).
 set antenna_nets [check_antennas]
 if {$antenna_nets > 0} {
-  error "ECO: $antenna_nets nets still break an antenna rule"
+  error "ECO: $antenna_nets nets break an antenna rule"
 }
 
 # Fill the rows again and write the database that the final report reads

@@ -128,14 +128,20 @@ global route, and the checker still named it after three rounds
 were stopped at 17:31, so R11 wrote no layout. A diode beside each gate of the named
 net, placed by the step and routed again, was then tried on R10's base layout and was
 not kept: the checker still named ``u_engine/net23725`` after the route. The routing
-stage's own diodes had not cleared it either. The likely cause, not yet checked on the
-layout, is that the diodes are reached through a higher layer, which leaves the long
-Metal2 wire at the gate unprotected.
+stage's own diodes had not cleared it either.
+
+The base's net was read on R9's routed layout. It runs from a hold delay cell
+(``u_engine/hold23726``, at 86, 971 um) down the west channel to
+``u_engine/u_xbar/bank_write_row[10]`` (85, 503 um), about 470 um, and on to a scan
+input at 146, 1047 um. The routing stage's five diodes (``ANTENNA_202`` to
+``ANTENNA_222``) stand beside the crossbar register, yet the checker finds a Metal2
+ratio of 415 at its D pin with no diode credit, so the diodes are not on the Metal2
+piece that reaches the gate. Why the router joins them elsewhere was not read.
 
 So at ``8a0c464`` and later, ``make signoff`` stops in the ECO step of a revision whose
 route leaves an antenna miss. The next work is to read that net's wires, and to shorten
-or split its Metal2 at the gate in the routing stage (a layer jumper, or a diode joined
-on Metal2).
+or split its Metal2 at the gate in the routing stage (a layer jumper, a diode joined on
+Metal2, or the hold cell placed nearer the register that it protects).
 
 The Liberty models of R10, which passed the views check in both revisions, are kept
 under ``views/``. ``runs/signoff.csv`` holds R10's figures of both revisions, written by

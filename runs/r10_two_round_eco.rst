@@ -136,7 +136,10 @@ The base's net was read on R9's routed layout. It runs from a hold delay cell
 input at 146, 1047 um. The routing stage's five diodes (``ANTENNA_202`` to
 ``ANTENNA_222``) stand beside the crossbar register, yet the checker finds a Metal2
 ratio of 415 at its D pin with no diode credit, so the diodes are not on the Metal2
-piece that reaches the gate. Why the router joins them elsewhere was not read.
+piece that reaches the gate. That piece is one straight Metal2 wire of 464 um, from
+(87.36, 509.88) to (87.36, 973.56) um, with 68 um of Metal3 and 2.5 um of Metal4 in the
+rest of the net (read from the net's wire on R9's layout). Why the router joins the
+diodes elsewhere was not read.
 
 So at ``8a0c464`` and later, ``make signoff`` stops in the ECO step of a revision whose
 route leaves an antenna miss. The next work is to read that net's wires, and to shorten

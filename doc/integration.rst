@@ -113,8 +113,9 @@ chip with them:
   chip's own to the block's arcs.
 - Clock to output leaves out the resistance of the wire from each output buffer to its
   pin. Every output's buffer stands at its pin, a ``sg13g2_buf_4`` at least, so the
-  functional outputs differ less than the scan outputs. The scan outputs' buffers stand about 175 um from
-  their pins, and the worst difference in the table above is on ``scan_out[0]``. Keep
+  functional outputs differ less than the scan outputs. The scan outputs' buffers stand
+  about 175 um from their pins, and the worst difference in the table above is on
+  ``scan_out[0]``. Keep
   40 ps of margin on the block's outputs at the slow corner, or time the block flat.
 - Only the functional mode is modelled. Shift mode is timed by the block's own
   sign-off.

@@ -60,7 +60,7 @@ figures are the `signoff` command's.
 | static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | met | met | R10 |
 | DRC and LVS | clean, matched; antenna: 1 net (miss, see Status) | clean, matched; antenna: 1 net (miss) | R10 |
 | about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan | 55,451 and 59,024 | R9 |
-| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | lines 99.87%, branches 99.82% | R10 |
+| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | mutants 29 of 30; lines 99.87%, branches 99.82% | R10 |
 | full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | R10 |
 
 ## Layout of the repository

@@ -397,11 +397,14 @@ foreach inst [$block getInsts] {
 foreach net [dict values $rewired] {
   dict set touched [$net getName] $net
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc remove_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+remove_wires [dict values $touched]
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
@@ -462,11 +465,7 @@ proc route_clean {report} {
     }
     puts "ECO: $count routing violations on [dict size $nets] signal nets, routing them again (attempt $attempt)"
     global_route -start_incremental
-    foreach net [dict values $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    remove_wires [dict values $nets]
     global_route -end_incremental
     route_once $report
   }
@@ -482,12 +481,84 @@ if {[dict size $touched] > 0} {
   }
 }
 
-# Stop on any net that breaks an antenna rule.
-# In run R10 the routing stage had left u_engine/net23725 at a ratio of 415 on Metal2 against 200,
-# and more rounds of repair_antennas here added nothing for it (run R11).
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
-  error "ECO: $antenna_nets nets break an antenna rule"
+# List the nets that break an antenna rule on the routed wires, with the gate pins that fail
+proc antenna_failures {report} {
+  check_antennas -report_violating_nets -report_file $report
+  set failures [dict create]
+  set net ""
+  set pin ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)$} $line -> net]} {
+      set pin ""
+      if {[[ord::get_db_block] findNet $net] eq "NULL"} {
+        error "ECO: $report names net $net, which the design does not have"
+      }
+    } elseif {[regexp {^\s+Pin:\s+(\S+) \(\S+\)$} $line -> pin]} {
+      continue
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "ECO: a violation in $report under no net or pin"
+      }
+      if {![dict exists $failures $net] || $pin ni [dict get $failures $net]} {
+        dict lappend failures $net $pin
+      }
+    }
+  }
+  close $stream
+  return $failures
+}
+
+# Route every net that breaks an antenna rule again from scratch, together with its diodes.
+# The routing stage's repair adds diodes after the detailed route and routes only their stubs onto
+# the net's old wire. In run R10 the stubs joined a 464 um Metal2 wire on Metal3, so the diodes gave
+# the gate's Metal2 no credit (u_engine/net23725 at 415 against 200), and more rounds of
+# repair_antennas added nothing (run R11). A whole new route of each such net cleared it in both
+# revisions (run R12). A net that still fails then gets an 8x buffer beside each failing gate,
+# so that the long wire ends on the buffer's larger gate.
+set antenna_report $::env(ECO_REPORTS)/${step}_antenna.rpt
+set antenna_buffers 0
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set failures [antenna_failures $antenna_report]
+  if {[dict size $failures] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {name pins} $failures {
+    set net [$block findNet $name]
+    puts "ECO: $name breaks an antenna rule at $pins, routing it again (attempt $attempt)"
+    if {$attempt == 2} {
+      foreach pin $pins {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -location [pin_location [get_pins $pin]] \
+          -buffer_name eco_antenna_$antenna_buffers -net_name eco_antenna_$antenna_buffers
+        incr antenna_buffers
+        puts "ECO:   $pin buffered beside the pin"
+      }
+    }
+    remove_wires [list $net]
+  }
+
+  # Legalize the new buffers only
+  if {$antenna_buffers > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_antenna_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  route_clean $drc_report
+}
+set failures [antenna_failures $antenna_report]
+if {[dict size $failures] > 0} {
+  error "ECO: [dict size $failures] nets break an antenna rule: [dict keys $failures]"
 }
 
 # Fill the rows again and write the database that the final report reads

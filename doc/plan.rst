@@ -582,8 +582,15 @@ resizer repairs slew and capacitance with a 10% margin and hold and setup with 0
 Only new and resized cells are legalized, and only the nets of changed cells are routed
 again, with antenna repair and new fill. The router's violation report is read after
 each route. Nets that it names are routed once more, and the step stops with an error if
-violations remain, or if the antenna checker names a net. The result is extracted, and a second round repeats the step on that
-extraction, because the first round times its rerouted nets on their old wires (in run
+violations remain. Then the antenna checker's report is read. Each gate pin that it
+names gets an 8x buffer beside it, so that the net's long wire ends on the buffer's
+larger gate, and the net and the buffer's new one are routed again. The routing stage's
+own repair routes only the diode stubs onto the net's old wire: in run R10 they joined a
+464 um Metal2 wire on Metal3, which left the gate at a ratio of 415 against 200, and in
+run R12 a new route of each such net from scratch left it failing. The new buffers are
+kept from later resizing, and the step stops with an error if any net fails after
+the buffers. The result is
+extracted, and a second round repeats the step on that extraction, because the first round times its rerouted nets on their old wires (in run
 R8 it read +0.050 ns of hold where the sign-off found -0.041 ns). The result is the
 variant ``REV_eco`` in the build folder, which holds the final database, netlist,
 parasitics and GDS that the sign-off and the hand-off views read.

@@ -509,48 +509,61 @@ proc antenna_failures {report} {
   return $failures
 }
 
-# Route every net that breaks an antenna rule again from scratch, together with its diodes.
+# Give each gate pin that breaks an antenna rule an 8x buffer beside it, so that the net's long
+# wire ends on the buffer's larger gate, and route the net and the new one again.
 # The routing stage's repair adds diodes after the detailed route and routes only their stubs onto
 # the net's old wire. In run R10 the stubs joined a 464 um Metal2 wire on Metal3, so the diodes gave
 # the gate's Metal2 no credit (u_engine/net23725 at 415 against 200), and more rounds of
-# repair_antennas added nothing (run R11). A whole new route of each such net cleared it in both
-# revisions (run R12). A net that still fails then gets an 8x buffer beside each failing gate,
-# so that the long wire ends on the buffer's larger gate.
+# repair_antennas added nothing (run R11). Routing each such net again from scratch here left every
+# one of them failing in both revisions (run R12).
 set antenna_report $::env(ECO_REPORTS)/${step}_antenna.rpt
-set antenna_buffers 0
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
-  set failures [antenna_failures $antenna_report]
-  if {[dict size $failures] == 0} {
-    break
+set failures [antenna_failures $antenna_report]
+if {[dict size $failures] > 0} {
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
   }
+  set antenna_buffers 0
   global_route -start_incremental
   dict for {name pins} $failures {
     set net [$block findNet $name]
-    puts "ECO: $name breaks an antenna rule at $pins, routing it again (attempt $attempt)"
-    if {$attempt == 2} {
-      foreach pin $pins {
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -location [pin_location [get_pins $pin]] \
-          -buffer_name eco_antenna_$antenna_buffers -net_name eco_antenna_$antenna_buffers
-        incr antenna_buffers
-        puts "ECO:   $pin buffered beside the pin"
+    puts "ECO: $name breaks an antenna rule at $pins"
+    foreach pin $pins {
+      set sta_pin [get_pins $pin]
+      if {[llength $sta_pin] != 1} {
+        error "ECO: antenna pin $pin is not one pin of the design"
       }
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pin -location [pin_location $sta_pin] \
+        -buffer_name eco_antenna_$antenna_buffers -net_name eco_antenna_$antenna_buffers
+      incr antenna_buffers
+      puts "ECO:   $pin buffered beside the pin"
     }
     remove_wires [list $net]
   }
 
-  # Legalize the new buffers only
-  if {$antenna_buffers > 0} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_antenna_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+  # Legalize the new buffers only, and keep later repair rounds from resizing or removing them.
+  # insert_buffer puts a buffer in the load's module and numbers its name, so take every cell
+  # that was not there before.
+  set added {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+  }
+  if {[llength $added] != [llength [concat {*}[dict values $failures]]]} {
+    error "ECO: [llength $added] new cells for [llength [concat {*}[dict values $failures]]] antenna pins"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $added {
+    $inst setDoNotTouch 1
+    puts "ECO:   [$inst getName] at [$inst getLocation] [$inst getOrient]"
   }
   global_route -end_incremental
   global_connect

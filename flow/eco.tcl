@@ -561,12 +561,19 @@ if {[dict size $failures] > 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  global_route -end_incremental
+
+  # Join the buffers' supply pins before marking them, since global_connect skips a do-not-touch cell
+  global_connect
   foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "ECO: supply pin [$inst getName]/[[$iterm getMTerm] getName] of an antenna buffer is not connected"
+      }
+    }
     $inst setDoNotTouch 1
     puts "ECO:   [$inst getName] at [$inst getLocation] [$inst getOrient]"
   }
-  global_route -end_incremental
-  global_connect
   route_clean $drc_report
 }
 set failures [antenna_failures $antenna_report]

@@ -3,7 +3,7 @@ bsp_base,bench_latency_cycles,8905
 bsp_base,bench_power_from_ns,276359
 bsp_base,bench_power_to_ns,601868
 bsp_base,bench_record_cycles,8848
-bsp_base,cell_area_um2,903078
+bsp_base,cell_area_um2,903096
 bsp_base,core_area_um2,3.41448e+06
 bsp_base,die_area_um2,3.50047e+06
 bsp_base,excepted_endpoints,0
@@ -11,8 +11,8 @@ bsp_base,exceptions,2
 bsp_base,hold_slack_ns,0.048212
 bsp_base,latency_over_record_cycles,57
 bsp_base,period_ns,8.695
-bsp_base,power_mw,103.764
-bsp_base,setup_slack_ns,0.532658
+bsp_base,power_mw,103.765
+bsp_base,setup_slack_ns,0.532657
 bsp_base,synth_cells,50206
 bsp_base,timed_endpoints,25790
 bsp_base,wire_length_um,3.79497e+06
@@ -20,16 +20,16 @@ bsp_final,bench_latency_cycles,8905
 bsp_final,bench_power_from_ns,276359
 bsp_final,bench_power_to_ns,601868
 bsp_final,bench_record_cycles,8848
-bsp_final,cell_area_um2,952210
+bsp_final,cell_area_um2,952246
 bsp_final,core_area_um2,3.41448e+06
 bsp_final,die_area_um2,3.50047e+06
 bsp_final,excepted_endpoints,0
 bsp_final,exceptions,2
-bsp_final,hold_slack_ns,0.050199
+bsp_final,hold_slack_ns,0.050201
 bsp_final,latency_over_record_cycles,57
 bsp_final,period_ns,8.695
-bsp_final,power_mw,104.076
-bsp_final,setup_slack_ns,0.327927
+bsp_final,power_mw,104.082
+bsp_final,setup_slack_ns,0.256152
 bsp_final,synth_cells,52359
 bsp_final,timed_endpoints,27166
-bsp_final,wire_length_um,3.96482e+06
+bsp_final,wire_length_um,3.96479e+06

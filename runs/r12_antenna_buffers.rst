@@ -111,3 +111,77 @@ pins were never joined to ``VDD`` and ``VSS``. The run was stopped by hand at 21
 the second round. A clean ``make signoff`` at ``e6ac520``, started at 20:52 beside it,
 was stopped at the same time, in global routing. Since ``b7c7888`` the step connects the
 buffers' supply pins first, stops if one is left open, and then marks them.
+
+R14: the ECO step at b7c7888 and every check, on R12's layouts
+--------------------------------------------------------------
+
+Run R14 is ``make -j2 signoff NUM_CORES=6`` in run R12's clone again, pulled to
+``b7c7888`` at 21:16, from round 1 of the ECO step. It buffered the same three pins as
+R13, with the same places, and this time joined their supply pins (no ``ECO: supply pin``
+error, no open pin in LVS). The checker found no antenna net after round 1 or round 2 in
+either revision. Round 2 of the final mended a hold miss on the new wires with 13 cells
+and routed 26 nets again.
+
+The project's checks all passed with their planted faults found, except the base's
+routed utilization, 49.4% against 50 to 52%, as in R10. The clock report gave R10's
+figures to the picosecond (aclk minus clk at the crossing +0.023 and +0.050 ns in the
+base, +0.004 and +0.052 ns in the final; scan chain ends 0.388 and 0.433 ns from the
+mean at the slow corner).
+
+.. code-block:: text
+
+   bsp_final  FAIL  antenna  pending/*: nothing fails under the pending row bsp_*:antenna: remove the row
+              SIGNOFF FAIL bsp_final (not signed off): 28 passed; failed: antenna
+   bsp_base   FAIL  rebuilt  views/base/katahdin_bsp_slow_1p08V_125C.lib: 2 entries differ from build/base/views/...:
+                             s_axi_wdata[29] rise_constraint (1.95733 against 1.97869), (-1.87171 against -1.89328)
+              FAIL  antenna  pending/*: nothing fails under the pending row bsp_*:antenna: remove the row
+              SIGNOFF FAIL bsp_base (not signed off): 27 passed; failed: antenna, rebuilt
+
+Every other group passed in both revisions: DRC, LVS, routing, the antenna nets
+themselves, equivalence, gate simulation, timing at every corner in both modes, and the
+rest. The only misses were the pending row, which had nothing left under it, and the
+base's slow-corner model, which moved by 21 ps (1.1%) on one AXI data input's setup and
+hold against the comparison's 1%. Both were mended in ``46270a4``: R14's Liberty models
+are kept under ``views/`` and the antenna row is gone.
+
+Sign-off figures of R14 (slow corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base R10
+     - base R14
+     - final R10
+     - final R14
+   * - setup, worst (ns)
+     - +0.533
+     - +0.533
+     - +0.328
+     - +0.256
+   * - hold, worst (ns)
+     - +0.048
+     - +0.048
+     - +0.050
+     - +0.050
+   * - cell area (mm2)
+     - 0.903
+     - 0.903
+     - 0.952
+     - 0.952
+   * - power, typical (mW)
+     - 103.8
+     - 103.8
+     - 104.1
+     - 104.1
+
+The final's setup margin fell by 0.07 ns. Its worst path in R14 runs from
+``u_engine/u_lane0/factor[0][10]`` through the lane's fanout buffer
+``u_engine/u_lane0/fanout21678`` (``sg13g2_buf_1``), whose net ``net21677`` is one of
+the two antenna nets of the final: it carries 146 fF, now including the 8 fF input of
+the 8x antenna buffer ``eco_antenna_024855`` in place of a 2 fF buffer input, and the
+``sg13g2_buf_1`` takes 0.92 ns to drive it. The path ends on
+``u_engine/u_lane0/product_sum[123]`` with +0.256 ns at the slow corner. R10's worst
+path of the final was not read, so the share of the 0.07 ns that the buffer's input and
+the net's new route take is not measured. The margin is met, and the step does not size
+the driver of a net that it buffers.

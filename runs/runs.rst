@@ -456,5 +456,101 @@ standard-cell area without fill.
      - n/a
      - 
      - :doc:`r10_two_round_eco`
+   * - R12
+     - 186f355
+     - base
+     - clean make signoff; stopped in the ECO step (antenna buffer not legalized, DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0; 1 antenna net
+     - n/a
+     - 
+     - :doc:`r12_antenna_buffers`
+   * - R12
+     - 186f355
+     - final
+     - clean make signoff; stopped in the ECO step (antenna buffer not legalized, DRT-0073)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0; 2 antenna nets
+     - n/a
+     - 
+     - :doc:`r12_antenna_buffers`
+   * - R13
+     - e6ac520
+     - base
+     - ECO step on R12's layouts; antenna nets cleared, buffers' supply pins open; stopped by hand
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0; no antenna net
+     - n/a
+     - 
+     - :doc:`r12_antenna_buffers`
+   * - R13
+     - e6ac520
+     - final
+     - ECO step on R12's layouts; antenna nets cleared, buffers' supply pins open; stopped by hand
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0; no antenna net
+     - n/a
+     - 
+     - :doc:`r12_antenna_buffers`
+   * - R14
+     - b7c7888
+     - base
+     - ECO step and every check on R12's layouts
+     - +0.533
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.903
+     - 
+     - :doc:`r12_antenna_buffers`
+   * - R14
+     - b7c7888
+     - final
+     - ECO step and every check on R12's layouts
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.952
+     - 
+     - :doc:`r12_antenna_buffers`
+   * - R15
+     - b7c7888 (sign-off at fb85f9c)
+     - base
+     - clean make signoff, every check
+     - +0.533
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.903
+     - 
+     - :doc:`r15_release`
+   * - R15
+     - b7c7888 (sign-off at fb85f9c)
+     - final
+     - clean make signoff, every check
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.952
+     - 
+     - :doc:`r15_release`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

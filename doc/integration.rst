@@ -6,10 +6,12 @@ receiver SoC carries two copies. Both revisions, ``base`` and ``final``, have th
 outline, pins and supply straps, so either revision can be placed in either copy's place
 without a change to the chip's floorplan, grid or routing. Their only visible difference
 is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
-Peak stream and Registers). Figures in these notes come from run R7, the layouts that
-the sign-off read at commit ``360588d``, except where run R10 (commit ``ebeb99c``) is
-named. The views kept under ``views/`` are R10's. Neither revision is signed off yet
-(KATAHDIN-BSP README, section Status).
+Peak stream and Registers). These notes go with release 1.0, in which both revisions
+are signed off (KATAHDIN-BSP README, section Status). Figures come from run R15, the
+``make signoff`` of a clean checkout at commit ``b7c7888`` that the release rests on,
+except where another run is named. The views kept under ``views/`` are those of run R14,
+which ran the same commit's ECO step on the same routed layouts, and R15 rebuilt them
+byte for byte.
 
 Views
 -----
@@ -18,7 +20,8 @@ You write the hand-off views of one revision with ``make REV=base views`` or
 ``make REV=final views``. They are taken from the revision's repaired layout (the
 ``REV_eco`` variant of the build) and written into ``build/base/views/`` or
 ``build/final/views/``. The run takes about 4.5 minutes with at most four sessions at a
-time (262 s for the base and 259 s for the final revision on the R10 layouts).
+time (262 s for the base and 259 s for the final revision on the R10 layouts, with
+no other run beside them).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +87,7 @@ Checks of the views
 that source a file of the sign-off command or name an unknown cell, a pin moved by 20 um and a setup
 value raised by 0.2 ns) and fails unless the check reports each of them.
 
-.. list-table:: Worst difference between the models and the routed netlist (run R10)
+.. list-table:: Worst difference between the models and the routed netlist (run R15)
    :header-rows: 1
 
    * - revision
@@ -98,7 +101,7 @@ value raised by 0.2 ns) and fails unless the check reports each of them.
    * - final
      - slow / typ / fast
      - 0.0 / 0.0 / 0.0 ps
-     - 34.4 / 19.5 / 11.9 ps
+     - 34.5 / 19.5 / 11.9 ps
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +168,7 @@ In shift mode you bypass the divider and drive both clock pins from one 25 MHz s
 clock, so that ``aclk`` is not slowed to 80 ns. The same 0.10 ns skew limit applies.
 
 Inside the block, the ``aclk`` tree is balanced to the ``clk`` tree at the registers
-that exchange data, and the balance is trimmed on the extracted layout. In run R10,
+that exchange data, and the balance is trimmed on the extracted layout. In run R15,
 ``aclk`` arrives 0.023 ns (slow) and 0.050 ns (fast) after ``clk`` at those registers in
 the base, and 0.004 and 0.052 ns after it in the final revision.
 
@@ -261,7 +264,7 @@ The static IR drop limit of the specification, 3% per rail, covers the block and
 chip grid together, because their drops add. The block takes 1.5%, measured from its
 TopMetal1 pins, and leaves 1.5% to the chip grid up to those pins.
 
-.. list-table:: Power and static drop (run R7)
+.. list-table:: Power and static drop (run R15)
    :header-rows: 1
 
    * - revision
@@ -271,17 +274,17 @@ TopMetal1 pins, and leaves 1.5% to the chip grid up to those pins.
      - leakage
      - worst static drop
    * - base
-     - 106.3 mW
-     - 31.3 mW
-     - 33.7 mW
-     - 0.017 mW
-     - 3.0 mV (0.25%)
+     - 103.8 mW
+     - 30.2 mW
+     - 33.6 mW
+     - 0.016 mW
+     - 2.7 mV (0.23%)
    * - final
-     - 106.2 mW
-     - 31.4 mW
-     - 33.7 mW
+     - 104.1 mW
+     - 30.4 mW
+     - 33.6 mW
      - 0.017 mW
-     - 3.3 mV (0.28%)
+     - 2.8 mV (0.24%)
 
 Power is the sign-off's figure at the typical corner (1.20 V, 25 C) with the routed
 parasitics and the activity of the testbench's sustained workload run, between 276,359
@@ -306,7 +309,7 @@ Every flop is on one of eight scan chains. Chain ``n`` runs from ``scan_in[n]`` 
      - ``aclk``
      - the AXI side's flops
 
-The base holds 5,934 scan flops and the final revision 6,270 (run R7). ``scan_en`` opens
+The base holds 5,934 scan flops and the final revision 6,270 (runs R7 and R15). ``scan_en`` opens
 every clock gate and selects the scan path. Hold it at 1 while shifting and at 0 in
 functional use. ``make REV=final scan-shift`` shifts through all eight chains of the
 routed netlist at 25 MHz.

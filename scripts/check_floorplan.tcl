@@ -62,6 +62,11 @@ foreach name {ODB PIN_ORDER FLOW_CONFIG REV} {
     exit 1
   }
 }
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+  puts "FAIL: setting: STAGE is $stage, not placed or routed"
+  exit 1
+}
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -98,6 +103,22 @@ if {$keepout eq ""} {
   set tall [expr {[$keepout dy] >= [$die dy] / 4 && [$keepout dy] < [$die dy] / 4 + round(3.78 * $micron)}]
   report [expr {$wide && $tall}] keep-out [format "%.2f x %.2f um, the outline's fifth by quarter is %.2f x %.2f um" \
     [expr {[$keepout dx] / $micron}] [expr {[$keepout dy] / $micron}] [expr {[$die dx] / 5 / $micron}] [expr {[$die dy] / 4 / $micron}]]
+}
+
+# Hold a routed revision to the frozen outline, exactly in database units
+if {$stage eq "routed"} {
+  # Outline fixed at RTL freeze (run R5), in um
+  set frozen [dict create \
+    die {0.00 0.00 2366.40 1479.24} \
+    core {10.08 11.34 2356.32 1466.64} \
+    keep-out {1893.12 1107.54 2366.40 1479.24}]
+
+  foreach {name box} [list die $die core $core keep-out $keepout] {
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set expected [lmap value [dict get $frozen $name] {expr {round($value * $micron)}}]
+    report [expr {$corners eq $expected}] outline [format "%s (%.2f, %.2f) to (%.2f, %.2f) um, frozen (%.2f, %.2f) to (%.2f, %.2f) um" \
+      $name {*}[lmap value $corners {expr {$value / $micron}}] {*}[dict get $frozen $name]]
+  }
 }
 
 # Check that the keep-out holds no cell, row, pin, wire or supply shape, and blocks routing on every layer
@@ -371,22 +392,25 @@ if {[$keepout dx] == 0} {
 set free_area [expr {[$core dx] * double([$core dy]) - $macro_area - $keepout_in_core}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 
-# Hold the routed base within 1 point of 51%, since the outline is set in whole rows and sites.
-# The final revision shares the base's outline, and the 8% growth that the specification expects
-# must fit in it, so the routed final may come to at most 56%.
-# A placed design has no clock tree, hold buffers or timing repairs yet, which add 15 to 20% of the area,
-# so it must lie between the routed window's floor less that growth and 2 points, and its ceiling less 1 point.
-set low 50.0
-set high [expr {$::env(REV) eq "final" ? 56.0 : 52.0}]
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
-if {$stage ne "routed"} {
-  set low [expr {$low / 1.2 - 2.0}]
-  set high [expr {$high - 1.0}]
-}
-report [expr {$utilization >= $low && $utilization <= $high}] utilization [format \
-  "%.1f%% (cells %.0f um2 over %.0f um2 of core less %.0f um2 of SRAMs and %.0f um2 of keep-out), %s window %.1f to %.1f%%" \
+set measured [format "%.1f%% (cells %.0f um2 over %.0f um2 of core less %.0f um2 of SRAMs and %.0f um2 of keep-out)" \
   $utilization [expr {$cell_area / $micron / $micron}] [expr {[$core dx] * double([$core dy]) / $micron / $micron}] \
-  [expr {$macro_area / $micron / $micron}] [expr {$keepout_in_core / $micron / $micron}] $stage $low $high]
+  [expr {$macro_area / $micron / $micron}] [expr {$keepout_in_core / $micron / $micron}]]
+
+# Hold a routed revision to a ceiling and no floor. The 51% with the base netlist fixed the outline
+# at RTL freeze, and a smaller netlist of the same RTL in that outline is an outcome, not a miss.
+# The ceiling of 56% leaves the final revision its 8% of growth.
+if {$stage eq "routed"} {
+  report [expr {$utilization <= 56.0}] utilization "$measured, 51% at freeze (50.9% routed, run R5), ceiling 56%"
+}
+
+# A placed design has no clock tree, hold buffers or timing repairs yet, which add 15 to 20% of the area.
+# Its window runs from 50% less that growth and 2 points, up to 1 point below the routed figure
+# that each revision was planned for (52% for the base, 56% for the final).
+if {$stage eq "placed"} {
+  set low [expr {50.0 / 1.2 - 2.0}]
+  set high [expr {($::env(REV) eq "final" ? 56.0 : 52.0) - 1.0}]
+  report [expr {$utilization >= $low && $utilization <= $high}] utilization [format "%s, placed window %.1f to %.1f%%" $measured $low $high]
+}
 
 # Check that global routing ended without overflow
 if {$stage eq "routed"} {

@@ -3,6 +3,7 @@
 REV ?= base
 NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 
 BUILD ?= build/$(REV)
 RESULTS := $(BUILD)/results/ihp-sg13g2/katahdin_bsp/$(REV)
@@ -12,16 +13,31 @@ ifeq ($(filter $(REV),base final),)
 $(error REV must be base or final, not '$(REV)')
 endif
 
-# Run a stage of OpenROAD-flow-scripts on this revision
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# A functional ECO of the final revision on its signed layout, such as ECO=velocity, is the variant
+# final_ECO, and the checks of its layout write to build/final/ECO
+ECO ?=
+ifeq ($(ECO),)
+VARIANT := $(REV)
+CHECKS := $(BUILD)
+else
+ifneq ($(REV),final)
+$(error an ECO such as ECO=$(ECO) applies to REV=final)
+endif
+VARIANT := final_$(ECO)
+CHECKS := $(BUILD)/$(ECO)
+endif
+
+# Run a stage of OpenROAD-flow-scripts on this revision, or on one of its variants
+ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(BUILD)) \
-	FLOW_VARIANT=$(REV) \
+	FLOW_VARIANT=$(1) \
 	REV=$(REV) \
 	NUM_CORES=$(NUM_CORES)
+ORFS := $(call ORFS_IN,$(REV))
 
 # The project's tests, as CI runs them: the reference model, the engine's schedule, and the bench
-# with mutants and coverage on the RTL of both revisions
+# with mutants and coverage on the RTL of both revisions and of the final's velocity ECO
 .PHONY: test
 test: build
 	python3 -m pytest -q tests/test_model.py
@@ -30,6 +46,8 @@ test: build
 	grep "SCHEDULE FAIL" build/schedule_bad.log
 	signoff run signoff/bsp_base.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	signoff run signoff/bsp_final.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	$(MAKE) REV=final ECO=velocity eco-source
+	signoff run signoff/bsp_final_velocity.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 
 .PHONY: all build synth floorplan place cts grt route final eco units timing clock-report check-floorplan check-floorplan-bad image clean
 
@@ -62,21 +80,66 @@ final: build
 	$(ORFS) finish
 
 # Repair the finished layout on its extracted parasitics into the variant REV_eco, then write its
-# final database, netlist, parasitics and GDS there
-ECO_VARIANT := $(REV)_eco
-ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/katahdin_bsp/$(ECO_VARIANT)
-ECO_REPORTS := $(BUILD)/reports/ihp-sg13g2/katahdin_bsp/$(ECO_VARIANT)
-ORFS_ECO := $(subst FLOW_VARIANT=$(REV),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+# final database, netlist, parasitics and GDS there. The rounds take the variant to start from.
+RESULTS_IN = $(BUILD)/results/ihp-sg13g2/katahdin_bsp/$(1)
+REPORTS_IN = $(BUILD)/reports/ihp-sg13g2/katahdin_bsp/$(1)
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(call RESULTS_IN,$(ECO_VARIANT))
+ECO_REPORTS := $(call REPORTS_IN,$(ECO_VARIANT))
+ORFS_ECO := $(call ORFS_IN,$(ECO_VARIANT))
+
+define eco_rounds
+	@mkdir -p $(call RESULTS_IN,$(1)_eco) $(call REPORTS_IN,$(1)_eco)
+	$(call ORFS_IN,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco ECO_STEP=6_2_eco \
+		ECO_RESULTS=$(abspath $(call RESULTS_IN,$(1)_eco)) ECO_REPORTS=$(abspath $(call REPORTS_IN,$(1)_eco))
+	$(call ORFS_IN,$(1)_eco) do-6_report
+	$(call ORFS_IN,$(1)_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_3_eco ECO_STEP=6_3_eco \
+		ECO_RESULTS=$(abspath $(call RESULTS_IN,$(1)_eco)) ECO_REPORTS=$(abspath $(call REPORTS_IN,$(1)_eco))
+	$(call ORFS_IN,$(1)_eco) do-6_report do-gds
+	cp $(call RESULTS_IN,$(1)_eco)/6_1_fill.sdc $(call RESULTS_IN,$(1)_eco)/6_final.sdc
+endef
 
 eco: build
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco ECO_STEP=6_2_eco \
-		ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS))
-	$(ORFS_ECO) do-6_report
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_3_eco ECO_STEP=6_3_eco \
-		ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS))
-	$(ORFS_ECO) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call eco_rounds,$(VARIANT))
+
+# Copy the sources into build/ECO and apply the ECO's patch there, then renew the test cases with
+# the patched model and run its tests. The tree itself is never patched.
+ECO_COPY := build/$(ECO)
+
+.PHONY: eco-source eco-layout
+
+eco-source:
+	test -n "$(ECO)" -a -f eco/$(ECO)/$(ECO).patch
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb model tests $(ECO_COPY)/
+	patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < eco/$(ECO)/$(ECO).patch
+	cd $(ECO_COPY) && python3 model/gen_cases.py > cases.log
+	python3 -m pytest -q $(ECO_COPY)/tests/test_model.py
+
+# Synthesize the patched RTL as the variant final_ECO, take the changed registers' new cones into
+# the signed database final_eco, route them, and repair the result in two rounds into final_ECO_eco
+SIGNED := $(call RESULTS_IN,$(REV)_eco)
+ECO_WORK := $(call RESULTS_IN,$(VARIANT))
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+NETLIST_JSON = yosys -q -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top katahdin_bsp; write_json $(2)"
+
+eco-layout: eco-source
+	test -f $(SIGNED)/6_final.odb
+	$(call ORFS_IN,$(VARIANT)) synth VERILOG_FILES="$$(ls $(abspath $(ECO_COPY))/rtl/*.sv | sort | tr '\n' ' ')"
+	$(call NETLIST_JSON,$(RESULTS)/1_2_yosys.v,$(ECO_WORK)/signed_synth.json)
+	$(call NETLIST_JSON,$(ECO_WORK)/1_2_yosys.v,$(ECO_WORK)/patched_synth.json)
+	ODB=$(SIGNED)/6_final.odb INSTANCES=$(ECO_WORK)/signed_instances.txt \
+		openroad -no_init -no_splash -exit flow/eco_instances.tcl
+	python3 scripts/eco_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
+		$(ECO_WORK)/signed_instances.txt --liberty $(word 1,$(ECO_LIBERTY)) --tag eco_$(ECO) \
+		--tcl $(ECO_WORK)/eco_edits.tcl --report $(ECO_WORK)/eco_cones.txt
+	$(call ORFS_IN,$(VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_1_eco_patch \
+		ECO_START=../$(REV)_eco/6_final ECO_EDITS=$(abspath $(ECO_WORK))/eco_edits.tcl ECO_TAG=eco_$(ECO)
+	$(call ORFS_IN,$(VARIANT)) do-6_report
+	$(call eco_rounds,$(VARIANT))
 
 # Run any other target of the stock flow, for example orfs-clean_place to restart from placement
 orfs-%: build
@@ -136,33 +199,38 @@ FOUR_STATE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 .PHONY: four-state four-state-bad
 
+FOUR_STATE_BENCH := $(if $(ECO),build/$(ECO)/tb/four_state_tb.sv,tb/four_state_tb.sv)
+
 four-state: build
-	python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --work $(BUILD)/four_state
+	python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --bench $(FOUR_STATE_BENCH) --work $(CHECKS)/four_state
 
 # Float the register behind pk_valid in a copy of the netlist and expect the simulation to fail
 four-state-bad: build
-	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --work $(BUILD)/four_state_bad --plant-fault \
-		> $(BUILD)/four_state_bad.log 2>&1
-	grep "plant: pk_valid comes from" $(BUILD)/four_state_bad.log
-	grep "FOUR-STATE FAIL: unknown control outputs .*: pk_valid$$" $(BUILD)/four_state_bad.log
+	@mkdir -p $(CHECKS)
+	! python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --bench $(FOUR_STATE_BENCH) --work $(CHECKS)/four_state_bad --plant-fault \
+		> $(CHECKS)/four_state_bad.log 2>&1
+	grep "plant: pk_valid comes from" $(CHECKS)/four_state_bad.log
+	grep "FOUR-STATE FAIL: unknown control outputs .*: pk_valid$$" $(CHECKS)/four_state_bad.log
 	@echo "The four-state simulation found the planted fault"
 
 # Write the hand-off views of the finished layout, or of the database that ODB names, into build/REV/views
-VIEWS := $(BUILD)/views
+# (build/final/ECO/views for an ECO)
+VIEWS := $(CHECKS)/views
 VIEWS_SCRIPT = REV=$(REV) ODB=$(or $(ODB),$(ECO_RESULTS)/6_final.odb) scripts/views.sh
 
 .PHONY: views views-bad
 
 views:
-	VIEWS=$(VIEWS) LOGS=$(BUILD)/logs/views $(VIEWS_SCRIPT)
+	VIEWS=$(VIEWS) LOGS=$(CHECKS)/logs/views $(VIEWS_SCRIPT)
 
 # Spoil a copy of the views and expect the check to find each fault, and a missing input
-BAD_VIEWS := $(BUILD)/views_bad
+BAD_VIEWS := $(CHECKS)/views_bad
 SLOW_MODEL := katahdin_bsp_slow_1p08V_125C.lib
 
 views-bad:
-	! REV=$(REV) ODB=$(BUILD)/missing.odb VIEWS=$(BAD_VIEWS) LOGS=$(BUILD)/logs/views_bad scripts/views.sh > $(BUILD)/views_bad.log 2>&1
-	grep "FAIL: input missing.odb is missing" $(BUILD)/views_bad.log
+	@mkdir -p $(CHECKS)
+	! REV=$(REV) ODB=$(CHECKS)/missing.odb VIEWS=$(BAD_VIEWS) LOGS=$(CHECKS)/logs/views_bad scripts/views.sh > $(CHECKS)/views_bad.log 2>&1
+	grep "FAIL: input missing.odb is missing" $(CHECKS)/views_bad.log
 	rm -rf $(BAD_VIEWS)
 	cp -rs $(abspath $(VIEWS)) $(BAD_VIEWS)
 	rm $(BAD_VIEWS)/katahdin_bsp_lvs.v $(BAD_VIEWS)/katahdin_bsp.gds $(BAD_VIEWS)/func.sdc $(BAD_VIEWS)/shift.sdc
@@ -176,18 +244,18 @@ views-bad:
 	# Add 0.2 ns to the setup of smp_valid at the slow corner
 	perl -0pe 's/(pin\("smp_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . sprintf("%.5f", $$2 + 0.2)/se' \
 		$(VIEWS)/$(SLOW_MODEL) > $(BAD_VIEWS)/$(SLOW_MODEL)
-	! VIEWS=$(BAD_VIEWS) LOGS=$(BUILD)/logs/views_bad $(VIEWS_SCRIPT) check >> $(BUILD)/views_bad.log 2>&1
-	grep "FAIL: katahdin_bsp_lvs.v is missing" $(BUILD)/views_bad.log
-	grep "FAIL: katahdin_bsp.gds is empty" $(BUILD)/views_bad.log
-	grep "FAIL: func.sdc names /opt/signoff" $(BUILD)/views_bad.log
-	grep "FAIL: shift.sdc does not read back: .*sg13g2_buf_9" $(BUILD)/views_bad.log
-	grep "FAIL: lef: layout: .*pk_valid has 1 shapes" $(BUILD)/views_bad.log
-	grep "FAIL: liberty slow: smp_valid setup_rising clk rise: model" $(BUILD)/views_bad.log
+	! VIEWS=$(BAD_VIEWS) LOGS=$(CHECKS)/logs/views_bad $(VIEWS_SCRIPT) check >> $(CHECKS)/views_bad.log 2>&1
+	grep "FAIL: katahdin_bsp_lvs.v is missing" $(CHECKS)/views_bad.log
+	grep "FAIL: katahdin_bsp.gds is empty" $(CHECKS)/views_bad.log
+	grep "FAIL: func.sdc names /opt/signoff" $(CHECKS)/views_bad.log
+	grep "FAIL: shift.sdc does not read back: .*sg13g2_buf_9" $(CHECKS)/views_bad.log
+	grep "FAIL: lef: layout: .*pk_valid has 1 shapes" $(CHECKS)/views_bad.log
+	grep "FAIL: liberty slow: smp_valid setup_rising clk rise: model" $(CHECKS)/views_bad.log
 	@echo "The views check found every planted fault"
 
 # Shift through every scan chain of the routed final netlist
 SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
-SCAN_WORK ?= $(BUILD)/scan_shift
+SCAN_WORK ?= $(CHECKS)/scan_shift
 
 .PHONY: scan-shift scan-shift-bad
 
@@ -196,36 +264,59 @@ scan-shift: build
 
 # Tie one scan input of chain 3 low in a copy of the netlist and expect the simulation to fail
 scan-shift-bad: build
-	@mkdir -p $(BUILD)
-	! python3 scripts/scan_shift.py $(SCAN_NETLIST) --work $(SCAN_WORK)_bad --plant-fault tie > $(BUILD)/scan_shift_bad.log 2>&1
-	grep "FAIL: chain 3: .* is fed from sg13g2_tielo planted_tie" $(BUILD)/scan_shift_bad.log
-	grep "FAIL: chain 3: [1-9][0-9]* of [0-9]* bits wrong with resets inactive" $(BUILD)/scan_shift_bad.log
-	grep "SCAN SHIFT FAIL" $(BUILD)/scan_shift_bad.log
+	@mkdir -p $(CHECKS)
+	! python3 scripts/scan_shift.py $(SCAN_NETLIST) --work $(SCAN_WORK)_bad --plant-fault tie > $(CHECKS)/scan_shift_bad.log 2>&1
+	grep "FAIL: chain 3: .* is fed from sg13g2_tielo planted_tie" $(CHECKS)/scan_shift_bad.log
+	grep "FAIL: chain 3: [1-9][0-9]* of [0-9]* bits wrong with resets inactive" $(CHECKS)/scan_shift_bad.log
+	grep "SCAN SHIFT FAIL" $(CHECKS)/scan_shift_bad.log
 	@echo "The scan shift simulation found the planted fault"
 
-# Hold the routed design to the floorplan and scan targets, utilization at its routed window
+# Hold the routed design to the frozen outline, the floorplan and scan targets, and its utilization ceiling
+CHECK_ROUTED := STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)/5_1_grt.log $(CHECK)
+
 check-routed:
-	ODB=$(ECO_RESULTS)/6_final.odb STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)/5_1_grt.log $(CHECK)
+	ODB=$(ECO_RESULTS)/6_final.odb $(CHECK_ROUTED)
 
-# Build both revisions to GDS from this checkout, then run the sign-off command and the
-# project's own checks on each. It takes hours and runs outside CI. With make -j2 the two revisions
-# run side by side, each revision's steps in order, and their sign-off runs take turns at the run table.
-.PHONY: signoff check-routed signoff-%
+# Grow the outline of a copy of the routed design by one row and expect the check to find it
+check-routed-bad:
+	@mkdir -p $(CHECKS)
+	ODB=$(ECO_RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/bad_outline.odb \
+		openroad -no_init -no_splash -exit scripts/make_bad_outline.tcl
+	! ODB=$(CHECKS)/bad_outline.odb $(CHECK_ROUTED) > $(CHECKS)/bad_outline.log 2>&1
+	grep "FAIL: outline: die (.*) um, frozen (.*) um$$" $(CHECKS)/bad_outline.log
+	grep "FAIL: outline: core (.*) um, frozen (.*) um$$" $(CHECKS)/bad_outline.log
+	grep "FAIL: outline: keep-out (.*) um, frozen (.*) um$$" $(CHECKS)/bad_outline.log
+	@echo "The routed check found the planted outline change"
 
-signoff: signoff-base signoff-final
+# Build both revisions and the final's velocity ECO to GDS from this checkout, then run the sign-off
+# command and the project's own checks on each. It takes hours and runs outside CI. With make -j2 the
+# two revisions run side by side, the ECO after the final's layout, and their sign-off runs take turns
+# at the run table.
+.PHONY: signoff check-routed check-routed-bad signoff-% layout-% signoff-velocity
+
+signoff: signoff-base signoff-final signoff-velocity
+
+layout-%:
+	$(MAKE) -j1 REV=$* final eco
 
 # Once the layout is built, every check runs even when one before it fails, and the target then fails.
-signoff-%:
-	$(MAKE) -j1 REV=$* final eco
-	status=0; \
-	$(MAKE) -j1 REV=$* check-routed || status=1; \
-	$(MAKE) -j1 REV=$* clock-report CLOCK_STAGE=6_final || status=1; \
-	$(MAKE) -j1 REV=$* scan-shift scan-shift-bad || status=1; \
-	$(MAKE) -j1 REV=$* four-state four-state-bad || status=1; \
-	$(MAKE) -j1 REV=$* views views-bad || status=1; \
-	flock build/signoff.lock signoff run signoff/bsp_$*.toml -j $(NUM_CORES) --record || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a check of $* failed, see above"; fi; \
+signoff_checks = status=0; \
+	$(MAKE) -j1 $(1) check-routed || status=1; \
+	$(MAKE) -j1 $(1) check-routed-bad || status=1; \
+	$(MAKE) -j1 $(1) clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) -j1 $(1) scan-shift scan-shift-bad || status=1; \
+	$(MAKE) -j1 $(1) four-state four-state-bad || status=1; \
+	$(MAKE) -j1 $(1) views views-bad || status=1; \
+	flock build/signoff.lock signoff run signoff/$(2).toml -j $(NUM_CORES) --record || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check of $(2) failed, see above"; fi; \
 	exit $$status
+
+signoff-%: layout-%
+	$(call signoff_checks,REV=$*,bsp_$*)
+
+signoff-velocity: layout-final
+	$(MAKE) -j1 REV=final ECO=velocity eco-layout
+	$(call signoff_checks,REV=final ECO=velocity,bsp_final_velocity)
 
 # Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl).
 # The sign-off's slow corner takes the extracted capacitance times 1.12, and setup is repaired there.

@@ -179,6 +179,7 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of a gate-level netlist")
     parser.add_argument("netlist", help="gate-level netlist of katahdin_bsp")
     parser.add_argument("--work", default="build/four_state", help="folder for the simulation files")
+    parser.add_argument("--bench", type=Path, default=BENCH, help="testbench, another for an ECO's patched copy")
     parser.add_argument("--plant-fault", action="store_true",
                         help=f"float the D input of the register behind {PLANT_OUTPUT} in a copy of the netlist")
     arguments = parser.parse_args()
@@ -191,8 +192,8 @@ def main():
     netlist = Path(arguments.netlist)
     if not netlist.is_file():
         fail(f"netlist not found: {netlist}")
-    if not BENCH.is_file():
-        fail(f"testbench not found: {BENCH}")
+    if not arguments.bench.is_file():
+        fail(f"testbench not found: {arguments.bench}")
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")
     kit = Kit(os.environ["PDK_ROOT"])
@@ -265,7 +266,7 @@ def main():
     if image.exists():
         image.unlink()
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", str(image),
-               str(BENCH), str(wrappers), str(simulated)] + [str(path) for path in model_files]
+               str(arguments.bench), str(wrappers), str(simulated)] + [str(path) for path in model_files]
     compile_started = time.monotonic()
     code, lines = run_logged(command, work / "compile.log", COMPILE_TIMEOUT_S,
                              lambda line: not KNOWN_WARNING.search(line) and not UNDRIVEN_WARNING.search(line))

@@ -230,8 +230,9 @@ A second reading of the plan, done the same way, found five more cases.
      - The engine street is too small for its units and leaves no room for pairing
        (0.43 mm2 of logic in a street of 0.475 mm2).
      - high
-     - The outline was set from the measured cell area before freeze, so each street is
-       about 300 um tall (0.72 mm2, 1.44 mm2 together for 0.86 mm2 of cells). The
+     - The outline was set from the measured cell area before freeze, so the engine
+       street is 282.44 um and the table street 278.66 um tall (about 1.25 mm2 together
+       outside the keep-out, for 0.86 mm2 of cells). The
        unfenced placer put the peak and pairing units at the engine street's east end
        next to the peak pins.
      - runs P3 and P4: the final revision places in the base outline at 44.2%
@@ -243,3 +244,74 @@ A second reading of the plan, done the same way, found five more cases.
      - The core reset is applied two ``clk`` cycles after the port register, and the
        readies come from ``aclk`` registers that see the first reset stage.
      - ``+test=resets`` (each reset at 0 to 3 ``clk`` cycles from a handshake)
+
+Velocity ECO review
+-------------------
+
+The change of the final revision's pairing field to whole-bin range and a six-bit
+velocity, and the plan to make it as an ECO on the signed layout of release 1.0, were
+reviewed the same way by one reader who had only the requirements, the specification's
+pairing section and the ECO plan. Testbench runs and model tests named below run on the
+patched copy (``make REV=final ECO=velocity eco-source``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - V1
+     - ``S`` is signed, so a target whose peaks cross bin 512 pairs with values that do
+       not describe it. An up-chirp peak at bin 513 (RANGE 0x8040, ``S_up`` = -32704) and
+       a down-chirp peak at bin 527 (RANGE 0x83C0, ``S_down`` = -31808) give PAIR_RANGE 0
+       and PAIR_VELOCITY -32 for a target near 505 bins moving at +16 half bins.
+     - high
+     - No change to the format, which the customer approved with "S_up below S_down
+       gives 0" as one of its cases; modulo arithmetic would contradict that case. The
+       interface states the span in which the fields describe a target and gives this
+       case, and software near bin 512 checks the two RANGE fields.
+     - the model test ``test_pair_field`` (this case, and ``S_up`` below ``S_down``); the
+       ``velocity`` case of ``+test=pairing`` (a pair with ``S_up`` below ``S_down``)
+   * - V2
+     - Nothing that software can read tells release 1.0's word format from 1.1's. A 1.1
+       velocity of 24 read with the 1.0 layout decodes as -8, and a 1.0 word at 100.5 bins
+       read with the 1.1 layout gives a velocity of -32.
+     - high
+     - The ECO also changes the final revision's ID register from 0x4B420002 to
+       0x4B420003. The interface gives both formats under their ID values.
+     - ``+test=axi`` and every ID read of the bench on the patched copy; the four-state
+       simulation of the ECO's netlist, which reads ID after each reset
+   * - V3
+     - If the new clamp were combinational logic between unchanged registers and a
+       module output, a comparison of registers alone would find nothing to copy, and
+       removing ``range_difference[6]`` would leave the old clamp with an undriven input.
+     - medium
+     - ``scripts/eco_cones.py`` compares module outputs as well as register inputs and
+       stops on a changed output. ``flow/eco_patch.tcl`` removes a register only when
+       nothing but its scan chain reads it in the patched database, and stops otherwise.
+       Here the clamp feeds the field registers inside the pairing unit, so 24 field
+       register inputs and one ID read register input change.
+     - the ECO's report (``eco_cones.txt``) and log; sign-off ``equiv`` and ``rtl`` on the
+       ECO's netlist
+   * - V4
+     - Filler placed back after the patch would leave the repair rounds no free sites,
+       and a resized cell between locked neighbours can only grow by moving.
+     - medium
+     - Each repair round of the ``eco`` step removes filler before it repairs and places
+       it again after its route, as for release 1.0. Resized cells are legalized and may
+       move; the frozen comparison counts them (``cells_moved``).
+     - sign-off ``frozen`` and ``placement`` on the ECO's layout, in its run record
+   * - V5
+     - Chain 6 loses ``range_difference[6]`` and becomes one flop shorter, so patterns
+       built from release 1.0's chains shift one bit out of step. The closed link is a
+       new short scan path.
+     - medium
+     - The integration notes give the chain lengths of release 1.1. The hold of the new
+       link is repaired with the rest of the design (the flow's constraints leave
+       ``scan_en`` free) and timed in shift mode at sign-off.
+     - the scan shift simulation of the ECO's netlist (``make REV=final ECO=velocity
+       scan-shift``), which traces every chain; sign-off ``slack`` in shift mode at the
+       fast corner

@@ -178,7 +178,45 @@ stays high with ``pk_data`` and ``pk_last`` unchanged until the word is taken.
      - low five bits of the record's sequence number
    * - 63:48
      - PAIR
-     - 0 in the base revision, pairing fields in the final revision (provisional)
+     - 0 in the base revision, pairing fields in the final revision (see below)
+
+In the final revision a list is paired with the list of the record directly before it
+when their directions differ and neither list is empty, and each matched word of the
+later list carries the pair's range and radial velocity (KATAHDIN-BSP specification,
+section Up/down-chirp pairing). Let ``S`` be a word's RANGE read as a signed 16-bit
+number, and ``S_up`` and ``S_down`` the values of the pair's up-chirp and down-chirp
+words. ``asr(x, n)`` is an arithmetic right shift. Release 1.1 gives bits 63:48 as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 63
+     - PAIRED
+     - 1 for a matched word of the later list, else 0 with bits 62:48 at 0
+   * - 62:54
+     - PAIR_RANGE
+     - ``asr(S_up - S_down, 7)`` clamped to 0 .. 511, in whole bins
+   * - 53:48
+     - PAIR_VELOCITY
+     - ``asr(S_up + S_down, 6)`` clamped to -32 .. 31, in half bins, two's complement
+
+A static target at bin 100 (``S_up`` = 6400, ``S_down`` = -6400) reads PAIR_RANGE 100
+and PAIR_VELOCITY 0, and the same target moved by 12 bins (``S_up`` = 7168, ``S_down`` =
+-5632) reads 100 and 24. Because ``S`` is signed, the fields describe a target only
+while its up-chirp peak lies below bin 512 and its down-chirp peak at bin 512 or above.
+A target whose peaks cross bin 512 still pairs, with values that do not describe it: an
+up-chirp peak at bin 513 (RANGE 0x8040) with a down-chirp peak at bin 527 (RANGE 0x83C0)
+reads PAIR_RANGE 0 and PAIR_VELOCITY -32. Such a word has PAIRED set, so software that
+tracks targets near bin 512 must check the two RANGE fields itself.
+
+The final revision of release 1.0 (ID 0x4B420002) had the predecessor format: bits 62:53
+held ``asr(S_up - S_down, 6)`` clamped to 0 .. 1023 in half bins, and bits 52:48 held
+``asr(S_up + S_down, 6)`` clamped to -16 .. 15. Read the ID register to tell the two
+apart.
 
 Latency from a record's last sample to the acceptance of its last peak word is at most
 the record time (9,216 cycles) plus 768 cycles, when ``pk_ready`` is high and each
@@ -294,8 +332,8 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x4B420001 (base), 0x4B420002 (final)
-     - revision identifier
+     - 0x4B420001 (base), 0x4B420003 (final)
+     - revision identifier; the final revision of release 1.0 read 0x4B420002
    * - 0x04
      - CTRL
      - RW

@@ -178,7 +178,9 @@ RANK and PAIR at 0.
 Up/down-chirp pairing (final revision)
 --------------------------------------
 
-The format is provisional until the customer approves it. A list is paired with the list
+The format below is the one approved for release 1.1, made as the ``velocity`` ECO on the
+final revision's signed layout of release 1.0 (KATAHDIN-BSP README, section Velocity ECO).
+A list is paired with the list
 of the record directly before it (sequence number one less) when their directions differ
 and neither list is empty. A dropped record has no list, so the records on either side of
 it are never paired.
@@ -198,15 +200,24 @@ ties to the lower rank. With ``S_up`` and ``S_down`` the pair's values by direct
    * - 63
      - PAIRED
      - 1 for a matched word of the later list, else 0 (and bits 62:48 are 0)
-   * - 62:53
+   * - 62:54
      - PAIR_RANGE
-     - ``asr(S_up - S_down, 6)`` clamped to 0 .. 1023, in half bins
-   * - 52:48
+     - ``asr(S_up - S_down, 7)`` clamped to 0 .. 511, in whole bins
+   * - 53:48
      - PAIR_VELOCITY
-     - ``asr(S_up + S_down, 6)`` clamped to -16 .. 15, in half bins, two's complement
+     - ``asr(S_up + S_down, 6)`` clamped to -32 .. 31, in half bins, two's complement
 
 A static target at bin 100 gives ``S_up = 6400`` and ``S_down = -6400``, so PAIR_RANGE is
-200 and PAIR_VELOCITY is 0. In the base revision bits 63:48 are always 0.
+100 and PAIR_VELOCITY is 0. Moved by 12 bins (``S_up = 7168``, ``S_down = -5632``) it
+reads 100 and 24. ``S_up = 32767`` with ``S_down = -32768`` gives PAIR_RANGE 511, and
+``S_up`` below ``S_down`` gives 0. Because ``S_up - S_down`` lies within plus or minus
+65,535, only the clamp at zero can act on PAIR_RANGE. In the base revision bits 63:48
+are always 0.
+
+Release 1.0's final revision had PAIR_RANGE in bits 62:53 as ``asr(S_up - S_down, 6)``
+clamped to 0 .. 1023 in half bins, and PAIR_VELOCITY in bits 52:48 clamped to
+-16 .. 15. Its ID register reads 0x4B420002, and release 1.1's final revision reads
+0x4B420003.
 
 Units
 -----
@@ -495,9 +506,11 @@ the first placement of the full RTL (0.86 mm2 of cells) refused at 67% placed
 utilization. The outline is therefore set from the routed base. The base routed on a
 trial outline held 0.934 mm2 of cells (run R4), so it needs 0.934 / 0.51 = 1.83 mm2 of
 free core. With the macros and a keep-out of 4.9% of the core, the core is 3.42 mm2,
-which at 1.6:1 gives ``CORE_HEIGHT`` 1460. Rounded to whole rows and sites, the core is
-2,346 x 1,459 um and the die 2,366 x 1,479 um, with a keep-out of 473 x 372 um. The free
-core is 1.829 mm2, and the base routed in it comes to 50.9% (run R5).
+which at 1.6:1 gives ``CORE_HEIGHT`` 1460. Rounded to whole rows and sites, the die is
+2,366 x 1,479 um. The floorplan puts the core's south edge on a row counted from the
+die's origin (at 11.34 um), which leaves 385 rows, so the core is 2,346 x 1,455 um. The
+keep-out is 473 x 372 um. The free core is 1.829 mm2, and the base routed in it comes to
+50.9% (run R5).
 Both revisions use this outline, fixed at RTL freeze.
 
 The macros stand in four rows with their pin edges facing a street, so the rows form
@@ -528,24 +541,30 @@ two horizontal streets.
      - MX
 
 Every row is 220 um tall because each holds a working bank (686 x 220 um). Rows A and D
-lie on the core's south and north edges with 40 um gaps between macros, so row A is
-686 + 3 x 417 + 3 x 40 = 2,057 um long. Row D has one table less (1,600 um) and ends
-259 um west of the keep-out. Rows B and C stand back to back with a supply gap between
-the streets. They start 100 um east of the core's west edge and have 60 um gaps, which
-makes them 2,217 um long. The west channel and the wider gaps carry the wires from the
-engine street to the working banks of rows C and D, whose pins face the table street.
-Placement blockages keep cells out of the gaps and the channel. The 556 um of core height
-left by the four rows gives two streets of 268 um.
+lie on the core's south and north edges with 40 um gaps between macros, so row A, at
+685.49 + 3 x 416.64 + 3 x 40 um before its macros are moved to whole sites, is 2,056 um
+long. Row D has one table less (1,599 um) and ends 283.68 um west of the keep-out. Rows
+B and C stand back to back with a supply gap of four rows (15.12 um) between them. They
+start 100 um east of the core's west edge and have 60 um gaps, which makes them 2,116 um
+long, so they end 2,216 um east of the core's west edge. The west channel and the wider
+gaps carry the wires from the engine street to the working banks of rows C and D, whose
+pins face the table street. Placement blockages keep cells out of the gaps and the
+channel.
+
+The four rows and the supply gap take 894.20 um of the core's 1,455.30 um height, which
+leaves 561.10 um for the two streets. The streets are first sized equal at whole rows
+(279.72 um each). Rows B and C are then placed with their back edge rounded up to a whole
+row, so the engine street is 282.44 um tall and the table street 278.66 um.
 
 The engine street, between rows A and B, holds the lanes, the sequencer and the
 crossbar. The table street, between rows C and D, holds the de-ramp unit, record control
-and the table control, with the sample pins at its west end. The keep-out reaches about
-135 um down into the table street. The placer is not fenced. In the first placements it
-put the peak unit (and the pairing unit of the final revision) at the engine street's
-east end next to the peak pins, the register file and the AXI slave at the south-east
-corner next to their pins, and one lane in the table street. Traffic between the
-streets runs through the west channel, the aligned gaps in rows B and C and past the
-rows' east ends, with pipeline registers as needed.
+and the table control, with the sample pins at its west end. The keep-out reaches
+139.33 um down into the table street, which is half the street's height. The placer is
+not fenced. In the first placements it put the peak unit (and the pairing unit of the
+final revision) at the engine street's east end next to the peak pins, the register file
+and the AXI slave at the south-east corner next to their pins, and one lane in the table
+street. Traffic between the streets runs through the west channel, the aligned gaps in
+rows B and C and past the rows' east ends, with pipeline registers as needed.
 
 Each output's buffer is placed at its pin, at least a ``sg13g2_buf_4``, so that the wire
 to the pin is short. The hand-off timing model lumps that wire into the pin's

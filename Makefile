@@ -136,6 +136,12 @@ eco-layout: eco-source
 	python3 scripts/eco_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
 		$(ECO_WORK)/signed_instances.txt --liberty $(word 1,$(ECO_LIBERTY)) --tag eco_$(ECO) \
 		--tcl $(ECO_WORK)/eco_edits.tcl --report $(ECO_WORK)/eco_cones.txt
+	# Change a gate of the AXI slave, which the ECO leaves alone, and expect the comparison to see it
+	python3 scripts/eco_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
+		$(ECO_WORK)/signed_instances.txt --liberty $(word 1,$(ECO_LIBERTY)) --tag eco_$(ECO) \
+		--tcl $(ECO_WORK)/eco_edits_bad.tcl --report $(ECO_WORK)/eco_cones_bad.txt \
+		--plant-fault 'bsp_axi_slave$$katahdin_bsp.u_axi' > $(ECO_WORK)/eco_cones_bad.log
+	grep "u_axi: [1-9][0-9]* register inputs changed" $(ECO_WORK)/eco_cones_bad.log
 	$(call ORFS_IN,$(VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_1_eco_patch \
 		ECO_START=../$(REV)_eco/6_final ECO_EDITS=$(abspath $(ECO_WORK))/eco_edits.tcl ECO_TAG=eco_$(ECO)
 	$(call ORFS_IN,$(VARIANT)) do-6_report

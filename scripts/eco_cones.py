@@ -65,6 +65,42 @@ class Module:
                     self.loads.setdefault(bits[0], []).append((cell, pin))
             self.cells[cell] = (kind, pins)
 
+    # Name a net bit that ends a cone: a constant, a module input, a child's output or a register's
+    def leaf_key(self, bit):
+        if bit in ("0", "1", "x", "z"):
+            return ("const", bit)
+        if bit in self.inputs:
+            return ("input",) + self.inputs[bit]
+        if bit in self.children:
+            return ("child",) + self.children[bit]
+        if bit not in self.driver:
+            fail(f"{self.name}: net bit {bit} has no driver")
+        cell, pin = self.driver[bit]
+        if self.is_register(cell) or self.cells[cell][0].startswith("RM_IHPSG13"):
+            return ("register", cell, pin)
+        return None
+
+    # Give each net bit below the roots a result, its inputs' results first
+    def post_order(self, roots, done, evaluate):
+        for root in roots:
+            stack = [root]
+            while stack:
+                current = stack[-1]
+                if current in done:
+                    stack.pop()
+                    continue
+                key = self.leaf_key(current)
+                if key is None:
+                    cell, pin = self.driver[current]
+                    pins = self.cells[cell][1]
+                    waiting = [pins[name] for name in pins if name != pin and pins[name] not in done]
+                    if waiting:
+                        stack.extend(waiting)
+                        continue
+                done[current] = evaluate(current, key)
+                stack.pop()
+        return done
+
     def is_register(self, cell):
         kind, pins = self.cells[cell]
         return bool(CLOCK_PINS & set(pins))
@@ -86,47 +122,18 @@ class Shapes:
         return self.numbers.setdefault(key, len(self.numbers))
 
     def of_module(self, module):
+        def evaluate(bit, key):
+            if key is not None:
+                return self.number(key)
+            cell, pin = module.driver[bit]
+            kind, pins = module.cells[cell]
+            if BUFFER.match(kind):
+                return shape[pins["A"]]
+            inputs = module.inputs_of(cell, self.cell_types)
+            return self.number((kind, pin) + tuple((name, shape[pins[name]]) for name in inputs))
+
         shape = {}
-
-        def visit(bit):
-            stack = [bit]
-            while stack:
-                current = stack[-1]
-                if current in shape:
-                    stack.pop()
-                    continue
-                key = None
-                if current in ("0", "1", "x", "z"):
-                    key = ("const", current)
-                elif current in module.inputs:
-                    key = ("input",) + module.inputs[current]
-                elif current in module.children:
-                    key = ("child",) + module.children[current]
-                elif current not in module.driver:
-                    fail(f"{module.name}: net bit {current} has no driver")
-                else:
-                    cell, pin = module.driver[current]
-                    kind, pins = module.cells[cell]
-                    if module.is_register(cell) or self.cell_types[kind].get("_block"):
-                        key = ("register", cell, pin)
-                    else:
-                        inputs = module.inputs_of(cell, self.cell_types)
-                        waiting = [pins[name] for name in inputs if pins[name] not in shape]
-                        if waiting:
-                            stack.extend(waiting)
-                            continue
-                        if BUFFER.match(kind):
-                            shape[current] = shape[pins["A"]]
-                            stack.pop()
-                            continue
-                        key = (kind, pin) + tuple((name, shape[pins[name]]) for name in inputs)
-                shape[current] = self.number(key)
-                stack.pop()
-            return shape[bit]
-
-        for bit in list(module.driver) + list(module.inputs) + list(module.children):
-            visit(bit)
-        return shape
+        return module.post_order(list(module.driver) + list(module.inputs) + list(module.children), shape, evaluate)
 
 
 # Find the cell pin of the signed database that drives a module's input, through the levels above it.
@@ -277,61 +284,38 @@ def smt_function(text, where):
 # same leaves. Each pair is one query of a single z3 run.
 def prove_equal(old, new, pairs, functions, leaf_names):
     lines = ["(set-option :produce-models false)"]
-    defined = set()
     declared = set()
 
-    def leaf(module, bit):
-        if bit in ("0", "1", "x", "z"):
-            return "true" if bit == "1" else "false"
-        if bit in module.inputs:
-            key = ("input",) + module.inputs[bit]
-        elif bit in module.children:
-            key = ("child",) + module.children[bit]
-        else:
+    def terms(module, tag):
+        def evaluate(bit, key):
+            if key is not None:
+                if key[0] == "const":
+                    return "true" if key[1] == "1" else "false"
+                name = leaf_names.setdefault(key, f"leaf{len(leaf_names)}")
+                if name not in declared:
+                    declared.add(name)
+                    lines.append(f"(declare-const {name} Bool)")
+                return name
             cell, pin = module.driver[bit]
-            if not (module.is_register(cell) or module.cells[cell][0].startswith("RM_IHPSG13")):
-                return None
-            key = ("register", cell, pin)
-        name = leaf_names.setdefault(key, f"leaf{len(leaf_names)}")
-        if name not in declared:
-            declared.add(name)
-            lines.append(f"(declare-const {name} Bool)")
-        return name
-
-    def term(module, tag, bit):
-        stack = [bit]
-        while stack:
-            current = stack[-1]
-            name = f"{tag}{current}"
-            if name in defined or leaf(module, current) is not None:
-                stack.pop()
-                continue
-            cell, pin = module.driver[current]
             kind, pins = module.cells[cell]
-            inputs = [name_in for name_in in pins if name_in != pin]
-            waiting = [pins[name_in] for name_in in inputs
-                       if f"{tag}{pins[name_in]}" not in defined and leaf(module, pins[name_in]) is None]
-            if waiting:
-                stack.extend(waiting)
-                continue
             body = functions[(kind, pin)][1]
-            for name_in in inputs:
-                body = body.replace("{" + name_in + "}", reference(module, tag, pins[name_in]))
+            for name in pins:
+                if name != pin:
+                    body = body.replace("{" + name + "}", done[pins[name]])
             if "{" in body:
                 fail(f"{module.name}: {cell} leaves a pin of {kind}/{pin} unconnected")
-            lines.append(f"(define-fun {name} () Bool {body})")
-            defined.add(name)
-            stack.pop()
-        return reference(module, tag, bit)
+            lines.append(f"(define-fun {tag}{bit} () Bool {body})")
+            return f"{tag}{bit}"
 
-    def reference(module, tag, bit):
-        found = leaf(module, bit)
-        return found if found is not None else f"{tag}{bit}"
+        done = {}
+        return done, evaluate
 
+    old_terms, old_evaluate = terms(old, "o")
+    new_terms, new_evaluate = terms(new, "n")
     for old_bit, new_bit in pairs:
-        old_term = term(old, "o", old_bit)
-        new_term = term(new, "n", new_bit)
-        lines.append(f"(push 1) (assert (not (= {old_term} {new_term}))) (check-sat) (pop 1)")
+        old.post_order([old_bit], old_terms, old_evaluate)
+        new.post_order([new_bit], new_terms, new_evaluate)
+        lines.append(f"(push 1) (assert (not (= {old_terms[old_bit]} {new_terms[new_bit]}))) (check-sat) (pop 1)")
     result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n", capture_output=True, text=True)
     answers = result.stdout.split()
     if result.returncode != 0 or len(answers) != len(pairs) or set(answers) - {"sat", "unsat"}:
@@ -351,40 +335,20 @@ def leaf_value(key):
 
 
 def simulate(module, functions):
-    value = {"0": 0, "1": MASK, "x": 0, "z": 0}
-    for bit, key in module.inputs.items():
-        value[bit] = leaf_value(("input",) + key)
-    for bit, key in module.children.items():
-        value[bit] = leaf_value(("child",) + key)
-    for bit, (cell, pin) in module.driver.items():
-        if module.is_register(cell) or module.cells[cell][0].startswith("RM_IHPSG13"):
-            value[bit] = leaf_value(("register", cell, pin))
+    def evaluate(bit, key):
+        if key is not None:
+            if key[0] == "const":
+                return MASK if key[1] == "1" else 0
+            return leaf_value(key)
+        cell, pin = module.driver[bit]
+        kind, pins = module.cells[cell]
+        if (kind, pin) not in functions:
+            fail(f"{module.name}: no Liberty function for {kind}/{pin}")
+        inputs = {name: value[pins[name]] for name in pins if name != pin}
+        return eval(functions[(kind, pin)][0], {}, inputs) & MASK
 
-    def visit(bit):
-        stack = [bit]
-        while stack:
-            current = stack[-1]
-            if current in value:
-                stack.pop()
-                continue
-            if current not in module.driver:
-                fail(f"{module.name}: net bit {current} has no driver")
-            cell, pin = module.driver[current]
-            kind, pins = module.cells[cell]
-            waiting = [pins[name] for name, bit_in in pins.items() if name != pin and pins[name] not in value]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            if (kind, pin) not in functions:
-                fail(f"{module.name}: no Liberty function for {kind}/{pin}")
-            inputs = {name: value[pins[name]] for name in pins if name != pin}
-            value[current] = eval(functions[(kind, pin)][0], {}, inputs) & MASK
-            stack.pop()
-        return value[bit]
-
-    for bit in module.driver:
-        visit(bit)
-    return value
+    value = {}
+    return module.post_order(list(module.driver), value, evaluate)
 
 
 def load_netlist(path):
@@ -426,12 +390,22 @@ def main():
     parser.add_argument("--tag", required=True, help="prefix of new cell and net names")
     parser.add_argument("--tcl", required=True, help="edits to write, for flow/eco_patch.tcl")
     parser.add_argument("--report", required=True, help="summary to write")
+    parser.add_argument("--plant-fault", metavar="MODULE",
+                        help="turn the first 2-input NAND of MODULE in the new netlist into an AND")
     options = parser.parse_args()
 
     progress(f"reading {options.old} and {options.new}")
     old_types, old_modules = load_netlist(options.old)
     new_types, new_modules = load_netlist(options.new)
     cell_types = {**old_types, **new_types}
+
+    # Plant a fault where the change has none, which the comparison must find
+    if options.plant_fault:
+        cells = new_modules[options.plant_fault]["cells"]
+        cell = next(name for name, entry in sorted(cells.items()) if entry["type"] == "sg13g2_nand2_1")
+        cells[cell]["type"] = "sg13g2_and2_1"
+        cells[cell]["connections"]["X"] = cells[cell]["connections"].pop("Y")
+        progress(f"plant: {options.plant_fault} cell {cell} is an AND now")
     if set(old_modules) != set(new_modules):
         fail(f"modules differ: {sorted(set(old_modules) ^ set(new_modules))}")
 

@@ -222,7 +222,7 @@ four-state-bad: build
 # Write the hand-off views of the finished layout, or of the database that ODB names, into build/REV/views
 # (build/final/ECO/views for an ECO)
 VIEWS := $(CHECKS)/views
-VIEWS_SCRIPT = REV=$(REV) ODB=$(or $(ODB),$(ECO_RESULTS)/6_final.odb) scripts/views.sh
+VIEWS_SCRIPT = REV=$(REV) ECO=$(ECO) ODB=$(or $(ODB),$(ECO_RESULTS)/6_final.odb) scripts/views.sh
 
 .PHONY: views views-bad
 

@@ -143,7 +143,7 @@ eco-layout: eco-source
 		--plant-fault 'bsp_axi_slave$$katahdin_bsp.u_axi' > $(ECO_WORK)/eco_cones_bad.log
 	grep "u_axi: [1-9][0-9]* register inputs changed" $(ECO_WORK)/eco_cones_bad.log
 	$(call ORFS_IN,$(VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_1_eco_patch \
-		ECO_START=../$(REV)_eco/6_final ECO_EDITS=$(abspath $(ECO_WORK))/eco_edits.tcl ECO_TAG=eco_$(ECO)
+		ECO_START=../$(REV)_eco/6_final ECO_EDITS=$(abspath $(ECO_WORK))/eco_edits.tcl
 	$(call ORFS_IN,$(VARIANT)) do-6_report
 	$(call eco_rounds,$(VARIANT))
 
@@ -295,7 +295,7 @@ check-routed-bad:
 	@echo "The routed check found the planted outline change"
 
 # Build both revisions and the final's velocity ECO to GDS from this checkout, then run the sign-off
-# command and the project's own checks on each. It takes hours and runs outside CI. With make -j2 the
+# command and the project's own checks on each. It takes hours and runs outside CI. With make -j3 the
 # two revisions run side by side, the ECO after the final's layout, and their sign-off runs take turns
 # at the run table.
 .PHONY: signoff check-routed check-routed-bad signoff-% layout-% signoff-velocity

@@ -7,7 +7,6 @@ source $::env(PROJECT_FLOW)/set_rc.tcl
 source $::env(PROJECT_FLOW)/queries.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tag $::env(ECO_TAG)
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -17,12 +16,11 @@ source $::env(ECO_EDITS)
 puts "ECO patch: [llength $eco_cells] cells, [llength $eco_nets] nets, [llength $eco_reconnections] register inputs,\
   [llength $eco_removed_registers] registers to remove"
 
-# Note every cell's master and place
+# Note every cell's place
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [$inst getLocation]
 }
-set start_cells [dict size $before]
 
 # Resolve every existing net before anything changes
 proc existing_net {reference} {
@@ -221,12 +219,7 @@ proc mean_location {inst placed} {
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    dict set placed [$inst getName] 1
-  }
-}
+set placed $before
 set waiting {}
 foreach cell $eco_cells {
   lappend waiting [$block findInst [lindex $cell 0]]
@@ -241,7 +234,7 @@ while {[llength $waiting] > 0} {
     }
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
+    dict set placed [$inst getName] $location
   }
   if {[llength $left] == [llength $waiting]} {
     error "ECO patch: [llength $left] new cells connect to no placed cell"
@@ -270,7 +263,7 @@ foreach inst $locked {
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
     incr moved
   }
 }
@@ -313,4 +306,4 @@ global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO patch: $start_cells cells before, [llength [$block getInsts]] after, fill included"
+puts "ECO patch: [dict size $before] cells before, [llength [$block getInsts]] after, fill included"

@@ -6,12 +6,34 @@ receiver SoC carries two copies. Both revisions, ``base`` and ``final``, have th
 outline, pins and supply straps, so either revision can be placed in either copy's place
 without a change to the chip's floorplan, grid or routing. Their only visible difference
 is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
-Peak stream and Registers). These notes go with release 1.0, in which both revisions
-are signed off (KATAHDIN-BSP README, section Status). Figures come from run R15, the
-``make signoff`` of a clean checkout at commit ``b7c7888`` that the release rests on,
-except where another run is named. The views kept under ``views/`` are those of run R14,
-which ran the same commit's ECO step on the same routed layouts, and R15 rebuilt them
-byte for byte.
+Peak stream and Registers).
+
+Release 1.1 ships the base revision of release 1.0 unchanged and the final revision with
+the ``velocity`` ECO, which changes the pairing field's format and the ID register on
+the final revision's signed layout of release 1.0 (section Changes in release 1.1). The
+status of each release is in the KATAHDIN-BSP README, section Status. Figures of the base
+and of release 1.0's final revision come from run R15, the ``make signoff`` of a clean
+checkout at commit ``b7c7888``, and figures of the ECO from run R16, except where another
+run is named.
+
+Changes in release 1.1
+----------------------
+
+For the chip, release 1.1 changes views and software, and nothing in the floorplan.
+
+- Take the final revision's views from the ECO's layout: ``make REV=final ECO=velocity
+  views`` writes them into ``build/final/velocity/views/``, and the LEF and Liberty
+  files are kept under ``views/final_velocity/``. The abstract is the same file as
+  release 1.0's final abstract, because the ECO keeps the pins, outline and
+  obstructions (section Views). The GDS, netlists, parasitics and timing models are new.
+- Software reads ID 0x4B420003 from the final revision and decodes bits 63:48 of the
+  peak word in the new format: PAIR_RANGE in whole bins in bits 62:54 and PAIR_VELOCITY
+  from -32 to 31 half bins in bits 53:48 (section Peak word of the final revision).
+  Release 1.0's final revision reads ID 0x4B420002 and has the old format.
+- Scan chain 6 of the final revision is one flop shorter (874 flops), because the ECO
+  removed a register that the new format no longer reads. Generate test patterns from
+  the ECO's netlist (section Scan).
+- The base revision, its views and its ID (0x4B420001) are those of release 1.0.
 
 Views
 -----
@@ -19,7 +41,9 @@ Views
 You write the hand-off views of one revision with ``make REV=base views`` or
 ``make REV=final views``. They are taken from the revision's repaired layout (the
 ``REV_eco`` variant of the build) and written into ``build/base/views/`` or
-``build/final/views/``. The run takes about 4.5 minutes with at most four sessions at a
+``build/final/views/``. For release 1.1's final revision you write them with
+``make REV=final ECO=velocity views`` from the ECO's layout (the variant
+``final_velocity_eco``) into ``build/final/velocity/views/``. The run takes about 4.5 minutes with at most four sessions at a
 time (262 s for the base and 259 s for the final revision on the R10 layouts, with
 no other run beside them).
 
@@ -54,7 +78,8 @@ no other run beside them).
      - one per mode, with port delays resolved on the routed layout
 
 The LEF and the three Liberty files of each revision are also kept in the repository
-under ``views/base/`` and ``views/final/``. Their first line names the command that
+under ``views/base/``, ``views/final/`` (release 1.0's final revision) and
+``views/final_velocity/`` (release 1.1's). Their first line names the command that
 generated them. The files hold no date or path, so a rebuild from the same commit gives
 identical files, and the sign-off compares the kept copies with the rebuilt ones.
 
@@ -309,7 +334,10 @@ Every flop is on one of eight scan chains. Chain ``n`` runs from ``scan_in[n]`` 
      - ``aclk``
      - the AXI side's flops
 
-The base holds 5,934 scan flops and the final revision 6,270 (runs R7 and R15). ``scan_en`` opens
+The base holds 5,934 scan flops and release 1.0's final revision 6,270 (runs R7 and
+R15). The velocity ECO takes one flop out of chain 6, so release 1.1's final revision
+holds 6,269, with 878 flops on chains 0 to 5, 874 on chain 6 and 127 on chain 7 (run
+R16). ``scan_en`` opens
 every clock gate and selects the scan path. Hold it at 1 while shifting and at 0 in
 functional use. ``make REV=final scan-shift`` shifts through all eight chains of the
 routed netlist at 25 MHz.
@@ -318,7 +346,7 @@ Peak word of the final revision
 -------------------------------
 
 In the final revision, bits 63:48 of the peak word carry the up/down-chirp pairing
-result. The format is provisional until the customer approves it.
+result. Release 1.1 gives them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -329,13 +357,16 @@ result. The format is provisional until the customer approves it.
    * - 63
      - PAIRED
      - 1 for a matched word of the later list of a pair
-   * - 62:53
+   * - 62:54
      - PAIR_RANGE
-     - range of the pair, in half bins
-   * - 52:48
+     - range of the pair, in whole bins, 0 to 511
+   * - 53:48
      - PAIR_VELOCITY
-     - radial velocity of the pair, in half bins, two's complement
+     - radial velocity of the pair, in half bins, two's complement, -32 to 31
 
-The specification gives the matching rule and the arithmetic (KATAHDIN-BSP
-specification, section Up/down-chirp pairing). In the base revision bits 63:48 are
-always 0, so software that ignores them works with either revision.
+Release 1.0's final revision (ID 0x4B420002) had PAIR_RANGE in half bins in bits 62:53
+and PAIR_VELOCITY from -16 to 15 in bits 52:48. Read the ID register at start-up to
+choose the decoding. The interface gives the arithmetic and the span near bin 512 in
+which the fields describe a target (KATAHDIN-BSP interface, section Peak stream). In the
+base revision bits 63:48 are always 0, so software that ignores them works with either
+revision.

@@ -552,5 +552,17 @@ standard-cell area without fill.
      - 0.952
      - 
      - :doc:`r15_release`
+   * - R16
+     - 8359f96 (checks at 681b4e7, sign-off at 8b88d3e)
+     - final with the velocity ECO
+     - ECO on R15's signed final layout, project checks, sign-off: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.953
+     - 59,996
+     - :doc:`r16_velocity_eco`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

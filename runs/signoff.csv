@@ -33,3 +33,20 @@ bsp_final,setup_slack_ns,0.256152
 bsp_final,synth_cells,52359
 bsp_final,timed_endpoints,27166
 bsp_final,wire_length_um,3.96479e+06
+bsp_final_velocity,bench_latency_cycles,8905
+bsp_final_velocity,bench_power_from_ns,276359
+bsp_final_velocity,bench_power_to_ns,601868
+bsp_final_velocity,bench_record_cycles,8848
+bsp_final_velocity,cell_area_um2,952662
+bsp_final_velocity,core_area_um2,3.41448e+06
+bsp_final_velocity,die_area_um2,3.50047e+06
+bsp_final_velocity,excepted_endpoints,0
+bsp_final_velocity,exceptions,2
+bsp_final_velocity,hold_slack_ns,0.05021
+bsp_final_velocity,latency_over_record_cycles,57
+bsp_final_velocity,period_ns,8.695
+bsp_final_velocity,power_mw,104.083
+bsp_final_velocity,setup_slack_ns,0.256152
+bsp_final_velocity,synth_cells,52399
+bsp_final_velocity,timed_endpoints,27162
+bsp_final_velocity,wire_length_um,3.97722e+06

@@ -10,8 +10,6 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-# A cell with a clock pin, or a macro, ends a cone
-CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 
 
@@ -37,7 +35,6 @@ class Module:
                     self.outputs.add(bit)
         self.cells = {}
         self.driver = {}
-        self.loads = {}
         self.children = {}
         self.child_kind = {}
         for cell, entry in body["cells"].items():
@@ -61,11 +58,10 @@ class Module:
                 pins[pin] = bits[0]
                 if directions[pin] == "output":
                     self.driver[bits[0]] = (cell, pin)
-                else:
-                    self.loads.setdefault(bits[0], []).append((cell, pin))
             self.cells[cell] = (kind, pins)
 
-    # Name a net bit that ends a cone: a constant, a module input, a child's output or a register's
+    # Name a net bit that ends a cone: a constant, a module input, the output of a child module or
+    # a macro, or a register's
     def leaf_key(self, bit):
         if bit in ("0", "1", "x", "z"):
             return ("const", bit)
@@ -76,7 +72,7 @@ class Module:
         if bit not in self.driver:
             fail(f"{self.name}: net bit {bit} has no driver")
         cell, pin = self.driver[bit]
-        if self.is_register(cell) or self.cells[cell][0].startswith("RM_IHPSG13"):
+        if self.is_register(cell):
             return ("register", cell, pin)
         return None
 
@@ -101,9 +97,9 @@ class Module:
                 stack.pop()
         return done
 
+    # Flip-flops and clock gates
     def is_register(self, cell):
-        kind, pins = self.cells[cell]
-        return bool(CLOCK_PINS & set(pins))
+        return "CLK" in self.cells[cell][1]
 
     def inputs_of(self, cell, directions):
         kind, pins = self.cells[cell]

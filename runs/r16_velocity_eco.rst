@@ -134,6 +134,13 @@ netlist, on ``scan_out[0]``, as in release 1.0.
 .. image:: img/final_velocity_route.png
    :width: 100%
 
+The patch routes again, whole, every net whose pins changed, which includes each net that
+only lost a load: the removed register's clock leaf net, its scan-enable and reset-tie
+nets, and the old data nets of the changed registers that still feed other logic. That
+leaves no wire stub to a removed pin, but it puts a clock leaf net on new wires. The
+frozen clock-tree comparison covers cells, places and sinks, not wires; the sign-off's
+clock slew (99.5 ps), setup and hold came out as in R15.
+
 What failed
 -----------
 

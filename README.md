@@ -68,7 +68,10 @@ What stays open:
   both formats, so only `pairs_drop`, `pair_greedy`, `fullscale` and the new `velocity`
   case tell them apart; the bench's record limit (10) is now reached by the `velocity`
   case; the routed check compares pins by edge and span between SRAMs, not by exact
-  position (the sign-off's frozen check compares them exactly for the ECO);
+  position (the sign-off's frozen check compares them exactly for the ECO); the ECO patch
+  routes again, whole, every net that lost a load, so the removed register's clock leaf,
+  scan-enable and reset-tie nets were routed anew (the frozen clock-tree comparison
+  covers cells, places and sinks, not wires);
 - not checked by the sign-off's DRC, as it notes: metal density, and the inside of the
   kit's SRAMs (black boxes); the release runs also left out the kit's extra DRC rules,
   which the `make signoff` runs ran.

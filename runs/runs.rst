@@ -564,5 +564,41 @@ standard-cell area without fill.
      - 0.953
      - 59,996
      - :doc:`r16_velocity_eco`
+   * - R17
+     - 8b88d3e
+     - base
+     - clean make -j3 signoff, every check: SIGNOFF PASS
+     - +0.533
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.903
+     - 
+     - :doc:`r17_clean_signoff`
+   * - R17
+     - 8b88d3e
+     - final
+     - clean make -j3 signoff, every check: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.952
+     - 
+     - :doc:`r17_clean_signoff`
+   * - R17
+     - 8b88d3e
+     - final with the velocity ECO
+     - clean make -j3 signoff, every check: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.953
+     - 
+     - :doc:`r17_clean_signoff`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

@@ -25,7 +25,13 @@ revision's signed layout of release 1.0. The ECO is built by make from that layo
 run R16 (make's ECO build at `8359f96` on R15's signed final database, then the
 project's checks and `signoff run` on `bsp_final_velocity`) gave the results below. The
 release run, one `make -j3 signoff NUM_CORES=6` of a clean checkout for all three
-configurations followed by `signoff run --release` on each, has not run yet.
+configurations followed by `signoff run --release` on each, has not run yet on a release
+commit. Run R17, that `make signoff` from a clean checkout at `8b88d3e`, gave SIGNOFF
+PASS for `bsp_base`, `bsp_final` and `bsp_final_velocity` with every project script
+passing and make ending with status 0 (runs/r17_clean_signoff.rst); it rebuilt R15's base
+and final netlists and R16's ECO netlist and views byte for byte. Two later commits
+tidied `flow/eco_patch.tcl` and `scripts/eco_cones.py` without changing their results,
+so R17 is a rehearsal and not the release run.
 
 **Release 1.0 is commit `b105813`.** In run R15, `make -j2 signoff NUM_CORES=6` from a
 clean checkout at `b7c7888`, `signoff run` gave SIGNOFF PASS for `bsp_base` and
@@ -49,8 +55,8 @@ routed check included, passed on the ECO's layout, each with its planted faults 
 
 What stays open:
 
-- the release run of 1.1 (see above), and with it the comparison of R16's figures with a
-  clean rebuild;
+- the release run of 1.1 on its release commit and `signoff run --release` on the three
+  configurations (see above);
 - weaknesses that are listed, not misses: the scan outputs' buffers stand 173 to 179 um
   from their pins, so the Liberty clock to output of `scan_out[0]` lies up to 39.5 ps
   below the routed netlist (integration notes, section What the timing models leave

@@ -73,3 +73,35 @@ Every project check passed, each with its planted fault found:
 
 with the routed check on the ECO's layout, the clock reports of all three, and the grown
 outline of ``check-routed-bad`` caught, as make's exit status 0 shows.
+
+The routed check on the velocity ECO's layout printed ``utilization: 52.1% (cells 952662
+um2 ...), 51% at freeze (50.9% routed, run R5), ceiling 56%`` and passed.
+
+Release runs
+------------
+
+``runs/signoff.csv`` was unchanged by R18's ``--record``, so the release commit
+``0e9e8ec`` adds only the part of this record above. The clone was pulled to it, and
+``signoff run signoff/CFG.toml -j 5 --release`` ran on the three configurations side by
+side from 14:39 to 14:56, on R18's build folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS bsp_base: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS bsp_final: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS bsp_final_velocity: 31 passed; not applicable: lock, levels, faults
+
+``record`` passed 19 of 19 items in each (the figures equal R18's ``--record``, and so
+R15's and R16's), ``frozen`` 7 of 7 and ``goals`` 8 of 8 for the ECO, ``goals`` 4 of 4
+for the base and the final, and ``drc`` 3 of 3 in each (899 to 971 s). The release
+runs' DRC notes say what they left out: ``the kit's extra rules were not run: this is a
+release of over 10,000 cells`` and ``density was not checked``; R18's ``make signoff``
+runs ran the extra rules. Mutants (the ``all`` draw): 27 of 30 caught in the base, 29 of
+30 in the final and the ECO; the ``control`` draw caught 18 of 21, one equivalent, in
+each. The survivors are the lanes' full-scale flags, the peak unit's clock-gate enable
+and the sequencer's stall, the ones analysed and listed as weaknesses in
+:doc:`b1_bench_and_mutants`.
+
+Release 1.1 is therefore commit ``0e9e8ec``: the base revision of release 1.0 and the
+final revision with the velocity ECO, with the views under ``views/base/`` and
+``views/final_velocity/``.

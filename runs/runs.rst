@@ -600,5 +600,41 @@ standard-cell area without fill.
      - 0.953
      - 
      - :doc:`r17_clean_signoff`
+   * - R18
+     - a5e4cce (release at 0e9e8ec)
+     - base
+     - release 1.1: clean make -j3 signoff, every check, then signoff run --release: SIGNOFF PASS
+     - +0.533
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.903
+     - 
+     - :doc:`r18_release`
+   * - R18
+     - a5e4cce (release at 0e9e8ec)
+     - final
+     - release 1.1: clean make -j3 signoff, every check, then signoff run --release: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.952
+     - 
+     - :doc:`r18_release`
+   * - R18
+     - a5e4cce (release at 0e9e8ec)
+     - final with the velocity ECO
+     - release 1.1: clean make -j3 signoff, every check, then signoff run --release: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.953
+     - 
+     - :doc:`r18_release`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

@@ -18,20 +18,20 @@ the northeast keep-out for the chip's fuse bank, and the standard cells coloured
 
 ## Status
 
-**Release 1.1 is in preparation and not yet released or signed off.** It ships the base
-revision of release 1.0 and the final revision with the `velocity` ECO (section Velocity
+**Release 1.1 is commit `0e9e8ec`, and it is signed off.** It ships the base revision of
+release 1.0 unchanged and the final revision with the `velocity` ECO (section Velocity
 ECO), which changes the peak word's pairing field and the ID register on the final
-revision's signed layout of release 1.0. The ECO is built by make from that layout, and
-run R16 (make's ECO build at `8359f96` on R15's signed final database, then the
-project's checks and `signoff run` on `bsp_final_velocity`) gave the results below. The
-release run, one `make -j3 signoff NUM_CORES=6` of a clean checkout for all three
-configurations followed by `signoff run --release` on each, has not run yet on a release
-commit. Run R17, that `make signoff` from a clean checkout at `8b88d3e`, gave SIGNOFF
-PASS for `bsp_base`, `bsp_final` and `bsp_final_velocity` with every project script
-passing and make ending with status 0 (runs/r17_clean_signoff.rst); it rebuilt R15's base
-and final netlists and R16's ECO netlist and views byte for byte. Two later commits
-tidied `flow/eco_patch.tcl` and `scripts/eco_cones.py` without changing their results,
-so R17 is a rehearsal and not the release run.
+revision's signed layout of release 1.0, with the same outline, pins and floorplan. The
+chip takes the views under `views/base/` and `views/final_velocity/` (integration notes,
+section Changes in release 1.1). In run R18, `make -j3 signoff NUM_CORES=6` from a clean
+checkout at `a5e4cce`, `signoff run --record` gave SIGNOFF PASS for `bsp_base`,
+`bsp_final` and `bsp_final_velocity`, every project script passed with its planted
+faults found, and make ended with status 0. The release commit `0e9e8ec` adds only that
+run's record, and `signoff run --release` passed on all three configurations there
+(runs/r18_release.rst). R18 rebuilt R15's base and final and R16's ECO byte for byte,
+and its figures in `runs/signoff.csv` equal theirs. This is the requirements' sign-off:
+one `make signoff` of a clean checkout with SIGNOFF PASS for every configuration, the ECO
+included, and the project's scripts passing.
 
 **Release 1.0 is commit `b105813`.** In run R15, `make -j2 signoff NUM_CORES=6` from a
 clean checkout at `b7c7888`, `signoff run` gave SIGNOFF PASS for `bsp_base` and
@@ -55,8 +55,6 @@ routed check included, passed on the ECO's layout, each with its planted faults 
 
 What stays open:
 
-- the release run of 1.1 on its release commit and `signoff run --release` on the three
-  configurations (see above);
 - weaknesses that are listed, not misses: the scan outputs' buffers stand 173 to 179 um
   from their pins, so the Liberty clock to output of `scan_out[0]` lies up to 39.5 ps
   below the routed netlist (integration notes, section What the timing models leave
@@ -85,28 +83,29 @@ What stays open:
 The outline is a 2,346.24 x 1,455.30 um core in a 2,366.40 x 1,479.24 um die
 (`CORE_HEIGHT` 1460 in `flow/config.mk`), frozen at RTL freeze.
 
-Figures below come from run R15 at `b7c7888` (sign-off at `fb85f9c`) for the base and
-release 1.0's final revision, and from run R16 at `8359f96` for the final revision with
-the velocity ECO, unless another run is named. Sign-off figures are the `signoff`
-command's.
+Figures below come from the release run R18 at `a5e4cce` (`make signoff`, its
+`signoff run --record` and its project checks), unless another run is named. They equal,
+to the last digit, those of run R15 for the base and release 1.0's final revision and
+those of run R16 for the velocity ECO, whose layouts R18 rebuilt byte for byte.
+Sign-off figures are the `signoff` command's.
 
 | target (specification) | base (1.0 and 1.1) | final, 1.0 | final with the velocity ECO, 1.1 | run |
 |---|---|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.533 ns, met at every corner | +0.256 ns, met | +0.256 ns, met | R15, R16 |
-| hold 50 ps | +0.048 ns at the fast corner, met | +0.050 ns, met | +0.050 ns, met | R15, R16 |
-| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.023 ns (slow) and +0.050 ns (fast) after clk at the crossing registers | +0.004 and +0.052 ns | +0.005 and +0.052 ns | R15, R16, `make clock-report` |
-| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | same | R15, R16 |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | within 0.18 ns, scan chain ends 0.43 ns | R15, R16 |
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.533 ns, met at every corner | +0.256 ns, met | +0.256 ns, met | R18 |
+| hold 50 ps | +0.048 ns at the fast corner, met | +0.050 ns, met | +0.050 ns, met | R18 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.023 ns (slow) and +0.050 ns (fast) after clk at the crossing registers | +0.004 and +0.052 ns | +0.005 and +0.052 ns | R18, `make clock-report` |
+| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | same | R18 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | within 0.18 ns, scan chain ends 0.43 ns | R18 |
 | record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | 8,848 | bench |
 | latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | 8,905 | bench |
-| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins | same outline and pins; frozen check passes | R15, R16 |
-| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 49.4% in R15 | 52.1%: the pairing unit adds 5.4% of cell area, not 8% | 52.1%, under the 56% ceiling | R5, R15, R16, `make check-routed` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | met | R15, R16 |
-| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | 0.24%, met | R15, R16 |
-| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | clean, matched, no antenna net | R15, R16 |
-| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan | 55,451 and 59,024 | 59,996 placed cells (59,940 in 1.0) | R9, R16 |
-| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | mutants 29 of 30; lines 99.87%, branches 99.82% | the 10 bench runs pass on the patched RTL (with the `velocity` case) and gate simulation on the ECO's netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R15, R16 |
-| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | eight chains, chain 6 one flop shorter; both simulations pass | R15, R16 |
+| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins | same outline and pins; frozen check passes | R18 |
+| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 49.4% in R18 | 52.1%: the pairing unit adds 5.4% of cell area, not 8% | 52.1%, under the 56% ceiling | R5, R18, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | met | R18 |
+| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | 0.24%, met | R18 |
+| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | clean, matched, no antenna net | R18 |
+| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan | 55,451 and 59,024 | 59,996 placed cells (59,940 in 1.0) | R9, R18 |
+| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | mutants 29 of 30; lines 99.87%, branches 99.82% | the 10 bench runs pass on the patched RTL (with the `velocity` case) and gate simulation on the ECO's netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R18 |
+| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | eight chains, chain 6 one flop shorter; both simulations pass | R18 |
 
 ## Velocity ECO
 
@@ -221,6 +220,8 @@ clock tree 3, global routing 10, detailed routing and finishing about 55 at 6 th
 the two ECO rounds about 35, the project's checks about 12, and a whole `signoff run`
 about 30, most of it DRC; the whole command took about 3 hours. The ECO adds about 50
 minutes after the final revision's layout (run R16) and its own checks and sign-off run.
+Run R18, the release run of 1.1 with nothing else on the machine, took 3 hours 10
+minutes for all three configurations.
 
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF

@@ -174,8 +174,8 @@ revisions and on the velocity ECO's patched copy (`make REV=final ECO=velocity
 eco-source` makes it). CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
-failing on a planted bad floorplan. A whole CI run took 1,251 s on this machine at
-`72fbbc0`, beside a `make signoff` run.
+failing on a planted bad floorplan. A whole CI run took 1,112 s on this machine at
+`43fa974`, alone on it.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 

@@ -105,3 +105,12 @@ and the sequencer's stall, the ones analysed and listed as weaknesses in
 Release 1.1 is therefore commit ``0e9e8ec``: the base revision of release 1.0 and the
 final revision with the velocity ECO, with the views under ``views/base/`` and
 ``views/final_velocity/``.
+
+Layout pictures
+---------------
+
+R18's routed netlists are byte for byte R15's and R16's, so the pictures drawn from those
+runs show R18's layouts and were not drawn again: the base in ``img/base_route.png`` (run
+R15) and the final with the velocity ECO in ``img/final_velocity_route.png`` (run R16).
+
+.. image:: img/final_velocity_route.png

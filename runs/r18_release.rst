@@ -109,8 +109,9 @@ final revision with the velocity ECO, with the views under ``views/base/`` and
 Layout pictures
 ---------------
 
-R18's routed netlists are byte for byte R15's and R16's, so the pictures drawn from those
-runs show R18's layouts and were not drawn again: the base in ``img/base_route.png`` (run
+R18's routed databases (``6_final.odb`` of ``base_eco`` and ``final_velocity_eco``) are
+byte for byte run R17's, and its routed netlists R15's and R16's. The pictures were not
+drawn again; those drawn from R15 and R16 stand for the same netlists: the base in ``img/base_route.png`` (run
 R15) and the final with the velocity ECO in ``img/final_velocity_route.png`` (run R16).
 
 .. image:: img/final_velocity_route.png

@@ -66,16 +66,15 @@ Every project check passed, each with its planted fault found:
              FLOORPLAN CHECK PASS
    base:     check: utilization: 49.4% (cells 903096 um2 over 3414483 um2 of core less 1419057 um2 of SRAMs and 166335 um2 of keep-out), 51% at freeze (50.9% routed, run R5), ceiling 56%
              FLOORPLAN CHECK PASS
+   ECO:      check: utilization: 52.1% (cells 952662 um2 over 3414483 um2 of core less 1419057 um2 of SRAMs and 166335 um2 of keep-out), 51% at freeze (50.9% routed, run R5), ceiling 56%
+             FLOORPLAN CHECK PASS
    each:     SCAN SHIFT PASS
              FOUR-STATE PASS: every control output known after each reset
              PASS: hand-off views of ..., 12 files
              The views check found every planted fault
 
-with the routed check on the ECO's layout, the clock reports of all three, and the grown
-outline of ``check-routed-bad`` caught, as make's exit status 0 shows.
-
-The routed check on the velocity ECO's layout printed ``utilization: 52.1% (cells 952662
-um2 ...), 51% at freeze (50.9% routed, run R5), ceiling 56%`` and passed.
+with the clock reports of all three and the grown outline of ``check-routed-bad`` caught,
+as make's exit status 0 shows.
 
 Release runs
 ------------
@@ -111,7 +110,8 @@ Layout pictures
 
 R18's routed databases (``6_final.odb`` of ``base_eco`` and ``final_velocity_eco``) are
 byte for byte run R17's, and its routed netlists R15's and R16's. The pictures were not
-drawn again; those drawn from R15 and R16 stand for the same netlists: the base in ``img/base_route.png`` (run
-R15) and the final with the velocity ECO in ``img/final_velocity_route.png`` (run R16).
+drawn again; those drawn from R15 and R16 stand for the same netlists: the base in
+``img/base_route.png`` (run R15) and the final with the velocity ECO in
+``img/final_velocity_route.png`` (run R16).
 
 .. image:: img/final_velocity_route.png

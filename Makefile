@@ -37,7 +37,9 @@ ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS := $(call ORFS_IN,$(REV))
 
 # The project's tests, as CI runs them: the reference model, the engine's schedule, and the bench
-# with mutants and coverage on the RTL of both revisions and of the final's velocity ECO
+# with mutants and coverage on the RTL of both revisions and of the final's velocity ECO. The spare
+# configurations have the design descriptions of the base and of the ECO, so only their lock and
+# design items run here.
 .PHONY: test
 test: build
 	python3 -m pytest -q tests/test_model.py
@@ -48,6 +50,8 @@ test: build
 	signoff run signoff/bsp_final.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	$(MAKE) REV=final ECO=velocity eco-source
 	signoff run signoff/bsp_final_velocity.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	signoff run signoff/bsp_base_spares.toml --only lock,design -j $(NUM_CORES)
+	signoff run signoff/bsp_final_velocity_spares.toml --only lock,design -j $(NUM_CORES)
 
 .PHONY: all build synth floorplan place cts grt route final eco units timing clock-report check-floorplan check-floorplan-bad image clean
 
@@ -87,6 +91,23 @@ ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(call RESULTS_IN,$(ECO_VARIANT))
 ECO_REPORTS := $(call REPORTS_IN,$(ECO_VARIANT))
 ORFS_ECO := $(call ORFS_IN,$(ECO_VARIANT))
+
+# The checks and views read the signed layout REV_eco (or final_ECO_eco), or with SPARES=1 its
+# spare-cell variant, whose checks write to a spares folder beside the layout's own
+SPARES ?=
+SPARE_VARIANT := $(VARIANT)_spares
+SPARE_RESULTS := $(call RESULTS_IN,$(SPARE_VARIANT))
+ifeq ($(SPARES),)
+LAYOUT_VARIANT := $(ECO_VARIANT)
+else
+ifneq ($(VARIANT),$(filter $(VARIANT),base final_velocity))
+$(error spare cells go on the shipped layouts, REV=base or REV=final ECO=velocity, not $(VARIANT))
+endif
+LAYOUT_VARIANT := $(SPARE_VARIANT)
+CHECKS := $(CHECKS)/spares
+endif
+LAYOUT_RESULTS := $(call RESULTS_IN,$(LAYOUT_VARIANT))
+ORFS_LAYOUT := $(call ORFS_IN,$(LAYOUT_VARIANT))
 
 define eco_rounds
 	@mkdir -p $(call RESULTS_IN,$(1)_eco) $(call REPORTS_IN,$(1)_eco)
@@ -147,6 +168,32 @@ eco-layout: eco-source
 	$(call ORFS_IN,$(VARIANT)) do-6_report
 	$(call eco_rounds,$(VARIANT))
 
+# Add spare-cell clusters to the shipped signed layout, base_eco for the base and final_velocity_eco
+# for the final's velocity ECO, as the variant base_spares or final_velocity_spares, then write its
+# final database, netlist, parasitics and GDS there
+.PHONY: spares
+
+spares: build
+	test "$(VARIANT)" = base -o "$(VARIANT)" = final_velocity
+	test -f $(ECO_RESULTS)/6_final.odb
+	$(call ORFS_IN,$(SPARE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=6_1_spares \
+		SPARE_START=../$(ECO_VARIANT)/6_final
+	$(call ORFS_IN,$(SPARE_VARIANT)) do-6_report do-gds
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+
+# Give the slack that a fix at the spare clusters' reach needs at the slow corner, and count the
+# register inputs of the units that fixes most likely change which have less (add SPARES=1 for the
+# spare layout)
+.PHONY: spare-budget
+
+SPARE_REACH := $(shell sed -n 's/^set ::spare_reach \([0-9]*\).*/\1/p' flow/spare_plan.tcl)
+
+spare-budget: build
+	python3 scripts/spare_pitch.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--rc flow/set_rc.tcl --reach $(SPARE_REACH) | tee $(BUILD)/spare_pitch.txt
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/spare_slack.tcl RUN_LOG_NAME_STEM=6_spare_slack \
+		SLACK_NEEDED=$$(sed -n 's/.* needs \([0-9.]*\) ns of slack.*/\1/p' $(BUILD)/spare_pitch.txt)
+
 # Run any other target of the stock flow, for example orfs-clean_place to restart from placement
 orfs-%: build
 	$(ORFS) $*
@@ -183,7 +230,7 @@ timing:
 # the finished layout after its ECO for 6_final
 CLOCK_STAGE ?= 4_cts
 clock-report:
-	$(if $(filter 6_final,$(CLOCK_STAGE)),$(ORFS_ECO),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock CLOCK_STAGE=$(CLOCK_STAGE)
+	$(if $(filter 6_final,$(CLOCK_STAGE)),$(ORFS_LAYOUT),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock CLOCK_STAGE=$(CLOCK_STAGE)
 
 # Draw the placed design, or the database that ODB names, as build/REV/layout.png
 IMAGE_ODB = $(or $(ODB),$(RESULTS)/3_place.odb)
@@ -201,7 +248,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Simulate the final netlist in four states through each reset
-FOUR_STATE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+FOUR_STATE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 
 .PHONY: four-state four-state-bad
 
@@ -222,7 +269,7 @@ four-state-bad: build
 # Write the hand-off views of the finished layout, or of the database that ODB names, into build/REV/views
 # (build/final/ECO/views for an ECO)
 VIEWS := $(CHECKS)/views
-VIEWS_SCRIPT = REV=$(REV) ECO=$(ECO) ODB=$(or $(ODB),$(ECO_RESULTS)/6_final.odb) scripts/views.sh
+VIEWS_SCRIPT = REV=$(REV) ECO=$(ECO) SPARES=$(SPARES) ODB=$(or $(ODB),$(LAYOUT_RESULTS)/6_final.odb) scripts/views.sh
 
 .PHONY: views views-bad
 
@@ -260,7 +307,7 @@ views-bad:
 	@echo "The views check found every planted fault"
 
 # Shift through every scan chain of the routed final netlist
-SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_WORK ?= $(CHECKS)/scan_shift
 
 .PHONY: scan-shift scan-shift-bad
@@ -281,48 +328,81 @@ scan-shift-bad: build
 CHECK_ROUTED := STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)/5_1_grt.log $(CHECK)
 
 check-routed:
-	ODB=$(ECO_RESULTS)/6_final.odb $(CHECK_ROUTED)
+	ODB=$(LAYOUT_RESULTS)/6_final.odb SPARES=$(SPARES) $(CHECK_ROUTED)
 
 # Grow the outline of a copy of the routed design by one row and expect the check to find it
 check-routed-bad:
 	@mkdir -p $(CHECKS)
-	ODB=$(ECO_RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/bad_outline.odb \
+	ODB=$(LAYOUT_RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/bad_outline.odb \
 		openroad -no_init -no_splash -exit scripts/make_bad_outline.tcl
-	! ODB=$(CHECKS)/bad_outline.odb $(CHECK_ROUTED) > $(CHECKS)/bad_outline.log 2>&1
+	! ODB=$(CHECKS)/bad_outline.odb SPARES=$(SPARES) $(CHECK_ROUTED) > $(CHECKS)/bad_outline.log 2>&1
 	grep "FAIL: outline: die (.*) um, frozen (.*) um$$" $(CHECKS)/bad_outline.log
 	grep "FAIL: outline: core (.*) um, frozen (.*) um$$" $(CHECKS)/bad_outline.log
 	grep "FAIL: outline: keep-out (.*) um, frozen (.*) um$$" $(CHECKS)/bad_outline.log
 	@echo "The routed check found the planted outline change"
 
-# Build both revisions and the final's velocity ECO to GDS from this checkout, then run the sign-off
-# command and the project's own checks on each. It takes hours and runs outside CI. With make -j3 the
-# two revisions run side by side, the ECO after the final's layout, and their sign-off runs take turns
-# at the run table.
-.PHONY: signoff check-routed check-routed-bad signoff-% layout-% signoff-velocity
+# Remove one spare cluster and float one spare input in a copy of the spare layout, and expect the
+# routed check to find both
+check-spares-bad:
+	@mkdir -p $(CHECKS)
+	test -n "$(SPARES)"
+	ODB=$(LAYOUT_RESULTS)/6_final.odb BAD_ODB=$(CHECKS)/bad_spares.odb \
+		openroad -no_init -no_splash -exit scripts/make_bad_spares.tcl | tee $(CHECKS)/bad_spares_plant.log
+	! ODB=$(CHECKS)/bad_spares.odb SPARES=$(SPARES) $(CHECK_ROUTED) > $(CHECKS)/bad_spares.log 2>&1
+	grep "FAIL: spares: [0-9]* clusters, [0-9]* grid points in the plan" $(CHECKS)/bad_spares.log
+	grep "FAIL: spares: .* 1 without spare_r[0-9]*_c[0-9]* missing" $(CHECKS)/bad_spares.log
+	grep "FAIL: spares: 1 spare inputs not tied by a tie cell of their cluster spare_r.*_inv_1_0/A" $(CHECKS)/bad_spares.log
+	@echo "The routed check found the removed cluster and the floating spare input"
 
-signoff: signoff-base signoff-final signoff-velocity
+# Build both revisions and the final's velocity ECO to GDS from this checkout, add spare cells to the
+# two shipped layouts (the base and the velocity ECO), then run the sign-off command and the
+# project's own checks on each of the five. It takes hours and runs outside CI. With make -j5 the two
+# revisions build side by side, the ECO and the spare stages after their layouts, beside the other
+# checks. Sign-off runs take one of two run-table locks, so at most two run at a time: one for the
+# base and the final's own layout, one for the velocity ECO's.
+.PHONY: signoff check-routed check-routed-bad check-spares-bad signoff-% layout-% signoff-velocity \
+	layout-velocity layout-base-spares layout-velocity-spares signoff-base-spares signoff-velocity-spares
+
+signoff: signoff-base signoff-final signoff-velocity signoff-base-spares signoff-velocity-spares
 
 layout-%:
 	$(MAKE) -j1 REV=$* final eco
 
+layout-velocity: layout-final
+	$(MAKE) -j1 REV=final ECO=velocity eco-layout
+
+layout-base-spares: layout-base
+	$(MAKE) -j1 REV=base spares
+
+layout-velocity-spares: layout-velocity
+	$(MAKE) -j1 REV=final ECO=velocity spares
+
 # Once the layout is built, every check runs even when one before it fails, and the target then fails.
+# The arguments are the layout's make settings, the configuration, its run-table lock and any
+# further checks.
 signoff_checks = status=0; \
 	$(MAKE) -j1 $(1) check-routed || status=1; \
 	$(MAKE) -j1 $(1) check-routed-bad || status=1; \
+	$(if $(4),$(MAKE) -j1 $(1) $(4) || status=1;) \
 	$(MAKE) -j1 $(1) clock-report CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) -j1 $(1) scan-shift scan-shift-bad || status=1; \
 	$(MAKE) -j1 $(1) four-state four-state-bad || status=1; \
 	$(MAKE) -j1 $(1) views views-bad || status=1; \
-	flock build/signoff.lock signoff run signoff/$(2).toml -j $(NUM_CORES) --record || status=1; \
+	flock build/signoff_$(3).lock signoff run signoff/$(2).toml -j $(NUM_CORES) --record || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check of $(2) failed, see above"; fi; \
 	exit $$status
 
 signoff-%: layout-%
-	$(call signoff_checks,REV=$*,bsp_$*)
+	$(call signoff_checks,REV=$*,bsp_$*,layouts)
 
-signoff-velocity: layout-final
-	$(MAKE) -j1 REV=final ECO=velocity eco-layout
-	$(call signoff_checks,REV=final ECO=velocity,bsp_final_velocity)
+signoff-velocity: layout-velocity
+	$(call signoff_checks,REV=final ECO=velocity,bsp_final_velocity,velocity)
+
+signoff-base-spares: layout-base-spares
+	$(call signoff_checks,REV=base SPARES=1,bsp_base_spares,layouts,check-spares-bad)
+
+signoff-velocity-spares: layout-velocity-spares
+	$(call signoff_checks,REV=final ECO=velocity SPARES=1,bsp_final_velocity_spares,velocity,check-spares-bad)
 
 # Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl).
 # The sign-off's slow corner takes the extracted capacitance times 1.12, and setup is repaired there.

@@ -1,0 +1,165 @@
+# Spare-cell plan, shared by the spare stage and the routed check
+
+# Cells of one cluster, by master and count, in the order they are placed nearest the grid point
+# (see the plan's Spare cells section for each reason)
+set ::spare_mix {
+  sg13g2_buf_4 2
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_nand2b_1 1
+  sg13g2_nor2b_1 1
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1 1
+  sg13g2_inv_1 2
+  sg13g2_sdfrbpq_1 1
+}
+
+# Grid pitch, the window around a grid point that must be clear of the keep-out areas, and the
+# windows, widened in turn, that a cluster's cells are placed in, in um
+set ::spare_pitch 110.0
+set ::spare_window 40.0
+set ::spare_windows {40 60 80 100 120}
+
+# Clearances in um: from an SRAM, and the strips inside the die edges that carry signal pins,
+# where the port buffers stand
+set ::spare_halo 10.0
+set ::spare_strip 20.0
+
+# Largest distance from a standard cell to the centre of its nearest complete cluster, in um
+set ::spare_reach 140.0
+
+# Pins that one tie cell may hold, the kit's fanout limit
+set ::spare_tie_fanout 8
+
+# Spare flops: reset pin tied high, data, scan data and scan enable tied low
+set ::spare_flop_high {RESET_B}
+
+# Leaf nets that a spare flop takes are chosen by distance, at most the leaf reach in um from the
+# leaf's sinks, with these in um added by the leaf's clock. An AXI-clock leaf is taken only where
+# no core-clock leaf is near. A penalty on gated leaves left a base flop with no leaf in reach.
+set ::spare_leaf_reach 450.0
+set ::spare_leaf_penalty {clk 0 {clk gated} 0 aclk 200 {aclk gated} 200}
+
+# Name the clock port of a clock net and whether a clock gate stands between them
+proc clock_leaf_kind {net} {
+  set gated 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$gated ? "[$bterm getName] gated" : [$bterm getName]}]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return "none"
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      set gated 1
+    }
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return "none"
+}
+
+# Areas that a cluster's window must stay out of: the keep-out and the other hard placement
+# blockages, each SRAM grown by the halo, and the pin strips of the west, east and south edges
+proc spare_keepouts {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set halo [expr {round($::spare_halo * $micron)}]
+  set strip [expr {round($::spare_strip * $micron)}]
+  set core [$block getCoreArea]
+  set areas {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  lappend areas [list [$die xMin] [$die yMin] [expr {[$core xMin] + $strip}] [$die yMax]]
+  lappend areas [list [expr {[$core xMax] - $strip}] [$die yMin] [$die xMax] [$die yMax]]
+  lappend areas [list [$die xMin] [$die yMin] [$die xMax] [expr {[$core yMin] + $strip}]]
+  return $areas
+}
+
+proc spare_overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
+}
+
+# One cluster for each cell of the grid that holds standard-cell area: at the cell's centre, or
+# where that is blocked, at the nearest place in the grid cell whose window lies in the core clear
+# of every keep-out area. The result is a list of {name x y window} in database units.
+proc spare_grid {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set pitch [expr {round($::spare_pitch * $micron)}]
+  set half [expr {round($::spare_window * $micron / 2)}]
+  set step [expr {round(4 * $micron)}]
+  set keepouts [spare_keepouts $block]
+
+  # Offsets within a grid cell, nearest first
+  set offsets {}
+  set reach [expr {($pitch / 2 - $half) / $step}]
+  for {set i -$reach} {$i <= $reach} {incr i} {
+    for {set j -$reach} {$j <= $reach} {incr j} {
+      lappend offsets [list [expr {abs($i) + abs($j)}] [expr {$i * $step}] [expr {$j * $step}]]
+    }
+  }
+  set offsets [lsort -integer -index 0 $offsets]
+
+  # Divide the core into equal grid cells no larger than the pitch
+  set columns [expr {int(ceil([$core dx] / double($pitch)))}]
+  set rows [expr {int(ceil([$core dy] / double($pitch)))}]
+  set pitch_x [expr {[$core dx] / double($columns)}]
+  set pitch_y [expr {[$core dy] / double($rows)}]
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      foreach offset $offsets {
+        set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x) + [lindex $offset 1]}]
+        set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y) + [lindex $offset 2]}]
+        set window [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        if {[lindex $window 0] < [$core xMin] || [lindex $window 1] < [$core yMin] ||
+            [lindex $window 2] > [$core xMax] || [lindex $window 3] > [$core yMax]} {
+          continue
+        }
+        set clear 1
+        foreach area $keepouts {
+          if {[spare_overlaps $window $area]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lappend points [list [format "spare_r%02d_c%02d" $row $column] $x $y $window]
+          break
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# Tell a spare cell or one of its tie cells by name
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}

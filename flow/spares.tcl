@@ -1,0 +1,437 @@
+# Spare-cell clusters on a signed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(SPARE_START).odb $::env(SPARE_START).sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_FLOW)/set_rc.tcl
+source $::env(PROJECT_FLOW)/queries.tcl
+source $::env(PROJECT_FLOW)/spare_plan.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# Note every cell's place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# Collect the fill of each row, since only fill sites may take a spare
+set row_fill [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend row_fill [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set rows [dict create]
+set ::row_height [[lindex [$block getRows] 0] getBBox]
+set ::row_height [$::row_height dy]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] $row
+}
+
+# Free spans of fill within a window, each {y x0 x1 row}, merged where fill cells abut
+proc free_spans {window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set spans {}
+  dict for {y fills} $::row_fill {
+    if {$y < $wy0 || $y + $::row_height > $wy1} {
+      continue
+    }
+    set pieces {}
+    foreach fill $fills {
+      lassign $fill x0 x1
+      set clear 1
+      foreach area $::keepouts {
+        if {[spare_overlaps [list $x0 $y $x1 [expr {$y + $::row_height}]] $area]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear && $x1 > $wx0 && $x0 < $wx1} {
+        lappend pieces [list [expr {max($x0, $wx0)}] [expr {min($x1, $wx1)}]]
+      }
+    }
+    set pieces [lsort -integer -index 0 $pieces]
+    set open ""
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {$open ne "" && $x0 == [lindex $open 1]} {
+        lset open 1 $x1
+        continue
+      }
+      if {$open ne ""} {
+        lappend spans [list $y {*}$open]
+      }
+      set open [list $x0 $x1]
+    }
+    if {$open ne ""} {
+      lappend spans [list $y {*}$open]
+    }
+  }
+  return $spans
+}
+
+# Find the row that holds a y, and the site origin and width of its sites
+proc row_at {y x} {
+  foreach row [dict get $::rows $y] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  return ""
+}
+
+# Place one cluster's cells into fill spans in the plan's order, each as near the grid point as it
+# fits, so that the gates and buffers stand closest and the flop and the ties around them
+proc place_cluster {name x y window masters} {
+  set spans [free_spans $window]
+  set placed {}
+  foreach master $masters {
+    set width [$master getWidth]
+    set best ""
+    set best_distance 1e18
+    set index 0
+    foreach span $spans {
+      lassign $span span_y span_x0 span_x1
+      set row [row_at $span_y $span_x0]
+      if {$row eq ""} {
+        incr index
+        continue
+      }
+      set site [$row getSpacing]
+      set origin [lindex [$row getOrigin] 0]
+
+      # Round the span inwards to whole sites
+      set low [expr {$origin + (($span_x0 - $origin + $site - 1) / $site) * $site}]
+      set high [expr {$origin + (($span_x1 - $origin) / $site) * $site - $width}]
+      if {$high < $low} {
+        incr index
+        continue
+      }
+      set want [expr {$x - $width / 2}]
+      set cell_x [expr {$origin + (($want - $origin) / $site) * $site}]
+      set cell_x [expr {min(max($cell_x, $low), $high)}]
+      set distance [expr {abs($cell_x + $width / 2 - $x) + abs($span_y + $::row_height / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $index $cell_x $span_y $row]
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      return ""
+    }
+    lassign $best index cell_x cell_y row
+    lassign [lindex $spans $index] span_y span_x0 span_x1
+    set spans [lreplace $spans $index $index]
+    if {$cell_x > $span_x0} {
+      lappend spans [list $span_y $span_x0 $cell_x]
+    }
+    if {$cell_x + $width < $span_x1} {
+      lappend spans [list $span_y [expr {$cell_x + $width}] $span_x1]
+    }
+    lappend placed [list $master $cell_x $cell_y [$row getOrient]]
+  }
+  return $placed
+}
+
+# Leaf nets of the clock trees that may take a spare flop: driven by a clock buffer, with only scan
+# flops as loads and fewer than the fanout limit. A leaf that feeds an SRAM or a clock gate is left
+# alone, since those branches are balanced apart.
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks 0
+  set xs 0
+  set ys 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr sinks
+    incr xs $sink_x
+    incr ys $sink_y
+  }
+  if {$leaf && $sinks > 0 && $sinks < $::spare_tie_fanout} {
+    set kind [clock_leaf_kind $net]
+    if {![dict exists $::spare_leaf_penalty $kind]} {
+      continue
+    }
+    dict set leaves [$net getName] [list $net [expr {$xs / $sinks}] [expr {$ys / $sinks}] [expr {$::spare_tie_fanout - $sinks}] $kind]
+  }
+}
+set kinds [dict create]
+dict for {name leaf} $leaves {
+  dict incr kinds [lindex $leaf 4]
+}
+puts "Spares: [dict size $leaves] clock leaf nets with room for a sink ([join [lmap {kind count} $kinds {string cat $count " " $kind}] {, }])"
+
+global_route -start_incremental
+
+# Place the clusters
+set masters {}
+foreach {master_name count} $::spare_mix {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "Spares: no cell $master_name"
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lappend masters $master
+  }
+}
+set low_pins 0
+set high_pins 0
+foreach master $masters {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      if {[$mterm getName] in $::spare_flop_high} {
+        incr high_pins
+      } else {
+        incr low_pins
+      }
+    }
+  }
+}
+set tie_low [expr {($low_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+set tie_high [expr {($high_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+for {set i 0} {$i < $tie_low} {incr i} {
+  lappend masters [$db findMaster sg13g2_tielo]
+}
+for {set i 0} {$i < $tie_high} {incr i} {
+  lappend masters [$db findMaster sg13g2_tiehi]
+}
+set cluster_area 0
+foreach master $masters {
+  incr cluster_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+puts [format "Spares: %d cells a cluster, %.3f um2, %d inputs tied low by %d sg13g2_tielo and %d tied high by %d sg13g2_tiehi" \
+  [llength $masters] [expr {$cluster_area / double($micron) / $micron}] $low_pins $tie_low $high_pins $tie_high]
+
+set points [spare_grid $block]
+set ::keepouts [spare_keepouts $block]
+set window_sizes [dict create]
+puts "Spares: [llength $points] grid points clear of the keep-out, the SRAM halos and the pin strips, pitch $::spare_pitch um"
+set removed_fill 0
+set new_nets {}
+set clock_nets [dict create]
+set clock_pins {}
+set counts [dict create]
+set failed {}
+set clock_distance 0
+foreach point $points {
+  lassign $point name x y window
+  # Widen the window until the cluster fits in its fill
+  set placed ""
+  foreach size $::spare_windows {
+    set half [expr {round($size * $micron / 2)}]
+    set window [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    set placed [place_cluster $name $x $y $window $masters]
+    if {$placed ne ""} {
+      dict incr window_sizes $size
+      break
+    }
+  }
+  if {$placed eq ""} {
+    lappend failed $name
+    puts "Spares: cluster $name at ([expr {$x / double($micron)}], [expr {$y / double($micron)}]) um found no room"
+    continue
+  }
+
+  # Take out the fill under each cell, then create the cell there
+  set tie_cells {}
+  set cells {}
+  set index [dict create]
+  foreach entry $placed {
+    lassign $entry master cell_x cell_y orient
+    set cell_x1 [expr {$cell_x + [$master getWidth]}]
+    set kept {}
+    foreach fill [dict get $row_fill $cell_y] {
+      lassign $fill fill_x0 fill_x1 fill_inst
+      if {$fill_x1 > $cell_x && $fill_x0 < $cell_x1} {
+        odb::dbInst_destroy $fill_inst
+        incr removed_fill
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set row_fill $cell_y $kept
+    set kind [regsub {^sg13g2_} [$master getName] {}]
+    dict incr index $kind
+    set inst [odb::dbInst_create $block $master ${name}_${kind}_[expr {[dict get $index $kind] - 1}]]
+    $inst setOrient $orient
+    $inst setLocation $cell_x $cell_y
+    $inst setPlacementStatus PLACED
+    dict incr counts [$master getName]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      lappend tie_cells $inst
+    } else {
+      lappend cells $inst
+    }
+  }
+
+  # Tie every input through the cluster's tie cells, at most the fanout limit on each
+  set tie_nets [dict create lo {} hi {}]
+  foreach tie $tie_cells {
+    set level [expr {[string match *tiehi* [[$tie getMaster] getName]] ? "hi" : "lo"}]
+    set net [odb::dbNet_create $block "[$tie getName]_net"]
+    [$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] connect $net
+    dict lappend tie_nets $level [list $net 0]
+    lappend new_nets $net
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK"} {
+        lappend clock_pins $iterm
+        continue
+      }
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set level [expr {[$mterm getName] in $::spare_flop_high ? "hi" : "lo"}]
+      set choices [dict get $tie_nets $level]
+      set chosen -1
+      for {set i 0} {$i < [llength $choices]} {incr i} {
+        if {[lindex $choices $i 1] < $::spare_tie_fanout} {
+          set chosen $i
+          break
+        }
+      }
+      if {$chosen < 0} {
+        error "Spares: cluster $name has no tie cell left for [$inst getName]/[$mterm getName]"
+      }
+      lassign [lindex $choices $chosen] net used
+      $iterm connect $net
+      lset choices $chosen [list $net [expr {$used + 1}]]
+      dict set tie_nets $level $choices
+    }
+  }
+}
+if {[llength $failed]} {
+  error "Spares: [llength $failed] clusters found no room: $failed"
+}
+
+# Give each spare flop a leaf net, cheapest pairs first over the whole layout, so that a leaf's
+# free sinks go to the flops nearest to it and ungated core-clock leaves are taken first
+set pairs {}
+foreach iterm $clock_pins {
+  lassign [[$iterm getInst] getLocation] flop_x flop_y
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_x leaf_y room kind
+    set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
+    if {$distance > $::spare_leaf_reach * $micron} {
+      continue
+    }
+    set cost [expr {$distance + round([dict get $::spare_leaf_penalty $kind] * $micron)}]
+    lappend pairs [list $cost $distance $iterm $name]
+  }
+}
+set assigned [dict create]
+set taken [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair cost distance iterm name
+  if {[dict exists $assigned $iterm]} {
+    continue
+  }
+  lassign [dict get $leaves $name] net leaf_x leaf_y room kind
+  if {$room == 0} {
+    continue
+  }
+  $iterm connect $net
+  dict set assigned $iterm $name
+  dict set leaves $name [list $net $leaf_x $leaf_y [expr {$room - 1}] $kind]
+  dict set clock_nets $name $net
+  dict incr taken $kind
+  set clock_distance [expr {max($clock_distance, $distance)}]
+}
+if {[dict size $assigned] != [llength $clock_pins]} {
+  error "Spares: [expr {[llength $clock_pins] - [dict size $assigned]}] spare flops found no clock leaf net with room within $::spare_leaf_reach um"
+}
+puts "Spares: [expr {[llength $points] - [llength $failed]}] clusters placed, $removed_fill fill cells taken out"
+foreach size $::spare_windows {
+  if {[dict exists $window_sizes $size]} {
+    puts "Spares:   [dict get $window_sizes $size] clusters within a window of $size um"
+  }
+}
+dict for {master count} $counts {
+  puts [format "Spares:   %-20s %5d" $master $count]
+}
+puts [format "Spares: %d spare flops on %d clock leaf nets (%s), the farthest %.1f um from the leaf's sinks" \
+  [dict get $counts sg13g2_sdfrbpq_1] [dict size $clock_nets] [join [lmap {kind count} $taken {string cat $count " " $kind}] {, }] \
+  [expr {$clock_distance / double($micron)}]]
+
+# Check that no cell of the signed layout moved, and that every new cell is legal
+global_connect
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "Spares: $moved cells of the signed layout moved"
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "Spares: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+check_placement
+
+# Route the tie nets, and the leaf nets that gained a spare flop with their wires taken off first
+dict for {name net} $clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Spares: [llength $new_nets] tie nets and [dict size $clock_nets] clock leaf nets to route"
+global_route -end_incremental
+
+set drc_report $::env(REPORTS_DIR)/6_1_spares_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+  error "Spares: the detailed router wrote no $drc_report"
+}
+set violations 0
+set stream [open $drc_report]
+while {[gets $stream line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $stream
+if {$violations > 0} {
+  error "Spares: $violations routing violations in $drc_report"
+}
+puts "Spares: detailed route clean"
+
+# Fill the gaps left beside the spares and write the database that the final report reads
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "Spares: [dict size $before] cells before, [llength [$block getInsts]] after, fill included"

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source [file join [file dirname [file normalize [info script]]] .. flow queries.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow spare_plan.tcl]
 
 set failures 0
 proc report {ok item message} {
@@ -522,6 +523,9 @@ set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[is_spare $inst]} {
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^sg13g2_df} $master]} {
@@ -589,6 +593,210 @@ foreach inst $scan_flops {
 }
 report [expr {$unchained == 0}] scan "$unchained scan flops in no chain"
 report [expr {$unenabled == 0}] scan "$unenabled scan flops not enabled from scan_en"
+
+# Hold the spare cells to the plan: clusters on the grid with the planned mix, clear of the
+# keep-out areas, every input tied within the cluster, outputs free, flops out of the chains and
+# clocked from a leaf net
+set spare_expected [expr {[info exists ::env(SPARES)] && $::env(SPARES) ne ""}]
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    if {![regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> cluster]} {
+      report 0 spares "[$inst getName] belongs to no cluster"
+      continue
+    }
+    dict lappend spares $cluster $inst
+  }
+}
+if {!$spare_expected} {
+  report [expr {[dict size $spares] == 0}] spares "[dict size $spares] spare clusters in a layout planned without spares"
+} else {
+  # Expected mix, tie cells included
+  set mix [dict create]
+  set low_pins 0
+  set high_pins 0
+  foreach {master_name count} $::spare_mix {
+    dict incr mix $master_name $count
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        if {[$mterm getName] in $::spare_flop_high} {
+          incr high_pins $count
+        } else {
+          incr low_pins $count
+        }
+      }
+    }
+  }
+  dict set mix sg13g2_tielo [expr {($low_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+  dict set mix sg13g2_tiehi [expr {($high_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+  set mix_size [tcl::mathop::+ {*}[dict values $mix]]
+
+  set grid [spare_grid $block]
+  report [expr {[dict size $spares] == [llength $grid]}] spares "[dict size $spares] clusters, [llength $grid] grid points in the plan (pitch $::spare_pitch um)"
+
+  set widest [expr {round([lindex $::spare_windows end] * $micron / 2)}]
+  set keepouts [spare_keepouts $block]
+  set complete {}
+  set wrong_mix {}
+  set astray {}
+  set in_keepout {}
+  foreach point $grid {
+    lassign $point name x y
+    if {![dict exists $spares $name]} {
+      lappend wrong_mix "$name missing"
+      continue
+    }
+    set found [dict create]
+    set whole 1
+    set extremes {1e18 -1e18 1e18 -1e18}
+    foreach inst [dict get $spares $name] {
+      dict incr found [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {abs(([$box xMin] + [$box xMax]) / 2 - $x) > $widest || abs(([$box yMin] + [$box yMax]) / 2 - $y) > $widest} {
+        lappend astray [$inst getName]
+        set whole 0
+      }
+      foreach area $keepouts {
+        if {[spare_overlaps $cell $area]} {
+          lappend in_keepout [$inst getName]
+          break
+        }
+      }
+
+      # Track the extremes of x + y and x - y over the gates and buffers, which a fix wires to
+      if {![regexp {^sg13g2_(sdf|tie)} [[$inst getMaster] getName]]} {
+        set sum [expr {([$box xMin] + [$box xMax]) / 2 + ([$box yMin] + [$box yMax]) / 2}]
+        set difference [expr {([$box xMin] + [$box xMax]) / 2 - ([$box yMin] + [$box yMax]) / 2}]
+        lassign $extremes sum_low sum_high difference_low difference_high
+        set extremes [list [expr {min($sum_low, $sum)}] [expr {max($sum_high, $sum)}] \
+          [expr {min($difference_low, $difference)}] [expr {max($difference_high, $difference)}]]
+      }
+    }
+    set same 1
+    foreach key [lsort -unique [concat [dict keys $found] [dict keys $mix]]] {
+      if {![dict exists $found $key] || ![dict exists $mix $key] || [dict get $found $key] != [dict get $mix $key]} {
+        set same 0
+      }
+    }
+    if {!$same} {
+      lappend wrong_mix $name
+      set whole 0
+    }
+    if {$whole} {
+      lappend complete [list $name {*}$extremes]
+    }
+  }
+  report [expr {[llength $wrong_mix] == 0}] spares "[expr {[llength $grid] - [llength $wrong_mix]}] clusters of $mix_size cells with the planned mix, [llength $wrong_mix] without [join [lrange $wrong_mix 0 4] {, }]"
+  report [expr {[llength $astray] == 0}] spares "[llength $astray] spare cells beyond [lindex $::spare_windows end] um windows around their grid points [lrange $astray 0 4]"
+  report [expr {[llength $in_keepout] == 0}] spares "[llength $in_keepout] spare cells in the keep-out, a blockage, an SRAM halo of $::spare_halo um or a pin strip of $::spare_strip um [lrange $in_keepout 0 4]"
+
+  # Largest distance from a standard cell to the farthest gate or buffer of its nearest complete
+  # cluster, from the extremes of x + y and x - y of each cluster's gates and buffers
+  set farthest 0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_spare $inst] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cell_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cell_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 1e18
+    set sum [expr {$cell_x + $cell_y}]
+    set difference [expr {$cell_x - $cell_y}]
+    foreach cluster $complete {
+      lassign $cluster name sum_low sum_high difference_low difference_high
+      set distance [expr {max($sum - $sum_low, $sum_high - $sum, $difference - $difference_low, $difference_high - $difference)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+  report [expr {[llength $complete] > 0 && $farthest <= $::spare_reach * $micron}] spares [format \
+    "%d complete clusters, largest distance from a standard cell to the farthest gate or buffer of its nearest one %.1f um (%s), reach %.0f um" \
+    [llength $complete] [expr {$farthest / $micron}] $farthest_cell $::spare_reach]
+
+  # Inputs, outputs and clocks
+  set untied {}
+  set wrong_level {}
+  set loaded {}
+  set overloaded {}
+  set off_leaf {}
+  set leaf_kinds [dict create]
+  set flops 0
+  dict for {name insts} $spares {
+    foreach inst $insts {
+      set master_name [[$inst getMaster] getName]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {$net eq "NULL"} {
+            continue
+          }
+          set tie [string match sg13g2_tie* $master_name]
+          set load_count [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+          if {!$tie && $load_count > 0} {
+            lappend loaded [$inst getName]/$pin
+          }
+          if {$tie && $load_count > $::spare_tie_fanout} {
+            lappend overloaded [$inst getName]
+          }
+          continue
+        }
+        if {[$mterm getSigType] eq "CLOCK"} {
+          incr flops
+          set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+          set leaf [expr {$driver ne "" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] && [$net getSigType] eq "CLOCK"}]
+          set sinks 0
+          if {$leaf} {
+            foreach other [$net getITerms] {
+              if {$other eq $driver} {
+                continue
+              }
+              incr sinks
+              if {![string match sg13g2_sdf* [[[$other getInst] getMaster] getName]]} {
+                set leaf 0
+              }
+            }
+          }
+          if {!$leaf || $sinks > $::spare_tie_fanout} {
+            lappend off_leaf [$inst getName]
+          } else {
+            dict incr leaf_kinds [clock_leaf_kind $net]
+          }
+          continue
+        }
+        set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+        if {$driver eq "" || ![string match ${name}_tie* [[$driver getInst] getName]]} {
+          lappend untied [$inst getName]/$pin
+          continue
+        }
+        set level [expr {[string match *tiehi* [[[$driver getInst] getMaster] getName]] ? "high" : "low"}]
+        set planned [expr {$pin in $::spare_flop_high && [string match sg13g2_sdf* $master_name] ? "high" : "low"}]
+        if {$level ne $planned} {
+          lappend wrong_level [$inst getName]/$pin
+        }
+      }
+    }
+  }
+  report [expr {[llength $untied] == 0}] spares "[llength $untied] spare inputs not tied by a tie cell of their cluster [lrange $untied 0 4]"
+  report [expr {[llength $wrong_level] == 0}] spares "[llength $wrong_level] spare inputs tied to the wrong level [lrange $wrong_level 0 4] (flop $::spare_flop_high high, every other input low)"
+  report [expr {[llength $overloaded] == 0}] spares "[llength $overloaded] tie cells over $::spare_tie_fanout pins [lrange $overloaded 0 4]"
+  report [expr {[llength $loaded] == 0}] spares "[llength $loaded] spare outputs with a load [lrange $loaded 0 4]"
+  report [expr {$flops > 0 && [llength $off_leaf] == 0}] spares "$flops spare flops, [llength $off_leaf] not on a clock-tree leaf net of at most $::spare_tie_fanout scan-flop sinks [lrange $off_leaf 0 4]"
+  puts "check: spares: spare flops by leaf clock: [join [lmap {kind count} $leaf_kinds {string cat $count " " $kind}] {, }]"
+}
 
 # Give the verdict
 if {$failures} {

@@ -384,9 +384,23 @@ def check_structure(netlist, chains, owner):
         if wrong:
             problems.append(f"chain {chain} holds flops clocked from {wrong}")
 
-    # Find flops off every chain
-    scan_flops = [name for name, cell in netlist.cells.items() if is_scan_flop(cell)]
+    # Find flops off every chain. Spare flops must be off them, with the scan enable tied low.
+    spares = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name.startswith("spare_")]
+    scan_flops = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name not in spares]
     others = [name for name, cell in netlist.cells.items() if is_storage(cell) and not is_scan_flop(cell)]
+    chained_spares = [name for name in spares if name in owner]
+    enabled_spares = []
+    for name in spares:
+        kind, root, parity = trace_back(netlist, netlist.net(name, "SCE"))
+        low = (kind == "sg13g2_tielo" and parity == 0) or (kind == "sg13g2_tiehi" and parity == 1)
+        if not low:
+            enabled_spares.append(f"{name}/SCE from {kind} {root}")
+    if spares:
+        say(f"{len(spares)} spare flops, {len(chained_spares)} in a chain, {len(enabled_spares)} with a scan enable not tied low")
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops are in a chain, for example {chained_spares[0]}")
+    if enabled_spares:
+        problems.append(f"{len(enabled_spares)} spare flops have a scan enable not tied low, for example {enabled_spares[0]}")
     loose = [name for name in scan_flops if name not in owner]
     if loose:
         problems.append(f"{len(loose)} scan flops are on no chain, for example {loose[0]}")
@@ -394,7 +408,7 @@ def check_structure(netlist, chains, owner):
         problems.append(f"{len(others)} flops or latches have no scan input, for example {others[0]}")
 
     # Check scan enables of flops and clock gates
-    enables = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) or cell == "sg13g2_slgcp_1"]
+    enables = [name for name, cell in netlist.cells.items() if (is_scan_flop(cell) and name not in spares) or cell == "sg13g2_slgcp_1"]
     wrong = [name for name in enables if trace_back(netlist, netlist.net(name, "SCE")) != ("port", "scan_en", 0)]
     if wrong:
         problems.append(f"{len(wrong)} scan enables do not follow scan_en, for example {wrong[0]}")

@@ -62,7 +62,9 @@ the ``aclk`` balance stayed as it was. No antenna buffer was needed.
 Before and after
 ----------------
 
-The sign-off run (``signoff run signoff/bsp_final_velocity.toml -j 8 --record`` at
+The ECO's sign-off configuration includes the final revision's locked limits and adds
+a frozen comparison with release 1.0's signed final layout and goals on the size of the
+change. The sign-off run (``signoff run signoff/bsp_final_velocity.toml -j 8 --record`` at
 ``8b88d3e``, with the views of R16's layout kept in ``views/final_velocity/``) ended:
 
 .. code-block:: text
@@ -89,7 +91,8 @@ placement beyond the listed cells (``placement: frozen.except allows 93 changes`
      - velocity ECO, R16
    * - cells added, removed, resized, moved
      - 
-     - 142 (131 copied, 11 from repair), 93, 0, 0
+     - 142 (131 copied, 11 from repair), 93 (92 dead gates and ``range_difference[6]``),
+       0, 0 (goals at most 200 added, 125 removed and 100 resized)
    * - nets rerouted
      - 
      - 463 (goal at most 500)

@@ -18,126 +18,77 @@ the northeast keep-out for the chip's fuse bank, and the standard cells coloured
 
 ## Status
 
-**Release 1.1 is commit `0e9e8ec`, and it is signed off.** It ships the base revision of
-release 1.0 unchanged and the final revision with the `velocity` ECO (section Velocity
-ECO), which changes the peak word's pairing field and the ID register on the final
-revision's signed layout of release 1.0, with the same outline, pins and floorplan. The
-chip takes the views under `views/base/` and `views/final_velocity/` (integration notes,
-section Changes in release 1.1). In run R18, `make -j3 signoff NUM_CORES=6` from a clean
-checkout at `a5e4cce`, `signoff run --record` gave SIGNOFF PASS for `bsp_base`,
-`bsp_final` and `bsp_final_velocity`, every project script passed with its planted
-faults found, and make ended with status 0. The release commit `0e9e8ec` adds only that
-run's record, and `signoff run --release` passed on all three configurations there
-(runs/r18_release.rst). R18 rebuilt R15's base and final and R16's ECO byte for byte,
-and its figures in `runs/signoff.csv` equal theirs. This is the requirements' sign-off:
-one `make signoff` of a clean checkout with SIGNOFF PASS for every configuration, the ECO
-included, and the project's scripts passing.
+Release 1.1 is commit `0e9e8ec`, and it is signed off in the requirements' sense. Run R18
+(runs/r18_release.rst), one `make signoff` of a clean checkout, gave SIGNOFF PASS for
+the base, the final revision and the velocity ECO, and every project script passed.
+Release 1.2, which adds spare cells to both shipped layouts, is in progress and is not
+yet released.
 
-**Release 1.0 is commit `b105813`.** In run R15, `make -j2 signoff NUM_CORES=6` from a
-clean checkout at `b7c7888`, `signoff run` gave SIGNOFF PASS for `bsp_base` and
-`bsp_final`, and `signoff run --release` passed on both at the release commit
-(runs/r15_release.rst). The requirements count a design as signed off when one such run
-gives SIGNOFF PASS at every level and the project's scripts pass, and in R15 the base's
-routed check failed. So release 1.0 was not signed off in that sense. The check held the
-base to a 50 to 52% utilization window that misread the requirement: the 51% with the
-base netlist fixed the outline at RTL freeze (50.9% routed, run R5), and a smaller
-netlist of the same RTL in that outline is an outcome, not a miss. The routed check now
-holds each revision to the frozen outline, a global route without overflow and a 56%
-ceiling, and it passes on both of R15's databases (49.4% and 52.1%).
+## Targets and results
 
-In R15 (base, final) and R16 (the ECO), every sign-off check passed: DRC, LVS, antenna,
-routing, the register comparison (`rtl`), equivalence, gate simulation, crossings,
-electrical, clock, port-skew, power, IR and goal checks, setup and hold at every corner
-in both modes, and for the ECO the frozen comparison with release 1.0's final layout.
-In R15 the project's clock report, scan shift, four-state and views checks passed on
-both revisions and the routed check on the final; in R16 all of them, the corrected
-routed check included, passed on the ECO's layout, each with its planted faults found.
+Release 1.1 ships the base revision and the final revision with the velocity ECO, and
+the chip takes their views from `views/base/` and `views/final_velocity/`. The outline
+is a 2,346.24 x 1,455.30 um core in a 2,366.40 x 1,479.24 um die (`CORE_HEIGHT` 1460 in
+`flow/config.mk`), frozen at RTL freeze.
 
-What stays open:
+The figures come from run R18 at `a5e4cce` (`make signoff`, its `signoff run --record`
+and its project checks) unless another run is named, and sign-off figures are the
+`signoff` command's. They equal those of runs R15 and R16, whose layouts R18 rebuilt
+byte for byte.
 
-- weaknesses that are listed, not misses: the scan outputs' buffers stand 173 to 179 um
-  from their pins, so the Liberty clock to output of `scan_out[0]` lies up to 39.5 ps
-  below the routed netlist (integration notes, section What the timing models leave
-  out); scan chain ends stay up to 0.433 ns from their clock's mean against the
-  sign-off's 0.5 ns; the timing models carry no on-chip variation or uncertainty; the
-  ECO step's second route of a net with a router violation has rarely cleared one; the
-  final's worst setup path (+0.256 ns) runs through a net whose driver, a
-  `sg13g2_buf_1`, also drives an antenna buffer, and the step does not size it;
-  `flow/pins.tcl` walks the pin order with a loop of its own instead of the shared proc,
-  and `scripts/views_pins.tcl` has a second copy of a report proc;
-- weaknesses of the velocity ECO: the pairing fields describe a target only while its
-  up-chirp peak lies below bin 512 and its down-chirp peak at or above it (interface,
-  section Peak stream; review case V1); PAIR_RANGE can reach 511 but never needs its
-  upper clamp, so no test exercises that clamp; the `updown` case gives the same words in
-  both formats, so only `pairs_drop`, `pair_greedy`, `fullscale` and the new `velocity`
-  case tell them apart; the bench's record limit (10) is now reached by the `velocity`
-  case; the routed check compares pins by edge and span between SRAMs, not by exact
-  position (the sign-off's frozen check compares them exactly for the ECO); the ECO patch
-  routes again, whole, every net that lost a load, so the removed register's clock leaf,
-  scan-enable and reset-tie nets were routed anew (the frozen clock-tree comparison
-  covers cells, places and sinks, not wires);
-- not checked by the sign-off's DRC, as it notes: metal density, and the inside of the
-  kit's SRAMs (black boxes); the release runs also left out the kit's extra DRC rules,
-  which the `make signoff` runs ran.
-
-The outline is a 2,346.24 x 1,455.30 um core in a 2,366.40 x 1,479.24 um die
-(`CORE_HEIGHT` 1460 in `flow/config.mk`), frozen at RTL freeze.
-
-Figures below come from the release run R18 at `a5e4cce` (`make signoff`, its
-`signoff run --record` and its project checks), unless another run is named. They equal,
-to the last digit, those of run R15 for the base and release 1.0's final revision and
-those of run R16 for the velocity ECO, whose layouts R18 rebuilt byte for byte.
-Sign-off figures are the `signoff` command's.
-
-| target (specification) | base (1.0 and 1.1) | final, 1.0 | final with the velocity ECO, 1.1 | run |
-|---|---|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.533 ns, met at every corner | +0.256 ns, met | +0.256 ns, met | R18 |
-| hold 50 ps | +0.048 ns at the fast corner, met | +0.050 ns, met | +0.050 ns, met | R18 |
-| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.023 ns (slow) and +0.050 ns (fast) after clk at the crossing registers | +0.004 and +0.052 ns | +0.005 and +0.052 ns | R18, `make clock-report` |
-| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | same | R18 |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | within 0.18 ns, scan chain ends 0.43 ns | R18 |
-| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | 8,848 | bench |
-| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | 8,905 | bench |
-| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins | same outline and pins; frozen check passes | R18 |
-| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 49.4% in R18 | 52.1%: the pairing unit adds 5.4% of cell area, not 8% | 52.1%, under the 56% ceiling | R5, R18, `make check-routed` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | met | R18 |
-| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | 0.24%, met | R18 |
-| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | clean, matched, no antenna net | R18 |
-| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan | 55,451 and 59,024 | 59,996 placed cells (59,940 in 1.0) | R9, R18 |
-| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | mutants 29 of 30; lines 99.87%, branches 99.82% | the 10 bench runs pass on the patched RTL (with the `velocity` case) and gate simulation on the ECO's netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R18 |
-| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | same | eight chains, chain 6 one flop shorter; both simulations pass | R18 |
-
-## Velocity ECO
-
-The final revision's pairing field changes to PAIR_RANGE in whole bins (bits 62:54,
-0 to 511) and PAIR_VELOCITY from -32 to 31 half bins (bits 53:48), and its ID register
-to 0x4B420003 (KATAHDIN-BSP interface, sections Peak stream and Registers). The frozen
-RTL, testbench and flow scripts are not edited, so make still rebuilds release 1.0's
-database exactly. `eco/velocity/velocity.patch` holds the source change, and
-`eco/velocity/README.rst` describes how make applies it to a copy, synthesizes it, takes
-the changed registers' new logic into the signed database and repairs the result. Its
-sign-off configuration, `signoff/bsp_final_velocity.toml`, includes the final
-revision's locked limits and adds a frozen comparison with release 1.0's signed final
-layout and goals on the size of the change.
-
-Run R16 built the ECO by make from release 1.0's signed final layout and gave SIGNOFF
-PASS for `bsp_final_velocity` (31 checks passed, `frozen` and `goals` among them). Against
-release 1.0's final revision (run R15):
-
-| figure | final, 1.0 (R15) | with the velocity ECO (R16) | goal |
+| target (specification) | base | final with the velocity ECO | run |
 |---|---|---|---|
-| cells added, removed, resized, moved | | 142, 93, 0, 0 (131 from the patched synthesis, 11 from repair; 92 dead gates and `range_difference[6]` removed) | at most 200, 125, 100 |
-| nets rerouted | | 463 | at most 500 |
-| frozen ports, pins, pin order, outline, clock tree, placement | | 0 changes each (removed cells listed) | |
-| setup, slow and fast corner, func | +0.256 / +3.070 ns | +0.256 / +3.072 ns | |
-| hold, slow and fast corner, func | +0.062 / +0.050 ns | +0.062 / +0.050 ns | |
-| hold, fast corner, shift | +0.050 ns | +0.050 ns | |
-| wire length, vias | 3,964,785 um, 419,016 | 3,977,216 um, 420,103 | |
-| cell area, utilization | 0.9522 mm2, 52.1% | 0.9527 mm2, 52.1% | |
-| power, static IR drop | 104.08 mW, 2.84 mV (0.24%) | 104.08 mW, 2.84 mV (0.24%) | |
-| scan flops | 6,270 | 6,269 (chain 6: 874) | |
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.533 ns, met at every corner | +0.256 ns, met | R18 |
+| hold 50 ps | +0.048 ns at the fast corner, met | +0.050 ns, met | R18 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.023 ns (slow) and +0.050 ns (fast) after clk at the crossing registers | +0.005 and +0.052 ns | R18, `make clock-report` |
+| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | R18 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | R18 |
+| record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | bench |
+| latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | bench |
+| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins; frozen check passes | R18 |
+| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 49.4% in R18 | 52.1%, under the 56% ceiling | R5, R18, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R18 |
+| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | R18 |
+| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | R18 |
+| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan | 59,996 placed cells (59,940 in 1.0) | R9, R18 |
+| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | the 10 bench runs pass on the patched RTL (with the `velocity` case) and gate simulation on the ECO's netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R18 |
+| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | eight chains, chain 6 one flop shorter; both simulations pass | R18 |
 
-The record is runs/r16_velocity_eco.rst.
+Release 1.0 and why it was not signed off are described in the integration notes
+(section Release history), and the velocity ECO against release 1.0's final revision in
+runs/r16_velocity_eco.rst.
+
+## What stays open
+
+None of these is a miss of a target. They are known weaknesses and checks that were not
+run.
+
+- The Liberty clock to output of `scan_out[0]` lies up to 39.5 ps below the routed
+  netlist (integration notes, section What the timing models leave out).
+- Scan chain ends stay up to 0.433 ns from their clock's mean, against the sign-off's
+  0.5 ns.
+- The timing models carry no on-chip variation or uncertainty (integration notes, section
+  What the timing models leave out).
+- The ECO step's second route of a net with a router violation has rarely cleared one.
+- The final's worst setup path (+0.256 ns) runs through a `sg13g2_buf_1` that also drives
+  an antenna buffer, and the ECO step does not size it.
+- `flow/pins.tcl` walks the pin order with a loop of its own instead of the shared proc.
+- `scripts/views_pins.tcl` has a second copy of a report proc.
+- The pairing fields describe a target only while its up-chirp peak lies below bin 512
+  and its down-chirp peak at or above it (interface, section Peak stream, and review
+  case V1).
+- No test exercises PAIR_RANGE's upper clamp, because the field can reach 511 but never
+  needs it.
+- Only the `pairs_drop`, `pair_greedy`, `fullscale` and `velocity` cases tell the two
+  pairing formats apart, because `updown` gives the same words in both.
+- The `velocity` case reaches the bench's record limit (10).
+- The routed check compares pins by edge and span between SRAMs, not by exact position
+  (the sign-off's frozen check compares them exactly for the ECO).
+- The ECO patch routes again, whole, every net that lost a load, and the frozen
+  clock-tree comparison does not cover wires (run R16, section Before and after).
+- The sign-off's DRC does not check metal density or the inside of the kit's SRAMs (black
+  boxes), as it notes.
+- The release runs left out the kit's extra DRC rules, which the `make signoff` runs ran.
 
 ## Layout of the repository
 
@@ -214,14 +165,9 @@ its planted outline change, clock report, scan shift and four-state with their p
 faults, views and views-bad) and `signoff run --record` on each of the three
 configurations. Once a layout is built, every check runs even when one before it fails,
 and the target then fails. Run it as `make -j3 signoff NUM_CORES=6` to build the two
-revisions side by side and the ECO beside the other checks. In run R15, on a
-machine shared with another run, synthesis and placement took about 10 minutes, the
-clock tree 3, global routing 10, detailed routing and finishing about 55 at 6 threads,
-the two ECO rounds about 35, the project's checks about 12, and a whole `signoff run`
-about 30, most of it DRC; the whole command took about 3 hours. The ECO adds about 50
-minutes after the final revision's layout (run R16) and its own checks and sign-off run.
-Run R18, the release run of 1.1 with nothing else on the machine, took 3 hours 10
-minutes for all three configurations.
+revisions side by side and the ECO beside the other checks. In run R18, with nothing
+else on the machine, it took 3 hours 10 minutes for all three configurations. The run
+records give the time of each stage.
 
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF

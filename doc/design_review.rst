@@ -315,3 +315,108 @@ patched copy (``make REV=final ECO=velocity eco-source``).
      - the scan shift simulation of the ECO's netlist (``make REV=final ECO=velocity
        scan-shift``), which traces every chain; sign-off ``slack`` in shift mode at the
        fast corner
+
+Spare-cell review
+-----------------
+
+The specification's Spare cells section was reviewed the same way by one reader who had
+only the requirements and that section. The reader worked four fixes through it: a sticky
+status bit that an event of the core clock sets and a write of one clears, a comparison
+changed from ``>`` to ``>=`` in the peak unit, one bit of an output field inverted, and a
+register's reset value changed from 0x0010 to 0x0020. The section was then fixed, and the
+covers below ran on both spare layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - The reach was measured to a cluster's centre, while its cells spread over a window
+       of up to 120 um with the widest cell, the flop, nearest the grid point. A logic
+       cell 140 um from the centre and a spare gate 20 um beyond it make legs of 180 um,
+       which need 0.582 ns against the 0.516 ns that the section left.
+     - high
+     - Buffers and gates are placed first, nearest the grid point, and the flop and ties
+       after them. The reach is measured to the farthest gate or buffer of the nearest
+       complete cluster, and the pricing includes 40 um of wire from the spare gate to
+       the cluster's buffer.
+     - the routed check's distance line (``make SPARES=1 check-routed``); the removed
+       cluster of ``check-spares-bad``
+   * - S2
+     - The pricing used a gate as fast as ``sg13g2_nand2_1``, no derate, and the slack of
+       the layouts before spares. A ``>=`` fix through ``sg13g2_or2_1`` or
+       ``sg13g2_mux2_1`` needs 0.59 to 0.70 ns at 140 um, more than the peak unit's worst
+       path has.
+     - high
+     - The pricing takes the slowest spare gate and the sign-off's 5% derate, which gives
+       0.956 ns for a fix at 140 um. The worst paths (0.716 ns) take no multiplexer fix at
+       any distance, so the section sets the pitch by area and states what a fix on a
+       path below the needed slack does. ``make spare-budget`` counts those inputs on the
+       spare layouts.
+     - ``make SPARES=1 spare-budget`` on both spare layouts
+   * - S3
+     - Changing ``a0 & ~b0`` to ``a0 | ~b0`` needs ``~b0``, which the netlist rarely has,
+       so ``sg13g2_or2_1`` needs an inverter beside it.
+     - medium
+     - ``sg13g2_and2_1`` and ``sg13g2_or2_1`` are replaced by ``sg13g2_nor2b_1`` and
+       ``sg13g2_nand2b_1``, which have the same area and invert one input.
+     - the routed check's mix line
+   * - S4
+     - The section said that a metal-only fix cannot stitch a spare flop into a chain. It
+       can, by rewiring one ``Q`` to ``SCD`` link, and a flop left out is uncontrolled in
+       capture.
+     - medium
+     - The section gives that rewiring. The spare flops stay out of the chains in this
+       release, as the release asks, so the spare layouts' chains equal the signed ones.
+     - the scan shift simulation and the routed check's chain lines on both spare
+       layouts
+   * - S5
+     - Spare flops took the nearest leaf of any clock. A flop on an AXI-clock leaf misses
+       a one-cycle event of the core clock, and one on a gated leaf misses a clear while
+       the unit is idle.
+     - medium
+     - Core-clock leaves come first (200 um is added to an AXI leaf's distance). Gated
+       leaves are not set back, because that left one base flop with no leaf within 450
+       um. A fix that needs a free-running clock moves the clock pin to an ungated leaf,
+       and the routed check reports how many flops hang on each kind of leaf.
+     - the stage's log and the routed check's leaf line
+   * - S6
+     - The section called ``(bit | event) & ~clear`` one AOI or OAI, but the flop has only
+       ``Q`` and it takes two gates, and it did not say which of a set and a clear in the
+       same cycle wins.
+     - low
+     - Corrected. The section's example lets the event win, with ``sg13g2_nand2_1``,
+       ``sg13g2_a21oi_1`` and ``sg13g2_inv_1``.
+     - none needed
+   * - S7
+     - A fix that joins two units more than twice the reach apart has wires longer than
+       the pricing's, driven by the logic's own cells.
+     - low
+     - Such a fix is timed on its own, and the buffers of clusters along its route can
+       serve as repeaters.
+     - none needed
+   * - S8
+     - A cluster had one buffer, while a fix with two wires back, or a tap on a net that is
+       at its fanout limit, needs two.
+     - low
+     - Two ``sg13g2_buf_4`` a cluster.
+     - the routed check's mix line
+   * - S9
+     - The cluster's area was 234.02 um2, not 234.07, and the section gave no totals.
+     - low
+     - The section gives the new cluster's area as the stage prints it and the totals.
+       The run record gives the utilization and cell counts with and without spares.
+     - the stage's log and the routed check's utilization line
+
+The fixes of an output bit and of a reset value showed no fault, and two constraints that
+such a fix must keep. An inverter on an output bit goes on the ``D`` side of its port
+register, since at ``Q`` it would change the bit's reset value, and on the new-data leg
+where the register holds its value through a multiplexer. A reset value changed by
+inverters at ``D`` and ``Q`` leaves the chain carrying the inverted value, so test patterns
+are generated again, and the fix's equivalence proof compares a register that holds the
+inverse of its RTL value.

@@ -179,7 +179,7 @@ Up/down-chirp pairing (final revision)
 --------------------------------------
 
 The format below is the one approved for release 1.1, made as the ``velocity`` ECO on the
-final revision's signed layout of release 1.0 (KATAHDIN-BSP README, section Velocity ECO).
+final revision's signed layout of release 1.0 (KATAHDIN-BSP integration notes, section Changes in release 1.1).
 A list is paired with the list
 of the record directly before it (sequence number one less) when their directions differ
 and neither list is empty. A dropped record has no list, so the records on either side of
@@ -577,6 +577,147 @@ Unrotated and mirrored macros keep their Metal4 supply bars vertical, which the 
 needs. If the first synthesis gives a narrower outline, two tables move to rotated
 positions at the street ends, once the grid connection of a rotated macro has been
 proved. The utilization is never changed to make the floorplan fit.
+
+Spare cells
+~~~~~~~~~~~
+
+Both shipped layouts carry spare cells, so that a functional fix found after the base
+layers are made can be wired in metal alone. The ``spares`` stage adds them to the signed
+layout of the base (``base_eco``) and of the velocity ECO (``final_velocity_eco``) and
+writes the variants ``base_spares`` and ``final_velocity_spares``. No spare cell is in the
+synthesized netlist, and the planned size is not changed. The plan's figures are set in
+``flow/spare_plan.tcl``, which the stage and the routed check both read.
+
+The spares stand in clusters. Each cluster holds 15 spare cells and 5 tie cells, 248.57
+um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - ``sg13g2_inv_1``
+     - 2
+     - Inverting a field bit, or a register's reset value (one inverter at D and one at
+       Q), takes inverters. They were 20% of the velocity ECO's 131 added cells (run R16).
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - Two-input gates of inverting polarity, 15% of the ECO's cells, for decoding an
+       address or an event and for gating a set or a clear.
+   * - ``sg13g2_nand2b_1``, ``sg13g2_nor2b_1``
+     - 1 each
+     - The OR and AND forms with one input inverted, so that a fix of one term needs no
+       separate inverter. A comparison changed from ``>`` to ``>=`` changes its least
+       significant term from ``a0 & ~b0`` (``sg13g2_nor2b_1``) to ``a0 | ~b0``
+       (``sg13g2_nand2b_1``).
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - With an inverter or a two-input gate, the next state of a sticky bit. They were
+       31% of the ECO's cells.
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - An AND-OR for a read-back multiplexer leg, 15% of the ECO's cells.
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - A conditional inversion, an equality bit of a comparison, and a parity term.
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A select between an old and a new value, or a register's load enable.
+   * - ``sg13g2_buf_4``
+     - 2
+     - One drives the wire from the cluster back to the logic it serves, over the reach
+       derived below. The other drives a second such wire, or takes over the loads of a
+       net that a fix taps beyond its fanout limit. The ECO's repair rounds added 11
+       cells of this kind.
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - The design's register (every flop is a scan flop with a reset), for a new state
+       bit such as a sticky status bit.
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - The 32 inputs that are held low and the flop's ``RESET_B``, which is held high.
+       A tie cell holds at most 8 pins, the kit's fanout limit. The tie-high cell has 7
+       pins to spare for a fix that needs a constant 1.
+
+Every spare input is tied through a tie cell of its own cluster, and every spare output is
+left unconnected. The flop's data, scan data and scan enable (``D``, ``SCD``, ``SCE``) are
+tied low, so the flop joins no scan chain, never shifts and loads 0 on every clock.
+
+The flop's clock pin cannot be tied. A flop whose clock pin is held at a constant is an
+unclocked register for ``check_setup`` (it reported "There is 1 unclocked register/latch
+pin" on the base layout with one such flop), and the sign-off's ``constrained`` item
+refuses that. The spare flop is therefore a sink of the clock tree. Each one is connected
+to a leaf net that a clock buffer drives, that has only scan flops as sinks and that has
+fewer than 8 of them, so that the net stays within the fanout limit. Leaves that feed an
+SRAM or a clock gate are not used, because those branches are balanced on their own. The
+flops take leaves over the whole layout in order of distance, nearest first, at most 450
+um from the leaf's sinks, with 200 um added to the distance of an AXI-clock leaf, so
+that the core clock is used wherever one of its leaves is near. A gated leaf is not set
+back, because doing so left one flop of the base with no leaf within 450 um. The routed
+check reports how many flops hang on gated and on ungated leaves. The frozen comparison of
+each spare configuration keeps the clock tree and lists the spare cells (``spare_*``) as
+its exception with this reason. The added sinks load their leaf nets, so their effect on
+the clock skew and on the fast corner's hold margin is measured in the run record.
+
+A metal-only fix takes a spare flop into use by rewiring ``D`` and ``RESET_B`` from the
+ties to the fix's logic and the unit's reset, and ``Q`` to the loads. The clock pin stays
+on its leaf if that leaf carries the clock that the fix needs. A flop on a gated leaf
+sees no edge while its unit's gate is closed, so a fix that must see an event at any
+time (a sticky status bit, say) moves the clock pin to an ungated core-clock leaf with
+room. A fix can also stitch the flop into its chain in metal. It breaks the link from
+one chain flop's ``Q`` to the next one's ``SCD`` on the same clock, routes the first
+``Q`` to the spare's ``SCD`` and the spare's ``Q`` on to the second ``SCD``, and moves
+the spare's ``SCE`` from its tie to the scan enable. The chain then grows by one flop, and
+the integration notes give its new length. The fix's own sign-off keeps the
+``base_layers`` item with no exception, and lists the flop under the clock tree's
+exception if its clock pin moved.
+
+For example, a sticky status bit that an event of the core clock sets and that a write of
+one clears, with the event winning over a clear in the same cycle, takes one cluster's
+flop, ``sg13g2_nand2_1`` (``~(write & data)``), ``sg13g2_a21oi_1`` and ``sg13g2_inv_1``
+for the next state, and ``sg13g2_mux2_1`` for its read-back leg, with a buffer for the
+wire back to the read path.
+
+The clusters stand on a regular grid over the core. The grid divides the core into
+equal cells no larger than the pitch, and each grid cell gets a cluster at its centre, or,
+where that is blocked, at the nearest place within the grid cell whose 40 um window lies
+clear of the fuse-bank keep-out, the other hard placement blockages, a halo of 10 um
+around every SRAM (the rows end 5 um from an SRAM, and its pin edge needs the rest for
+access) and a strip of 20 um inside the west, east and south edges, where the port
+buffers stand. A grid cell with no such place gets no cluster. The cells of a cluster go
+only where fill stands, each as close to the grid point as it fits, in the order of the
+mix above: buffers and gates first, then the flop and the ties. The window is 40 um,
+widened in steps of 20 um up to 120 um until the cluster fits. No cell of the signed
+layout moves. The stage stops with an error when a cluster finds no room.
+
+The pitch follows from timing and area. A fix takes a signal from the logic out to a
+cluster over a wire that the logic's own cell drives, through a spare gate and 40 um of
+wire inside the cluster to one of its buffers, and back over a wire of the same length.
+``scripts/spare_pitch.py`` prices that path at the slow corner, with the flow's layer
+parasitics (fitted to the extraction with the sign-off's 1.12 capacitance scale), a
+``sg13g2_nand2_1`` as the logic's cell, the slowest spare gate (``sg13g2_mux2_1``) and the
+sign-off's 5% late derate on all of it, and keeps 0.2 ns for the error of such an estimate
+against the extracted layout (section Repair after routing). A fix 140 um from its cluster
+then needs 0.956 ns of setup slack, and one with no wire at all 0.707 ns. The paths that a
+fix is most likely to change lie in the peak, pairing and register units. Their worst
+setup slack at the slow corner is 0.716 ns, in the peak unit of the velocity ECO's signed
+layout (0.818 ns in the base). Through a ``sg13g2_mux2_1`` that path takes no fix at any
+distance, so the worst paths cannot set the pitch. The area does: the final revision
+stands at 52.1% against the routed check's ceiling of 56%, which leaves room for about 280
+clusters, and the plan takes about half of that. The reach is 140 um: no
+standard cell may stand more than 140 um, by Manhattan distance, from the farthest gate or
+buffer of its nearest complete cluster. A square grid of pitch ``p`` puts every point
+within ``p`` of a grid cell's centre, and the spread of a cluster's gates and the blocked
+grid cells beside the SRAM rows add to that. A pitch of 110 um keeps every standard cell
+within the reach in both layouts. It makes a grid of 22 by 14 cells, of which 152 get a
+cluster, 37,783 um2 of spares and ties and 3,040 cells. ``make spare-budget`` counts the
+register inputs of the three units that have less slack than a fix at the reach needs:
+on the signed layouts, 8 of the base's 1,694 and 54 of the velocity ECO's 2,025, all in
+the peak unit. A fix on one of those takes a faster spare (``sg13g2_nand2_1`` instead of the multiplexer
+gives 0.17 ns back), a nearer cluster, or is timed on its extracted layout before it is
+accepted, as every fix is at its sign-off. A fix that joins two units far apart is timed
+on its own, and the buffers of the clusters along its route can serve as repeaters.
 
 Repair after routing
 --------------------

@@ -409,24 +409,58 @@ dict for {name net} $clock_nets {
 puts "Spares: [llength $new_nets] tie nets and [dict size $clock_nets] clock leaf nets to route"
 global_route -end_incremental
 
-set drc_report $::env(REPORTS_DIR)/6_1_spares_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-if {![file exists $drc_report]} {
-  error "Spares: the detailed router wrote no $drc_report"
+proc route_clean {} {
+  set drc_report $::env(REPORTS_DIR)/6_1_spares_drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report]} {
+    error "Spares: the detailed router wrote no $drc_report"
+  }
+  set violations 0
+  set stream [open $drc_report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $stream
+  if {$violations > 0} {
+    error "Spares: $violations routing violations in $drc_report"
+  }
+  puts "Spares: detailed route clean"
 }
-set violations 0
-set stream [open $drc_report]
-while {[gets $stream line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
+route_clean
+
+# Give a diode to each net that the router moved into an antenna violation. In run R19 two
+# neighbouring nets of the base and three of the final failed (ratios up to 410 against 200). The
+# fill goes first so that the diodes find free sites. Each diode is named for this stage once the
+# last route is done, because the router keeps the names of the cells it has seen.
+set known [dict create]
+foreach inst [$block getInsts] {
+  dict set known [$inst getName] 1
+}
+set repairs 0
+while {[check_antennas]} {
+  if {[incr repairs] > 3} {
+    error "Spares: nets still break an antenna rule after three rounds of diodes"
+  }
+  remove_fillers
+  set after_fill [llength [$block getInsts]]
+  repair_antennas
+  set diodes [expr {[llength [$block getInsts]] - $after_fill}]
+  puts "Spares: round $repairs of antenna repair, $diodes diodes"
+  if {$diodes == 0} {
+    error "Spares: repair_antennas added no diode for the nets that break an antenna rule"
+  }
+  route_clean
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    $inst rename spares_antenna_$diodes
+    incr diodes
   }
 }
-close $stream
-if {$violations > 0} {
-  error "Spares: $violations routing violations in $drc_report"
-}
-puts "Spares: detailed route clean"
 
 # Fill the gaps left beside the spares and write the database that the final report reads
 filler_placement $::env(FILL_CELLS)

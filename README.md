@@ -99,9 +99,9 @@ run.
 | `model/` | the bit-accurate reference model, the test-case generator and the engine's cycle-accurate schedule model |
 | `tests/` | the model's tests; `tests/cases/` holds the generated test cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts settings and the project's hooks (floorplan, macros, pins, grid, scan, repair) |
+| `flow/` | OpenROAD-flow-scripts settings and the project's hooks (floorplan, macros, pins, grid, scan, repair, spare cells) |
 | `scripts/` | the project's own checks and reports (floorplan and scan targets, cell counts, timing by class, layout picture), and the ECO's netlist comparison |
-| `designs/`, `signoff/` | the design descriptions and sign-off configurations of both revisions and of the velocity ECO; `signoff/*.limits.toml` are the specification's locked limits |
+| `designs/`, `signoff/` | the design descriptions and sign-off configurations of both revisions, of the velocity ECO and of the two spare layouts; `signoff/*.limits.toml` are the specification's locked limits |
 | `eco/` | functional ECOs on a signed layout: each one's patch of the sources and a short README |
 | `doc/` | specification (`plan.rst`), interface, design review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -120,9 +120,10 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's tests, the schedule model (and its planted bad map, which
-must fail), and `signoff run --only lock,design,bench,mutants,coverage` on both
+must fail), `signoff run --only lock,design,bench,mutants,coverage` on both
 revisions and on the velocity ECO's patched copy (`make REV=final ECO=velocity
-eco-source` makes it). CI (`.ci/run`) then places the base revision, runs `signoff run
+eco-source` makes it), and `--only lock,design` on the two spare configurations, whose
+design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
 failing on a planted bad floorplan. A whole CI run took 1,112 s on this machine at
@@ -148,30 +149,41 @@ The velocity ECO of the final revision, from its signed layout in `final_eco` in
     make REV=final ECO=velocity eco-source       # patched copy in build/velocity, cases and model tests
     make REV=final ECO=velocity eco-layout       # synthesis, netlist patch, route, two repair rounds
 
+Spare cells on the two shipped layouts, `base_eco` and `final_velocity_eco`, into the
+variants `base_spares` and `final_velocity_spares` (specification, section Spare cells):
+
+    make REV=base spares                         # 152 clusters placed in fill, ties and clock leaves routed
+    make REV=final ECO=velocity spares
+    make REV=base SPARES=1 spare-budget          # slack that a fix at the clusters' reach needs, inputs below it
+
 Checks of the routed design and the hand-off views (add `ECO=velocity` to run them on the
-ECO's layout, into `build/final/velocity`):
+ECO's layout, into `build/final/velocity`, and `SPARES=1` to run them on a spare layout, into
+a `spares` folder beside the layout's own):
 
     make REV=final check-routed check-routed-bad # frozen outline, overflow, 56% ceiling; a grown outline must fail
     make REV=final scan-shift scan-shift-bad     # shift through every chain at 25 MHz
     make REV=final four-state four-state-bad     # no unknown control output after each reset
     make REV=final views views-bad               # GDS, LEF, Liberty per corner, netlists, SPEF, SDC
+    make REV=base SPARES=1 check-spares-bad      # a removed cluster and a floating spare input must fail
     make correlate-rc                            # fit flow/set_rc.tcl to the routed base's extraction
 
 Each `-bad` target plants a fault in a copy and expects its check to fail.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, then the velocity
-ECO from the final revision's layout, runs the project's own checks (routed check with
-its planted outline change, clock report, scan shift and four-state with their planted
-faults, views and views-bad) and `signoff run --record` on each of the three
+ECO from the final revision's layout and the spare layouts from the base's and the ECO's,
+runs the project's own checks (routed check with its planted outline change, and on the
+spare layouts its planted spare faults, clock report, scan shift and four-state with their
+planted faults, views and views-bad) and `signoff run --record` on each of the five
 configurations. Once a layout is built, every check runs even when one before it fails,
-and the target then fails. Run it as `make -j3 signoff NUM_CORES=6` to build the two
-revisions side by side and the ECO beside the other checks. In run R18, with nothing
-else on the machine, it took 3 hours 10 minutes for all three configurations. The run
-records give the time of each stage.
+and the target then fails. Run it as `make -j5 signoff NUM_CORES=6` to build the two
+revisions side by side and the ECO and the spare stages beside the other checks. At most
+two sign-off runs go at a time. In run R18, with nothing else on the machine, the three
+configurations of release 1.1 took 3 hours 10 minutes. The run records give the time of
+each stage.
 
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF
-per corner, SDC per mode). The LEF and Liberty files of both revisions and of the
-velocity ECO are kept under `views/` and compared by the sign-off with the ones just
+per corner, SDC per mode). The LEF and Liberty files of both revisions, of the
+velocity ECO and of the two spare layouts are kept under `views/` and compared by the sign-off with the ones just
 built. The integration notes
 (`doc/integration.rst`) describe them.

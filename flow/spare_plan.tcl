@@ -44,6 +44,57 @@ set ::spare_flop_high {RESET_B}
 set ::spare_leaf_reach 450.0
 set ::spare_leaf_penalty {clk 0 {clk gated} 0 aclk 200 {aclk gated} 200}
 
+# Registers whose data or scan input an input port drives, or that drive an output port, through
+# buffers and inverters, whose clock arrival sets the block's port timing
+proc port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list $net]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match sg13g2_sdf* $master]} {
+            if {[[$iterm getMTerm] getName] in {D SCD}} {
+              dict set registers [$inst getName] 1
+            }
+          } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && [$iterm isInputSignal]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+              }
+            }
+          }
+        }
+      }
+    } else {
+      while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+          dict set registers [$inst getName] 1
+          break
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
 # Name the clock port of a clock net and whether a clock gate stands between them
 proc clock_leaf_kind {net} {
   set gated 0

@@ -144,7 +144,9 @@ proc place_cluster {name x y window masters} {
 
 # Leaf nets of the clock trees that may take a spare flop: driven by a clock buffer, with only scan
 # flops as loads and fewer than the fanout limit. A leaf that feeds an SRAM or a clock gate is left
-# alone, since those branches are balanced apart.
+# alone, since those branches are balanced apart, and so is one that clocks a port register. In
+# run R19 six spare flops on the far leaf of the smp_down register made it 127 ps later.
+set port_flops [port_registers $block]
 set leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -162,7 +164,7 @@ foreach net [$block getNets] {
     if {$iterm eq $driver} {
       continue
     }
-    if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || [dict exists $port_flops [[$iterm getInst] getName]]} {
       set leaf 0
       break
     }
@@ -183,7 +185,7 @@ set kinds [dict create]
 dict for {name leaf} $leaves {
   dict incr kinds [lindex $leaf 4]
 }
-puts "Spares: [dict size $leaves] clock leaf nets with room for a sink ([join [lmap {kind count} $kinds {string cat $count " " $kind}] {, }])"
+puts "Spares: [dict size $port_flops] port registers, [dict size $leaves] clock leaf nets without one and with room for a sink ([join [lmap {kind count} $kinds {string cat $count " " $kind}] {, }])"
 
 global_route -start_incremental
 
@@ -330,38 +332,55 @@ if {[llength $failed]} {
   error "Spares: [llength $failed] clusters found no room: $failed"
 }
 
-# Give each spare flop a leaf net, cheapest pairs first over the whole layout, so that a leaf's
-# free sinks go to the flops nearest to it and ungated core-clock leaves are taken first
-set pairs {}
+# Give each spare flop a leaf net within the leaf reach. The flop with the fewest leaves left in
+# reach goes first and takes its cheapest one, so that flops far from any free leaf are not left
+# without one, and ungated core-clock leaves are preferred by their lower cost.
+set candidates [dict create]
 foreach iterm $clock_pins {
   lassign [[$iterm getInst] getLocation] flop_x flop_y
+  set options {}
   dict for {name leaf} $leaves {
     lassign $leaf net leaf_x leaf_y room kind
     set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
-    if {$distance > $::spare_leaf_reach * $micron} {
-      continue
+    if {$distance <= $::spare_leaf_reach * $micron} {
+      lappend options [list [expr {$distance + round([dict get $::spare_leaf_penalty $kind] * $micron)}] $distance $name]
     }
-    set cost [expr {$distance + round([dict get $::spare_leaf_penalty $kind] * $micron)}]
-    lappend pairs [list $cost $distance $iterm $name]
   }
+  dict set candidates $iterm [lsort -integer -index 0 $options]
 }
 set assigned [dict create]
 set taken [dict create]
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair cost distance iterm name
-  if {[dict exists $assigned $iterm]} {
-    continue
+while {[dict size $candidates] > 0} {
+  set pick ""
+  set fewest 1e9
+  dict for {iterm options} $candidates {
+    set open 0
+    foreach option $options {
+      if {[lindex [dict get $leaves [lindex $option 2]] 3] > 0} {
+        incr open
+      }
+    }
+    if {$open < $fewest} {
+      set fewest $open
+      set pick $iterm
+    }
   }
-  lassign [dict get $leaves $name] net leaf_x leaf_y room kind
-  if {$room == 0} {
-    continue
+  set options [dict get $candidates $pick]
+  dict unset candidates $pick
+  foreach option $options {
+    lassign $option cost distance name
+    lassign [dict get $leaves $name] net leaf_x leaf_y room kind
+    if {$room == 0} {
+      continue
+    }
+    $pick connect $net
+    dict set assigned $pick $name
+    dict set leaves $name [list $net $leaf_x $leaf_y [expr {$room - 1}] $kind]
+    dict set clock_nets $name $net
+    dict incr taken $kind
+    set clock_distance [expr {max($clock_distance, $distance)}]
+    break
   }
-  $iterm connect $net
-  dict set assigned $iterm $name
-  dict set leaves $name [list $net $leaf_x $leaf_y [expr {$room - 1}] $kind]
-  dict set clock_nets $name $net
-  dict incr taken $kind
-  set clock_distance [expr {max($clock_distance, $distance)}]
 }
 if {[dict size $assigned] != [llength $clock_pins]} {
   error "Spares: [expr {[llength $clock_pins] - [dict size $assigned]}] spare flops found no clock leaf net with room within $::spare_leaf_reach um"

@@ -728,6 +728,8 @@ if {!$spare_expected} {
   set loaded {}
   set overloaded {}
   set off_leaf {}
+  set port_leaf {}
+  set port_flops [port_registers $block]
   set leaf_kinds [dict create]
   set flops 0
   dict for {name insts} $spares {
@@ -768,6 +770,9 @@ if {!$spare_expected} {
               if {![string match sg13g2_sdf* [[[$other getInst] getMaster] getName]]} {
                 set leaf 0
               }
+              if {[dict exists $port_flops [[$other getInst] getName]]} {
+                lappend port_leaf [$inst getName]
+              }
             }
           }
           if {!$leaf || $sinks > $::spare_tie_fanout} {
@@ -795,6 +800,7 @@ if {!$spare_expected} {
   report [expr {[llength $overloaded] == 0}] spares "[llength $overloaded] tie cells over $::spare_tie_fanout pins [lrange $overloaded 0 4]"
   report [expr {[llength $loaded] == 0}] spares "[llength $loaded] spare outputs with a load [lrange $loaded 0 4]"
   report [expr {$flops > 0 && [llength $off_leaf] == 0}] spares "$flops spare flops, [llength $off_leaf] not on a clock-tree leaf net of at most $::spare_tie_fanout scan-flop sinks [lrange $off_leaf 0 4]"
+  report [expr {[llength $port_leaf] == 0}] spares "[llength $port_leaf] spare flops on a leaf net that clocks one of the [dict size $port_flops] port registers [lrange [lsort -unique $port_leaf] 0 4]"
   puts "check: spares: spare flops by leaf clock: [join [lmap {kind count} $leaf_kinds {string cat $count " " $kind}] {, }]"
 }
 

@@ -49,6 +49,7 @@ keepout = None
 database = ""
 macros = []
 cells = []
+spares = {}
 pins = []
 with open(shapes) as source:
     for line in source:
@@ -68,12 +69,14 @@ with open(shapes) as source:
             macros.append((fields[1], fields[2], pya.DBox(*map(float, fields[3:7]))))
         elif record == "cell":
             cells.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
+        elif record == "spare":
+            spares.setdefault(fields[1], []).append(pya.DBox(*map(float, fields[2:6])))
         elif record == "pin":
             pins.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
 for name, value in (("die", die), ("core", core), ("keep-out", keepout)):
     if value is None:
         fail(f"no {name} in {shapes}")
-print(f"Image: {len(macros)} SRAMs, {len(cells)} cells, {len(pins)} pins")
+print(f"Image: {len(macros)} SRAMs, {len(cells)} cells, {len(spares)} spare clusters, {len(pins)} pins")
 
 # Fit the die above three legend rows
 legend_pixels = 3 * row_pixels
@@ -174,6 +177,15 @@ kind_colours = {kind: colour for kind, _, colour in macro_kinds}
 for label, kind, box in macros:
     layer(kind_colours[kind]).insert(box)
 
+# Mark each spare cluster with a square at the centre of its cells, large enough to see
+spare_colour = 0x202020
+spare_size = pixels(5)
+for boxes in spares.values():
+    centre_x = sum(box.center().x for box in boxes) / len(boxes)
+    centre_y = sum(box.center().y for box in boxes) / len(boxes)
+    layer(spare_colour).insert(pya.DBox(centre_x - spare_size / 2, centre_y - spare_size / 2,
+                                        centre_x + spare_size / 2, centre_y + spare_size / 2))
+
 # Draw the die and core outlines
 ring(core_line, core, pixels(1))
 ring(ink, die, pixels(2))
@@ -223,6 +235,13 @@ third = entry.width() / 3
 for step, (_, strength) in enumerate(reversed(bands)):
     part = pya.DBox(entry.left + step * third, entry.bottom, entry.left + (step + 1) * third, entry.top)
     layer(tint(unit_colours["lanes"], strength)).insert(part)
+
+# Add the spare-cluster mark
+if spares:
+    entry = legend_entry(2, 4, "spare cluster")
+    middle = entry.center()
+    layer(spare_colour).insert(pya.DBox(middle.x - spare_size / 2, middle.y - spare_size / 2,
+                                        middle.x + spare_size / 2, middle.y + spare_size / 2))
 
 # Add the pin mark
 entry = legend_entry(2, 0, "signal pins")

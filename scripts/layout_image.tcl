@@ -90,6 +90,11 @@ foreach inst [$block getInsts] {
   if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
     continue
   }
+  if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> cluster]} {
+    puts $shapes "spare $cluster [microns [$inst getBBox]]"
+    dict incr counts spare
+    continue
+  }
   set path [split [$inst getName] /]
   switch -glob -- [lindex $path 0] {
     u_engine {

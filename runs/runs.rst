@@ -636,5 +636,29 @@ standard-cell area without fill.
      - 0.953
      - 
      - :doc:`r18_release`
+   * - R19
+     - 1f0d5bc and the spare-stage changes of its record
+     - base with spare cells
+     - spare stage on R18's base_eco, project checks, signoff run --record: SIGNOFF PASS
+     - +0.504
+     - 0.00
+     - +0.042
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.941
+     - 
+     - :doc:`r19_spare_cells`
+   * - R19
+     - 1f0d5bc and the spare-stage changes of its record
+     - final with the velocity ECO and spare cells
+     - spare stage on R18's final_velocity_eco, project checks, signoff run --record: SIGNOFF PASS
+     - +0.249
+     - 0.00
+     - +0.043
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.990
+     - 
+     - :doc:`r19_spare_cells`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

@@ -16,6 +16,23 @@ bsp_base,setup_slack_ns,0.532657
 bsp_base,synth_cells,50206
 bsp_base,timed_endpoints,25790
 bsp_base,wire_length_um,3.79497e+06
+bsp_base_spares,bench_latency_cycles,8905
+bsp_base_spares,bench_power_from_ns,276359
+bsp_base_spares,bench_power_to_ns,601868
+bsp_base_spares,bench_record_cycles,8848
+bsp_base_spares,cell_area_um2,940890
+bsp_base_spares,core_area_um2,3.41448e+06
+bsp_base_spares,die_area_um2,3.50047e+06
+bsp_base_spares,excepted_endpoints,0
+bsp_base_spares,exceptions,2
+bsp_base_spares,hold_slack_ns,0.042474
+bsp_base_spares,latency_over_record_cycles,57
+bsp_base_spares,period_ns,8.695
+bsp_base_spares,power_mw,104.744
+bsp_base_spares,setup_slack_ns,0.503886
+bsp_base_spares,synth_cells,50206
+bsp_base_spares,timed_endpoints,25790
+bsp_base_spares,wire_length_um,3.83864e+06
 bsp_final,bench_latency_cycles,8905
 bsp_final,bench_power_from_ns,276359
 bsp_final,bench_power_to_ns,601868
@@ -50,3 +67,20 @@ bsp_final_velocity,setup_slack_ns,0.256152
 bsp_final_velocity,synth_cells,52399
 bsp_final_velocity,timed_endpoints,27162
 bsp_final_velocity,wire_length_um,3.97722e+06
+bsp_final_velocity_spares,bench_latency_cycles,8905
+bsp_final_velocity_spares,bench_power_from_ns,276359
+bsp_final_velocity_spares,bench_power_to_ns,601868
+bsp_final_velocity_spares,bench_record_cycles,8848
+bsp_final_velocity_spares,cell_area_um2,990461
+bsp_final_velocity_spares,core_area_um2,3.41448e+06
+bsp_final_velocity_spares,die_area_um2,3.50047e+06
+bsp_final_velocity_spares,excepted_endpoints,0
+bsp_final_velocity_spares,exceptions,2
+bsp_final_velocity_spares,hold_slack_ns,0.043219
+bsp_final_velocity_spares,latency_over_record_cycles,57
+bsp_final_velocity_spares,period_ns,8.695
+bsp_final_velocity_spares,power_mw,104.926
+bsp_final_velocity_spares,setup_slack_ns,0.249252
+bsp_final_velocity_spares,synth_cells,52399
+bsp_final_velocity_spares,timed_endpoints,27162
+bsp_final_velocity_spares,wire_length_um,4.02373e+06

@@ -12,8 +12,8 @@ gds = "build/base/results/ihp-sg13g2/katahdin_bsp/base_spares/6_final.gds"
 [frozen]
 start = "build/base/results/ihp-sg13g2/katahdin_bsp/base_eco/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["spare_*", "spares_antenna_*"]
-reason = "the spare clusters and their tie cells are new cells, and each spare flop is a new sink on a clock-tree leaf net, because a flop whose clock pin is tied is an unclocked register that the constrained check refuses (specification, section Spare cells); the stage gives a diode (spares_antenna_*) to each net that its route moved into an antenna violation; the spare outputs are unconnected, and the structure check reports none of them as a constant output, so no allow entry is needed"
+except = ["spare_*"]
+reason = "the spare clusters and their tie cells are new cells, and each spare flop is a new sink on a clock-tree leaf net, because a flop whose clock pin is tied is an unclocked register that the constrained check refuses (specification, section Spare cells); the diodes that the stage gives to nets that its route moved into an antenna violation (spares_antenna_*) are not counted as changed cells; the spare outputs are unconnected, and the structure check reports none of them as a constant output, so no allow entry is needed"
 
 [[mode]]
 name = "func"
@@ -65,15 +65,15 @@ built = "build/base/spares/views/*.lef"
 committed = "views/base_spares/*.lib"
 built = "build/base/spares/views/*.lib"
 
-# size of the change: 152 clusters of 15 spares and 5 tie cells and up to 20 antenna diodes, and
-# no cell of the signed layout removed, resized or moved (fill is not counted). The 760 tie nets
+# size of the change: 152 clusters of 15 spares and 5 tie cells, and no cell of the signed layout
+# removed, resized or moved (fill and the stage's antenna diodes are not counted). The 760 tie nets
 # and the 74 to 80 clock leaf nets that took a spare flop are routed anew, and the detailed router
-# moved about 1,100 neighbouring nets as it made room for them (1,913 and 1,928 rerouted in all,
+# moved about 1,100 neighbouring nets as it made room for them (1,913 and 1,947 rerouted in all,
 # run R19).
 [[goal]]
 figure = "cells_added"
 min = 3040
-max = 3060
+max = 3040
 
 [[goal]]
 figure = "cells_removed"

@@ -35,6 +35,35 @@ For the chip, release 1.1 changes views and software, and nothing in the floorpl
   the ECO's netlist (section Scan).
 - The base revision, its views and its ID (0x4B420001) are those of release 1.0.
 
+Spare cells for release 1.2
+---------------------------
+
+Release 1.2 adds spare cells to both shipped layouts, so that a later fix can be made in
+metal alone (specification, section Spare cells). It is not released yet: its layouts
+are built and pass every sign-off check on release 1.1's layouts (run R19), and the
+release waits on one ``make signoff`` of a clean checkout. For the chip it changes the
+following.
+
+- Take the views of the spare layouts: ``make REV=base SPARES=1 views`` and ``make
+  REV=final ECO=velocity SPARES=1 views`` write them into ``build/base/spares/views/`` and
+  ``build/final/velocity/spares/views/``, and the LEF and Liberty files are kept under
+  ``views/base_spares/`` and ``views/final_velocity_spares/``. Each LEF is the same file
+  as release 1.1's, because the spares keep the outline, pins, pin order and
+  obstructions.
+- The GDS, netlists and parasitics are new. Each netlist holds 152 clusters of 15 spare
+  cells and 5 tie cells (``spare_rNN_cNN_*``), whose outputs are unconnected, and a few
+  antenna diodes (``spares_antenna_N``). No other cell is added, removed, moved or
+  resized.
+- The timing models move by a few picoseconds, because the spare flops load some clock
+  leaves and the router moved some neighbouring wires. The largest change of an arc or
+  constraint is given in the run record of R19. The spare flops sit on no leaf that
+  clocks a port register.
+- Power rises by about 0.9 mW at the workload, from the clock pins and internal power of
+  the 152 spare flops, which are clocked. Their leakage and that of the other spares is
+  0.45 uW.
+- The scan chains, their lengths and the test ports are those of release 1.1. The spare
+  flops are in no chain.
+
 Release history
 ---------------
 

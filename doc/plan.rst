@@ -650,11 +650,16 @@ pin" on the base layout with one such flop), and the sign-off's ``constrained`` 
 refuses that. The spare flop is therefore a sink of the clock tree. Each one is connected
 to a leaf net that a clock buffer drives, that has only scan flops as sinks and that has
 fewer than 8 of them, so that the net stays within the fanout limit. Leaves that feed an
-SRAM or a clock gate are not used, because those branches are balanced on their own. The
-flops take leaves over the whole layout in order of distance, nearest first, at most 450
-um from the leaf's sinks, with 200 um added to the distance of an AXI-clock leaf, so
-that the core clock is used wherever one of its leaves is near. A gated leaf is not set
-back, because doing so left one flop of the base with no leaf within 450 um. The routed
+SRAM or a clock gate are not used, because those branches are balanced on their own, and
+neither is a leaf that clocks a port register (one whose data or scan input an input port
+drives, or that drives an output port, through buffers), because that register's arrival
+sets the block's port timing at the chip. In a first layout, six spare flops on the far
+leaf of the ``smp_down`` register made it 127 ps later at the slow corner. A flop takes a
+leaf at most 450 um from the leaf's sinks. The flop with the fewest free leaves in reach
+goes first and takes the cheapest, where the cost is the distance with 200 um added for an
+AXI-clock leaf, so that the core clock is used wherever one of its leaves is near. A gated
+leaf is not set back, because doing so left one flop of the base with no leaf within 450
+um. The routed
 check reports how many flops hang on gated and on ungated leaves. The frozen comparison of
 each spare configuration keeps the clock tree and lists the spare cells (``spare_*``) as
 its exception with this reason. The added sinks load their leaf nets, so their effect on
@@ -702,7 +707,7 @@ against the extracted layout (section Repair after routing). A fix 140 um from i
 then needs 0.956 ns of setup slack, and one with no wire at all 0.707 ns. The paths that a
 fix is most likely to change lie in the peak, pairing and register units. Their worst
 setup slack at the slow corner is 0.716 ns, in the peak unit of the velocity ECO's signed
-layout (0.818 ns in the base). Through a ``sg13g2_mux2_1`` that path takes no fix at any
+layout (0.818 ns in the base), and 0.710 ns once the spares are in (0.798 ns). Through a ``sg13g2_mux2_1`` that path takes no fix at any
 distance, so the worst paths cannot set the pitch. The area does: the final revision
 stands at 52.1% against the routed check's ceiling of 56%, which leaves room for about 280
 clusters, and the plan takes about half of that. The reach is 140 um: no
@@ -713,11 +718,28 @@ grid cells beside the SRAM rows add to that. A pitch of 110 um keeps every stand
 within the reach in both layouts. It makes a grid of 22 by 14 cells, of which 152 get a
 cluster, 37,783 um2 of spares and ties and 3,040 cells. ``make spare-budget`` counts the
 register inputs of the three units that have less slack than a fix at the reach needs:
-on the signed layouts, 8 of the base's 1,694 and 54 of the velocity ECO's 2,025, all in
-the peak unit. A fix on one of those takes a faster spare (``sg13g2_nand2_1`` instead of the multiplexer
+on the spare layouts, 8 of the base's 1,694 and 53 of the velocity ECO's 2,025, all in
+the peak unit (run R19). A fix on one of those takes a faster spare (``sg13g2_nand2_1`` instead of the multiplexer
 gives 0.17 ns back), a nearer cluster, or is timed on its extracted layout before it is
 accepted, as every fix is at its sign-off. A fix that joins two units far apart is timed
 on its own, and the buffers of the clusters along its route can serve as repeaters.
+
+The stage routes the 760 tie nets and the leaf nets that took a spare flop incrementally
+and stops on any router violation. The detailed router also moves neighbouring nets to
+make room, about 1,100 in each layout in run R19, and a few of those came out over the
+antenna ratio (2 nets in the base and 3 in the ECO, up to 410 against 200). The stage
+therefore checks antennas after its route, gives each failing net a diode
+(``spares_antenna_N``) and routes again, up to three rounds. Fill is placed again last.
+
+In run R19, on the signed layouts of release 1.1, every standard cell lies within 135.8
+um (base) and 132.7 um (ECO) of the farthest gate or buffer of its nearest cluster. The
+spares take the routed utilization from 49.4% to 51.4% in the base and from 52.1% to
+54.2% in the ECO, below the ceiling of 56%. The 152 spare flops of each layout hang on 74
+and 79 leaf nets, none of which clocks one of the 133 and 149 port registers. In the base
+75 of them are on ungated core-clock leaves and 77 on gated ones, in the ECO 56 and 96,
+and their clock stubs reach up to 273 and 415 um. Because the spare flops are clocked,
+their clock pins and internal power add about 0.9 mW to each layout's 104 mW, while the
+leakage of all spares adds only 0.45 uW.
 
 Repair after routing
 --------------------

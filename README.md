@@ -21,8 +21,10 @@ the northeast keep-out for the chip's fuse bank, and the standard cells coloured
 Release 1.1 is commit `0e9e8ec`, and it is signed off in the requirements' sense. Run R18
 (runs/r18_release.rst), one `make signoff` of a clean checkout, gave SIGNOFF PASS for
 the base, the final revision and the velocity ECO, and every project script passed.
-Release 1.2, which adds spare cells to both shipped layouts, is in progress and is not
-yet released.
+Release 1.2, which adds spare cells to both shipped layouts, is not released yet. Its
+spare stage, sign-off configurations and checks pass on release 1.1's layouts (run R19,
+runs/r19_spare_cells.rst), and the release waits on one `make signoff` of a clean
+checkout with the locked files beside it.
 
 ## Targets and results
 
@@ -89,6 +91,19 @@ run.
 - The sign-off's DRC does not check metal density or the inside of the kit's SRAMs (black
   boxes), as it notes.
 - The release runs left out the kit's extra DRC rules, which the `make signoff` runs ran.
+- Release 1.2's `make signoff` of a clean checkout and its `--release` runs have not been
+  run. Run R19 built the spare layouts from release 1.1's signed layouts in a working
+  build, not from a clean checkout.
+- The spare stage's router also moved about 1,100 neighbouring nets in each layout (1,913
+  and 1,947 nets rerouted in all, run R19), and five of them needed an antenna diode.
+- The spare flops are clocked, so power rises by about 0.9 mW rather than by their
+  leakage alone. Their clock stubs reach up to 273 um (base) and 415 um (ECO), and 77 and
+  96 of the 152 hang on gated leaves (specification, section Spare cells).
+- 8 of the base's and 53 of the ECO's register inputs in the peak unit have less slack than
+  a fix at the spare clusters' reach needs (run R19, `make spare-budget`).
+- `flow/spares.tcl` repeats the route-and-count step of `flow/eco_patch.tcl`, and
+  `flow/spare_plan.tcl` repeats the clock walk of `flow/queries.tcl`, because the flow
+  scripts of release 1.1 stay as they are.
 
 ## Layout of the repository
 

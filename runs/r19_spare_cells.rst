@@ -4,8 +4,9 @@ R19: spare cells on release 1.1's layouts
 Run R19 built the spare layouts of release 1.2 by ``make REV=base spares`` and ``make
 REV=final ECO=velocity spares`` from the signed layouts of run R18 (``base_eco`` and
 ``final_velocity_eco``, linked into a working build), and ran the project's checks and
-``signoff run --record`` on ``bsp_base_spares`` and ``bsp_final_velocity_spares`` in the
-working tree of commit ``1f0d5bc`` with the changes that this record's commit holds. Both
+``signoff run --record`` on ``bsp_base_spares`` and ``bsp_final_velocity_spares``, with the
+stage and checks of commit ``d60fe65`` and the configurations of the commit that adds
+this record. Both
 configurations gave SIGNOFF PASS, with ``lock`` passing. It is not the release run: that is
 one ``make signoff`` of a clean checkout, which has not been run yet.
 

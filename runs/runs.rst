@@ -637,7 +637,7 @@ standard-cell area without fill.
      - 
      - :doc:`r18_release`
    * - R19
-     - 1f0d5bc and the spare-stage changes of its record
+     - d60fe65, configurations of d11905f
      - base with spare cells
      - spare stage on R18's base_eco, project checks, signoff run --record: SIGNOFF PASS
      - +0.504
@@ -649,7 +649,7 @@ standard-cell area without fill.
      - 
      - :doc:`r19_spare_cells`
    * - R19
-     - 1f0d5bc and the spare-stage changes of its record
+     - d60fe65, configurations of d11905f
      - final with the velocity ECO and spare cells
      - spare stage on R18's final_velocity_eco, project checks, signoff run --record: SIGNOFF PASS
      - +0.249

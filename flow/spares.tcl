@@ -28,14 +28,14 @@ foreach inst [$block getInsts] {
   }
 }
 set rows [dict create]
-set ::row_height [[lindex [$block getRows] 0] getBBox]
-set ::row_height [$::row_height dy]
+set ::row_height [[[lindex [$block getRows] 0] getBBox] dy]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend rows [$box yMin] $row
 }
 
-# Free spans of fill within a window, each {y x0 x1 row}, merged where fill cells abut
+# Free spans of fill within a window and clear of the keep-out areas, each {y x0 x1}, merged where
+# fill cells abut
 proc free_spans {window} {
   lassign $window wx0 wy0 wx1 wy1
   set spans {}

@@ -123,6 +123,26 @@ proc clock_leaf_kind {net} {
   return "none"
 }
 
+# Inputs of one cluster's spares held low and high, each with the tie cells that hold them, as
+# {low low_ties high high_ties}
+proc spare_ties {} {
+  set low 0
+  set high 0
+  foreach {master_name count} $::spare_mix {
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        if {[$mterm getName] in $::spare_flop_high} {
+          incr high $count
+        } else {
+          incr low $count
+        }
+      }
+    }
+  }
+  set fanout $::spare_tie_fanout
+  return [list $low [expr {($low + $fanout - 1) / $fanout}] $high [expr {($high + $fanout - 1) / $fanout}]]
+}
+
 # Areas that a cluster's window must stay out of: the keep-out and the other hard placement
 # blockages, each SRAM grown by the halo, and the pin strips of the west, east and south edges
 proc spare_keepouts {block} {

@@ -200,21 +200,7 @@ foreach {master_name count} $::spare_mix {
     lappend masters $master
   }
 }
-set low_pins 0
-set high_pins 0
-foreach master $masters {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
-      if {[$mterm getName] in $::spare_flop_high} {
-        incr high_pins
-      } else {
-        incr low_pins
-      }
-    }
-  }
-}
-set tie_low [expr {($low_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
-set tie_high [expr {($high_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+lassign [spare_ties] low_pins tie_low high_pins tie_high
 for {set i 0} {$i < $tie_low} {incr i} {
   lappend masters [$db findMaster sg13g2_tielo]
 }

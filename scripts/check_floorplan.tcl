@@ -613,22 +613,12 @@ if {!$spare_expected} {
 } else {
   # Expected mix, tie cells included
   set mix [dict create]
-  set low_pins 0
-  set high_pins 0
   foreach {master_name count} $::spare_mix {
     dict incr mix $master_name $count
-    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
-        if {[$mterm getName] in $::spare_flop_high} {
-          incr high_pins $count
-        } else {
-          incr low_pins $count
-        }
-      }
-    }
   }
-  dict set mix sg13g2_tielo [expr {($low_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
-  dict set mix sg13g2_tiehi [expr {($high_pins + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+  lassign [spare_ties] low_pins tie_low high_pins tie_high
+  dict set mix sg13g2_tielo $tie_low
+  dict set mix sg13g2_tiehi $tie_high
   set mix_size [tcl::mathop::+ {*}[dict values $mix]]
 
   set grid [spare_grid $block]

@@ -141,8 +141,8 @@ eco-source` makes it), and `--only lock,design` on the two spare configurations,
 design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
-failing on a planted bad floorplan. A whole CI run took 1,000 s on this machine at
-`c3f2ec3`, beside short single-threaded runs.
+failing on a planted bad floorplan. A whole CI run took 1,019 s on this machine at
+`6669673`, alone on it.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 

@@ -660,5 +660,65 @@ standard-cell area without fill.
      - 0.990
      - 
      - :doc:`r19_spare_cells`
+   * - R20
+     - aa30ce4
+     - base
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - +0.533
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.903
+     - 
+     - :doc:`r20_release`
+   * - R20
+     - aa30ce4
+     - final
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.952
+     - 
+     - :doc:`r20_release`
+   * - R20
+     - aa30ce4
+     - final with the velocity ECO
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.953
+     - 
+     - :doc:`r20_release`
+   * - R20
+     - aa30ce4
+     - base with spare cells
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - +0.504
+     - 0.00
+     - +0.042
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.941
+     - 
+     - :doc:`r20_release`
+   * - R20
+     - aa30ce4
+     - final with the velocity ECO and spare cells
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - +0.249
+     - 0.00
+     - +0.043
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.990
+     - 
+     - :doc:`r20_release`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.

@@ -8,13 +8,15 @@ without a change to the chip's floorplan, grid or routing. Their only visible di
 is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
 Peak stream and Registers).
 
-Release 1.1 ships the base revision of release 1.0 unchanged and the final revision with
-the ``velocity`` ECO, which changes the pairing field's format and the ID register on
-the final revision's signed layout of release 1.0 (section Changes in release 1.1).
-Section Release history gives the status of each release. Figures of the base
-and of release 1.0's final revision come from run R15, the ``make signoff`` of a clean
-checkout at commit ``b7c7888``, and figures of the ECO from run R16, except where another
-run is named.
+Release 1.2 ships the base revision and the final revision with the ``velocity`` ECO,
+each with spare cells added to its signed layout of release 1.1 (section Changes in
+release 1.2). Release 1.1 shipped the base revision of release 1.0 unchanged and the final
+revision with the ``velocity`` ECO, which changes the pairing field's format and the ID
+register on the final revision's signed layout of release 1.0 (section Changes in release
+1.1). Section Release history gives the status of each release. Figures of the base and
+of release 1.0's final revision come from run R15, the ``make signoff`` of a clean
+checkout at commit ``b7c7888``, figures of the ECO from run R16, and figures of the spare
+layouts from runs R19 and R20, except where another run is named.
 
 Changes in release 1.1
 ----------------------
@@ -35,14 +37,12 @@ For the chip, release 1.1 changes views and software, and nothing in the floorpl
   the ECO's netlist (section Scan).
 - The base revision, its views and its ID (0x4B420001) are those of release 1.0.
 
-Spare cells for release 1.2
----------------------------
+Changes in release 1.2
+----------------------
 
 Release 1.2 adds spare cells to both shipped layouts, so that a later fix can be made in
-metal alone (specification, section Spare cells). It is not released yet: its layouts
-are built and pass every sign-off check on release 1.1's layouts (run R19), and the
-release waits on one ``make signoff`` of a clean checkout. For the chip it changes the
-following.
+metal alone (specification, section Spare cells). Nothing else of release 1.1 changes,
+and for the chip it changes the following.
 
 - Take the views of the spare layouts: ``make REV=base SPARES=1 views`` and ``make
   REV=final ECO=velocity SPARES=1 views`` write them into ``build/base/spares/views/`` and
@@ -96,6 +96,16 @@ so make still rebuilds release 1.0's databases exactly. Run R16 built the ECO fr
 release 1.0's signed final layout, and every check passed on it, the corrected routed
 check and the frozen comparison with that layout included.
 
+Release 1.2 is commit ``078a321``, and it is signed off in the requirements' sense. In run
+R20, ``make -j4 signoff NUM_CORES=6`` from a clean checkout at ``aa30ce4`` with the locked
+limits beside it, ``signoff run --record`` gave SIGNOFF PASS for all five configurations
+(``bsp_base``, ``bsp_final``, ``bsp_final_velocity``, ``bsp_base_spares`` and
+``bsp_final_velocity_spares``) with the lock check passing, every project script passed
+with its planted faults found, and make ended with status 0. The release commit adds only
+that run's record, and ``signoff run --release`` passed on all five configurations there.
+R20 rebuilt the layouts of release 1.1 byte for byte and the spare layouts of run R19 byte
+for byte, and its figures equal theirs.
+
 Views
 -----
 
@@ -104,7 +114,9 @@ You write the hand-off views of one revision with ``make REV=base views`` or
 ``REV_eco`` variant of the build) and written into ``build/base/views/`` or
 ``build/final/views/``. For release 1.1's final revision you write them with
 ``make REV=final ECO=velocity views`` from the ECO's layout (the variant
-``final_velocity_eco``) into ``build/final/velocity/views/``. The run takes about 4.5 minutes with at most four sessions at a
+``final_velocity_eco``) into ``build/final/velocity/views/``. For release 1.2 you add
+``SPARES=1`` to either command, which writes the views of the spare layout into a
+``spares`` folder beside (section Changes in release 1.2). The run takes about 4.5 minutes with at most four sessions at a
 time (262 s for the base and 259 s for the final revision on the R10 layouts, with
 no other run beside them).
 
@@ -139,8 +151,9 @@ no other run beside them).
      - one per mode, with port delays resolved on the routed layout
 
 The LEF and the three Liberty files of each revision are also kept in the repository
-under ``views/base/``, ``views/final/`` (release 1.0's final revision) and
-``views/final_velocity/`` (release 1.1's). Their first line names the command that
+under ``views/base/``, ``views/final/`` (release 1.0's final revision),
+``views/final_velocity/`` (release 1.1's), ``views/base_spares/`` and
+``views/final_velocity_spares/`` (release 1.2's). Their first line names the command that
 generated them. The files hold no date or path, so a rebuild from the same commit gives
 identical files, and the sign-off compares the kept copies with the rebuilt ones.
 

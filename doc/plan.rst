@@ -586,7 +586,9 @@ layers are made can be wired in metal alone. The ``spares`` stage adds them to t
 layout of the base (``base_eco``) and of the velocity ECO (``final_velocity_eco``) and
 writes the variants ``base_spares`` and ``final_velocity_spares``. No spare cell is in the
 synthesized netlist, and the planned size is not changed. The plan's figures are set in
-``flow/spare_plan.tcl``, which the stage and the routed check both read.
+``flow/spare_plan.tcl``, which the stage and the routed check both read. The spares ship
+in release 1.2 (commit ``078a321``, signed off in run R20), and the chip takes the views of
+these two layouts from ``views/base_spares/`` and ``views/final_velocity_spares/``.
 
 The spares stand in clusters. Each cluster holds 15 spare cells and 5 tie cells, 248.57
 um2 in all:
@@ -731,7 +733,8 @@ antenna ratio (2 nets in the base and 3 in the ECO, up to 410 against 200). The 
 therefore checks antennas after its route, gives each failing net a diode
 (``spares_antenna_N``) and routes again, up to three rounds. Fill is placed again last.
 
-In run R19, on the signed layouts of release 1.1, every standard cell lies within 135.8
+In run R19, on the signed layouts of release 1.1, and in the release run R20, which
+rebuilt the same layouts byte for byte, every standard cell lies within 135.8
 um (base) and 132.7 um (ECO) of the farthest gate or buffer of its nearest cluster. The
 spares take the routed utilization from 49.4% to 51.4% in the base and from 52.1% to
 54.2% in the ECO, below the ceiling of 56%. The 152 spare flops of each layout hang on 74

@@ -126,6 +126,34 @@ coverage equal R18's: 27 of 30 (base) and 29 of 30 (ECO) in the ``all`` draw, 18
 with one equivalent in the ``control`` draw, lines 99.86% and 99.87%. The survivors are
 those listed in :doc:`b1_bench_and_mutants`. ``drc`` ran the kit's 862 rules in each run.
 
+Release runs
+------------
+
+``runs/signoff.csv`` was unchanged by R20's ``--record``, so the release commit
+``078a321`` adds only the part of this record above and the rows of the run table. The
+clone was pulled to it, and ``signoff run signoff/CFG.toml -j 3 --release`` ran on the
+five configurations side by side from 01:38 to 02:06, on R20's build folder, with a CI
+run of the same commit beside them.
+
+.. code-block:: text
+
+   SIGNOFF PASS bsp_base: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS bsp_final: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS bsp_final_velocity: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS bsp_base_spares: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS bsp_final_velocity_spares: 32 passed; not applicable: levels, faults
+
+``lock`` and ``record`` (19 of 19 items, the figures equal R20's ``--record``) passed in
+each, ``frozen`` 7 of 7 for the ECO and 9 of 9 for each spare layout, ``goals`` 4, 8 and
+10 of their items, and ``drc`` 3 of 3 in each (1,321 to 1,433 s). The release runs' DRC
+notes say what they left out: ``the kit's extra rules were not run: this is a release of
+over 10,000 cells`` and ``density was not checked``. R20's ``make signoff`` runs ran the
+extra rules.
+
+Release 1.2 is therefore commit ``078a321``: the base revision and the final revision with
+the velocity ECO of release 1.1, each with its spare cells, with the views under
+``views/base_spares/`` and ``views/final_velocity_spares/``.
+
 Layout pictures
 ---------------
 

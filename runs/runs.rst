@@ -661,9 +661,9 @@ standard-cell area without fill.
      - 
      - :doc:`r19_spare_cells`
    * - R20
-     - aa30ce4
+     - aa30ce4 (release at 078a321)
      - base
-     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
      - +0.533
      - 0.00
      - +0.048
@@ -673,9 +673,9 @@ standard-cell area without fill.
      - 
      - :doc:`r20_release`
    * - R20
-     - aa30ce4
+     - aa30ce4 (release at 078a321)
      - final
-     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
      - +0.256
      - 0.00
      - +0.050
@@ -685,9 +685,9 @@ standard-cell area without fill.
      - 
      - :doc:`r20_release`
    * - R20
-     - aa30ce4
+     - aa30ce4 (release at 078a321)
      - final with the velocity ECO
-     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
      - +0.256
      - 0.00
      - +0.050
@@ -697,9 +697,9 @@ standard-cell area without fill.
      - 
      - :doc:`r20_release`
    * - R20
-     - aa30ce4
+     - aa30ce4 (release at 078a321)
      - base with spare cells
-     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
      - +0.504
      - 0.00
      - +0.042
@@ -709,9 +709,9 @@ standard-cell area without fill.
      - 
      - :doc:`r20_release`
    * - R20
-     - aa30ce4
+     - aa30ce4 (release at 078a321)
      - final with the velocity ECO and spare cells
-     - release 1.2: clean make -j4 signoff with the lock beside it, every check: SIGNOFF PASS
+     - release 1.2: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
      - +0.249
      - 0.00
      - +0.043

@@ -10,55 +10,55 @@ SG13G2 at 115 MHz with 15 SRAMs, built by OpenROAD-flow-scripts and the project'
 hooks. Two revisions come from one tree: `base`, and `final`, which adds up/down-chirp
 pairing (define `BSP_FINAL`) in the same outline and pin placement.
 
-![Routed base revision](runs/img/base_route.png)
+![Routed base revision with spare cells](runs/img/base_spares_route.png)
 
-The routed base revision (run R15 in `runs/`): working banks (WB), record buffer (REC),
-phasor (PH), correction (CORR) and twiddle (TW) SRAMs in four rows around two streets,
-the northeast keep-out for the chip's fuse bank, and the standard cells coloured by unit.
+The routed base revision with its spare cells (runs R19 and R20 in `runs/`): working
+banks (WB), record buffer (REC), phasor (PH), correction (CORR) and twiddle (TW) SRAMs in
+four rows around two streets, the northeast keep-out for the chip's fuse bank, the
+standard cells coloured by unit, and each spare cluster as a black square.
 
 ## Status
 
-Release 1.1 is commit `0e9e8ec`, and it is signed off in the requirements' sense. Run R18
-(runs/r18_release.rst), one `make signoff` of a clean checkout, gave SIGNOFF PASS for
-the base, the final revision and the velocity ECO, and every project script passed.
-Release 1.2, which adds spare cells to both shipped layouts, is not released yet. Its
-spare stage, sign-off configurations and checks pass on release 1.1's layouts (run R19,
-runs/r19_spare_cells.rst), and the release waits on one `make signoff` of a clean
-checkout with the locked files beside it.
+Release 1.2 is commit `078a321`, and it is signed off in the requirements' sense. Run R20
+(runs/r20_release.rst), one `make signoff` of a clean checkout with the locked limits
+beside it, gave SIGNOFF PASS for all five configurations, every project script passed,
+and `signoff run --release` then passed on each. The chip takes the spare layouts of the
+base and of the final revision with the velocity ECO, from `views/base_spares/` and
+`views/final_velocity_spares/`.
 
 ## Targets and results
 
-Release 1.1 ships the base revision and the final revision with the velocity ECO, and
-the chip takes their views from `views/base/` and `views/final_velocity/`. The outline
-is a 2,346.24 x 1,455.30 um core in a 2,366.40 x 1,479.24 um die (`CORE_HEIGHT` 1460 in
-`flow/config.mk`), frozen at RTL freeze.
+Release 1.2 ships the base revision and the final revision with the velocity ECO, each
+with 152 clusters of spare cells for later fixes in metal (specification, section Spare
+cells). The outline is a 2,346.24 x 1,455.30 um core in a 2,366.40 x 1,479.24 um die
+(`CORE_HEIGHT` 1460 in `flow/config.mk`), frozen at RTL freeze.
 
-The figures come from run R18 at `a5e4cce` (`make signoff`, its `signoff run --record`
+The figures come from run R20 at `aa30ce4` (`make signoff`, its `signoff run --record`
 and its project checks) unless another run is named, and sign-off figures are the
-`signoff` command's. They equal those of runs R15 and R16, whose layouts R18 rebuilt
-byte for byte.
+`signoff` command's. R20 rebuilt the spare layouts of run R19 byte for byte, so they
+equal R19's. The same figures for release 1.1, without spares, are compared in
+runs/r19_spare_cells.rst.
 
-| target (specification) | base | final with the velocity ECO | run |
+| target (specification) | base with spares | final with the velocity ECO and spares | run |
 |---|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.533 ns, met at every corner | +0.256 ns, met | R18 |
-| hold 50 ps | +0.048 ns at the fast corner, met | +0.050 ns, met | R18 |
-| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.023 ns (slow) and +0.050 ns (fast) after clk at the crossing registers | +0.005 and +0.052 ns | R18, `make clock-report` |
-| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains | same | R18 |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | R18 |
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.504 ns, met at every corner | +0.249 ns, met | R20 |
+| hold 50 ps | +0.042 ns at the fast corner, met | +0.043 ns, met | R20 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.027 ns (slow) and +0.054 ns (fast) after clk at the crossing registers | +0.000 and +0.051 ns | R20, `make clock-report` |
+| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains, and the spare flops are in none | same | R20 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | R20 |
 | record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | bench |
 | latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | bench |
-| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins; frozen check passes | R18 |
-| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 49.4% in R18 | 52.1%, under the 56% ceiling | R5, R18, `make check-routed` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R18 |
-| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | R18 |
-| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | R18 |
-| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan | 59,996 placed cells (59,940 in 1.0) | R9, R18 |
-| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | the 10 bench runs pass on the patched RTL (with the `velocity` case) and gate simulation on the ECO's netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R18 |
-| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | eight chains, chain 6 one flop shorter; both simulations pass | R18 |
+| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins; the frozen check passes | R20 |
+| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 51.4% with spares (49.4% without) | 54.2% with spares (52.1% without), under the 56% ceiling | R5, R20, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R20 |
+| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | R20 |
+| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | R20 |
+| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan. 60,273 placed cells with the 3,040 spare and tie cells | 63,039 placed cells with the spares | R9, R20 |
+| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the spare layout's netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | the 10 bench runs pass on the patched RTL (with the `velocity` case) and gate simulation on the netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R20 |
+| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | eight chains, chain 6 one flop shorter; both simulations pass | R20 |
 
-Release 1.0 and why it was not signed off are described in the integration notes
-(section Release history), and the velocity ECO against release 1.0's final revision in
-runs/r16_velocity_eco.rst.
+The integration notes give what release 1.2 changes for the chip (section Changes in
+release 1.2) and the history of releases 1.0 and 1.1 (section Release history).
 
 ## What stays open
 
@@ -91,16 +91,15 @@ run.
 - The sign-off's DRC does not check metal density or the inside of the kit's SRAMs (black
   boxes), as it notes.
 - The release runs left out the kit's extra DRC rules, which the `make signoff` runs ran.
-- Release 1.2's `make signoff` of a clean checkout and its `--release` runs have not been
-  run. Run R19 built the spare layouts from release 1.1's signed layouts in a working
-  build, not from a clean checkout.
 - The spare stage's router also moved about 1,100 neighbouring nets in each layout (1,913
-  and 1,947 nets rerouted in all, run R19), and five of them needed an antenna diode.
+  and 1,947 nets rerouted in all, runs R19 and R20), and five of them needed an antenna
+  diode.
 - The spare flops are clocked, so power rises by about 0.9 mW rather than by their
   leakage alone. Their clock stubs reach up to 273 um (base) and 415 um (ECO), and 77 and
   96 of the 152 hang on gated leaves (specification, section Spare cells).
 - 8 of the base's and 53 of the ECO's register inputs in the peak unit have less slack than
-  a fix at the spare clusters' reach needs (run R19, `make spare-budget`).
+  a fix at the spare clusters' reach needs (run R19, `make spare-budget`, on the layouts
+  that R20 rebuilt byte for byte).
 - `flow/spares.tcl` repeats the route-and-count step of `flow/eco_patch.tcl`, and
   `flow/spare_plan.tcl` repeats the clock walk of `flow/queries.tcl`, because the flow
   scripts of release 1.1 stay as they are.
@@ -141,8 +140,8 @@ eco-source` makes it), and `--only lock,design` on the two spare configurations,
 design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
-failing on a planted bad floorplan. A whole CI run took 1,019 s on this machine at
-`6669673`, alone on it.
+failing on a planted bad floorplan. A whole CI run took 1,993 s on this machine at
+`078a321`, beside the five release runs of R20 (1,019 s at `6669673`, alone on it).
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 
@@ -190,11 +189,11 @@ runs the project's own checks (routed check with its planted outline change, and
 spare layouts its planted spare faults, clock report, scan shift and four-state with their
 planted faults, views and views-bad) and `signoff run --record` on each of the five
 configurations. Once a layout is built, every check runs even when one before it fails,
-and the target then fails. Run it as `make -j5 signoff NUM_CORES=6` to build the two
+and the target then fails. Run it as `make -j4 signoff NUM_CORES=6` to build the two
 revisions side by side and the ECO and the spare stages beside the other checks. At most
-two sign-off runs go at a time. In run R18, with nothing else on the machine, the three
-configurations of release 1.1 took 3 hours 10 minutes. The run records give the time of
-each stage.
+two sign-off runs go at a time. In run R20, on 15 cores with nothing else on the machine,
+the five configurations of release 1.2 took 3 hours 39 minutes (the three of release 1.1 took 3
+hours 10 minutes in run R18). The run records give the time of each stage.
 
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF

@@ -115,8 +115,9 @@ You write the hand-off views of one revision with ``make REV=base views`` or
 ``build/final/views/``. For release 1.1's final revision you write them with
 ``make REV=final ECO=velocity views`` from the ECO's layout (the variant
 ``final_velocity_eco``) into ``build/final/velocity/views/``. For release 1.2 you add
-``SPARES=1`` to either command, which writes the views of the spare layout into a
-``spares`` folder beside (section Changes in release 1.2). The run takes about 4.5 minutes with at most four sessions at a
+``SPARES=1`` to the base's or the ECO's command, which writes the views of the spare
+layout into ``build/base/spares/views/`` or ``build/final/velocity/spares/views/``
+(section Changes in release 1.2). The run takes about 4.5 minutes with at most four sessions at a
 time (262 s for the base and 259 s for the final revision on the R10 layouts, with
 no other run beside them).
 

@@ -140,8 +140,8 @@ eco-source` makes it), and `--only lock,design` on the two spare configurations,
 design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
-failing on a planted bad floorplan. A whole CI run took 1,993 s on this machine at
-`078a321`, beside the five release runs of R20 (1,019 s at `6669673`, alone on it).
+failing on a planted bad floorplan. A whole CI run took 979 s on this machine at
+`f94fb65`, alone on it (1,993 s at `078a321`, beside the five release runs of R20).
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 

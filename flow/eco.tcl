@@ -442,15 +442,8 @@ proc drc_nets {report} {
 
 # Route, then route again every signal net that the router left in a violation, up to twice.
 # In run R8 the route left a rerouted scan net shorted to the Metal5 straps.
-proc route_once {report} {
-  file delete $report
-  detailed_route -output_drc $report -verbose 1
-  if {![file exists $report]} {
-    error "ECO: the detailed router wrote no $report"
-  }
-}
-proc route_clean {report} {
-  route_once $report
+proc route_with_retries {report} {
+  route_violations $report ECO
   for {set attempt 1} {1} {incr attempt} {
     lassign [drc_nets $report] count nets
     if {$count == 0} {
@@ -467,17 +460,17 @@ proc route_clean {report} {
     global_route -start_incremental
     remove_wires [dict values $nets]
     global_route -end_incremental
-    route_once $report
+    route_violations $report ECO
   }
 }
 # Skip the route when the round changed nothing
 set drc_report $::env(ECO_REPORTS)/${step}_drc.rpt
 if {[dict size $touched] > 0} {
-  route_clean $drc_report
+  route_with_retries $drc_report
 
   # Repair antennas on the new wires
   if {[repair_antennas]} {
-    route_clean $drc_report
+    route_with_retries $drc_report
   }
 }
 
@@ -574,7 +567,7 @@ if {[dict size $failures] > 0} {
     $inst setDoNotTouch 1
     puts "ECO:   [$inst getName] at [$inst getLocation] [$inst getOrient]"
   }
-  route_clean $drc_report
+  route_with_retries $drc_report
 }
 set failures [antenna_failures $antenna_report]
 if {[dict size $failures] > 0} {

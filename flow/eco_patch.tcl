@@ -281,24 +281,7 @@ foreach net [dict values $touched] {
 puts "ECO patch: [dict size $touched] nets to route"
 global_route -end_incremental
 
-set drc_report $::env(REPORTS_DIR)/6_1_eco_patch_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-if {![file exists $drc_report]} {
-  error "ECO patch: the detailed router wrote no $drc_report"
-}
-set violations 0
-set stream [open $drc_report]
-while {[gets $stream line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $stream
-if {$violations > 0} {
-  error "ECO patch: $violations routing violations in $drc_report"
-}
-puts "ECO patch: detailed route clean"
+route_clean $::env(REPORTS_DIR)/6_1_eco_patch_drc.rpt "ECO patch"
 
 # Fill the rows again and write the database that the final report reads
 filler_placement $::env(FILL_CELLS)

@@ -8,21 +8,11 @@ set core [$block getCoreArea]
 source $::env(PROJECT_FLOW)/queries.tcl
 set macros [find_srams $block]
 
-# Read the pin order
-set order [open $::env(PIN_ORDER)]
+# Place the ports of each pin order line along its span
 set placed [dict create]
-set line_number 0
-while {[gets $order line] >= 0} {
-  incr line_number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
+foreach line [read_pin_order $::env(PIN_ORDER)] {
   set ports [lassign $line edge first last]
   set vertical [expr {$edge in {west east}}]
-  if {$edge ni {west east south north}} {
-    error "Pins: line $line_number names no edge: $edge"
-  }
 
   set names [expand_ports $ports]
   lassign [pin_span $block $macros $edge $first $last] low high
@@ -37,7 +27,7 @@ while {[gets $order line] >= 0} {
   set index 0
   foreach name $names {
     if {[$block findBTerm $name] eq "NULL"} {
-      error "Pins: line $line_number names no port $name"
+      error "Pins: the $edge edge from $first to $last names no port $name"
     }
     if {[dict exists $placed $name]} {
       error "Pins: $name is listed twice"
@@ -64,7 +54,6 @@ while {[gets $order line] >= 0} {
   puts [format "Pins: %3d on the %-5s edge from %8.2f to %8.2f um, %.2f um apart" [llength $names] $edge \
     [expr {$low / double($micron)}] [expr {$high / double($micron)}] [expr {$pitch / double($micron)}]]
 }
-close $order
 
 # Check that every port has a place
 foreach term [$block getBTerms] {

@@ -1,4 +1,4 @@
-# Design queries shared by the flow hooks and the checks
+# Procs shared by the flow hooks and the checks
 
 # Find each SRAM by its wrapper's instance path
 proc find_srams {block} {
@@ -35,12 +35,20 @@ proc pin_span {block macros edge first last} {
 # Read the pin order as a list of edge, first object, last object and ports
 proc read_pin_order {path} {
   set entries {}
+  set number 0
   set order [open $path]
   while {[gets $order line] >= 0} {
+    incr number
     set line [string trim $line]
-    if {$line ne "" && [string index $line 0] ne "#"} {
-      lappend entries $line
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
     }
+    set edge [lindex $line 0]
+    if {$edge ni {west east south north}} {
+      close $order
+      error "Pin order: line $number of $path names no edge: $edge"
+    }
+    lappend entries $line
   }
   close $order
   return $entries
@@ -77,20 +85,24 @@ proc is_buffer {inst} {
   regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
 
-# Follow a clock pin back through gates and buffers to its clock port
-proc clock_port_of {iterm} {
-  set net [$iterm getNet]
+# Follow a clock net back through gates and buffers to its clock port, as {port gate}, where gate
+# names the clock gate nearest the net, if any. The port is empty where none is found.
+proc clock_source {net} {
+  set gate ""
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [list [$bterm getName] $gate]
       }
     }
     set output [net_driver $net]
     if {$output eq ""} {
-      return ""
+      break
     }
     set driver [$output getInst]
+    if {$gate eq "" && [string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
+    }
     set next "NULL"
     foreach input [$driver getITerms] {
       if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
@@ -99,7 +111,12 @@ proc clock_port_of {iterm} {
     }
     set net $next
   }
-  return ""
+  return [list "" $gate]
+}
+
+# Name the clock port behind a clock pin, or "" where there is none
+proc clock_port_of {iterm} {
+  lindex [clock_source [$iterm getNet]] 0
 }
 
 # Clock pins of the edge-triggered registers on one clock, SRAMs included
@@ -195,4 +212,72 @@ proc read_corner_spef {spef prefix} {
     close $stream
     read_spef -corner $corner $scaled
   }
+}
+
+# Print one result of a check, and count it when it fails
+proc report {ok item message} {
+  if {$ok} {
+    puts "check: $item: $message"
+  } else {
+    puts "FAIL: $item: $message"
+    incr ::failures
+  }
+}
+
+# Corners of a box, given as a list {x0 y0 x1 y1} or as a database box or rectangle
+proc box_corners {box} {
+  if {[llength $box] == 4} {
+    return $box
+  }
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Tell whether two boxes share area (boxes that only touch do not)
+proc overlaps {a b} {
+  lassign [box_corners $a] ax0 ay0 ax1 ay1
+  lassign [box_corners $b] bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
+}
+
+# Run a script on each shape of a routed wire, with the shape in the named variable
+proc foreach_wire_shape {wire name script} {
+  upvar 1 $name shape
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      uplevel 1 $script
+    }
+  }
+}
+
+# Route in detail and count the violations in the router's report. Messages begin with the
+# caller's prefix, and a missing report is an error.
+proc route_violations {drc_report prefix} {
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report]} {
+    error "$prefix: the detailed router wrote no $drc_report"
+  }
+  set violations 0
+  set stream [open $drc_report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $stream
+  return $violations
+}
+
+# Route in detail and stop with an error on any violation
+proc route_clean {drc_report prefix} {
+  set violations [route_violations $drc_report $prefix]
+  if {$violations > 0} {
+    error "$prefix: $violations routing violations in $drc_report"
+  }
+  puts "$prefix: detailed route clean"
 }

@@ -95,32 +95,57 @@ proc port_registers {block} {
   return $registers
 }
 
-# Name the clock port of a clock net and whether a clock gate stands between them
-proc clock_leaf_kind {net} {
-  set gated 0
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [expr {$gated ? "[$bterm getName] gated" : [$bterm getName]}]
-      }
+# Leaf nets of the clock trees that may take a spare flop: driven by a clock buffer, with only scan
+# flops as loads, none of them a port register, and fewer than the fanout limit. Each is given by
+# name as {net x y room kind}, with the mean place of its sinks and the sinks it has room for.
+proc spare_leaves {block port_flops} {
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
     set driver [net_driver $net]
-    if {$driver eq ""} {
-      return "none"
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      continue
     }
-    set inst [$driver getInst]
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-      set gated 1
-    }
-    set next "NULL"
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-        set next [$input getNet]
+    set sinks 0
+    set xs 0
+    set ys 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
       }
+      if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || [dict exists $port_flops [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr sinks
+      incr xs $sink_x
+      incr ys $sink_y
     }
-    set net $next
+    if {$leaf && $sinks > 0 && $sinks < $::spare_tie_fanout} {
+      set kind [clock_leaf_kind $net]
+      if {![dict exists $::spare_leaf_penalty $kind]} {
+        continue
+      }
+      dict set leaves [$net getName] [list $net [expr {$xs / $sinks}] [expr {$ys / $sinks}] [expr {$::spare_tie_fanout - $sinks}] $kind]
+    }
   }
-  return "none"
+  return $leaves
+}
+
+# Name the clock port of a clock net and whether a clock gate stands between them
+proc clock_leaf_kind {net} {
+  lassign [clock_source $net] port gate
+  if {$port eq ""} {
+    return "none"
+  }
+  if {$gate ne ""} {
+    return "$port gated"
+  }
+  return $port
 }
 
 # Inputs of one cluster's spares held low and high, each with the tie cells that hold them, as
@@ -170,12 +195,6 @@ proc spare_keepouts {block} {
   return $areas
 }
 
-proc spare_overlaps {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
-}
-
 # One cluster for each cell of the grid that holds standard-cell area: at the cell's centre, or
 # where that is blocked, at the nearest place in the grid cell whose window lies in the core clear
 # of every keep-out area. The result is a list of {name x y window} in database units.
@@ -215,7 +234,7 @@ proc spare_grid {block} {
         }
         set clear 1
         foreach area $keepouts {
-          if {[spare_overlaps $window $area]} {
+          if {[overlaps $window $area]} {
             set clear 0
             break
           }

@@ -48,7 +48,7 @@ proc free_spans {window} {
       lassign $fill x0 x1
       set clear 1
       foreach area $::keepouts {
-        if {[spare_overlaps [list $x0 $y $x1 [expr {$y + $::row_height}]] $area]} {
+        if {[overlaps [list $x0 $y $x1 [expr {$y + $::row_height}]] $area]} {
           set clear 0
           break
         }
@@ -147,40 +147,7 @@ proc place_cluster {name x y window masters} {
 # alone, since those branches are balanced apart, and so is one that clocks a port register. In
 # run R19 six spare flops on the far leaf of the smp_down register made it 127 ps later.
 set port_flops [port_registers $block]
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set sinks 0
-  set xs 0
-  set ys 0
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} {
-      continue
-    }
-    if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || [dict exists $port_flops [[$iterm getInst] getName]]} {
-      set leaf 0
-      break
-    }
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr sinks
-    incr xs $sink_x
-    incr ys $sink_y
-  }
-  if {$leaf && $sinks > 0 && $sinks < $::spare_tie_fanout} {
-    set kind [clock_leaf_kind $net]
-    if {![dict exists $::spare_leaf_penalty $kind]} {
-      continue
-    }
-    dict set leaves [$net getName] [list $net [expr {$xs / $sinks}] [expr {$ys / $sinks}] [expr {$::spare_tie_fanout - $sinks}] $kind]
-  }
-}
+set leaves [spare_leaves $block $port_flops]
 set kinds [dict create]
 dict for {name leaf} $leaves {
   dict incr kinds [lindex $leaf 4]
@@ -414,27 +381,8 @@ dict for {name net} $clock_nets {
 puts "Spares: [llength $new_nets] tie nets and [dict size $clock_nets] clock leaf nets to route"
 global_route -end_incremental
 
-proc route_clean {} {
-  set drc_report $::env(REPORTS_DIR)/6_1_spares_drc.rpt
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
-  if {![file exists $drc_report]} {
-    error "Spares: the detailed router wrote no $drc_report"
-  }
-  set violations 0
-  set stream [open $drc_report]
-  while {[gets $stream line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $stream
-  if {$violations > 0} {
-    error "Spares: $violations routing violations in $drc_report"
-  }
-  puts "Spares: detailed route clean"
-}
-route_clean
+set drc_report $::env(REPORTS_DIR)/6_1_spares_drc.rpt
+route_clean $drc_report Spares
 
 # Give a diode to each net that the router moved into an antenna violation. In run R19 two
 # neighbouring nets of the base and three of the final failed (ratios up to 410 against 200). The
@@ -457,7 +405,7 @@ while {[check_antennas]} {
   if {$diodes == 0} {
     error "Spares: repair_antennas added no diode for the nets that break an antenna rule"
   }
-  route_clean
+  route_clean $drc_report Spares
 }
 set diodes 0
 foreach inst [$block getInsts] {

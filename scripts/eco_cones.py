@@ -347,6 +347,28 @@ def simulate(module, functions):
     return module.post_order(list(module.driver), value, evaluate)
 
 
+# Sort the inputs of registers that both netlists have: one of equal structure is unchanged, one
+# whose simulated values differ is changed, and z3 decides the rest, which are returned apart
+def sort_register_inputs(old, new, registers, shapes, values, cell_types, where):
+    old_shape, new_shape = shapes
+    old_value, new_value = values
+    differing = []
+    undecided = []
+    for cell in registers:
+        kind, pins = new.cells[cell]
+        old_kind, old_pins = old.cells[cell]
+        if kind != old_kind or set(pins) != set(old_pins):
+            fail(f"{where}register {cell} is a {kind} now and was a {old_kind}")
+        for pin in new.inputs_of(cell, cell_types):
+            if new_shape[pins[pin]] == old_shape[old_pins[pin]]:
+                continue
+            if new_value[pins[pin]] != old_value[old_pins[pin]]:
+                differing.append((cell, pin))
+            else:
+                undecided.append((cell, pin))
+    return differing, undecided
+
+
 def load_netlist(path):
     with open(path) as stream:
         design = json.load(stream)
@@ -428,22 +450,8 @@ def main():
         new_registers = {cell for cell in new.cells if new.is_register(cell)}
         if new_registers - old_registers:
             fail(f"{name}: registers new to the change: {sorted(new_registers - old_registers)}")
-        # A register input of equal structure is unchanged, one whose simulated values differ is
-        # changed, and z3 decides the rest
-        differing = []
-        undecided = []
-        for cell in sorted(new_registers):
-            kind, pins = new.cells[cell]
-            old_kind, old_pins = old.cells[cell]
-            if kind != old_kind or set(pins) != set(old_pins):
-                fail(f"{name}: register {cell} is a {kind} now and was a {old_kind}")
-            for pin in new.inputs_of(cell, cell_types):
-                if new_shape[pins[pin]] == old_shape[old_pins[pin]]:
-                    continue
-                if new_value[pins[pin]] != old_value[old_pins[pin]]:
-                    differing.append((cell, pin))
-                else:
-                    undecided.append((cell, pin))
+        differing, undecided = sort_register_inputs(old, new, sorted(new_registers), (old_shape, new_shape),
+                                                    (old_value, new_value), cell_types, f"{name}: ")
         outputs_changed = []
         for port, entry in new_modules[name]["ports"].items():
             if entry["direction"] == "input":

@@ -3,24 +3,10 @@
 source [file join [file dirname [file normalize [info script]]] .. flow queries.tcl]
 
 set failures 0
-proc report {ok item message} {
-  if {$ok} {
-    puts "check: lef: $item: $message"
-  } else {
-    puts "FAIL: lef: $item: $message"
-    incr ::failures
-  }
-}
 
 proc box_text {box} {
   lassign $box layer x0 y0 x1 y1
   format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x0 / $::micron}] [expr {$y0 / $::micron}] [expr {$x1 / $::micron}] [expr {$y1 / $::micron}]
-}
-
-proc overlaps {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
 }
 
 # Read the layout, then the abstract as a library cell beside it
@@ -33,15 +19,15 @@ set width [$die dx]
 set height [$die dy]
 puts "check: lef: reading $::env(LEF)"
 if {[catch {read_lef -library $::env(LEF)} message]} {
-  report 0 read "the abstract does not read: $message"
+  report 0 "lef: read" "the abstract does not read: $message"
   exit 1
 }
 set master [[ord::get_db] findMaster [$block getName]]
 if {$master eq "NULL"} {
-  report 0 read "the abstract has no macro [$block getName]"
+  report 0 "lef: read" "the abstract has no macro [$block getName]"
   exit 1
 }
-report [expr {[$master getWidth] == $width && [$master getHeight] == $height}] size \
+report [expr {[$master getWidth] == $width && [$master getHeight] == $height}] "lef: size" \
   "[expr {[$master getWidth] / $micron}] x [expr {[$master getHeight] / $micron}] um against the layout's [expr {$width / $micron}] x [expr {$height / $micron}] um"
 
 # Gather the pin shapes of the abstract and of the layout, relative to the die's corner
@@ -90,7 +76,7 @@ dict for {name entry} $abstract {
     lappend wrong "$name is not a port of the layout"
   }
 }
-report [expr {[llength $wrong] == 0}] layout "[dict size $abstract] pins against [dict size $layout] ports of the layout,\
+report [expr {[llength $wrong] == 0}] "lef: layout" "[dict size $abstract] pins against [dict size $layout] ports of the layout,\
   [llength $wrong] differ[expr {[llength $wrong] ? ": [join [lrange $wrong 0 4] {; }]" : ""}]"
 
 # Find the keep-out of the specification, a fifth of the width by a quarter of the height
@@ -136,7 +122,7 @@ foreach line [read_pin_order $::env(PIN_ORDER)] {
       set previous $position
     }
   }
-  report [expr {[llength $astray] == 0}] order "$count pins on the $edge edge between $first and $last,\
+  report [expr {[llength $astray] == 0}] "lef: order" "$count pins on the $edge edge between $first and $last,\
     [llength $astray] astray[expr {[llength $astray] ? ": [join [lrange $astray 0 4] {; }]" : ""}]"
 }
 
@@ -161,7 +147,7 @@ dict for {name entry} $abstract {
   }
 }
 set supplies [lmap {name entry} $abstract {expr {[lindex $entry 1] in {POWER GROUND} ? "$name [llength [lindex $entry 2]]" : [continue]}}]
-report [expr {[llength $wrong] == 0 && [llength $supplies] == 2}] layers "supply pins and straps: [join $supplies {, }],\
+report [expr {[llength $wrong] == 0 && [llength $supplies] == 2}] "lef: layers" "supply pins and straps: [join $supplies {, }],\
   [llength $wrong] pins on a wrong layer or unlisted[expr {[llength $wrong] ? ": [join [lrange $wrong 0 4] {; }]" : ""}]"
 
 # Check the obstructions: every layer up to TopMetal1 covered outside the keep-out, nothing in it or above
@@ -186,9 +172,9 @@ dict for {name entry} $abstract {
 set free [expr {double($width) * $height - ([lindex $keepout 2] - [lindex $keepout 0]) * double([lindex $keepout 3] - [lindex $keepout 1])}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   set covered [expr {[dict exists $area $layer] ? [dict get $area $layer] / $free : 0.0}]
-  report [expr {$covered >= 0.85}] obstruction [format "%s, obstructions and pins cover %.1f%% of the outline outside the keep-out, at least 85%%" $layer [expr {100 * $covered}]]
+  report [expr {$covered >= 0.85}] "lef: obstruction" [format "%s, obstructions and pins cover %.1f%% of the outline outside the keep-out, at least 85%%" $layer [expr {100 * $covered}]]
 }
-report [expr {[llength $inside] == 0}] keep-out "[llength $inside] obstructions in the keep-out or above TopMetal1\
+report [expr {[llength $inside] == 0}] "lef: keep-out" "[llength $inside] obstructions in the keep-out or above TopMetal1\
   [lrange $inside 0 2]"
 
 if {$failures} {

@@ -420,3 +420,96 @@ where the register holds its value through a multiplexer. A reset value changed 
 inverters at ``D`` and ``Q`` leaves the chain carrying the inverted value, so test patterns
 are generated again, and the fix's equivalence proof compares a register that holds the
 inverse of its RTL value.
+
+EMPTY interrupt review
+----------------------
+
+The interface and specification text of the EMPTY interrupt and the new ID values
+(interface specification, sections Registers, Requests that meet and Resets; this
+specification, sections AXI and register file, Spare cells and EMPTY interrupt) was
+reviewed once by one reader who had only the requirements and those sections. The reader
+worked cases through the text by hand: an empty list's event at the edge of an
+IRQ_STATUS read and of a clear, each reset alone with an empty list in flight, the first
+access after each reset, software that reads an old ID, the clock leaf of a spare flop
+for the new bits, and the event's source. Cases E1, E2, E5 and E10 showed no fault: a
+read or a clear one edge before, at or after the set edge has one sound outcome, the
+first access after either reset behaves as usual, and the register behind
+``pk_data[42]`` still holds the taken list's flag at the set edge, also for a list right
+after another. The text was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - E3
+     - A core reset with an empty list whose word is taken at ``t + 1``. EMPTY, LIST and
+       RECORDS are set at ``t + 2`` and cleared at ``t + 3``, and with IRQ_ENABLE bit 2
+       set ``irq`` can be high for one ``aclk`` cycle, which the text did not give.
+     - low
+     - The core reset's ``irq`` row says that ``irq`` follows the bits until ``t + 3``,
+       so one short pulse can come.
+     - bench run ``empty_irq``, core reset with an empty list in flight
+   * - E4
+     - With an AXI reset alone, the text did not say whether ``irq`` is among the AXI
+       outputs held low during the reset.
+     - low
+     - The row says ``irq`` is low from the first ``aclk`` edge after ``t`` and follows
+       the bits again after ``v``.
+     - bench run ``empty_irq``, AXI reset with an empty list in flight
+   * - E6
+     - The text said that software for an earlier release never sees EMPTY, but the bit
+       is set whatever IRQ_ENABLE holds, as LIST and DROP are. A handler that waits for
+       IRQ_STATUS to read 0 and clears only bits 1:0 loops without end after an empty
+       list.
+     - high
+     - The bit keeps the rule of LIST, as the change asks. The claim is removed, and the
+       Registers section tells such software to mask unknown bits or to write back the
+       value it read. The integration notes repeat it.
+     - bench run ``empty_irq``, an empty record with IRQ_ENABLE bit 2 clear
+   * - E7
+     - Software for an earlier release that writes 0xFFFFFFFF to IRQ_ENABLE enables
+       EMPTY and reads 0x7 back.
+     - medium
+     - Stated in the Registers section.
+     - bench run ``empty_irq``, IRQ_ENABLE read-back
+   * - E8
+     - The text said that the ID tells every release apart, while releases 1.1 and 1.2
+       share their values.
+     - low
+     - The text says which releases share a value.
+     - none needed
+   * - E9
+     - A spare flop's clock pin was to move to "the nearest leaf with fewer than 8
+       sinks", which could be an SRAM's own clock net, about 0.8 ns early. The Spare
+       cells section also sent a sticky bit to an ungated leaf only.
+     - medium
+     - The new leaf follows the Spare cells rules for a spare flop's leaf, and a leaf of
+       a gate that is open at every edge at which the bit changes is allowed. The stage
+       proves that property for each added register before it accepts the leaf.
+     - the ``metal-eco`` stage's leaf report and the clock report on both layouts
+   * - E11
+     - The Spare cells section rewired ``RESET_B`` to the unit's reset, while the
+       design's resets are synchronous and enter through ``D``.
+     - low
+     - ``RESET_B`` stays tied high and the reset goes into ``D``. The sticky-bit example
+       gains the reset gate.
+     - bench run ``empty_irq``, core reset; gate simulation of the fixed layouts
+   * - E12
+     - The events table had two rows that both match an empty list's word and both name
+       RECORDS, so a reader could count it twice.
+     - low
+     - One row, with EMPTY set as well when the word has ``EMPTY`` set.
+     - bench run ``empty_irq``, RECORDS after empty lists
+   * - E13
+     - No section gives the edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` rises
+       after the commit edge, while the ``irq`` row and the core reset's response row
+       depend on it.
+     - low
+     - Not changed in release 1.3, because it concerns every register and not the
+       EMPTY bit. It stays open.
+     - none

@@ -147,7 +147,8 @@ Peak stream
 Each accepted record gives one list, which is its surviving peaks strongest first (at
 most eight words) or one word with ``EMPTY`` set. Lists leave in the order of the
 records' starts. ``pk_last`` is high on the list's last word. ``pk_valid``, once high,
-stays high with ``pk_data`` and ``pk_last`` unchanged until the word is taken.
+stays high with ``pk_data`` and ``pk_last`` unchanged until the word is taken, or until a
+core reset drops it (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +333,8 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x4B420001 (base), 0x4B420003 (final)
-     - revision identifier; the final revision of release 1.0 read 0x4B420002
+     - see below
+     - revision identifier
    * - 0x04
      - CTRL
      - RW
@@ -423,15 +424,54 @@ Registers
      - 1
      - DROP
      - a record start was dropped, a record was abandoned or a stray sample came
+   * - IRQ_STATUS, IRQ_ENABLE
+     - 2
+     - EMPTY
+     - a list with ``EMPTY`` set was taken (from release 1.3)
    * - RECORDS, DROPPED, SHORT, STRAY
      - 15:0
      - COUNT
      - event count, wrapping at 16 bits
 
+The ID register tells apart the revisions and the releases that change what software
+sees. Releases 1.1 and 1.2 share their values, and so does the base of releases 1.0 to
+1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - base
+     - final
+   * - 1.0
+     - 0x4B420001
+     - 0x4B420002
+   * - 1.1 and 1.2
+     - 0x4B420001
+     - 0x4B420003
+   * - 1.3
+     - 0x4B420005
+     - 0x4B420007
+
+Release 1.3 sets ID bit 2 and changes no other ID bit. Bit 2 is set exactly where
+IRQ_STATUS and IRQ_ENABLE have the EMPTY bit. In an earlier release bit 2 of both
+registers reads as 0 and ignores writes, so software that reads ID bit 2 as 0 must find
+empty records by reading the lists.
+
+EMPTY is set whatever IRQ_ENABLE holds, as LIST and DROP are, so software written for an
+earlier release reads IRQ_STATUS bit 2 set after an empty list. Such software must mask
+the bits it does not know, or clear IRQ_STATUS by writing back the value it read. A
+handler that waits for IRQ_STATUS to read 0 and clears only bits 1:0 never ends once an
+empty list has come. Software that writes 1 to bits it does not know (IRQ_ENABLE =
+0xFFFFFFFF, say) enables EMPTY and reads IRQ_ENABLE back as 0x7. With IRQ_ENABLE bit 2
+at 0, EMPTY never raises ``irq``. Software written for an earlier release reads the new
+IDs as unknown values unless it masks ID bit 2.
+
 Bits not listed read as 0 and ignore writes. A field is written only where the strobe of
 its byte is set. Writing 1 to an IRQ_STATUS bit clears it, and writing 0 leaves it. The
 counters are not cleared by reading and ignore writes. ``irq`` follows
-``IRQ_STATUS & IRQ_ENABLE`` at the next ``aclk`` edge.
+``IRQ_STATUS & IRQ_ENABLE`` over bits 2:0 at the next ``aclk`` edge. All three bits
+reset to 0.
 
 The events are counted, and their IRQ_STATUS bit is set, at these edges:
 
@@ -460,7 +500,7 @@ The events are counted, and their IRQ_STATUS bit is set, at these edges:
      - ``e + 2``
    * - last word of a list taken at edge ``p``
      - RECORDS
-     - LIST
+     - LIST, and EMPTY as well when the word has ``EMPTY`` set
      - ``p + 1``
 
 Requests that meet
@@ -489,6 +529,8 @@ Requests that meet
      - The read returns the counts and bits held just before its commit edge. An event counted at the commit edge shows in the next read.
    * - an IRQ_STATUS bit set at the commit edge of a write that clears it
      - The bit stays set. A bit set before the commit edge is cleared.
+   * - an empty list's word taken at edge ``p`` and an IRQ_STATUS access
+     - EMPTY and LIST are set at ``p + 1``. A read committing at ``p + 1`` or earlier returns them as they were, and one committing at ``p + 2`` or later returns them set. A write of 1 to EMPTY committing at ``p + 1`` leaves it set, and one committing at ``p + 2`` or later clears it. A write of 0 leaves it.
    * - an IRQ_STATUS or IRQ_ENABLE write and ``irq``
      - ``irq`` takes the new level at the ``aclk`` edge at which the write's ``s_axi_bvalid`` rises, unless an event sets a bit again.
    * - a record start while a list waits for ``pk_ready``
@@ -518,8 +560,10 @@ edge ``u``.
      - Samples at edges ``t + 1`` to ``u + 2`` are ignored, and the records, lists and counts of earlier samples are cleared. The first sample seen is the one at edge ``u + 3``. Because ``CTRL.ENABLE`` is 0 after the reset, a start there is dropped and any other sample is stray.
    * - peak stream
      - A word can be taken up to edge ``t + 3``, and ``pk_valid`` is low from edge ``t + 3`` until the first list after the reset. The list being sent ends without ``pk_last``, and the lists of the other records in the block are lost.
+   * - IRQ_STATUS and IRQ_ENABLE
+     - All bits are 0 from edge ``t + 3``. A list whose last word is taken at edge ``t + 3`` or earlier sets no bit and no count that outlasts the reset, and this holds for an empty list as for any other. An empty list's word not taken by edge ``t + 3`` is lost with its event.
    * - ``irq``
-     - low from the first ``aclk`` edge after ``t + 3``
+     - low from the first ``aclk`` edge after ``t + 3``. Until then it follows ``IRQ_STATUS & IRQ_ENABLE`` as usual, so an event or a write before edge ``t + 3`` can give one short pulse.
    * - AXI readies
      - Driven low at the first ``aclk`` edge after ``t``, so a handshake can still complete at that edge. They are driven high again at the first ``aclk`` edge after ``u + 2``, and an access can be taken from the next ``aclk`` edge.
    * - access passed to the core at or before edge ``t``
@@ -541,7 +585,7 @@ high again at ``aclk`` edge ``v``. The master must hold ``s_axi_awvalid``,
    * - AXI registers
      - take their reset values at the ``aclk`` edges after ``t`` up to ``v``. The readies are low from edge ``t``, so no handshake completes at the next ``aclk`` edge, and the other AXI outputs are low from the first ``aclk`` edge after ``t``.
    * - core
-     - Processing continues, and registers, counters and tables are unchanged.
+     - Processing continues, and registers, counters and tables are unchanged. A list taken while ``aresetn`` is low sets LIST, and EMPTY if the list is empty, as usual.
    * - access passed to the core at or before edge ``t``
      - Carried out. Its response is lost unless its handshake completes by the first ``aclk`` edge after ``t``.
    * - access accepted but not passed to the core by edge ``t``
@@ -549,7 +593,7 @@ high again at ``aclk`` edge ``v``. The master must hold ``s_axi_awvalid``,
    * - AXI readies
      - Driven high again at the first ``aclk`` edge after ``v`` at which the core holds no access from before the reset. An access can be taken from the next ``aclk`` edge.
    * - ``irq``
-     - follows ``IRQ_STATUS & IRQ_ENABLE`` again from the first ``aclk`` edge after ``v``
+     - low from the first ``aclk`` edge after ``t``, as the other AXI outputs are, and follows ``IRQ_STATUS & IRQ_ENABLE`` again from the first ``aclk`` edge after ``v``
 
 An access presented in the first cycle in which the readies are high again, and a
 sample at edge ``u + 3``, are handled as usual. Because a table write answered SLVERR

@@ -311,7 +311,8 @@ AXI and register file
   and no other access is active, and a write goes first when both are waiting. The
   register file holds the registers, counters and interrupt status, and reaches the
   tables over an internal bus that answers within 8 cycles. Interrupts reach ``aclk`` as
-  a level.
+  a level. From release 1.3 the interrupt status has a third bit, EMPTY, set with LIST
+  when the taken list is empty (section EMPTY interrupt).
 
 Record time and latency
 -----------------------
@@ -667,12 +668,14 @@ each spare configuration keeps the clock tree and lists the spare cells (``spare
 its exception with this reason. The added sinks load their leaf nets, so their effect on
 the clock skew and on the fast corner's hold margin is measured in the run record.
 
-A metal-only fix takes a spare flop into use by rewiring ``D`` and ``RESET_B`` from the
-ties to the fix's logic and the unit's reset, and ``Q`` to the loads. The clock pin stays
-on its leaf if that leaf carries the clock that the fix needs. A flop on a gated leaf
-sees no edge while its unit's gate is closed, so a fix that must see an event at any
-time (a sticky status bit, say) moves the clock pin to an ungated core-clock leaf with
-room. A fix can also stitch the flop into its chain in metal. It breaks the link from
+A metal-only fix takes a spare flop into use by rewiring ``D`` from its tie to the fix's
+logic and ``Q`` to the loads. ``RESET_B`` stays on its tie-high cell, because the
+design's resets are synchronous and reach a register through its ``D`` logic. The clock
+pin stays on its leaf if that leaf carries the clock that the fix needs. A flop on a
+gated leaf sees no edge while its unit's gate is closed, so a fix that must see an event
+at any time (a sticky status bit, say) moves the clock pin to an ungated core-clock leaf,
+or to a leaf of a gate that is open at every edge at which the bit can change. The new
+leaf follows the rules above for a spare flop's leaf. A fix can also stitch the flop into its chain in metal. It breaks the link from
 one chain flop's ``Q`` to the next one's ``SCD`` on the same clock, routes the first
 ``Q`` to the spare's ``SCD`` and the spare's ``Q`` on to the second ``SCD``, and moves
 the spare's ``SCE`` from its tie to the scan enable. The chain then grows by one flop, and
@@ -683,8 +686,9 @@ exception if its clock pin moved.
 For example, a sticky status bit that an event of the core clock sets and that a write of
 one clears, with the event winning over a clear in the same cycle, takes one cluster's
 flop, ``sg13g2_nand2_1`` (``~(write & data)``), ``sg13g2_a21oi_1`` and ``sg13g2_inv_1``
-for the next state, and ``sg13g2_mux2_1`` for its read-back leg, with a buffer for the
-wire back to the read path.
+for the next state, ``sg13g2_nor2b_1`` to clear it while the unit's reset is high, and
+``sg13g2_mux2_1`` for its read-back leg, with a buffer for the wire back to the read
+path.
 
 The clusters stand on a regular grid over the core. The grid divides the core into
 equal cells no larger than the pitch, and each grid cell gets a cluster at its centre, or,
@@ -727,9 +731,15 @@ accepted, as every fix is at its sign-off. A fix that joins two units far apart 
 on its own, and the buffers of the clusters along its route can serve as repeaters.
 
 The stage routes the 760 tie nets and the leaf nets that took a spare flop incrementally
-and stops on any router violation. The detailed router also moves neighbouring nets to
+and stops on any router violation. The detailed router also moved neighbouring nets to
 make room, about 1,100 in each layout in run R19, and a few of those came out over the
-antenna ratio (2 nets in the base and 3 in the ECO, up to 410 against 200). The stage
+antenna ratio (2 nets in the base and 3 in the ECO, up to 410 against 200). The global
+route did not cause it: only the new nets and the leaves that took a flop got new guides.
+The spare cells stand in former fill sites, under the Metal2 of routed nets, so the first
+detailed-route iteration dropped the tie nets' vias onto pins under those wires (3,821
+violations in the base, 2,623 of them Metal2 shorts), and the repair iterations ripped up
+and rerouted every net in a violation. 90% of the base's nets with Metal2 or Via1 over a
+connected spare pin moved (901 of 1,006), and they make up 92% of the moved nets. The stage
 therefore checks antennas after its route, gives each failing net a diode
 (``spares_antenna_N``) and routes again, up to three rounds. Fill is placed again last.
 
@@ -743,6 +753,78 @@ and 79 leaf nets, none of which clocks one of the 133 and 149 port registers. In
 and their clock stubs reach up to 273 and 415 um. Because the spare flops are clocked,
 their clock pins and internal power add about 0.9 mW to each layout's 104 mW, while the
 leakage of all spares adds only 0.45 uW.
+
+EMPTY interrupt
+~~~~~~~~~~~~~~~
+
+Release 1.3 adds the EMPTY interrupt (IRQ_STATUS and IRQ_ENABLE bit 2, interface
+specification, section Registers) to both shipped layouts as the first fix made in metal
+alone. It is the ``empty_irq`` ECO. Its patch of the sources applies to the base RTL and
+to the final RTL after the velocity patch, so the two revisions get the same logic.
+
+The peak unit holds a list's EMPTY flag in the register behind ``pk_data[42]`` from
+before the list's first word until the next list is formed, and the next list is formed
+only after the last word is taken. The register file therefore sets EMPTY at the edge at
+which it sets LIST, from ``evt_list_done & pk_data[42]``, and no new register is needed
+in the peak unit. The change adds to the register file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - function
+   * - IRQ_STATUS bit 2
+     - a register, next state ``~rst & ((status & ~clear) | (evt_list_done & pk_data[42]))``, where ``clear`` is a committed write of IRQ_STATUS with byte strobe 0 and data bit 2 set
+   * - IRQ_ENABLE bit 2
+     - a register, loaded with write data bit 2 by a committed write of IRQ_ENABLE with byte strobe 0, and cleared by ``rst``
+   * - read data bit 2
+     - three more legs of the read multiplexer: a constant 1 for ID, and the two new bits
+   * - ``irq_level``
+     - one more term, IRQ_STATUS bit 2 and IRQ_ENABLE bit 2
+
+The ID gains bit 2 (0x4B420005 for the base and 0x4B420007 for the final revision). The
+read path of bit 2 already exists, so the new ID costs no register.
+
+The register file's clock gate is open at every edge at which either new bit can change,
+because its enable includes ``rst``, a pending or active access and ``evt_list_done``.
+A spare flop taken for one of the two bits can therefore stay on a leaf of that gate or
+on an ungated core-clock leaf. A flop on an AXI-clock leaf, or on a leaf of another
+unit's gate (which can be closed when the list event comes), has its clock pin moved in
+metal to the nearest of those leaves that meets the rules of section Spare cells for a
+spare flop's leaf (buffer-driven, scan flops alone as sinks and fewer than 8 of them, no
+SRAM, clock-gate or port-register leaf, within 450 um). Each moved clock pin is the
+fix's only change to the clock tree. The stage proves from the patched netlist that
+every added register keeps its value while its gate's enable is low, before it accepts
+an ungated leaf for it.
+
+The fix is made by the ``metal-eco`` stage on the spare layouts ``base_spares`` and
+``final_velocity_spares``, which writes ``base_empty_irq`` and
+``final_velocity_empty_irq``. The stage takes the new function from the resynthesized
+patched RTL, maps it onto spare cells, chooses clusters by distance and by the slack of
+the paths that the fix joins, rewires them, routes only the fix's nets with every other
+net's routing held, and stops on any router or antenna violation. No cell is added,
+removed, resized or moved, fill and the antenna diodes included. An antenna violation is
+fixed by routing, since a diode would change the base layers. Each spare flop taken into
+use is stitched into a scan chain of the core clock as described above, with ``SCE`` on
+``scan_en``, ahead of a chain flop on its own leaf where there is one, so that the new
+scan link shares its clock.
+
+The patch is found on the layout's own netlist, which repair has resized and buffered
+since synthesis. The register inputs that change and the registers that are added are
+found by comparing the synthesized netlists of the spare layout's design and of the
+patched RTL. Each changed input is then rebuilt from its old net in the layout through one
+OR, AND or XOR gate: the stage holds cells of the new logic at constants wherever z3 shows
+that the old net still gives the new function, so the patch keeps only what the change
+adds. Nets of the layout with an equal or inverse function, found by simulation and shown
+by z3, stand in for the rest of the new logic, and ABC maps what is left onto the spare
+gates.
+
+The route keeps every other net's wires exactly. The detailed router runs only in the
+mode that reroutes nets that had no wire when it started, and the stage compares every
+other net's wire with the one it noted before and stops if one differs. Because that mode
+cannot move a neighbour, a spare is taken only where each pin that the fix connects has a
+Metal2 track across it that no other net's Metal2 or Via1 takes, and a spare next to a
+violation that the route leaves is refused in the next of at most three attempts.
 
 Repair after routing
 --------------------

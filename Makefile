@@ -13,17 +13,23 @@ ifeq ($(filter $(REV),base final),)
 $(error REV must be base or final, not '$(REV)')
 endif
 
-# A functional ECO of the final revision on its signed layout, such as ECO=velocity, is the variant
-# final_ECO, and the checks of its layout write to build/final/ECO
+# A functional ECO on a signed layout is a variant named for the revision and the patches that it
+# applies in turn: ECO=velocity gives final_velocity, and ECO=empty_irq, made on the shipped layouts,
+# gives base_empty_irq and final_velocity_empty_irq. The checks of its layout write to build/REV/ECO.
 ECO ?=
+ECO_PATCHES_velocity := velocity
+ECO_PATCHES_empty_irq := $(if $(filter final,$(REV)),velocity) empty_irq
 ifeq ($(ECO),)
 VARIANT := $(REV)
 CHECKS := $(BUILD)
 else
-ifneq ($(REV),final)
-$(error an ECO such as ECO=$(ECO) applies to REV=final)
+ifeq ($(ECO_PATCHES_$(ECO)),)
+$(error no ECO is named $(ECO))
 endif
-VARIANT := final_$(ECO)
+ifeq ($(ECO)-$(REV),velocity-base)
+$(error ECO=velocity applies to REV=final)
+endif
+VARIANT := $(REV)_$(subst $() ,_,$(strip $(ECO_PATCHES_$(ECO))))
 CHECKS := $(BUILD)/$(ECO)
 endif
 
@@ -37,7 +43,8 @@ ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS := $(call ORFS_IN,$(REV))
 
 # The project's tests, as CI runs them: the reference model, the engine's schedule, and the bench
-# with mutants and coverage on the RTL of both revisions and of the final's velocity ECO. The spare
+# with mutants and coverage on the RTL of both revisions, of the final's velocity ECO and of the
+# EMPTY ECO's two patched copies, whose register file also gets a draw of its own. The spare
 # configurations have the design descriptions of the base and of the ECO, so only their lock and
 # design items run here.
 .PHONY: test
@@ -52,6 +59,12 @@ test: build
 	signoff run signoff/bsp_final_velocity.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	signoff run signoff/bsp_base_spares.toml --only lock,design -j $(NUM_CORES)
 	signoff run signoff/bsp_final_velocity_spares.toml --only lock,design -j $(NUM_CORES)
+	$(MAKE) REV=base ECO=empty_irq eco-source
+	signoff run signoff/bsp_base_empty_irq.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	signoff run eco/empty_irq/mutants_base.toml --only mutants -j $(NUM_CORES)
+	$(MAKE) REV=final ECO=empty_irq eco-source
+	signoff run signoff/bsp_final_velocity_empty_irq.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	signoff run eco/empty_irq/mutants_final.toml --only mutants -j $(NUM_CORES)
 
 .PHONY: all build synth floorplan place cts grt route final eco units timing clock-report check-floorplan check-floorplan-bad image clean
 
@@ -97,7 +110,12 @@ ORFS_ECO := $(call ORFS_IN,$(ECO_VARIANT))
 SPARES ?=
 SPARE_VARIANT := $(VARIANT)_spares
 SPARE_RESULTS := $(call RESULTS_IN,$(SPARE_VARIANT))
-ifeq ($(SPARES),)
+METAL_ECOS := empty_irq
+ifneq ($(filter $(ECO),$(METAL_ECOS)),)
+# A metal-only ECO's layout is its variant itself, and it carries the spares
+LAYOUT_VARIANT := $(VARIANT)
+SPARES := 1
+else ifeq ($(SPARES),)
 LAYOUT_VARIANT := $(ECO_VARIANT)
 else
 ifneq ($(VARIANT),$(filter $(VARIANT),base final_velocity))
@@ -123,9 +141,9 @@ endef
 eco: build
 	$(call eco_rounds,$(VARIANT))
 
-# Copy the sources into build/ECO and apply the ECO's patch there, then renew the test cases with
-# the patched model and run its tests. The tree itself is never patched.
-ECO_COPY := build/$(ECO)
+# Copy the sources into build/velocity or build/VARIANT and apply the ECO's patches there in turn,
+# then renew the test cases with the patched model and run its tests. The tree itself is never patched.
+ECO_COPY := build/$(patsubst final_velocity,velocity,$(VARIANT))
 
 .PHONY: eco-source eco-layout
 
@@ -134,7 +152,7 @@ eco-source:
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb model tests $(ECO_COPY)/
-	patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < eco/$(ECO)/$(ECO).patch
+	$(foreach patch,$(ECO_PATCHES_$(ECO)),patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < eco/$(patch)/$(patch).patch &&) true
 	cd $(ECO_COPY) && python3 model/gen_cases.py > cases.log
 	python3 -m pytest -q $(ECO_COPY)/tests/test_model.py
 
@@ -167,6 +185,59 @@ eco-layout: eco-source
 		ECO_START=../$(REV)_eco/6_final ECO_EDITS=$(abspath $(ECO_WORK))/eco_edits.tcl
 	$(call ORFS_IN,$(VARIANT)) do-6_report
 	$(call eco_rounds,$(VARIANT))
+
+# Make a functional ECO in metal alone on a shipped spare layout (ECO=empty_irq): synthesize the
+# patched RTL as the variant, find what it adds and map that onto spare gates and flops, then rewire
+# the spares of the spare layout, route the fix's nets alone and write the variant's final database
+.PHONY: metal-eco
+
+METAL_FROM := $(patsubst %_$(ECO),%,$(VARIANT))
+METAL_START := $(call RESULTS_IN,$(METAL_FROM)_spares)
+SPARE_PITCH = python3 scripts/spare_pitch.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--rc flow/set_rc.tcl --reach $(SPARE_REACH)
+
+metal-eco: eco-source
+	test "$(ECO)" = empty_irq
+	test -f $(METAL_START)/6_final.odb
+	$(call ORFS_IN,$(VARIANT)) synth VERILOG_FILES="$$(ls $(abspath $(ECO_COPY))/rtl/*.sv | sort | tr '\n' ' ')"
+	$(call NETLIST_JSON,$(call RESULTS_IN,$(METAL_FROM))/1_2_yosys.v,$(ECO_WORK)/signed_synth.json)
+	$(call NETLIST_JSON,$(ECO_WORK)/1_2_yosys.v,$(ECO_WORK)/patched_synth.json)
+	$(call NETLIST_JSON,$(METAL_START)/6_final.v,$(ECO_WORK)/spare_layout.json)
+	python3 scripts/metal_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
+		$(ECO_WORK)/spare_layout.json --liberty $(word 1,$(ECO_LIBERTY)) --spare-plan flow/spare_plan.tcl \
+		--edits $(ECO_WORK)/metal_edits.json --report $(ECO_WORK)/metal_cones.txt
+	# Change a gate of the deramp unit, which the ECO leaves alone, and expect the comparison to see it,
+	# then hold the clock gates' enables low in the proof of the added registers and expect it to fail
+	python3 scripts/metal_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
+		$(ECO_WORK)/spare_layout.json --liberty $(word 1,$(ECO_LIBERTY)) --spare-plan flow/spare_plan.tcl \
+		--edits $(ECO_WORK)/metal_edits_bad.json --report $(ECO_WORK)/metal_cones_bad.txt \
+		--plant-fault 'bsp_deramp$$katahdin_bsp.u_deramp' > $(ECO_WORK)/metal_cones_bad.log || true
+	python3 scripts/metal_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
+		$(ECO_WORK)/spare_layout.json --liberty $(word 1,$(ECO_LIBERTY)) --spare-plan flow/spare_plan.tcl \
+		--edits $(ECO_WORK)/metal_edits_bad.json --report $(ECO_WORK)/metal_cones_bad.txt \
+		--plant-enable >> $(ECO_WORK)/metal_cones_bad.log
+	grep "changed register inputs by unit: .*u_deramp [1-9]" $(ECO_WORK)/metal_cones_bad.log
+	grep "irq_status.* does not keep its value while u_regfile/u_gate/u_cell's enable is low" $(ECO_WORK)/metal_cones_bad.log
+	$(SPARE_PITCH) > $(ECO_WORK)/spare_pitch.txt
+	# Try again, up to three times, while a route leaves violations and refuses the spares near them
+	rm -f $(ECO_WORK)/metal_refused.txt
+	for attempt in 1 2 3; do \
+		refused=$$(cat $(ECO_WORK)/metal_refused.txt 2>/dev/null | wc -l); \
+		$(call ORFS_IN,$(VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco_$$attempt \
+			METAL_START=../$(METAL_FROM)_spares/6_final METAL_SPEF=$(abspath $(METAL_START))/6_final.spef \
+			METAL_EDITS=$(abspath $(ECO_WORK))/metal_edits.json METAL_TAG=eco_$(ECO) \
+			METAL_REFUSED=$(abspath $(ECO_WORK))/metal_refused.txt \
+			SLACK_NEEDED=$$(sed -n 's/.* needs \([0-9.]*\) ns of slack.*/\1/p' $(ECO_WORK)/spare_pitch.txt) && break; \
+		if [ $$attempt -eq 3 ] || [ $$(cat $(ECO_WORK)/metal_refused.txt 2>/dev/null | wc -l) -eq $$refused ]; then exit 1; fi; \
+		echo "metal-eco: attempt $$attempt left routing violations near spares, which the next attempt leaves out"; \
+	done
+	$(call ORFS_IN,$(VARIANT)) do-6_report do-gds
+	cp $(ECO_WORK)/6_1_fill.sdc $(ECO_WORK)/6_final.sdc
+	# Time the paths that the fix touches on the extracted spare layout and on the fixed one
+	$(call ORFS_IN,$(METAL_FROM)_spares) run RUN_SCRIPT=$(CURDIR)/scripts/metal_slack.tcl RUN_LOG_NAME_STEM=6_metal_slack_$(ECO) \
+		METAL_EDITS=$(abspath $(ECO_WORK))/metal_edits.json METAL_TAG=eco_$(ECO) SLACK_PREFIX=$(abspath $(ECO_WORK))/slack_before
+	$(call ORFS_IN,$(VARIANT)) run RUN_SCRIPT=$(CURDIR)/scripts/metal_slack.tcl RUN_LOG_NAME_STEM=6_metal_slack \
+		METAL_EDITS=$(abspath $(ECO_WORK))/metal_edits.json METAL_TAG=eco_$(ECO) SLACK_PREFIX=$(abspath $(ECO_WORK))/slack_after
 
 # Add spare-cell clusters to the shipped signed layout, base_eco for the base and final_velocity_eco
 # for the final's velocity ECO, as the variant base_spares or final_velocity_spares, then write its
@@ -252,7 +323,7 @@ FOUR_STATE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 
 .PHONY: four-state four-state-bad
 
-FOUR_STATE_BENCH := $(if $(ECO),build/$(ECO)/tb/four_state_tb.sv,tb/four_state_tb.sv)
+FOUR_STATE_BENCH := $(if $(ECO),$(ECO_COPY)/tb/four_state_tb.sv,tb/four_state_tb.sv)
 
 four-state: build
 	python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --bench $(FOUR_STATE_BENCH) --work $(CHECKS)/four_state
@@ -269,7 +340,7 @@ four-state-bad: build
 # Write the hand-off views of the finished layout, or of the database that ODB names, into build/REV/views
 # (build/final/ECO/views for an ECO)
 VIEWS := $(CHECKS)/views
-VIEWS_SCRIPT = REV=$(REV) ECO=$(ECO) SPARES=$(SPARES) ODB=$(or $(ODB),$(LAYOUT_RESULTS)/6_final.odb) scripts/views.sh
+VIEWS_SCRIPT = REV=$(REV) ECO=$(ECO) SPARES=$(if $(filter $(ECO),$(METAL_ECOS)),,$(SPARES)) ODB=$(or $(ODB),$(LAYOUT_RESULTS)/6_final.odb) scripts/views.sh
 
 .PHONY: views views-bad
 
@@ -325,7 +396,8 @@ scan-shift-bad: build
 	@echo "The scan shift simulation found the planted fault"
 
 # Hold the routed design to the frozen outline, the floorplan and scan targets, and its utilization ceiling
-CHECK_ROUTED := STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)/5_1_grt.log $(CHECK)
+CHECK_ROUTED := STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)/5_1_grt.log \
+	METAL_FIX=$(filter $(ECO),$(METAL_ECOS)) $(CHECK)
 
 check-routed:
 	ODB=$(LAYOUT_RESULTS)/6_final.odb SPARES=$(SPARES) $(CHECK_ROUTED)
@@ -355,15 +427,18 @@ check-spares-bad:
 	@echo "The routed check found the removed cluster and the floating spare input"
 
 # Build both revisions and the final's velocity ECO to GDS from this checkout, add spare cells to the
-# two shipped layouts (the base and the velocity ECO), then run the sign-off command and the
-# project's own checks on each of the five. It takes hours and runs outside CI. With make -j5 the two
-# revisions build side by side, the ECO and the spare stages after their layouts, beside the other
-# checks. Sign-off runs take one of two run-table locks, so at most two run at a time: one for the
-# base and the final's own layout, one for the velocity ECO's.
+# two shipped layouts (the base and the velocity ECO), make the EMPTY fix in metal on both spare
+# layouts, then run the sign-off command and the project's own checks on each of the seven. It takes
+# hours and runs outside CI. With make -j4 the two revisions build side by side, each ECO, spare and
+# metal stage after the layout it starts from, beside the other checks. Sign-off runs take one of two
+# run-table locks, so at most two run at a time: one for the base's layouts and the final's own, one
+# for the velocity ECO's.
 .PHONY: signoff check-routed check-routed-bad check-spares-bad signoff-% layout-% signoff-velocity \
-	layout-velocity layout-base-spares layout-velocity-spares signoff-base-spares signoff-velocity-spares
+	layout-velocity layout-base-spares layout-velocity-spares signoff-base-spares signoff-velocity-spares \
+	layout-base-empty-irq layout-velocity-empty-irq signoff-base-empty-irq signoff-velocity-empty-irq
 
-signoff: signoff-base signoff-final signoff-velocity signoff-base-spares signoff-velocity-spares
+signoff: signoff-base signoff-final signoff-velocity signoff-base-spares signoff-velocity-spares \
+	signoff-base-empty-irq signoff-velocity-empty-irq
 
 layout-%:
 	$(MAKE) -j1 REV=$* final eco
@@ -376,6 +451,12 @@ layout-base-spares: layout-base
 
 layout-velocity-spares: layout-velocity
 	$(MAKE) -j1 REV=final ECO=velocity spares
+
+layout-base-empty-irq: layout-base-spares
+	$(MAKE) -j1 REV=base ECO=empty_irq metal-eco
+
+layout-velocity-empty-irq: layout-velocity-spares
+	$(MAKE) -j1 REV=final ECO=empty_irq metal-eco
 
 # Once the layout is built, every check runs even when one before it fails, and the target then fails.
 # The arguments are the layout's make settings, the configuration, its run-table lock and any
@@ -403,6 +484,12 @@ signoff-base-spares: layout-base-spares
 
 signoff-velocity-spares: layout-velocity-spares
 	$(call signoff_checks,REV=final ECO=velocity SPARES=1,bsp_final_velocity_spares,velocity,check-spares-bad)
+
+signoff-base-empty-irq: layout-base-empty-irq
+	$(call signoff_checks,REV=base ECO=empty_irq,bsp_base_empty_irq,layouts,check-spares-bad)
+
+signoff-velocity-empty-irq: layout-velocity-empty-irq
+	$(call signoff_checks,REV=final ECO=empty_irq,bsp_final_velocity_empty_irq,velocity,check-spares-bad)
 
 # Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl).
 # The sign-off's slow corner takes the extracted capacitance times 1.12, and setup is repaired there.

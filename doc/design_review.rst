@@ -504,7 +504,7 @@ after another. The text was then fixed.
        RECORDS, so a reader could count it twice.
      - low
      - One row, with EMPTY set as well when the word has ``EMPTY`` set.
-     - bench run ``empty_irq``, RECORDS after empty lists
+     - bench run ``cases``: RECORDS and IRQ_STATUS after each case, ``no_peak`` among them
    * - E13
      - No section gives the edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` rises
        after the commit edge, while the ``irq`` row and the core reset's response row

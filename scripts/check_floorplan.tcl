@@ -4,33 +4,6 @@ source [file join [file dirname [file normalize [info script]]] .. flow queries.
 source [file join [file dirname [file normalize [info script]]] .. flow spare_plan.tcl]
 
 set failures 0
-proc report {ok item message} {
-  if {$ok} {
-    puts "check: $item: $message"
-  } else {
-    puts "FAIL: $item: $message"
-    incr ::failures
-  }
-}
-
-proc overlaps {a b} {
-  expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}
-}
-
-# Run a script on each shape of a routed wire, with the shape in the named variable
-proc foreach_wire_shape {wire name script} {
-  upvar 1 $name shape
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      uplevel 1 $script
-    }
-  }
-}
 
 # Find the scan inputs and output ports that a net reaches, through buffers
 proc scan_loads {net} {
@@ -598,6 +571,7 @@ report [expr {$unenabled == 0}] scan "$unenabled scan flops not enabled from sca
 # keep-out areas, every input tied within the cluster, outputs free, flops out of the chains and
 # clocked from a leaf net
 set spare_expected [expr {[info exists ::env(SPARES)] && $::env(SPARES) ne ""}]
+set metal_fix [expr {[info exists ::env(METAL_FIX)] && $::env(METAL_FIX) ne ""}]
 set spares [dict create]
 foreach inst [$block getInsts] {
   if {[is_spare $inst]} {
@@ -648,7 +622,7 @@ if {!$spare_expected} {
         set whole 0
       }
       foreach area $keepouts {
-        if {[spare_overlaps $cell $area]} {
+        if {[overlaps $cell $area]} {
           lappend in_keepout [$inst getName]
           break
         }
@@ -722,9 +696,22 @@ if {!$spare_expected} {
   set port_flops [port_registers $block]
   set leaf_kinds [dict create]
   set flops 0
+  set in_use {}
   dict for {name insts} $spares {
     foreach inst $insts {
       set master_name [[$inst getMaster] getName]
+      # A spare that a metal fix took into use drives a load, and only its unused inputs stay tied
+      set used 0
+      if {$metal_fix && ![string match sg13g2_tie* $master_name]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+            set used 1
+          }
+        }
+      }
+      if {$used} {
+        lappend in_use "[$inst getName] ($master_name)"
+      }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         set pin [$mterm getName]
@@ -738,7 +725,7 @@ if {!$spare_expected} {
           }
           set tie [string match sg13g2_tie* $master_name]
           set load_count [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-          if {!$tie && $load_count > 0} {
+          if {!$tie && !$used && $load_count > 0} {
             lappend loaded [$inst getName]/$pin
           }
           if {$tie && $load_count > $::spare_tie_fanout} {
@@ -773,17 +760,23 @@ if {!$spare_expected} {
           continue
         }
         set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+        if {$used && $driver ne "" && ![string match ${name}_tie* [[$driver getInst] getName]]} {
+          continue
+        }
         if {$driver eq "" || ![string match ${name}_tie* [[$driver getInst] getName]]} {
           lappend untied [$inst getName]/$pin
           continue
         }
         set level [expr {[string match *tiehi* [[[$driver getInst] getMaster] getName]] ? "high" : "low"}]
         set planned [expr {$pin in $::spare_flop_high && [string match sg13g2_sdf* $master_name] ? "high" : "low"}]
-        if {$level ne $planned} {
+        if {$level ne $planned && !$used} {
           lappend wrong_level [$inst getName]/$pin
         }
       }
     }
+  }
+  if {$metal_fix} {
+    report [expr {[llength $in_use] > 0}] spares "[llength $in_use] spares in use by the metal fix: [join $in_use {, }]"
   }
   report [expr {[llength $untied] == 0}] spares "[llength $untied] spare inputs not tied by a tie cell of their cluster [lrange $untied 0 4]"
   report [expr {[llength $wrong_level] == 0}] spares "[llength $wrong_level] spare inputs tied to the wrong level [lrange $wrong_level 0 4] (flop $::spare_flop_high high, every other input low)"

@@ -50,6 +50,7 @@ database = ""
 macros = []
 cells = []
 spares = {}
+used_spares = []
 pins = []
 with open(shapes) as source:
     for line in source:
@@ -71,12 +72,15 @@ with open(shapes) as source:
             cells.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
         elif record == "spare":
             spares.setdefault(fields[1], []).append(pya.DBox(*map(float, fields[2:6])))
+        elif record == "spare_used":
+            used_spares.append(pya.DBox(*map(float, fields[2:6])))
         elif record == "pin":
             pins.append((fields[1], pya.DBox(*map(float, fields[2:6]))))
 for name, value in (("die", die), ("core", core), ("keep-out", keepout)):
     if value is None:
         fail(f"no {name} in {shapes}")
-print(f"Image: {len(macros)} SRAMs, {len(cells)} cells, {len(spares)} spare clusters, {len(pins)} pins")
+print(f"Image: {len(macros)} SRAMs, {len(cells)} cells, {len(spares)} spare clusters, {len(used_spares)} spares in use, "
+      f"{len(pins)} pins")
 
 # Fit the die above three legend rows
 legend_pixels = 3 * row_pixels
@@ -186,6 +190,14 @@ for boxes in spares.values():
     layer(spare_colour).insert(pya.DBox(centre_x - spare_size / 2, centre_y - spare_size / 2,
                                         centre_x + spare_size / 2, centre_y + spare_size / 2))
 
+# Ring each spare in use, larger than a cluster's mark and in the pin colour, so that a fix stands out
+used_colour = 0xd00000
+used_size = pixels(9)
+for box in used_spares:
+    centre = box.center()
+    ring(used_colour, pya.DBox(centre.x - used_size / 2, centre.y - used_size / 2,
+                               centre.x + used_size / 2, centre.y + used_size / 2), pixels(1.5))
+
 # Draw the die and core outlines
 ring(core_line, core, pixels(1))
 ring(ink, die, pixels(2))
@@ -236,12 +248,15 @@ for step, (_, strength) in enumerate(reversed(bands)):
     part = pya.DBox(entry.left + step * third, entry.bottom, entry.left + (step + 1) * third, entry.top)
     layer(tint(unit_colours["lanes"], strength)).insert(part)
 
-# Add the spare-cluster mark
+# Add the spare-cluster mark, ringed where spares are in use
 if spares:
-    entry = legend_entry(2, 4, "spare cluster")
+    entry = legend_entry(2, 4, "spare (ring: used)" if used_spares else "spare cluster")
     middle = entry.center()
     layer(spare_colour).insert(pya.DBox(middle.x - spare_size / 2, middle.y - spare_size / 2,
                                         middle.x + spare_size / 2, middle.y + spare_size / 2))
+    if used_spares:
+        ring(used_colour, pya.DBox(middle.x - used_size / 2, middle.y - used_size / 2,
+                                   middle.x + used_size / 2, middle.y + used_size / 2), pixels(1.5))
 
 # Add the pin mark
 entry = legend_entry(2, 0, "signal pins")

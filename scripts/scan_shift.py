@@ -384,8 +384,17 @@ def check_structure(netlist, chains, owner):
         if wrong:
             problems.append(f"chain {chain} holds flops clocked from {wrong}")
 
-    # Find flops off every chain. Spare flops must be off them, with the scan enable tied low.
-    spares = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name.startswith("spare_")]
+    # Find flops off every chain. Spare flops must be off them, with the scan enable tied low, except
+    # those that a metal fix took into use: their data input no longer comes from a tie cell, and
+    # they must be chained like every other scan flop.
+    spares = []
+    used_spares = []
+    for name, cell in netlist.cells.items():
+        if is_scan_flop(cell) and name.startswith("spare_"):
+            kind, root, parity = trace_back(netlist, netlist.net(name, "D"))
+            (spares if kind in ("sg13g2_tielo", "sg13g2_tiehi") else used_spares).append(name)
+    if used_spares:
+        say(f"{len(used_spares)} spare flops in use by a metal fix: {', '.join(sorted(used_spares))}")
     scan_flops = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name not in spares]
     others = [name for name, cell in netlist.cells.items() if is_storage(cell) and not is_scan_flop(cell)]
     chained_spares = [name for name in spares if name in owner]

@@ -720,5 +720,52 @@ standard-cell area without fill.
      - 0.990
      - 
      - :doc:`r20_release`
+   * - R21
+     - the commit that adds its record
+     - base with spare cells and the EMPTY fix
+     - metal-eco stage on R20's spare layout, project checks, signoff run (development run)
+     - +0.225
+     - 0.00
+     - +0.043
+     - 
+     - 0 (router); no antenna net
+     - 0.941
+     - 
+     - :doc:`r21_metal_eco`
+   * - R21
+     - the commit that adds its record
+     - final with the velocity ECO, spare cells and the EMPTY fix
+     - metal-eco stage on R20's spare layout, second attempt, project checks, signoff run (development run)
+     - see record
+     - 
+     - 
+     - 
+     - 0 (router); no antenna net
+     - 0.990
+     - 
+     - :doc:`r21_metal_eco`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
+
+Open notes on the flow and the tests
+------------------------------------
+
+These weaknesses of the flow scripts and the tests change nothing that the chip takes.
+Each names the run whose work found it, where there is one.
+
+- The ECO step's second route of a net with a router violation has rarely cleared one
+  (run R9).
+- The final's worst setup path (+0.256 ns) runs through a ``sg13g2_buf_1`` that also
+  drives an antenna buffer, and the ECO step does not size it (run R12).
+- No test exercises PAIR_RANGE's upper clamp, because the field can reach 511 but never
+  needs it (run R16).
+- Only the ``pairs_drop``, ``pair_greedy``, ``fullscale`` and ``velocity`` cases tell the
+  two pairing formats apart, because ``updown`` gives the same words in both (run R16).
+- The ``velocity`` case reaches the bench's record limit (10) (run R16).
+- The routed check compares pins by edge and span between SRAMs, not by exact position.
+  The sign-off's frozen check compares them exactly for each ECO.
+- The velocity ECO's patch routes again, whole, every net that lost a load, and the
+  frozen clock-tree comparison does not cover wires (run R16, section Before and after).
+- The spare stage's router also moved about 1,100 neighbouring nets in each layout of
+  release 1.2 (1,913 and 1,947 nets rerouted in all, runs R19 and R20), and five of them
+  needed an antenna diode.

@@ -26,6 +26,13 @@ and `signoff run --release` then passed on each. The chip takes the spare layout
 base and of the final revision with the velocity ECO, from `views/base_spares/` and
 `views/final_velocity_spares/`.
 
+Release 1.3, in preparation, adds the EMPTY interrupt to both shipped layouts in metal alone
+(`eco/empty_irq/README.rst`). Its specification, review, patch and tests are in place and
+run in CI, and the `metal-eco` stage made both layouts in run R21 (runs/r21_metal_eco.rst)
+with no cell added, removed, moved or resized. It is not released: the stage moved 1 and 5
+nets outside the fix, against the specification's held route, and the release run of all
+seven configurations has not been run.
+
 ## Targets and results
 
 Release 1.2 ships the base revision and the final revision with the velocity ECO, each
@@ -62,8 +69,10 @@ release 1.2) and the history of releases 1.0 and 1.1 (section Release history).
 
 ## What stays open
 
-None of these is a miss of a target. They are known weaknesses and checks that were not
-run.
+None of these is a miss of a target. They are what a chip integrator needs to know: gaps
+in the timing models, limits of the pairing fields and checks that were not run. Notes on
+the flow scripts and the tests are kept with the runs (runs/runs.rst, section Open notes
+on the flow and the tests).
 
 - The Liberty clock to output of `scan_out[0]` lies up to 39.5 ps below the routed
   netlist (integration notes, section What the timing models leave out).
@@ -71,38 +80,22 @@ run.
   0.5 ns.
 - The timing models carry no on-chip variation or uncertainty (integration notes, section
   What the timing models leave out).
-- The ECO step's second route of a net with a router violation has rarely cleared one.
-- The final's worst setup path (+0.256 ns) runs through a `sg13g2_buf_1` that also drives
-  an antenna buffer, and the ECO step does not size it.
-- `flow/pins.tcl` walks the pin order with a loop of its own instead of the shared proc.
-- `scripts/views_pins.tcl` has a second copy of a report proc.
 - The pairing fields describe a target only while its up-chirp peak lies below bin 512
   and its down-chirp peak at or above it (interface, section Peak stream, and review
   case V1).
-- No test exercises PAIR_RANGE's upper clamp, because the field can reach 511 but never
-  needs it.
-- Only the `pairs_drop`, `pair_greedy`, `fullscale` and `velocity` cases tell the two
-  pairing formats apart, because `updown` gives the same words in both.
-- The `velocity` case reaches the bench's record limit (10).
-- The routed check compares pins by edge and span between SRAMs, not by exact position
-  (the sign-off's frozen check compares them exactly for the ECO).
-- The ECO patch routes again, whole, every net that lost a load, and the frozen
-  clock-tree comparison does not cover wires (run R16, section Before and after).
 - The sign-off's DRC does not check metal density or the inside of the kit's SRAMs (black
   boxes), as it notes.
 - The release runs left out the kit's extra DRC rules, which the `make signoff` runs ran.
-- The spare stage's router also moved about 1,100 neighbouring nets in each layout (1,913
-  and 1,947 nets rerouted in all, runs R19 and R20), and five of them needed an antenna
-  diode.
 - The spare flops are clocked, so power rises by about 0.9 mW rather than by their
-  leakage alone. Their clock stubs reach up to 273 um (base) and 415 um (ECO), and 77 and
-  96 of the 152 hang on gated leaves (specification, section Spare cells).
+  leakage alone (specification, section Spare cells).
 - 8 of the base's and 53 of the ECO's register inputs in the peak unit have less slack than
-  a fix at the spare clusters' reach needs (run R19, `make spare-budget`, on the layouts
-  that R20 rebuilt byte for byte).
-- `flow/spares.tcl` repeats the route-and-count step of `flow/eco_patch.tcl`, and
-  `flow/spare_plan.tcl` repeats the clock walk of `flow/queries.tcl`, because the flow
-  scripts of release 1.1 stay as they are.
+  a fix at the spare clusters' reach needs (run R19, `make spare-budget`), so a fix there
+  is timed on its extracted layout before it is accepted.
+- Release 1.3's layouts (run R21) are not signed off. The stage moved 1 (base) and 5 (ECO)
+  nets outside the fix, so the goal on rerouted nets fails (signoff/pending). The fix taps
+  the AXI side's registered reset, which makes `s_axi_awready` 0.223 ns later at the slow
+  corner in the base's model, and the core reset's root, which takes the base's worst setup
+  slack from +0.504 to +0.225 ns.
 
 ## Layout of the repository
 
@@ -135,8 +128,10 @@ The test command, which CI runs:
 
 It runs the reference model's tests, the schedule model (and its planted bad map, which
 must fail), `signoff run --only lock,design,bench,mutants,coverage` on both
-revisions and on the velocity ECO's patched copy (`make REV=final ECO=velocity
-eco-source` makes it), and `--only lock,design` on the two spare configurations, whose
+revisions, on the velocity ECO's patched copy (`make REV=final ECO=velocity
+eco-source` makes it) and on the EMPTY ECO's two patched copies, the mutants of the EMPTY
+ECO's register file on both copies (`eco/empty_irq/mutants_base.toml` and
+`mutants_final.toml`), and `--only lock,design` on the two spare configurations, whose
 design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
@@ -170,9 +165,18 @@ variants `base_spares` and `final_velocity_spares` (specification, section Spare
     make REV=final ECO=velocity spares
     make REV=base SPARES=1 spare-budget          # slack that a fix at the clusters' reach needs, inputs below it
 
+The EMPTY interrupt made in metal alone on the two spare layouts, into the variants
+`base_empty_irq` and `final_velocity_empty_irq` (`eco/empty_irq/README.rst`):
+
+    make REV=base ECO=empty_irq eco-source       # patched copy in build/base_empty_irq
+    make REV=final ECO=empty_irq eco-source      # velocity and EMPTY patches in build/final_velocity_empty_irq
+    make REV=base ECO=empty_irq metal-eco        # synthesis, patch on spares, held route, report, slack before and after
+    make REV=final ECO=empty_irq metal-eco
+
 Checks of the routed design and the hand-off views (add `ECO=velocity` to run them on the
-ECO's layout, into `build/final/velocity`, and `SPARES=1` to run them on a spare layout, into
-a `spares` folder beside the layout's own):
+ECO's layout, into `build/final/velocity`, `SPARES=1` to run them on a spare layout, into
+a `spares` folder beside the layout's own, and `ECO=empty_irq` to run them on a layout with
+the EMPTY fix, into `build/REV/empty_irq`):
 
     make REV=final check-routed check-routed-bad # frozen outline, overflow, 56% ceiling; a grown outline must fail
     make REV=final scan-shift scan-shift-bad     # shift through every chain at 25 MHz
@@ -184,20 +188,21 @@ a `spares` folder beside the layout's own):
 Each `-bad` target plants a fault in a copy and expects its check to fail.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, then the velocity
-ECO from the final revision's layout and the spare layouts from the base's and the ECO's,
-runs the project's own checks (routed check with its planted outline change, and on the
+ECO from the final revision's layout, the spare layouts from the base's and the ECO's and
+the EMPTY fix from both spare layouts, runs the project's own checks (routed check with its planted outline change, and on the
 spare layouts its planted spare faults, clock report, scan shift and four-state with their
-planted faults, views and views-bad) and `signoff run --record` on each of the five
+planted faults, views and views-bad) and `signoff run --record` on each of the seven
 configurations. Once a layout is built, every check runs even when one before it fails,
 and the target then fails. Run it as `make -j4 signoff NUM_CORES=6` to build the two
 revisions side by side and the ECO and the spare stages beside the other checks. At most
 two sign-off runs go at a time. In run R20, on 15 cores with nothing else on the machine,
 the five configurations of release 1.2 took 3 hours 39 minutes (the three of release 1.1 took 3
-hours 10 minutes in run R18). The run records give the time of each stage.
+hours 10 minutes in run R18). The seven of release 1.3 have not been run together yet. The
+run records give the time of each stage.
 
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF
 per corner, SDC per mode). The LEF and Liberty files of both revisions, of the
-velocity ECO and of the two spare layouts are kept under `views/` and compared by the sign-off with the ones just
-built. The integration notes
+velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix (run R21)
+are kept under `views/` and compared by the sign-off with the ones just built. The integration notes
 (`doc/integration.rst`) describe them.

@@ -10,6 +10,22 @@ development run on 25 December 2026, with the stage of the commit that adds this
 it is not a release run. Both stages ran side by side at 4 threads each, from 06:44 to
 07:01 (base, one attempt) and 07:14 (ECO, two attempts), reports and GDS included.
 
+R21's layouts are wrong. ``signoff run`` on ``bsp_base_empty_irq`` failed ``equiv`` and
+``rtl`` ("2 of 5935 registers' next states differ from the synthesised netlist:
+u_axi.irq, u_regfile.rsp_rdata[2]") and ``gatesim`` on the final netlist ("IRQ_ENABLE
+with EMPTY alone: 0014 reads 00000000, expected 00000004" in the ``empty_irq`` run, and
+IRQ_ENABLE reading 0x3 for 0x7 in ``resets`` and ``idle_reset``). The patch had lost
+IRQ_ENABLE's write: the stage's mapping took every net of the patched netlist that was 0
+in all 4,096 simulated words for a constant 0, and the decode of a committed IRQ_ENABLE
+write with byte strobe 0 is such a rare net. The patch gave the register's next state as
+``rst_q3 & bit`` (an ``sg13g2_nand2_1`` and an ``sg13g2_inv_1``), which only holds its
+value. Only a cell without inputs is now taken for a constant, and the base's patch grows
+from 17 to 21 gates. The bench's own runs on the RTL could not see this, because the RTL
+is right; the sign-off's proof and gate simulation of the layout saw it. The stage was run
+again on both layouts as run R22 (runs/r22_metal_eco.rst). The figures below are R21's,
+and the timing of a layout whose IRQ_ENABLE cannot be written is no measure of the fix;
+they stay because they decided the stage's design.
+
 The stage went through six versions on the same two layouts before this run. What each
 first version did wrong is below, because it decided the stage's design.
 
@@ -76,18 +92,25 @@ Timing of the paths the fix touches
 -----------------------------------
 
 ``scripts/metal_slack.tcl`` times the paths through each pin that the fix joins on the
-extracted layout before and after, setup at the slow corner and hold at the fast corner.
-The base, for the pins that exist in both:
+extracted layout before and after, the worst setup path at the slow corner and the worst
+hold path at the fast corner (``make ... metal-eco`` runs it; the figures below come from
+its rerun on R21's layouts after it was corrected to take the worst of all path groups
+instead of the first). The base, for the pins that exist in both layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - pin
-     - setup before
+     - setup before (ns)
      - setup after
      - hold before
      - hold after
-   * - ``u_regfile/rsp_rdata\[2\]$_DFFE_PP_/D``
+   * - ``u_reset/rst_q3$_DFF_P_/Q`` (registered core reset, tapped for ``~rst``)
+     - +0.504
+     - +0.225
+     - +0.198
+     - +0.137
+   * - ``u_regfile/rsp_rdata\[2\]$_DFFE_PP_/D`` (read data bit 2)
      - +2.361
      - +1.558
      - +0.257
@@ -107,15 +130,23 @@ The base, for the pins that exist in both:
      - +4.092
      - +0.221
      - +0.253
-   * - the other 11 tapped drivers
+   * - the other 10 tapped drivers
      - +3.379 to +6.395
      - +2.671 to +6.163
-     - +0.202 to +0.815
+     - +0.190 to +0.815
      - +0.240 to +0.895
 
-In this run the script took the first path group's path for each pin instead of the worst
-one, and it now takes the worst; the figures above, and the ECO's, are to be measured again
-with it. The sign-off gives the design's figures.
+The spare pins of the fix have at least +1.558 ns of setup slack and +0.137 ns of hold
+slack. In the ECO, whose spares spread over columns c12 to c21, the read-back path is the
+tightest of the fix: ``u_regfile/rsp_rdata\[2\]$_DFFE_PP_/D`` goes from +1.925 to +0.744 ns
+of setup slack (hold +0.246 to +0.443), the tapped ``u_regfile/place18169/X`` from +2.648
+to +1.130 ns, ``u_axi/irq$_SDFF_PP0_/D`` from +5.330 to +4.074 ns, and the other 12 tapped
+drivers keep +2.174 ns or more; its spare pins keep +0.213 ns of hold or more. The ECO
+taps another copy of the core reset, and its worst setup path (+0.249 ns) and hold
+(+0.042 against +0.043 ns) stay as in release 1.2. The one path that matters is release 1.2's worst: it already ran through
+``rst_q3``'s output, and the fix's tap of that net took it from +0.504 to +0.225 ns. The
+stage picked that copy of the reset because it had the fewest loads, and its pull towards
+nets with little slack moves spares, not the choice of tap.
 
 Before and after
 ----------------
@@ -132,12 +163,12 @@ Before and after
      - +0.504 ns
      - +0.225 ns
      - +0.249 ns
-     - see below
+     - +0.249 ns
    * - hold, fast corner (sign-off)
      - +0.042 ns
      - +0.043 ns
      - +0.043 ns
-     - see below
+     - +0.042 ns
    * - nets routed by the stage, and others moved
      - 
      - 65 and 1
@@ -147,19 +178,27 @@ Before and after
      - 830 x 6, 827, 127
      - 830 x 6, 829, 127
      - 878 x 6, 874, 127
-     - see below
+     - 878 x 3, 879, 878 x 2, 875, 127
+   * - largest change of the Liberty models
+     - 
+     - ``s_axi_awready`` clock to output +0.223 ns (slow)
+     - 
+     - ``s_axi_arready`` clock to output +0.147 ns (slow)
+   * - LEF
+     - 
+     - the same file as release 1.2's
+     - 
+     - the same file as release 1.2's
    * - clock pins moved
      - 
      - none
      - 
      - 1 (``spare_r04_c12_sdfrbpq_1_0``, from a leaf of the lane-1 gate to an ungated leaf 165 um away)
 
-The base's worst setup path is no longer the 1.2 one. It runs from the registered core
-reset (``u_reset/rst_q3``) through its buffer tree to the gate of lane 0's clock gate, and
-the fix taps ``rst_q3``'s output net for the ``~rst`` term of both new bits, which adds
-wire to that net: 0.28 ns less slack, still met. The stage chose that copy of the reset
-because it had the fewest loads; a copy of the reset nearer the register file would not
-have loaded the reset's root.
+The base's worst setup path runs from the registered core reset (``u_reset/rst_q3``)
+through its buffer tree to the enable of lane 0's clock gate, as in release 1.2, and is
+0.28 ns slower with the fix's tap on it, still met. A copy of the reset further down its
+tree, nearer the register file, would have left it alone.
 
 The fix also taps the AXI side's registered reset (``axi_rst``, driven by
 ``u_reset/_3_``, an ``sg13g2_inv_1``) for the ``irq`` register's next state. The ready
@@ -168,6 +207,15 @@ outputs follow that net through one gate, so the base's Liberty model gives
 the largest load) and ``s_axi_arready`` 0.072 ns more at the fast corner, the largest
 changes of its 3,236 values against release 1.2's model.
 
+In the ECO the flop for IRQ_ENABLE bit 2 first hung on a leaf of lane 1's clock gate,
+which can be closed when the register file writes the bit, so the stage moved its clock
+pin to an ungated sequencer leaf 165 um away, the fix's only clock-tree change. Both new
+flops are clk/aclk crossing registers (their data comes from the AXI side's registers), so
+the clock report now counts 110 crossing registers instead of 108. The latest clk arrival
+among them grew from 3.681 to 3.846 ns at the slow corner and the mean by 0.004 ns, so
+aclk now arrives 0.004 ns before clk there (it was +0.000) and 0.050 ns after at the fast
+corner (+0.051); the design's hold at the fast corner went from +0.043 to +0.042 ns.
+
 The clock report of the base matches release 1.2's within 0.001 ns (insertion delays, the
 clk/aclk crossing at +0.026 and +0.054 ns, port registers within 0.130 ns), because both
 flops kept their leaves. Both spare flops went into chain 6, which grows from 827 to 829.
@@ -175,13 +223,20 @@ flops kept their leaves. Both spare flops went into chain 6, which grows from 82
 Checks
 ------
 
-On the base, the routed check (24 spares in use, every other spare input tied), its
+On both layouts the routed check (24 spares in use, every other spare input tied), its
 planted outline change, the planted spare faults, the clock report, scan shift on all
 eight chains with its planted fault, four-state after each reset with its planted fault,
-and the views passed. ``signoff run`` on ``bsp_base_empty_irq`` passed rebuilt, lock,
-design, size, structure, crossings, placement, antenna, bench, grid, parasitics,
-electrical, corners, slack, frozen and routing when this record was written; the rest is
-in the README.
+and the views with their planted faults passed. None of them checks the fix's function.
+``signoff run`` on ``bsp_base_empty_irq`` passed rebuilt, lock, design, size, structure,
+crossings, placement, antenna, bench, grid, parasitics, electrical, corners, slack,
+frozen, routing, lvs, coverage, exceptions, constrained, clocks, sdc and power, and failed
+equiv, rtl and gatesim as above; it was stopped before drc, ir, mutants, goals and record.
+The run on ``bsp_final_velocity_empty_irq`` was stopped during drc, after it had passed
+lock, design, size, structure, frozen (8 of 8, the moved clock pin excepted), crossings,
+placement, bench, antenna, routing, parasitics, electrical, corners, slack and coverage;
+its rebuilt item could not run, because the configuration named the views' folder wrongly
+(``build/final/velocity/empty_irq``, now ``build/final/empty_irq``), and passed when run
+alone after the fix.
 
 What the first versions did wrong
 ---------------------------------
@@ -231,5 +286,6 @@ Open
   next step.
 - The spares are spread over up to nine clusters for one fix, because each cluster holds
   one gate of most kinds and 394 to 424 spares were left out for their pins.
+- The layouts of R21 do not do the fix (above). R22 made them again.
 - This is not the release run: ``make signoff`` of a clean checkout with all seven
   configurations has not been run.

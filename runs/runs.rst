@@ -721,9 +721,9 @@ standard-cell area without fill.
      - 
      - :doc:`r20_release`
    * - R21
-     - the commit that adds its record
+     - feb12ae
      - base with spare cells and the EMPTY fix
-     - metal-eco stage on R20's spare layout, project checks, signoff run (development run)
+     - metal-eco stage on R20's spare layout, project checks, signoff run: equiv, rtl and gatesim FAIL (IRQ_ENABLE's write lost)
      - +0.225
      - 0.00
      - +0.043
@@ -733,10 +733,10 @@ standard-cell area without fill.
      - 
      - :doc:`r21_metal_eco`
    * - R21
-     - the commit that adds its record
+     - feb12ae
      - final with the velocity ECO, spare cells and the EMPTY fix
-     - metal-eco stage on R20's spare layout, second attempt, project checks, signoff run (development run)
-     - see record
+     - metal-eco stage on R20's spare layout, second attempt, project checks, signoff run stopped; its patch gave IRQ_ENABLE bit 2 the same two-gate next state as the base's
+     - +0.249
      - 
      - 
      - 
@@ -744,6 +744,18 @@ standard-cell area without fill.
      - 0.990
      - 
      - :doc:`r21_metal_eco`
+   * - R22
+     - the commit that adds its record
+     - base with spare cells and the EMPTY fix
+     - metal-eco stage again on R20's spare layout, signoff run --only equiv,rtl,frozen,slack and more: all passed
+     - +0.410
+     - 0.00
+     - +0.043
+     - 
+     - 0 (router); no antenna net
+     - 0.941
+     - 
+     - :doc:`r22_metal_eco`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 

@@ -372,8 +372,10 @@ def main():
             if bit in ("0", "1"):
                 leaves[bit] = ("const", bit)
                 return
-            # A constant stays a constant: its tie is kept, and no tie cell elsewhere is tapped
-            if new_value.get(bit) in (0, eco_cones.MASK):
+            # A tie cell stays a constant, and no tie cell elsewhere is tapped. Only a cell with no
+            # inputs counts: a net that is 0 in every simulated word can still be a rare decode,
+            # and taking one for a constant dropped IRQ_ENABLE's write in run R21.
+            if bit in new.driver and not new.inputs_of(new.driver[bit][0], cell_types):
                 leaves[bit] = ("const", "1" if new_value[bit] else "0")
                 return
             number = new_shape[bit]

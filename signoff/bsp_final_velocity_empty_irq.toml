@@ -55,11 +55,11 @@ to_ns = "power_to_ns"
 # hand-off views kept in the repository, compared with the ones make views has just built
 [[rebuilt]]
 committed = "views/final_velocity_empty_irq/*.lef"
-built = "build/final/velocity/empty_irq/views/*.lef"
+built = "build/final/empty_irq/views/*.lef"
 
 [[rebuilt]]
 committed = "views/final_velocity_empty_irq/*.lib"
-built = "build/final/velocity/empty_irq/views/*.lib"
+built = "build/final/empty_irq/views/*.lib"
 
 # size of the change: a metal-only fix adds, removes, moves and resizes no cell. The nets that it may
 # route again are its own, 70 in run R21 as the metal-eco stage reports them: the new nets of its

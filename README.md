@@ -28,10 +28,14 @@ base and of the final revision with the velocity ECO, from `views/base_spares/` 
 
 Release 1.3, in preparation, adds the EMPTY interrupt to both shipped layouts in metal alone
 (`eco/empty_irq/README.rst`). Its specification, review, patch and tests are in place and
-run in CI, and the `metal-eco` stage made both layouts in run R21 (runs/r21_metal_eco.rst)
-with no cell added, removed, moved or resized. It is not released: the stage moved 1 and 5
-nets outside the fix, against the specification's held route, and the release run of all
-seven configurations has not been run.
+run in CI. The `metal-eco` stage's first layouts (run R21, runs/r21_metal_eco.rst) failed
+the sign-off's proof and gate simulation, because the patch had lost IRQ_ENABLE's write.
+With that corrected, run R22 (runs/r22_metal_eco.rst) made the base again, with no cell
+added, removed, moved or resized, and `equiv`, `rtl`, `frozen`, `slack` (setup +0.410 ns,
+hold +0.043 ns), `electrical`, `antenna`, `routing`, `structure` and `crossings` passed on
+it. It is not released: the stage moved 2 nets outside the fix (83 rerouted against the
+fix's own 81, signoff/pending), the whole sign-off has not been run on R22's layouts, and
+neither has the release run of all seven configurations.
 
 ## Targets and results
 
@@ -91,11 +95,11 @@ on the flow and the tests).
 - 8 of the base's and 53 of the ECO's register inputs in the peak unit have less slack than
   a fix at the spare clusters' reach needs (run R19, `make spare-budget`), so a fix there
   is timed on its extracted layout before it is accepted.
-- Release 1.3's layouts (run R21) are not signed off. The stage moved 1 (base) and 5 (ECO)
-  nets outside the fix, so the goal on rerouted nets fails (signoff/pending). The fix taps
-  the AXI side's registered reset, which makes `s_axi_awready` 0.223 ns later at the slow
-  corner in the base's model, and the core reset's root, which takes the base's worst setup
-  slack from +0.504 to +0.225 ns.
+- Release 1.3's layouts are not signed off (run R22). The stage moved 2 nets of the base
+  outside the fix, so the goal on rerouted nets fails (signoff/pending). The fix taps the
+  core reset's root, which takes the base's worst setup slack from +0.504 to +0.410 ns, and
+  in run R21 its tap of the AXI side's registered reset made `s_axi_awready` 0.223 ns
+  later at the slow corner in the base's model.
 
 ## Layout of the repository
 
@@ -203,6 +207,6 @@ run records give the time of each stage.
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF
 per corner, SDC per mode). The LEF and Liberty files of both revisions, of the
-velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix (run R21)
-are kept under `views/` and compared by the sign-off with the ones just built. The integration notes
+velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix (runs R22
+and R21) are kept under `views/` and compared by the sign-off with the ones just built. The integration notes
 (`doc/integration.rst`) describe them.

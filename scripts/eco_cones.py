@@ -369,6 +369,26 @@ def sort_register_inputs(old, new, registers, shapes, values, cell_types, where)
     return differing, undecided
 
 
+# Add the output bits of other structure to the undecided register inputs, and give the net bits
+# of both netlists that z3 must compare for each of them
+def undecided_pairs(old, new, old_ports, new_ports, shapes, undecided):
+    old_shape, new_shape = shapes
+    for port, entry in new_ports.items():
+        if entry["direction"] == "input":
+            continue
+        for index, bit in enumerate(entry["bits"]):
+            old_bit = old_ports[port]["bits"][index]
+            if new_shape.get(bit) != old_shape.get(old_bit):
+                undecided.append((port, index))
+    pairs = []
+    for cell, pin in undecided:
+        if cell in new.cells:
+            pairs.append((old.cells[cell][1][pin], new.cells[cell][1][pin]))
+        else:
+            pairs.append((old_ports[cell]["bits"][pin], new_ports[cell]["bits"][pin]))
+    return pairs
+
+
 def load_netlist(path):
     with open(path) as stream:
         design = json.load(stream)
@@ -453,20 +473,9 @@ def main():
         differing, undecided = sort_register_inputs(old, new, sorted(new_registers), (old_shape, new_shape),
                                                     (old_value, new_value), cell_types, f"{name}: ")
         outputs_changed = []
-        for port, entry in new_modules[name]["ports"].items():
-            if entry["direction"] == "input":
-                continue
-            for index, bit in enumerate(entry["bits"]):
-                old_bit = old_modules[name]["ports"][port]["bits"][index]
-                if new_shape.get(bit) != old_shape.get(old_bit):
-                    undecided.append((port, index))
+        pairs = undecided_pairs(old, new, old_modules[name]["ports"], new_modules[name]["ports"],
+                                (old_shape, new_shape), undecided)
         if undecided:
-            pairs = []
-            for cell, pin in undecided:
-                if cell in new.cells:
-                    pairs.append((old.cells[cell][1][pin], new.cells[cell][1][pin]))
-                else:
-                    pairs.append((old_modules[name]["ports"][cell]["bits"][pin], new_modules[name]["ports"][cell]["bits"][pin]))
             proved = prove_equal(old, new, pairs, functions, leaf_names)
             for (cell, pin), equal in zip(undecided, proved):
                 if equal:

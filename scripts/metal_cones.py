@@ -294,20 +294,8 @@ def main():
         fail(f"registers that the change removes, which a metal-only fix cannot: {sorted(old_registers - new_registers)}")
     differing, undecided = eco_cones.sort_register_inputs(old, new, sorted(old_registers), (old_shape, new_shape),
                                                           (old_value, new_value), cell_types, "")
-    for port, entry in new_flat["ports"].items():
-        if entry["direction"] == "input":
-            continue
-        for index, bit in enumerate(entry["bits"]):
-            old_bit = old_flat["ports"][port]["bits"][index]
-            if new_shape.get(bit) != old_shape.get(old_bit):
-                undecided.append((port, index))
+    pairs = eco_cones.undecided_pairs(old, new, old_flat["ports"], new_flat["ports"], (old_shape, new_shape), undecided)
     if undecided:
-        pairs = []
-        for cell, pin in undecided:
-            if cell in new.cells:
-                pairs.append((old.cells[cell][1][pin], new.cells[cell][1][pin]))
-            else:
-                pairs.append((old_flat["ports"][cell]["bits"][pin], new_flat["ports"][cell]["bits"][pin]))
         proved = prove_equal(old, new, pairs, functions, {})
         for (cell, pin), equal in zip(undecided, proved):
             if equal:

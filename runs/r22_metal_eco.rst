@@ -6,7 +6,8 @@ Run R22 made both layouts again, with ``make REV=base ECO=empty_irq metal-eco`` 
 ``scripts/metal_cones.py`` stopped taking nets that are 0 in every simulated word for
 constants (run R21, section on its wrong layouts). It is a development run on 25 December
 2026 with the stage of the commit that adds this record, not a release run. The stages ran
-side by side at 4 threads each from 07:36, the base to 07:48 in one attempt.
+side by side at 4 threads each from 07:36, the base to 07:48 in one attempt and the ECO
+to 08:04 in two.
 
 Base
 ----
@@ -86,14 +87,44 @@ ECO
 ---
 
 The ECO's first attempt moved 9 nets outside the fix and left an antenna violation on one
-of its own nets, and refused the 2 spares on it. The figures of its second attempt are
-given in the README.
+of its own nets, and refused the 2 spares on it. The second attempt, to 08:04:
+
+.. code-block:: text
+
+   metal_cones: spare gates after mapping: 19
+   Metal ECO: spare_r03_c16_sdfrbpq_1_0 stays on leaf u_phasor/clock_leaf_4222930 (clk {})
+   Metal ECO: spare_r03_c18_sdfrbpq_1_0 clock pin moved from clknet_leaf_113_u_peak\/gated_clk (clk u_peak/u_gate/u_cell) to u_regfile/clock_leaf_2022908 (clk u_regfile/u_gate/u_cell), 94.5 um from its sinks
+   Metal ECO: 82 nets to route
+   Metal ECO: the held route left 10 violations, repair steps may move the nets at them
+   Metal ECO: 6 nets outside the fix's 82 moved their wires: net8349, u_axi/_217_, spare_r02_c18_tielo_1_net, spare_r02_c17_tielo_3_net, net23906, net22467
+   Metal ECO: 19 gates and 2 flops of spares in use, 82 nets routed
+
+It took 30 spares: 19 gates, 9 buffers and the 2 flops. The flop for IRQ_STATUS bit 2 hung
+on a leaf of the peak unit's gate, which can be closed when the register file writes the
+bit, so its clock pin moved to a leaf of the register file's gate; that pin is the
+configuration's only clock-tree exception. The read-back path is the fix's tightest:
+``u_regfile/rsp_rdata\[2\]$_DFFE_PP_/D`` goes from +1.925 to +0.713 ns of setup slack
+(hold +0.246 to +0.443 ns) and ``u_axi/irq$_SDFF_PP0_/D`` from +5.330 to +4.111 ns; every
+spare pin keeps at least +0.218 ns of hold. The design's worst setup (+0.249 ns) and hold
+(+0.043 ns) stay as in release 1.2.
+
+``signoff run --only equiv,rtl,structure,frozen,slack,electrical,antenna,routing,crossings,gatesim``
+on ``bsp_final_velocity_empty_irq`` passed all but frozen, whose exception still named
+R21's moved flop ("1 frozen.except names that match no change: spare_r04_c12_sdfrbpq_1_0");
+with the exception naming R22's flop, ``--only frozen`` passed 8 of 8. It counts 88
+rerouted nets, the fix's 82 and the 6 moved, and no cell added, removed, moved or
+resized. The routed check (30 spares in use), scan shift (chain 5 from 878 to 880 flops,
+the others as in release 1.2) and four-state passed. Its views were written again
+(``views/final_velocity_empty_irq/``): the LEF is release 1.2's file, and the largest change
+of the Liberty models is ``s_axi_arready``'s clock to output, 0.135 ns later at the slow
+corner.
 
 Open
 ----
 
-- The repair steps after the held route moved 2 nets of the base outside the fix, so the
-  goal on rerouted nets (at most the fix's own) fails.
+- The repair steps after the held route moved 2 nets of the base and 6 of the ECO outside
+  the fix, two of them the ECO's own spare tie nets, so the goal on rerouted nets (at most
+  the fix's own) fails on both.
 - The whole sign-off (drc, lvs, power, ir, mutants, the goals, the record), the planted
   faults of the project's checks, and the release run of all seven configurations have not
   been run on R22's layouts.

@@ -747,13 +747,25 @@ standard-cell area without fill.
    * - R22
      - the commit that adds its record
      - base with spare cells and the EMPTY fix
-     - metal-eco stage again on R20's spare layout, signoff run --only equiv,rtl,frozen,slack and more: all passed
+     - metal-eco stage again on R20's spare layout, signoff run --only equiv,rtl,gatesim,frozen,slack and more: all passed
      - +0.410
      - 0.00
      - +0.043
      - 
      - 0 (router); no antenna net
      - 0.941
+     - 
+     - :doc:`r22_metal_eco`
+   * - R22
+     - the commit that adds its record
+     - final with the velocity ECO, spare cells and the EMPTY fix
+     - metal-eco stage again, second attempt, signoff run --only equiv,rtl,gatesim,frozen,slack and more: all passed
+     - +0.249
+     - 0.00
+     - +0.043
+     - 
+     - 0 (router); no antenna net
+     - 0.990
      - 
      - :doc:`r22_metal_eco`
 

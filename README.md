@@ -30,12 +30,13 @@ Release 1.3, in preparation, adds the EMPTY interrupt to both shipped layouts in
 (`eco/empty_irq/README.rst`). Its specification, review, patch and tests are in place and
 run in CI. The `metal-eco` stage's first layouts (run R21, runs/r21_metal_eco.rst) failed
 the sign-off's proof and gate simulation, because the patch had lost IRQ_ENABLE's write.
-With that corrected, run R22 (runs/r22_metal_eco.rst) made the base again, with no cell
-added, removed, moved or resized, and `equiv`, `rtl`, `frozen`, `slack` (setup +0.410 ns,
-hold +0.043 ns), `electrical`, `antenna`, `routing`, `structure` and `crossings` passed on
-it. It is not released: the stage moved 2 nets outside the fix (83 rerouted against the
-fix's own 81, signoff/pending), the whole sign-off has not been run on R22's layouts, and
-neither has the release run of all seven configurations.
+With that corrected, run R22 (runs/r22_metal_eco.rst) made both layouts again, with no
+cell added, removed, moved or resized, and `equiv`, `rtl`, `gatesim`, `frozen`, `slack`
+(setup +0.410 and +0.249 ns, hold +0.043 ns in both), `electrical`, `antenna`, `routing`,
+`structure` and `crossings` passed on both. It is not released: the stage moved 2 and 6
+nets outside the fix (83 and 88 rerouted against the fix's own 81 and 82,
+signoff/pending), the rest of the sign-off has not been run on R22's layouts, and neither
+has the release run of all seven configurations.
 
 ## Targets and results
 
@@ -96,7 +97,7 @@ on the flow and the tests).
   a fix at the spare clusters' reach needs (run R19, `make spare-budget`), so a fix there
   is timed on its extracted layout before it is accepted.
 - Release 1.3's layouts are not signed off (run R22). The stage moved 2 nets of the base
-  outside the fix, so the goal on rerouted nets fails (signoff/pending). The fix taps the
+  and 6 of the ECO outside the fix, so the goal on rerouted nets fails (signoff/pending). The fix taps the
   core reset's root, which takes the base's worst setup slack from +0.504 to +0.410 ns, and
   in run R21 its tap of the AXI side's registered reset made `s_axi_awready` 0.223 ns
   later at the slow corner in the base's model.

@@ -276,47 +276,62 @@ def smt_function(text, where):
     return term
 
 
-# Prove or refute that register inputs of the two netlists have equal functions, with z3, from the
-# same leaves. Each pair is one query of a single z3 run.
+# Write SMT-LIB terms for net bits of two netlists over shared leaves, with some bits of the
+# changed netlist held at constants, and ask z3 whether each claim can fail
+class Smt:
+    def __init__(self, old, new, functions, leaf_names=None):
+        self.modules = {"o": old, "n": new, "m": new}
+        self.functions = functions
+        self.leaf_names = {} if leaf_names is None else leaf_names
+
+    # Give the claims' net bits as terms: tag o for the signed netlist, n for the changed one and
+    # m for the changed one with the held bits at their constants
+    def holds(self, claims, held):
+        lines = ["(set-option :produce-models false)"]
+        declared = set()
+        terms = {"o": {}, "n": {}, "m": {bit: "true" if value else "false" for bit, value in held.items()}}
+
+        def define(tag, bit):
+            module = self.modules[tag]
+            done = terms[tag]
+
+            def evaluate(current, key):
+                if key is not None:
+                    if key[0] == "const":
+                        return "true" if key[1] == "1" else "false"
+                    name = self.leaf_names.setdefault(key, f"leaf{len(self.leaf_names)}")
+                    if name not in declared:
+                        declared.add(name)
+                        lines.append(f"(declare-const {name} Bool)")
+                    return name
+                cell, pin = module.driver[current]
+                kind, pins = module.cells[cell]
+                body = self.functions[(kind, pin)][1]
+                for name in pins:
+                    if name != pin:
+                        body = body.replace("{" + name + "}", done[pins[name]])
+                if "{" in body:
+                    fail(f"{module.name}: {cell} leaves a pin of {kind}/{pin} unconnected")
+                lines.append(f"(define-fun {tag}{current} () Bool {body})")
+                return f"{tag}{current}"
+
+            module.post_order([bit], done, evaluate)
+            return done[bit]
+
+        queries = [f"(push 1) (assert (not {claim(define)})) (check-sat) (pop 1)" for claim in claims]
+        result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines + queries) + "\n",
+                                capture_output=True, text=True)
+        answers = result.stdout.split()
+        if result.returncode != 0 or len(answers) != len(claims) or set(answers) - {"sat", "unsat"}:
+            fail(f"z3 gave no answer to every claim: {result.stdout[-300:]} {result.stderr[-300:]}")
+        return [answer == "unsat" for answer in answers]
+
+
+# Prove or refute that pairs of register inputs have equal functions, in one z3 run
 def prove_equal(old, new, pairs, functions, leaf_names):
-    lines = ["(set-option :produce-models false)"]
-    declared = set()
-
-    def terms(module, tag):
-        def evaluate(bit, key):
-            if key is not None:
-                if key[0] == "const":
-                    return "true" if key[1] == "1" else "false"
-                name = leaf_names.setdefault(key, f"leaf{len(leaf_names)}")
-                if name not in declared:
-                    declared.add(name)
-                    lines.append(f"(declare-const {name} Bool)")
-                return name
-            cell, pin = module.driver[bit]
-            kind, pins = module.cells[cell]
-            body = functions[(kind, pin)][1]
-            for name in pins:
-                if name != pin:
-                    body = body.replace("{" + name + "}", done[pins[name]])
-            if "{" in body:
-                fail(f"{module.name}: {cell} leaves a pin of {kind}/{pin} unconnected")
-            lines.append(f"(define-fun {tag}{bit} () Bool {body})")
-            return f"{tag}{bit}"
-
-        done = {}
-        return done, evaluate
-
-    old_terms, old_evaluate = terms(old, "o")
-    new_terms, new_evaluate = terms(new, "n")
-    for old_bit, new_bit in pairs:
-        old.post_order([old_bit], old_terms, old_evaluate)
-        new.post_order([new_bit], new_terms, new_evaluate)
-        lines.append(f"(push 1) (assert (not (= {old_terms[old_bit]} {new_terms[new_bit]}))) (check-sat) (pop 1)")
-    result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n", capture_output=True, text=True)
-    answers = result.stdout.split()
-    if result.returncode != 0 or len(answers) != len(pairs) or set(answers) - {"sat", "unsat"}:
-        fail(f"{new.name}: z3 gave no answer for every register input: {result.stdout[-300:]} {result.stderr[-300:]}")
-    return [answer == "unsat" for answer in answers]
+    claims = [lambda define, old_bit=old_bit, new_bit=new_bit: f"(= {define('o', old_bit)} {define('n', new_bit)})"
+              for old_bit, new_bit in pairs]
+    return Smt(old, new, functions, leaf_names).holds(claims, {})
 
 
 # Simulate a module on random words, each leaf (register output, module input, child output) taking

@@ -13,7 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import eco_cones  # noqa: E402
-from eco_cones import BUFFER, Module, Shapes, prove_equal, read_functions, simulate  # noqa: E402
+from eco_cones import BUFFER, Module, Shapes, Smt, prove_equal, read_functions, simulate  # noqa: E402
 
 
 def progress(message):
@@ -141,55 +141,6 @@ def flatten(modules, cell_types, top):
     for entry in cells.values():
         entry["connections"] = {pin: [final(bit) for bit in bits] for pin, bits in entry["connections"].items()}
     return {"ports": ports, "cells": cells}
-
-
-# Write SMT-LIB terms for net bits of both netlists over shared leaves, with some bits of the
-# changed netlist held at constants, and ask z3 whether each claim can fail
-class Smt:
-    def __init__(self, old, new, functions):
-        self.modules = {"o": old, "n": new, "m": new}
-        self.functions = functions
-        self.leaf_names = {}
-
-    # Give the claims' net bits as terms: tag o for the signed netlist, n for the changed one and
-    # m for the changed one with the held bits at their constants
-    def holds(self, claims, held):
-        lines = ["(set-option :produce-models false)"]
-        declared = set()
-        terms = {"o": {}, "n": {}, "m": {bit: "true" if value else "false" for bit, value in held.items()}}
-
-        def define(tag, bit):
-            module = self.modules[tag]
-            done = terms[tag]
-
-            def evaluate(current, key):
-                if key is not None:
-                    if key[0] == "const":
-                        return "true" if key[1] == "1" else "false"
-                    name = self.leaf_names.setdefault(key, f"leaf{len(self.leaf_names)}")
-                    if name not in declared:
-                        declared.add(name)
-                        lines.append(f"(declare-const {name} Bool)")
-                    return name
-                cell, pin = module.driver[current]
-                kind, pins = module.cells[cell]
-                body = self.functions[(kind, pin)][1]
-                for name in pins:
-                    if name != pin:
-                        body = body.replace("{" + name + "}", done[pins[name]])
-                lines.append(f"(define-fun {tag}{current} () Bool {body})")
-                return f"{tag}{current}"
-
-            module.post_order([bit], done, evaluate)
-            return done[bit]
-
-        queries = [f"(push 1) (assert (not {claim(define)})) (check-sat) (pop 1)" for claim in claims]
-        result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines + queries) + "\n",
-                                capture_output=True, text=True)
-        answers = result.stdout.split()
-        if result.returncode != 0 or len(answers) != len(claims) or set(answers) - {"sat", "unsat"}:
-            fail(f"z3 gave no answer to every claim: {result.stdout[-300:]} {result.stderr[-300:]}")
-        return [answer == "unsat" for answer in answers]
 
 
 # Map a patch of kit cells onto the spare gates with ABC, from the cells' Liberty functions

@@ -397,13 +397,6 @@ foreach inst [$block getInsts] {
 foreach net [dict values $rewired] {
   dict set touched [$net getName] $net
 }
-proc remove_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 remove_wires [dict values $touched]
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental

@@ -273,11 +273,7 @@ if {$moved > 0} {
 puts "ECO patch: [llength $eco_cells] new cells placed, no cell of the signed database moved"
 
 # Route the nets whose pins changed, wires taken off first
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+remove_wires [dict values $touched]
 puts "ECO patch: [dict size $touched] nets to route"
 global_route -end_incremental
 

@@ -254,6 +254,15 @@ proc foreach_wire_shape {wire name script} {
   }
 }
 
+# Take the routed wires off nets that are to be routed again
+proc remove_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # Route in detail and count the violations in the router's report. Messages begin with the
 # caller's prefix, and a missing report is an error.
 proc route_violations {drc_report prefix} {

@@ -373,11 +373,7 @@ foreach inst [$block getInsts] {
 check_placement
 
 # Route the tie nets, and the leaf nets that gained a spare flop with their wires taken off first
-dict for {name net} $clock_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+remove_wires [dict values $clock_nets]
 puts "Spares: [llength $new_nets] tie nets and [dict size $clock_nets] clock leaf nets to route"
 global_route -end_incremental
 

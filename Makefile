@@ -203,32 +203,37 @@ metal-eco: eco-source
 	$(call NETLIST_JSON,$(call RESULTS_IN,$(METAL_FROM))/1_2_yosys.v,$(ECO_WORK)/signed_synth.json)
 	$(call NETLIST_JSON,$(ECO_WORK)/1_2_yosys.v,$(ECO_WORK)/patched_synth.json)
 	$(call NETLIST_JSON,$(METAL_START)/6_final.v,$(ECO_WORK)/spare_layout.json)
+	# List the spare layout's driver pins with less slack than a fix at the reach needs
+	$(SPARE_PITCH) > $(ECO_WORK)/spare_pitch.txt
+	$(call ORFS_IN,$(METAL_FROM)_spares) run RUN_SCRIPT=$(CURDIR)/scripts/tap_slack.tcl RUN_LOG_NAME_STEM=6_tap_slack_$(ECO) \
+		SLACK_PREFIX=$(abspath $(ECO_WORK))/tap_slack TAP_SLACK=$(abspath $(ECO_WORK))/tap_slack.txt \
+		SLACK_NEEDED=$$(sed -n 's/.* needs \([0-9.]*\) ns of slack.*/\1/p' $(ECO_WORK)/spare_pitch.txt)
 	python3 scripts/metal_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
 		$(ECO_WORK)/spare_layout.json --liberty $(word 1,$(ECO_LIBERTY)) --spare-plan flow/spare_plan.tcl \
-		--edits $(ECO_WORK)/metal_edits.json --report $(ECO_WORK)/metal_cones.txt
+		--low-slack $(ECO_WORK)/tap_slack.txt --edits $(ECO_WORK)/metal_edits.json --report $(ECO_WORK)/metal_cones.txt
 	# Change a gate of the deramp unit, which the ECO leaves alone, and expect the comparison to see it,
 	# then hold the clock gates' enables low in the proof of the added registers and expect it to fail
 	python3 scripts/metal_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
 		$(ECO_WORK)/spare_layout.json --liberty $(word 1,$(ECO_LIBERTY)) --spare-plan flow/spare_plan.tcl \
-		--edits $(ECO_WORK)/metal_edits_bad.json --report $(ECO_WORK)/metal_cones_bad.txt \
+		--low-slack $(ECO_WORK)/tap_slack.txt --edits $(ECO_WORK)/metal_edits_bad.json --report $(ECO_WORK)/metal_cones_bad.txt \
 		--plant-fault 'bsp_deramp$$katahdin_bsp.u_deramp' > $(ECO_WORK)/metal_cones_bad.log || true
 	python3 scripts/metal_cones.py $(ECO_WORK)/signed_synth.json $(ECO_WORK)/patched_synth.json \
 		$(ECO_WORK)/spare_layout.json --liberty $(word 1,$(ECO_LIBERTY)) --spare-plan flow/spare_plan.tcl \
-		--edits $(ECO_WORK)/metal_edits_bad.json --report $(ECO_WORK)/metal_cones_bad.txt \
+		--low-slack $(ECO_WORK)/tap_slack.txt --edits $(ECO_WORK)/metal_edits_bad.json --report $(ECO_WORK)/metal_cones_bad.txt \
 		--plant-enable >> $(ECO_WORK)/metal_cones_bad.log
 	grep "changed register inputs by unit: .*u_deramp [1-9]" $(ECO_WORK)/metal_cones_bad.log
 	grep "irq_status.* does not keep its value while u_regfile/u_gate/u_cell's enable is low" $(ECO_WORK)/metal_cones_bad.log
-	$(SPARE_PITCH) > $(ECO_WORK)/spare_pitch.txt
-	# Try again, up to three times, while a route leaves violations and refuses the spares near them
+	# Try again, up to four times, while a route leaves violations and refuses the spares near them
 	rm -f $(ECO_WORK)/metal_refused.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4; do \
 		refused=$$(cat $(ECO_WORK)/metal_refused.txt 2>/dev/null | wc -l); \
 		$(call ORFS_IN,$(VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco_$$attempt \
 			METAL_START=../$(METAL_FROM)_spares/6_final METAL_SPEF=$(abspath $(METAL_START))/6_final.spef \
 			METAL_EDITS=$(abspath $(ECO_WORK))/metal_edits.json METAL_TAG=eco_$(ECO) \
 			METAL_REFUSED=$(abspath $(ECO_WORK))/metal_refused.txt \
 			SLACK_NEEDED=$$(sed -n 's/.* needs \([0-9.]*\) ns of slack.*/\1/p' $(ECO_WORK)/spare_pitch.txt) && break; \
-		if [ $$attempt -eq 3 ] || [ $$(cat $(ECO_WORK)/metal_refused.txt 2>/dev/null | wc -l) -eq $$refused ]; then exit 1; fi; \
+		cp $(call REPORTS_IN,$(VARIANT))/6_1_metal_drc.rpt $(call REPORTS_IN,$(VARIANT))/6_1_metal_drc_$$attempt.rpt || true; \
+		if [ $$attempt -eq 4 ] || [ $$(cat $(ECO_WORK)/metal_refused.txt 2>/dev/null | wc -l) -eq $$refused ]; then exit 1; fi; \
 		echo "metal-eco: attempt $$attempt left routing violations near spares, which the next attempt leaves out"; \
 	done
 	$(call ORFS_IN,$(VARIANT)) do-6_report do-gds

@@ -86,7 +86,7 @@ set clearance [expr {[$metal2 getWidth] / 2 + [$metal2 getSpacing]}]
 set reach [expr {[$metal2 getPitch] / 2}]
 # A track counts as free where another net's Metal2 keeps its spacing from the pin. With 1.5 um
 # beyond the pin as well, 46% of the base's free spares were left out, and the cones spread over
-# clusters up to 770 um apart; the repair steps after the held route clear what this test misses.
+# clusters up to 770 um apart, so a spare that this test misses is refused after the held route.
 set stub $clearance
 proc metal1_rects {iterm} {
   set inst [$iterm getInst]
@@ -116,6 +116,34 @@ proc metal1_rects {iterm} {
   }
   return $rects
 }
+# The router enters a pin at its preferred access point, which it puts at the same place in every
+# instance of a master in one orientation and track offset: on sg13g2_o21ai_1's output, the vertical
+# bar's track only, never the bar across the top. Learn those points from the signed layout's own
+# cells and test a spare pin there. A pin that no signed cell shows is tested on every track over
+# its Metal1 shapes. Every violation of run R23's first attempts was an o21ai_1 output whose
+# vertical bar lay under another net's Metal2.
+set access_count [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[is_spare $inst] || ![dict exists $free $master]} {
+    continue
+  }
+  set offset [expr {[lindex [$inst getLocation] 0] % [$metal2 getPitch]}]
+  foreach iterm [$inst getITerms] {
+    foreach point [$iterm getPrefAccessPoints] {
+      dict incr access_count [list $master [$inst getOrient] $offset [[$iterm getMTerm] getName] [$point getPoint]]
+    }
+  }
+}
+set access [dict create]
+dict for {key count} $access_count {
+  set pattern [lrange $key 0 3]
+  if {![dict exists $access $pattern] || $count > [lindex [dict get $access $pattern] 1]} {
+    dict set access $pattern [list [lindex $key 4] $count]
+  }
+}
+puts "Metal ECO: preferred access points of [dict size $access] pins of the spare masters, from the signed cells"
+
 set bin [expr {20 * $micron}]
 set pin_bins [dict create]
 set pin_rects [dict create]
@@ -128,7 +156,14 @@ dict for {master insts} $free {
         continue
       }
       set key "[$inst getName] $name"
-      set rects [metal1_rects $iterm]
+      lassign [$inst getLocation] x y
+      set pattern [list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % [$metal2 getPitch]}] $name]
+      if {[dict exists $access $pattern]} {
+        lassign [lindex [dict get $access $pattern] 0] point_x point_y
+        set rects [list [list [expr {$x + $point_x}] [expr {$y + $point_y}] [expr {$x + $point_x}] [expr {$y + $point_y}]]]
+      } else {
+        set rects [metal1_rects $iterm]
+      }
       dict set pin_rects $key $rects
       dict set pin_nets $key [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
       foreach rect $rects {
@@ -504,6 +539,85 @@ dict for {key driver} $drivers {
   puts [format "Metal ECO: %s spans %.1f um, driven through %s" $key [expr {$span / double($micron)}] [$buffer getName]]
 }
 
+# Tap a signed net through a spare buffer near it where a spare that reads it stands farther than
+# the reach from the net's nearest pin, or where the net has less setup slack than a fix at the reach
+# needs, and a free buffer stands within half that distance. The net then carries the buffer's input
+# and a short stub, and its own paths and the block's timing models change less.
+set tapped [dict create]
+foreach gate $gates {
+  dict for {pin reference} [dict get $gate inputs] {
+    if {[lindex $reference 0] eq "pin"} {
+      dict lappend tapped $reference [dict get $spare_of [list gate [dict get $gate id]]]
+    }
+  }
+}
+foreach flop $flops {
+  dict for {pin reference} [dict get $flop inputs] {
+    if {[lindex $reference 0] eq "pin"} {
+      dict lappend tapped $reference [dict get $spare_of [list flop [dict get $flop register]]]
+    }
+  }
+}
+dict for {reference readers} $tapped {
+  lassign $reference kind name pin
+  set net [dict get $existing $reference]
+  set slack [get_property [get_pins "$name/$pin"] slack_max]
+  set stub 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach reader $readers {
+    lassign [center $reader] reader_x reader_y
+    set sum_x [expr {$sum_x + $reader_x}]
+    set sum_y [expr {$sum_y + $reader_y}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      set distance [expr {abs($x - $reader_x) + abs($y - $reader_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set stub [expr {max($stub, $nearest)}]
+  }
+  if {$slack >= $slack_needed && $stub <= $::spare_reach * $micron} {
+    continue
+  }
+
+  # Find the free buffer nearest the net's pin that is nearest the spares reading it
+  set mean_x [expr {$sum_x / [llength $readers]}]
+  set mean_y [expr {$sum_y / [llength $readers]}]
+  set tap ""
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$tap eq "" || $distance < $tap_distance} {
+      set tap [list $x $y]
+      set tap_distance $distance
+    }
+  }
+  set buffer ""
+  foreach inst [dict get $free sg13g2_buf_4] {
+    if {[dict exists $covered [$inst getName]]} {
+      continue
+    }
+    lassign [center $inst] x y
+    set distance [expr {abs($x - [lindex $tap 0]) + abs($y - [lindex $tap 1])}]
+    if {$buffer eq "" || $distance < $buffer_distance} {
+      set buffer $inst
+      set buffer_distance $distance
+    }
+  }
+  set line [format "Metal ECO: %s/%s has %.3f ns of setup slack and a stub of %.1f um" $name $pin $slack [expr {$stub / double($micron)}]]
+  if {$buffer eq "" || $buffer_distance >= $stub / 2} {
+    puts "$line, and no free buffer within half of it"
+    continue
+  }
+  dict set free sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_4] $buffer]
+  dict set buffered $reference $buffer
+  dict set spare_of [list buffer $reference] $buffer
+  puts [format "%s, tapped through %s %.1f um from the net" $line [$buffer getName] [expr {$buffer_distance / double($micron)}]]
+}
+
 # Make the fix's nets, then wire the spares to them. A spare input keeps its tie where the edit asks
 # for the constant that the tie gives, and takes its cluster's tie-high net for a constant 1.
 global_route -start_incremental
@@ -562,7 +676,7 @@ proc rewire {iterm net} {
   touch $net
 }
 proc load_net {reference} {
-  set key [lrange $reference 0 1]
+  set key [expr {[lindex $reference 0] eq "pin" ? $reference : [lrange $reference 0 1]}]
   if {[dict exists $::buffered $key]} {
     set buffer [dict get $::buffered $key]
     set output [$buffer findITerm X]
@@ -724,11 +838,7 @@ if {$changed > 0 || [llength [$block getInsts]] != [dict size $before]} {
 # own. Its usual schedule also rips up every net at a violation: on a test fix in a copy of the base's
 # spare layout it moved a neighbour's 176 um Metal3 wire, and in the final's first fix it moved a
 # sequencer net into an antenna violation (339 against 200).
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+remove_wires [dict values $touched]
 puts "Metal ECO: [dict size $touched] nets to route"
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/6_1_metal_drc.rpt
@@ -739,16 +849,6 @@ foreach {offset marker_cost maze_iterations follow_guide} {
   0 256 16 0  -2 512 16 0  -5 512 16 0  -1 1024 16 0
 } {
   drt::step_dr 7 $offset $maze_iterations 8 $marker_cost 32 0.95 3 $follow_guide
-}
-set violations [drt::detailed_route_num_drvs]
-
-# Where the held steps leave violations, repair steps may rip up the nets at each violation, which
-# moves a few neighbours of the fix's pins. The stage reports every net outside the fix that moved.
-if {$violations > 0} {
-  puts "Metal ECO: the held route left $violations violations, repair steps may move the nets at them"
-  foreach {offset marker_cost} {0 256 -2 512 -5 1024 0 1024 -3 2048} {
-    drt::step_dr 7 $offset 16 8 $marker_cost 32 0.95 0 0
-  }
 }
 drt::step_end
 set violations [drt::detailed_route_num_drvs]
@@ -763,28 +863,34 @@ proc refuse {names} {
   llength [lsort -unique $names]
 }
 
+# A violation left by the held route is a fix net that cannot reach a spare pin past another net's
+# wire. Repair steps would clear it by moving that net (2 and 6 nets in run R22), so instead the
+# spares within 2 um of each violation are refused and the next attempt routes to others.
 if {$violations > 0} {
-  # Refuse the used spares within 2 um of a violation on one of the fix's nets, for the next attempt
   set near {}
+  set apart 0
   set stream [open $drc_report]
-  set fix_violation 0
   while {[gets $stream line] >= 0} {
-    if {[string match "*srcs:*net:${tag}_*" $line]} {
-      set fix_violation 1
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] && $fix_violation} {
-      set fix_violation 0
-      dict for {key inst} $spare_of {
-        set box [$inst getBBox]
-        set margin [expr {2 * $micron}]
-        if {[$box xMin] - $margin < $x1 * $micron && [$box xMax] + $margin > $x0 * $micron &&
-            [$box yMin] - $margin < $y1 * $micron && [$box yMax] + $margin > $y0 * $micron} {
-          lappend near [$inst getName]
-        }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      continue
+    }
+    set found 0
+    dict for {key inst} $spare_of {
+      set box [$inst getBBox]
+      set margin [expr {2 * $micron}]
+      if {[$box xMin] - $margin < $x1 * $micron && [$box xMax] + $margin > $x0 * $micron &&
+          [$box yMin] - $margin < $y1 * $micron && [$box yMax] + $margin > $y0 * $micron} {
+        lappend near [$inst getName]
+        set found 1
       }
+    }
+    if {!$found} {
+      incr apart
     }
   }
   close $stream
-  error "Metal ECO: $violations routing violations left, see $drc_report; [refuse $near] spares near them refused in $refused_file"
+  error "Metal ECO: the held route left $violations violations, see $drc_report; [refuse $near] spares near them refused in\
+    $refused_file, $apart violations with no spare in use near"
 }
 puts "Metal ECO: detailed route clean"
 
@@ -800,10 +906,9 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $moved] > 0} {
-  puts "Metal ECO: [llength $moved] nets outside the fix's [dict size $touched] moved their wires: [join $moved {, }]"
-} else {
-  puts "Metal ECO: every wire outside the fix's [dict size $touched] nets is held"
+  error "Metal ECO: [llength $moved] nets outside the fix's [dict size $touched] moved their wires: [join $moved {, }]"
 }
+puts "Metal ECO: every wire outside the fix's [dict size $touched] nets is held"
 
 # An antenna violation is fixed by routing alone, because a diode would change the base layers.
 # The spares on a violating net are refused, so that the next attempt routes the net another way.

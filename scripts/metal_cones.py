@@ -203,6 +203,8 @@ def main():
     parser.add_argument("--spare-plan", required=True, help="the spare plan, flow/spare_plan.tcl")
     parser.add_argument("--edits", required=True, help="edits to write, as JSON for flow/metal_eco.tcl")
     parser.add_argument("--report", required=True, help="summary to write")
+    parser.add_argument("--low-slack", metavar="FILE",
+                        help="driver pins with less setup slack than a fix at the clusters' reach needs, one 'cell pin slack' a line")
     parser.add_argument("--plant-fault", metavar="MODULE",
                         help="turn the first 2-input NAND of MODULE in the new netlist into an AND")
     parser.add_argument("--plant-enable", action="store_true",
@@ -274,23 +276,30 @@ def main():
         for pin in layout.inputs_of(cell, cell_types):
             loads[pins[pin]] += 1
     # Of the nets with one function (a net and its buffered copies), the one with the fewest loads is
-    # tapped, so that the fix stays within the fanout limit of 8 wherever a copy has room
-    existing = {}
-    by_value = {}
-    for bit, number in sorted(layout_shape.items(), key=lambda item: (loads[item[0]], str(item[0]))):
-        handle = None
+    # tapped, so that the fix stays within the fanout limit of 8 wherever a copy has room. A net whose
+    # driver has less slack than a fix at the reach needs comes last: in run R22 the base's fix loaded
+    # the registered core reset, and the design's worst path went from +0.504 to +0.410 ns.
+    low_slack = set()
+    if options.low_slack:
+        for line in Path(options.low_slack).read_text().splitlines():
+            cell, pin, slack = line.split()
+            low_slack.add(("pin", cell, pin))
+        progress(f"{len(low_slack)} driver pins with too little slack to tap while another net gives the function")
+    handles = []
+    for bit, number in layout_shape.items():
         if bit in layout.driver:
             cell, pin = layout.driver[bit]
             if not cell.startswith("spare_") and (not BUFFER.match(layout.cells[cell][0]) or loads[bit] < 8):
-                handle = ("pin", cell, pin)
+                handles.append((bit, number, ("pin", cell, pin)))
         elif bit in layout.children:
             cell, pin, index = layout.children[bit]
-            handle = ("pin", cell, pin)
-        if handle is None:
-            continue
+            handles.append((bit, number, ("pin", cell, pin)))
+    existing = {}
+    by_value = {}
+    for bit, number, handle in sorted(handles, key=lambda item: (item[2] in low_slack, loads[item[0]], str(item[0]))):
         existing.setdefault(number, handle)
         if bit in layout_value:
-            by_value.setdefault(layout_value[bit], (bit, handle))
+            by_value.setdefault(layout_value[bit], []).append((bit, handle))
 
     # Walk each new cone down to nets of the signed netlist, taken by structure or, once z3 agrees,
     # by function; an added register's output is a leaf of the patch
@@ -298,6 +307,21 @@ def main():
     for cell in added:
         targets += [(cell, pin) for pin in new.inputs_of(cell, cell_types) if pin != "CLK"]
     refused = set()
+
+    # Take the first net of a simulated value that z3 has not refuted for this bit and that has the
+    # slack to be tapped. Nets that only look equal, such as rare decodes, are tried four at most.
+    def pick(value, tag, bit):
+        tried = 0
+        for old_bit, handle in by_value.get(value, []):
+            if (tag, bit, old_bit) in refused:
+                tried += 1
+                if tried == 4:
+                    return None
+                continue
+            if handle not in low_slack:
+                return old_bit, handle
+        return None
+
     while True:
         patch = {}
         candidates = []
@@ -318,22 +342,28 @@ def main():
                 leaves[bit] = ("const", "1" if new_value[bit] else "0")
                 return
             number = new_shape[bit]
-            if number in existing:
+            if number in existing and existing[number] not in low_slack:
                 leaves[bit] = existing[number]
                 return
             if bit in new.driver and new.driver[bit][0] in added:
                 leaves[bit] = ("flop", new.driver[bit][0], new.driver[bit][1])
                 return
             value = new_value.get(bit)
-            if value in by_value and bit not in refused:
-                old_bit, handle = by_value[value]
+            same = None if value is None else pick(value, "same", bit)
+            if same:
+                old_bit, handle = same
                 candidates.append((old_bit, bit))
                 leaves[bit] = handle
                 return
-            if value is not None and value ^ eco_cones.MASK in by_value and ("inverse", bit) not in refused:
-                old_bit, handle = by_value[value ^ eco_cones.MASK]
+            inverse = None if value is None else pick(value ^ eco_cones.MASK, "inverse", bit)
+            if inverse:
+                old_bit, handle = inverse
                 inverse_candidates.append((old_bit, bit))
                 leaves[bit] = ("inverse",) + handle
+                return
+            # Tap a net with too little slack only where no other net gives the function
+            if number in existing:
+                leaves[bit] = existing[number]
                 return
             if bit not in new.driver:
                 fail(f"net bit {bit} of the changed netlist has no driver and no twin in the signed netlist")
@@ -362,8 +392,8 @@ def main():
         claims += [lambda define, old_bit=old_bit, new_bit=new_bit: f"(= (not {define('o', old_bit)}) {define('n', new_bit)})"
                    for old_bit, new_bit in inverse_candidates]
         proved = Smt(layout, new, functions).holds(claims, {})
-        newly = {new_bit for (old_bit, new_bit), equal in zip(candidates, proved) if not equal}
-        newly |= {("inverse", new_bit) for (old_bit, new_bit), equal in zip(inverse_candidates, proved[len(candidates):]) if not equal}
+        newly = {("same", new_bit, old_bit) for (old_bit, new_bit), equal in zip(candidates, proved) if not equal}
+        newly |= {("inverse", new_bit, old_bit) for (old_bit, new_bit), equal in zip(inverse_candidates, proved[len(candidates):]) if not equal}
         progress(f"{len(candidates) + len(inverse_candidates)} nets taken by function, {proved.count(True)} of them proved equal")
         if not newly:
             break

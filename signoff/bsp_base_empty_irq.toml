@@ -66,7 +66,7 @@ committed = "views/base_empty_irq/*.lib"
 built = "build/base/empty_irq/views/*.lib"
 
 # size of the change: a metal-only fix adds, removes, moves and resizes no cell. The nets that it may
-# route again are its own, 81 in run R22 as the metal-eco stage reports them: the new nets of its
+# route again are its own, 87 in run R23 as the metal-eco stage reports them: the new nets of its
 # gates, buffers and flops, the nets it taps, the register inputs' old nets, the tie nets that gave up
 # pins, the scan links it cut and the clock leaves that lost or gained a pin. No other net may move.
 [[goal]]
@@ -87,4 +87,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 81
+max = 87

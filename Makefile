@@ -418,8 +418,8 @@ check-routed-bad:
 	grep "FAIL: outline: keep-out (.*) um, frozen (.*) um$$" $(CHECKS)/bad_outline.log
 	@echo "The routed check found the planted outline change"
 
-# Remove one spare cluster and float one spare input in a copy of the spare layout, and expect the
-# routed check to find both
+# Remove one spare cluster and float one spare input in a copy of the spare layout, on a metal fix
+# also tie an input of a spare in use to another cluster's tie, and expect the routed check to find each
 check-spares-bad:
 	@mkdir -p $(CHECKS)
 	test -n "$(SPARES)"
@@ -428,8 +428,10 @@ check-spares-bad:
 	! ODB=$(CHECKS)/bad_spares.odb SPARES=$(SPARES) $(CHECK_ROUTED) > $(CHECKS)/bad_spares.log 2>&1
 	grep "FAIL: spares: [0-9]* clusters, [0-9]* grid points in the plan" $(CHECKS)/bad_spares.log
 	grep "FAIL: spares: .* 1 without spare_r[0-9]*_c[0-9]* missing" $(CHECKS)/bad_spares.log
-	grep "FAIL: spares: 1 spare inputs not tied by a tie cell of their cluster spare_r.*_inv_1_0/A" $(CHECKS)/bad_spares.log
-	@echo "The routed check found the removed cluster and the floating spare input"
+	grep "FAIL: spares: [12] spare inputs not tied by a tie cell of their cluster .*spare_r[0-9]*_c[0-9]*_inv_1_0/A" $(CHECKS)/bad_spares.log
+	pin=$$(sed -n 's/^Fault: \(.*\) of a spare in use .*/\1/p' $(CHECKS)/bad_spares_plant.log); \
+		test "$(ECO)" != empty_irq || grep "FAIL: spares: 2 spare inputs not tied by a tie cell of their cluster .*$$pin" $(CHECKS)/bad_spares.log
+	@echo "The routed check found the removed cluster, the floating spare input and, on a metal fix, the spare in use on another cluster's tie"
 
 # Build both revisions and the final's velocity ECO to GDS from this checkout, add spare cells to the
 # two shipped layouts (the base and the velocity ECO), make the EMPTY fix in metal on both spare

@@ -760,7 +760,8 @@ if {!$spare_expected} {
           continue
         }
         set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
-        if {$used && $driver ne "" && ![string match ${name}_tie* [[$driver getInst] getName]]} {
+        # An input of a spare in use may take a fix net, or keep its own cluster's tie, never another's
+        if {$used && $driver ne "" && ![string match spare_*_tie* [[$driver getInst] getName]]} {
           continue
         }
         if {$driver eq "" || ![string match ${name}_tie* [[$driver getInst] getName]]} {

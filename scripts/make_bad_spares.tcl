@@ -16,8 +16,30 @@ if {[dict size $clusters] < 2} {
   exit 1
 }
 
-# Remove the first cluster whole
-set removed [lindex [lsort [dict keys $clusters]] 0]
+# Note the spares that a metal fix took into use: their outputs drive a load
+proc in_use {inst} {
+  if {[string match *_tie* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+set used_clusters [dict create]
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    if {[in_use $inst]} {
+      dict lappend used_clusters $cluster $inst
+    }
+  }
+}
+
+# Remove the first cluster with no spare in use whole, so that no fix net loses its driver
+set names [lsort [dict keys $clusters]]
+set removed [lindex [lsearch -all -inline -not -regexp $names "^([join [dict keys $used_clusters] |])\$"] 0]
 foreach inst [dict get $clusters $removed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -31,9 +53,28 @@ foreach inst [dict get $clusters $removed] {
 puts "Fault: removed cluster $removed"
 
 # Leave the A input of the first inverter of the last cluster floating
-set floating [lindex [lsort [dict keys $clusters]] end]_inv_1_0
+set floating [lindex $names end]_inv_1_0
 set iterm [[$block findInst $floating] findITerm A]
 $iterm disconnect
 puts "Fault: $floating/A left floating"
+
+# On a layout with a metal fix, tie an input of the first spare in use to another cluster's tie cell
+set last [lindex $names end]
+foreach cluster [lsort [dict keys $used_clusters]] {
+  if {$cluster eq $last} {
+    continue
+  }
+  set inst [lindex [dict get $used_clusters $cluster] 0]
+  set other [lindex [lsearch -all -inline -not -regexp $names "^($cluster|$removed|$last)\$"] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      $iterm disconnect
+      $iterm connect [[[$block findInst ${other}_tielo_0] findITerm L_LO] getNet]
+      puts "Fault: [$inst getName]/[[$iterm getMTerm] getName] of a spare in use tied to ${other}_tielo_0"
+      break
+    }
+  }
+  break
+}
 
 write_db $::env(BAD_ODB)

@@ -385,14 +385,14 @@ def check_structure(netlist, chains, owner):
             problems.append(f"chain {chain} holds flops clocked from {wrong}")
 
     # Find flops off every chain. Spare flops must be off them, with the scan enable tied low, except
-    # those that a metal fix took into use: their data input no longer comes from a tie cell, and
-    # they must be chained like every other scan flop.
+    # those that a metal fix took into use: their output drives a load, and they must be chained like
+    # every other scan flop.
     spares = []
     used_spares = []
     for name, cell in netlist.cells.items():
         if is_scan_flop(cell) and name.startswith("spare_"):
-            kind, root, parity = trace_back(netlist, netlist.net(name, "D"))
-            (spares if kind in ("sg13g2_tielo", "sg13g2_tiehi") else used_spares).append(name)
+            output = netlist.net(name, "Q")
+            (used_spares if output is not None and netlist.loads.get(output) else spares).append(name)
     if used_spares:
         say(f"{len(used_spares)} spare flops in use by a metal fix: {', '.join(sorted(used_spares))}")
     scan_flops = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name not in spares]

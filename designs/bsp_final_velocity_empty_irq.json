@@ -50,7 +50,8 @@
       "+test=cases",
       "+test=reload",
       "+test=pairing",
-      "+test=empty_irq"
+      "+test=empty_irq",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

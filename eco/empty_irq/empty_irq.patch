@@ -257,7 +257,7 @@
      // Refuse a missing file
      foreach (files[index]) begin
        handle = $fopen({folder, files[index]}, "r");
-@@ -1144,6 +1183,7 @@
+@@ -1144,6 +1184,7 @@
      expected_short = 0;
      expected_stray = 0;
      lists_done = 0;
@@ -265,7 +265,7 @@
      progress($sformatf("rst_n sampled low at edge %0d, high again at edge %0d", core_reset_low_edge, core_reset_high_edge));
  
      // Offer samples before and at the first edge that handles them
-@@ -1180,9 +1220,9 @@
+@@ -1180,9 +1221,9 @@
      core_reset_high_edge = edge_count + 1;
      monitors_on = 1'b1;
      read_word(ID_OFFSET, identifier);
@@ -277,7 +277,7 @@
        revision_final = 1'b0;
      else
        fail($sformatf("ID reads %08h, neither revision", identifier));
-@@ -1448,8 +1488,8 @@
+@@ -1448,8 +1489,8 @@
      send_record(0, RECORD_SAMPLES, 2, 1'b1, starts[0]);
      wait_cycles(1500);
      progress("aresetn during a register write while record 0 is processed");
@@ -288,7 +288,7 @@
      wait_list(starts[0]);
      check_counters("after aresetn in mid-traffic");
      write_word(IRQ_ENABLE_OFFSET, 32'h0);
-@@ -1491,7 +1531,7 @@
+@@ -1491,7 +1532,7 @@
      end
      for (int offset = -3; offset <= 3; offset++) begin
        reset_near_access(1'b0, 1'b0, offset, PHASOR_BASE + 16'(4 * (10 + offset)), phasor_shadow[10 + offset], 2, performed);
@@ -297,7 +297,7 @@
      end
  
      // Restore the tables
-@@ -1531,14 +1571,14 @@
+@@ -1531,14 +1572,14 @@
      wait_cycles(20);
  
      // Read every register at its reset value
@@ -314,7 +314,7 @@
      expect_word(IRQ_STATUS_OFFSET, 32'h0, "IRQ_STATUS cleared");
  
      // Send a record on the kept tables
-@@ -1736,10 +1776,10 @@
+@@ -1736,10 +1777,10 @@
      // Program every RW register
      write_word(CTRL_OFFSET, 32'h1);
      write_word(THRESHOLD_OFFSET, 32'hABC);
@@ -327,7 +327,7 @@
      expect_word(IRQ_STATUS_OFFSET, 32'h2, "IRQ_STATUS after strays");
      expect_word(STATUS_OFFSET, STATUS_IDLE, "STATUS while idle and enabled");
      check_counters("before the idle resets");
-@@ -1753,7 +1793,7 @@
+@@ -1753,7 +1794,7 @@
      aresetn = 1'b1;
      expect_word(THRESHOLD_OFFSET, 32'hABC, "THRESHOLD after aresetn");
      expect_word(CTRL_OFFSET, 32'h1, "CTRL after aresetn");
@@ -336,7 +336,7 @@
      expect_word(IRQ_STATUS_OFFSET, 32'h2, "IRQ_STATUS after aresetn");
      check_counters("after aresetn while idle");
      expect_irq(1'b1, "irq after aresetn");
-@@ -1765,7 +1805,7 @@
+@@ -1765,7 +1806,7 @@
      pulse_core_reset(16, 1'b0);
      wait_cycles(4);
      read_word(ID_OFFSET, identifier);
@@ -345,7 +345,7 @@
        fail($sformatf("ID reads %08h after rst_n", identifier));
      expect_word(CTRL_OFFSET, 32'h0, "CTRL after rst_n");
      expect_word(STATUS_OFFSET, STATUS_IDLE, "STATUS after rst_n");
-@@ -1834,7 +1874,7 @@
+@@ -1834,7 +1875,7 @@
      expect_word(THRESHOLD_OFFSET, 32'hF40, "THRESHOLD after a write of byte 1");
      write_word(THRESHOLD_OFFSET, 32'h0, 4'b0001);
      expect_word(THRESHOLD_OFFSET, 32'hF00, "THRESHOLD after a write of byte 0");
@@ -354,7 +354,7 @@
      expect_word(IRQ_ENABLE_OFFSET, 32'h0, "IRQ_ENABLE after a write with no strobe");
      write_word(THRESHOLD_OFFSET, case_meta[1]);
      progress("byte strobes checked on tables and registers");
-@@ -1880,7 +1920,7 @@
+@@ -1880,7 +1921,7 @@
      read_only = '{ID_OFFSET, STATUS_OFFSET, RECORDS_OFFSET, DROPPED_OFFSET, SHORT_OFFSET, STRAY_OFFSET};
      foreach (read_only[index])
        write_word(read_only[index], 32'hFFFF_FFFF);
@@ -363,7 +363,7 @@
      expect_word(STATUS_OFFSET, STATUS_IDLE, "STATUS after a write");
      check_counters("after writes to the counters");
  
-@@ -2233,6 +2273,7 @@
+@@ -2233,6 +2274,7 @@
        prepare_case(names[index]);
        send_case(DROP_BY_CUT);
        check_counters({"after case ", names[index]});
@@ -371,7 +371,7 @@
      end
    endtask
  
-@@ -2288,6 +2329,306 @@
+@@ -2288,6 +2330,415 @@
      check_counters("after the reload");
    endtask
  
@@ -675,16 +675,129 @@
 +    check_counters("after the resets");
 +  endtask
 +
++  // Drive record starts back to back, one every second cycle
++  task automatic send_starts(input int count);
++    for (int index = 0; index < count; index++) begin
++      @(negedge clk);
++      smp_valid = 1'b1;
++      smp_first = 1'b1;
++      smp_down = index[0];
++      smp_i = 12'(index * 53);
++      smp_q = 12'(index * 29);
++      @(negedge clk);
++      drive_no_sample();
++    end
++    smp_valid = 1'b0;
++    smp_first = 1'b0;
++  endtask
++
++  // Write a table entry with its address or its data held across a core reset
++  task automatic held_write_across_reset(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
++                                         input bit address_first, input logic [31:0] expected);
++    logic [1:0] response;
++    bit answered;
++    fork
++      axi_write(address, value, strobe, response, answered, address_first ? 4 : -4);
++      begin
++        @(negedge clk);
++        while ((address_first ? write_address_edge : write_data_edge) == 0)
++          @(negedge clk);
++        if (write_address_edge != 0 && write_data_edge != 0)
++          fail($sformatf("scheduling error: both handshakes of the write to %04h came before the reset", address));
++        pulse_core_reset(16, 1'b0);
++      end
++    join
++    if (!answered || response != OKAY)
++      fail($sformatf("write to %04h with its %s held across rst_n answered %0d, expected OKAY", address,
++                     address_first ? string'("address") : string'("data"), response));
++    if (write_address_edge <= core_reset_high_edge && write_data_edge <= core_reset_high_edge)
++      fail($sformatf("scheduling error: the write to %04h completed its handshakes in the reset", address));
++    expect_word(address, expected, $sformatf("table entry written with its %s held across rst_n",
++                                             address_first ? string'("address") : string'("data")));
++    progress($sformatf("write to %04h with strobes %04b and its %s held across rst_n (address at edge %0d, data at %0d, reset %0d to %0d) carried out",
++                       address, strobe, address_first ? string'("address") : string'("data"), write_address_edge,
++                       write_data_edge, core_reset_low_edge, core_reset_high_edge));
++  endtask
++
++  // Counters run
++  task automatic run_counters();
++    int stray_steps [0:2];
++    int start_steps [0:2];
++    bit receiving;
++    logic [15:0] entries [0:2];
++    logic [31:0] expected;
++    logic [31:0] pattern;
++    logic [3:0] strobe;
++    stray_steps = '{1100, 40000, 65636};
++    start_steps = '{300, 40000, 65586};
++
++    // Count stray samples past bit 10, past bit 15 and through the wrap
++    foreach (stray_steps[step]) begin
++      send_strays(stray_steps[step] - expected_stray, 2);
++      expected_stray = stray_steps[step];
++      check_counters($sformatf("after %0d stray samples", expected_stray));
++    end
++
++    // Drop starts while disabled, each start ending the discard of the one before
++    foreach (start_steps[step]) begin
++      send_starts(start_steps[step] - expected_dropped);
++      expected_dropped = start_steps[step];
++      check_counters($sformatf("after %0d starts dropped", expected_dropped));
++    end
++
++    // Abandon accepted records, each by the next start and the last by clearing ENABLE
++    write_word(CTRL_OFFSET, 32'h1);
++    receiving = 1'b0;
++    foreach (start_steps[step]) begin
++      send_starts(start_steps[step] - expected_short - (receiving ? 1 : 0));
++      expected_short = start_steps[step] - 1;
++      receiving = 1'b1;
++      check_counters($sformatf("after %0d records cut by the next start", expected_short));
++    end
++    write_word(CTRL_OFFSET, 32'h0);
++    expected_short++;
++    wait_idle("after the abandoned records");
++    check_counters("after the last record abandoned by clearing ENABLE");
++    check_irq_status("after the counter sweeps");
++
++    // Write single bytes of one entry in each table
++    entries = '{PHASOR_BASE + 16'(4 * 21), CORRECTION_BASE + 16'(4 * 1100), TWIDDLE_BASE + 16'(4 * 77)};
++    foreach (entries[table_index]) begin
++      expected = 32'h1122_3344;
++      write_word(entries[table_index], expected);
++      pattern = 32'hC35A_A5E7;
++      for (int byte_index = 0; byte_index < 4; byte_index++) begin
++        strobe = 4'(1 << byte_index);
++        write_word(entries[table_index], pattern, strobe);
++        expected[8 * byte_index +: 8] = pattern[8 * byte_index +: 8];
++        expect_word(entries[table_index], expected, $sformatf("table entry after a write with strobes %04b", strobe));
++        pattern = {pattern[23:0], pattern[31:24]} ^ 32'h0F0F_0F0F;
++      end
++      progress($sformatf("table entry %04h written one byte at a time reads %08h", entries[table_index], expected));
++    end
++
++    // Hold a table write's address, then its data, across rst_n
++    write_word(PHASOR_BASE + 16'(4 * 30), 32'h0000_0000);
++    held_write_across_reset(PHASOR_BASE + 16'(4 * 30), 32'hFFFF_FFFF, 4'b0010, 1'b1, 32'h0000_FF00);
++    write_word(CORRECTION_BASE + 16'(4 * 31), 32'hFFFF_FFFF);
++    held_write_across_reset(CORRECTION_BASE + 16'(4 * 31), 32'h0000_0000, 4'b1000, 1'b0, 32'h00FF_FFFF);
++    check_counters("after the core resets");
++  endtask
++
    // Pairing run
    task automatic run_pairing();
      ready_mode = READY_UNEVEN;
-@@ -2338,6 +2679,10 @@
+@@ -2338,6 +2789,14 @@
        end
        "reload": run_reload();
        "pairing": run_pairing();
 +      "empty_irq": begin
 +        watchdog_edges = 600000;
 +        run_empty_irq();
++      end
++      "counters": begin
++        watchdog_edges = 600000;
++        run_counters();
 +      end
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase

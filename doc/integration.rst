@@ -69,7 +69,7 @@ Release 1.3 in preparation
 
 Release 1.3 is not made yet. It adds the EMPTY interrupt (IRQ_STATUS and IRQ_ENABLE bit
 2) to both shipped layouts in metal alone, on the spare layouts of release 1.2 (the
-specification, section EMPTY interrupt). In run R22, a development run of the stage and
+specification, section EMPTY interrupt). In run R23, a development run of the stage and
 not a release run, it changes the following for the chip.
 
 - Software reads ID 0x4B420005 from the base and 0x4B420007 from the final revision, bit 2
@@ -79,18 +79,18 @@ not a release run, it changes the following for the chip.
 - The views come from ``views/base_empty_irq/`` and ``views/final_velocity_empty_irq/``
   (``make REV=base ECO=empty_irq views`` and ``make REV=final ECO=empty_irq views``).
   Each LEF is the same file as release 1.2's, with the same size, pins and pin order. The
-  GDS, netlists and parasitics are new, with 30 spares in use in each layout and no cell
-  added, removed, moved or resized.
+  GDS, netlists and parasitics are new, with 34 spares in use in the base and 31 in the
+  final revision, and no cell added, removed, moved or resized. Every wire outside the
+  fix's own nets is release 1.2's.
 - The spare flops taken into use join the scan chains: both join chain 6 of the base (827
   to 829 flops) and chain 5 of the final revision (878 to 880). The other chains keep
   their lengths. Generate test patterns from the new netlists.
-- The largest change in the base's timing models is the clock to output of
-  ``s_axi_awready`` at the slow corner, 0.223 ns later (4.747 to 4.970 ns at the largest
-  load), and of ``s_axi_arready`` at the fast corner, 0.072 ns later. The fix taps the
-  AXI side's registered reset for the next state of the ``irq`` register, and the ready
-  outputs follow that net through one gate. In the final revision the largest change is
-  ``s_axi_arready``'s, 0.135 ns later at the slow corner, and ``s_axi_wready``'s, 0.046 ns
-  at the fast corner.
+- The largest changes in the timing models are the clock to output of the AXI ready
+  outputs. In the base, ``s_axi_awready`` is 0.132 ns later at the slow corner and
+  ``s_axi_arready`` 0.043 ns at the fast corner. In the final revision ``s_axi_arready``,
+  ``s_axi_awready`` and ``s_axi_wready`` are 0.154 ns later at the slow corner and 0.053
+  ns at the fast corner. The fix taps the AXI side's registered reset for the next state
+  of the ``irq`` register, and the ready outputs follow that net through one gate.
 
 Release history
 ---------------

@@ -817,14 +817,23 @@ OR, AND or XOR gate: the stage holds cells of the new logic at constants whereve
 that the old net still gives the new function, so the patch keeps only what the change
 adds. Nets of the layout with an equal or inverse function, found by simulation and shown
 by z3, stand in for the rest of the new logic, and ABC maps what is left onto the spare
-gates.
+gates. A net whose driver has less setup slack than a fix at the reach needs (0.956 ns,
+``scripts/tap_slack.tcl`` on the spare layout) is tapped only where no other net gives the
+same or the inverse function, because the tap's load slows every path through it. A tapped
+net whose reading spare stands more than the reach from the net's nearest pin, or whose
+driver has too little slack, is tapped through a free spare buffer within half that
+distance, so that the signed net carries one buffer input and a short stub.
 
 The route keeps every other net's wires exactly. The detailed router runs only in the
 mode that reroutes nets that had no wire when it started, and the stage compares every
 other net's wire with the one it noted before and stops if one differs. Because that mode
-cannot move a neighbour, a spare is taken only where each pin that the fix connects has a
-Metal2 track across it that no other net's Metal2 or Via1 takes, and a spare next to a
-violation that the route leaves is refused in the next of at most three attempts.
+cannot move a neighbour, a spare is taken only where each pin that the fix connects can be
+reached. The router enters a pin at its preferred access point, which it puts at the same
+place in every instance of a master in one orientation and track offset (on
+``sg13g2_o21ai_1``'s output, the vertical bar's track only), so the stage learns those
+points from the signed cells and takes a spare only where no other net's Metal2 or Via1
+lies within spacing of the point's track. A spare next to a violation that the route
+still leaves is refused in the next of at most four attempts.
 
 Repair after routing
 --------------------

@@ -768,6 +768,30 @@ standard-cell area without fill.
      - 0.990
      - 
      - :doc:`r22_metal_eco`
+   * - R23
+     - fc55d9a (stage), f5189f8 (checks)
+     - base with spare cells and the EMPTY fix
+     - metal-eco stage on R20's spare layout in one attempt, every other wire held (87 nets routed), project checks, signoff run --record: SIGNOFF PASS, 31 passed
+     - +0.503
+     - 0.00
+     - +0.042
+     - 
+     - 0 (router and sign-off DRC); no antenna net
+     - 0.941
+     - 
+     - :doc:`r23_metal_eco`
+   * - R23
+     - fc55d9a (stage), f5189f8 (checks)
+     - final with the velocity ECO, spare cells and the EMPTY fix
+     - metal-eco stage in two attempts, every other wire held (85 nets routed), project checks, signoff run --record (the second; the first was stopped for memory): SIGNOFF PASS, 31 passed
+     - +0.249
+     - 0.00
+     - +0.043
+     - 
+     - 0 (router and sign-off DRC); no antenna net
+     - 0.990
+     - 
+     - :doc:`r23_metal_eco`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 
@@ -793,3 +817,21 @@ Each names the run whose work found it, where there is one.
 - The spare stage's router also moved about 1,100 neighbouring nets in each layout of
   release 1.2 (1,913 and 1,947 nets rerouted in all, runs R19 and R20), and five of them
   needed an antenna diode.
+- The metal-eco stage takes the spare buffer nearest a tapped net, not the copy of the net
+  (a buffered copy of one function) nearest the spare that reads it, so the ECO's EMPTY fix
+  runs a buffered stub of 683 um from ``u_axi/req_wdata[2]``'s net (run R23).
+- The metal-eco stage's pin test uses the router's preferred access point of a master,
+  orientation and track offset as the signed cells show it, and a pin that no signed cell
+  shows falls back to a test of every track over its Metal1. The test does not foresee
+  every violation: the ECO's first attempt in run R23 met a Metal2 spacing violation
+  between a fix net and a clock leaf beside a spare it had taken, and the second attempt
+  refused that spare.
+- Only bits 15:13 of a record's largest magnitude (``bsp_deramp`` and ``bsp_recbuf``) change
+  what the block does, because the first stage's shift compares it with 8192 and 16384
+  alone, so its 13 low bits serve no function. The register file's clock-gate enable
+  terms and the core reset of its table request are redundant too: a mutant of each
+  survives every test, and a copy without the table request's reset passed the
+  ``counters``, ``resets`` and ``axi`` runs (run R23, section Mutant survivors).
+- The bench's counter check prints its "as expected" line even after one of its reads has
+  failed; the ``BENCH FAIL`` line that follows gives the right verdict (run R23).
+- The bench now has 12 runs in each ECO configuration, the most that the sign-off takes.

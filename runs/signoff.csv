@@ -16,6 +16,23 @@ bsp_base,setup_slack_ns,0.532657
 bsp_base,synth_cells,50206
 bsp_base,timed_endpoints,25790
 bsp_base,wire_length_um,3.79497e+06
+bsp_base_empty_irq,bench_latency_cycles,8905
+bsp_base_empty_irq,bench_power_from_ns,276359
+bsp_base_empty_irq,bench_power_to_ns,601868
+bsp_base_empty_irq,bench_record_cycles,8848
+bsp_base_empty_irq,cell_area_um2,940890
+bsp_base_empty_irq,core_area_um2,3.41448e+06
+bsp_base_empty_irq,die_area_um2,3.50047e+06
+bsp_base_empty_irq,excepted_endpoints,0
+bsp_base_empty_irq,exceptions,2
+bsp_base_empty_irq,hold_slack_ns,0.041731
+bsp_base_empty_irq,latency_over_record_cycles,57
+bsp_base_empty_irq,period_ns,8.695
+bsp_base_empty_irq,power_mw,104.745
+bsp_base_empty_irq,setup_slack_ns,0.502753
+bsp_base_empty_irq,synth_cells,50208
+bsp_base_empty_irq,timed_endpoints,25798
+bsp_base_empty_irq,wire_length_um,3.84693e+06
 bsp_base_spares,bench_latency_cycles,8905
 bsp_base_spares,bench_power_from_ns,276359
 bsp_base_spares,bench_power_to_ns,601868
@@ -67,6 +84,23 @@ bsp_final_velocity,setup_slack_ns,0.256152
 bsp_final_velocity,synth_cells,52399
 bsp_final_velocity,timed_endpoints,27162
 bsp_final_velocity,wire_length_um,3.97722e+06
+bsp_final_velocity_empty_irq,bench_latency_cycles,8905
+bsp_final_velocity_empty_irq,bench_power_from_ns,276359
+bsp_final_velocity_empty_irq,bench_power_to_ns,601868
+bsp_final_velocity_empty_irq,bench_record_cycles,8848
+bsp_final_velocity_empty_irq,cell_area_um2,990461
+bsp_final_velocity_empty_irq,core_area_um2,3.41448e+06
+bsp_final_velocity_empty_irq,die_area_um2,3.50047e+06
+bsp_final_velocity_empty_irq,excepted_endpoints,0
+bsp_final_velocity_empty_irq,exceptions,2
+bsp_final_velocity_empty_irq,hold_slack_ns,0.043216
+bsp_final_velocity_empty_irq,latency_over_record_cycles,57
+bsp_final_velocity_empty_irq,period_ns,8.695
+bsp_final_velocity_empty_irq,power_mw,104.927
+bsp_final_velocity_empty_irq,setup_slack_ns,0.249252
+bsp_final_velocity_empty_irq,synth_cells,52149
+bsp_final_velocity_empty_irq,timed_endpoints,27170
+bsp_final_velocity_empty_irq,wire_length_um,4.0308e+06
 bsp_final_velocity_spares,bench_latency_cycles,8905
 bsp_final_velocity_spares,bench_power_from_ns,276359
 bsp_final_velocity_spares,bench_power_to_ns,601868

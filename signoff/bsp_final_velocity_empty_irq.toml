@@ -15,7 +15,7 @@ gds = "build/final/results/ihp-sg13g2/katahdin_bsp/final_velocity_empty_irq/6_fi
 start = "build/final/results/ihp-sg13g2/katahdin_bsp/final_velocity_spares/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 except = ["spare_r03_c18_sdfrbpq_1_0"]
-reason = "the spare flop taken for IRQ_STATUS bit 2 hung on a leaf of the peak unit's clock gate, which can be closed when the register file writes the bit, so the stage moved its clock pin in metal to a leaf of the register file's gate (specification, section EMPTY interrupt; run R22); that pin is the clock tree's only change, and no cell moves, so placement and base_layers need no exception"
+reason = "the spare flop taken for IRQ_STATUS bit 2 hung on a leaf of the peak unit's clock gate, which can be closed when the register file writes the bit, so the stage moved its clock pin in metal to a leaf of the register file's gate (specification, section EMPTY interrupt; runs R22 and R23); that pin is the clock tree's only change, and no cell moves, so placement and base_layers need no exception"
 
 [[mode]]
 name = "func"
@@ -62,7 +62,7 @@ committed = "views/final_velocity_empty_irq/*.lib"
 built = "build/final/empty_irq/views/*.lib"
 
 # size of the change: a metal-only fix adds, removes, moves and resizes no cell. The nets that it may
-# route again are its own, 82 in run R22 as the metal-eco stage reports them: the new nets of its
+# route again are its own, 85 in run R23 as the metal-eco stage reports them: the new nets of its
 # gates, buffers and flops, the nets it taps, the register inputs' old nets, the tie nets that gave up
 # pins, the scan links it cut and the clock leaves that lost or gained a pin. No other net may move.
 [[goal]]
@@ -83,4 +83,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 82
+max = 85

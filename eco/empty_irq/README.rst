@@ -35,20 +35,26 @@ their ``mutants`` item on both copies.
 the spare layout ``base_spares`` (or ``final_velocity_spares``), which must exist:
 
 1. The patched RTL is synthesized with the frozen synthesis settings as the flow variant
-   ``base_empty_irq`` (or ``final_velocity_empty_irq``).
+   ``base_empty_irq`` (or ``final_velocity_empty_irq``), and ``scripts/tap_slack.tcl``
+   lists the spare layout's driver pins with less setup slack than a fix at the reach
+   needs.
 2. ``scripts/metal_cones.py`` compares the flattened synthesized netlists of the spare
    layout's design and of the patched RTL. It finds the registers that the change adds
    and the register inputs whose function changes, builds their new logic from nets of
-   the signed netlist wherever z3 shows an equal or inverse function, and keeps of a
+   the signed netlist wherever z3 shows an equal or inverse function (a listed pin only
+   where no other net gives the function), and keeps of a
    changed input's new logic only what the change adds to its old net, through one OR,
    AND or XOR gate. ABC maps that patch onto the spare gates, and z3 shows for each added
    register whether it keeps its value while its clock gate is closed.
-3. ``flow/metal_eco.tcl`` takes spares near the nets that each gate joins, pulled harder
-   towards nets with less slack than a fix at the clusters' reach needs, rewires them,
-   gives each used flop a clock leaf that carries its register's clock and stitches it
-   into a core-clock scan chain. It routes only the nets that it changed, stops on any
-   router or antenna violation, checks that no cell was added, removed, resized or
-   moved, and reports every spare in use.
+3. ``flow/metal_eco.tcl`` leaves out the spares with a pin whose preferred access point
+   lies under another net's Metal2, takes spares near the nets that each gate joins,
+   pulled harder towards nets with less slack than a fix at the clusters' reach needs,
+   taps far or tight nets through a spare buffer near them, rewires the spares, gives
+   each used flop a clock leaf that carries its register's clock and stitches it into a
+   core-clock scan chain. It routes only the nets that it changed with every other wire
+   held, checks that no other wire moved and that no cell was added, removed, resized
+   or moved, stops on any router or antenna violation, and reports every spare in use.
+   A violation refuses the spares near it, and make tries again, four times at most.
 4. The final report extracts and reports the result, and the GDS is written.
 
 ``make signoff`` runs all of this after the spare stage, followed by the project's checks

@@ -28,15 +28,13 @@ base and of the final revision with the velocity ECO, from `views/base_spares/` 
 
 Release 1.3, in preparation, adds the EMPTY interrupt to both shipped layouts in metal alone
 (`eco/empty_irq/README.rst`). Its specification, review, patch and tests are in place and
-run in CI. The `metal-eco` stage's first layouts (run R21, runs/r21_metal_eco.rst) failed
-the sign-off's proof and gate simulation, because the patch had lost IRQ_ENABLE's write.
-With that corrected, run R22 (runs/r22_metal_eco.rst) made both layouts again, with no
-cell added, removed, moved or resized, and `equiv`, `rtl`, `gatesim`, `frozen`, `slack`
-(setup +0.410 and +0.249 ns, hold +0.043 ns in both), `electrical`, `antenna`, `routing`,
-`structure` and `crossings` passed on both. It is not released: the stage moved 2 and 6
-nets outside the fix (83 and 88 rerouted against the fix's own 81 and 82,
-signoff/pending), the rest of the sign-off has not been run on R22's layouts, and neither
-has the release run of all seven configurations.
+run in CI. Run R23 (runs/r23_metal_eco.rst) made both layouts with the `metal-eco` stage
+of `fc55d9a`: no cell added, removed, moved or resized, and every wire outside the fix's
+own nets (87 in the base, 85 in the ECO) held as in release 1.2. `signoff run --record`
+gave SIGNOFF PASS on both configurations (31 passed each), and every project check passed
+with its planted faults. Release 1.3 is not made: the release run of all seven
+configurations from a clean checkout, and `signoff run --release` after it, have not been
+run.
 
 ## Targets and results
 
@@ -96,11 +94,10 @@ on the flow and the tests).
 - 8 of the base's and 53 of the ECO's register inputs in the peak unit have less slack than
   a fix at the spare clusters' reach needs (run R19, `make spare-budget`), so a fix there
   is timed on its extracted layout before it is accepted.
-- Release 1.3's layouts are not signed off (run R22). The stage moved 2 nets of the base
-  and 6 of the ECO outside the fix, so the goal on rerouted nets fails (signoff/pending). The fix taps the
-  core reset's root, which takes the base's worst setup slack from +0.504 to +0.410 ns, and
-  in run R21 its tap of the AXI side's registered reset made `s_axi_awready` 0.223 ns
-  later at the slow corner in the base's model.
+- Release 1.3's layouts are signed off only in development run R23, not yet by a release
+  run. In their timing models the AXI ready outputs' clock to output is up to 0.154 ns
+  later than in release 1.2, because the fix taps the AXI side's registered reset
+  (integration notes, section Release 1.3 in preparation).
 
 ## Layout of the repository
 
@@ -188,7 +185,7 @@ the EMPTY fix, into `build/REV/empty_irq`):
     make REV=final scan-shift scan-shift-bad     # shift through every chain at 25 MHz
     make REV=final four-state four-state-bad     # no unknown control output after each reset
     make REV=final views views-bad               # GDS, LEF, Liberty per corner, netlists, SPEF, SDC
-    make REV=base SPARES=1 check-spares-bad      # a removed cluster and a floating spare input must fail
+    make REV=base SPARES=1 check-spares-bad      # a removed cluster, a floating spare input and, with ECO=empty_irq, a used spare's input on another cluster's tie must fail
     make correlate-rc                            # fit flow/set_rc.tcl to the routed base's extraction
 
 Each `-bad` target plants a fault in a copy and expects its check to fail.
@@ -209,6 +206,6 @@ run records give the time of each stage.
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF
 per corner, SDC per mode). The LEF and Liberty files of both revisions, of the
-velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix (runs R22
-and R21) are kept under `views/` and compared by the sign-off with the ones just built. The integration notes
+velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix (run
+R23) are kept under `views/` and compared by the sign-off with the ones just built. The integration notes
 (`doc/integration.rst`) describe them.

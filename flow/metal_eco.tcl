@@ -120,8 +120,8 @@ proc metal1_rects {iterm} {
 # instance of a master in one orientation and track offset: on sg13g2_o21ai_1's output, the vertical
 # bar's track only, never the bar across the top. Learn those points from the signed layout's own
 # cells and test a spare pin there. A pin that no signed cell shows is tested on every track over
-# its Metal1 shapes. Every violation of run R23's first attempts was an o21ai_1 output whose
-# vertical bar lay under another net's Metal2.
+# its Metal1 shapes. Run R22's held route left every violation of the base at two o21ai_1 outputs
+# whose vertical bar lay under another net's Metal2.
 set access_count [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -315,7 +315,10 @@ The layouts of releases 1.0 to 1.2 must rebuild byte for byte after the refactor
 - ``flow/eco_patch.tcl`` and ``flow/eco.tcl`` on the final: ``make REV=final ECO=velocity
   eco-layout`` from a copy of R20's final build wrote the velocity ECO's edits, report,
   patched database and ``final_velocity_eco``'s ``6_final.v`` and ``6_final.odb`` byte for
-  byte as R20's, the GDS but for its dates. The final's spare stage was not run again.
+  byte as R20's, the GDS but for its dates. ``make REV=final ECO=velocity spares`` on it
+  then wrote ``final_velocity_spares``'s ``6_final.v``, ``6_final.odb`` and
+  ``6_1_fill.odb`` byte for byte as R20's. The final revision's own ECO rounds
+  (``final_eco``) were not run again with the shared proc.
 
 A clean clone at ``d90df23`` (before those commits) with ``make -j4 signoff
 NUM_CORES=6`` rebuilt ``base_eco``, ``base_spares`` and ``final_eco`` byte for byte as R20
@@ -329,4 +332,7 @@ Open
 - Release 1.3's release run, ``make signoff`` of all seven configurations from a clean
   checkout followed by ``signoff run --release``, has not been made.
 - The section Reproduction says which stages of releases 1.0 to 1.2 were rebuilt after
-  the refactors; the release run is to compare all five layouts.
+  the refactors (all but ``final_eco``); the release run is to compare all five layouts.
+- The weaknesses that this run found (long buffered stubs, the pin test's limits, the
+  redundant logic behind the mutant survivors) are listed in the run table's section Open
+  notes on the flow and the tests.

@@ -137,9 +137,9 @@ ECO's register file on both copies (`eco/empty_irq/mutants_base.toml` and
 design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
-failing on a planted bad floorplan. A whole CI run took 1,331 s on this machine at
-`be7d095`, beside the checks of run R22 (979 s at `f94fb65` alone on it, before the EMPTY
-ECO's tests joined).
+failing on a planted bad floorplan. A whole CI run took 1,674 s on this machine at
+`dc49da5`, beside a rebuild of a spare layout (979 s at `f94fb65` alone on it, before the
+EMPTY ECO's tests joined).
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 

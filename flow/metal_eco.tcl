@@ -31,19 +31,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# List the free spares by master: a spare whose outputs drive nothing
+# List the free spares by master
 set free [dict create]
 foreach inst [$block getInsts] {
-  if {![is_spare $inst] || [string match *_tie* [$inst getName]]} {
-    continue
-  }
-  set used 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set used 1
-    }
-  }
-  if {!$used} {
+  if {[is_spare $inst] && ![string match *_tie* [$inst getName]] && ![spare_in_use $inst]} {
     dict lappend free [[$inst getMaster] getName] $inst
   }
 }
@@ -341,8 +332,9 @@ proc reference_place {reference} {
   return {}
 }
 
-# Take the free spare of a master nearest a weighted mean of places
-proc take_spare {master places} {
+# Take the free spare of a master nearest a weighted mean of places. With a limit in database units,
+# take none where the nearest stands at the limit or farther.
+proc take_spare {master places {limit ""}} {
   set sum_x 0.0
   set sum_y 0.0
   set total 0.0
@@ -374,6 +366,9 @@ proc take_spare {master places} {
       set best_index $index
     }
     incr index
+  }
+  if {$limit ne "" && ($best eq "" || $best_distance >= $limit)} {
+    return {}
   }
   if {$best eq ""} {
     error "Metal ECO: no free $master is left"
@@ -595,27 +590,16 @@ dict for {reference readers} $tapped {
       set tap_distance $distance
     }
   }
-  set buffer ""
-  foreach inst [dict get $free sg13g2_buf_4] {
-    if {[dict exists $covered [$inst getName]]} {
-      continue
-    }
-    lassign [center $inst] x y
-    set distance [expr {abs($x - [lindex $tap 0]) + abs($y - [lindex $tap 1])}]
-    if {$buffer eq "" || $distance < $buffer_distance} {
-      set buffer $inst
-      set buffer_distance $distance
-    }
-  }
+  set taken [take_spare sg13g2_buf_4 [list [list $tap 1]] [expr {$stub / 2}]]
   set line [format "Metal ECO: %s/%s has %.3f ns of setup slack and a stub of %.1f um" $name $pin $slack [expr {$stub / double($micron)}]]
-  if {$buffer eq "" || $buffer_distance >= $stub / 2} {
+  if {$taken eq ""} {
     puts "$line, and no free buffer within half of it"
     continue
   }
-  dict set free sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_4] $buffer]
+  lassign $taken buffer buffer_distance
   dict set buffered $reference $buffer
   dict set spare_of [list buffer $reference] $buffer
-  puts [format "%s, tapped through %s %.1f um from the net" $line [$buffer getName] [expr {$buffer_distance / double($micron)}]]
+  puts [format "%s, tapped through %s %.1f um from the net" $line [$buffer getName] $buffer_distance]
 }
 
 # Make the fix's nets, then wire the spares to them. A spare input keeps its tie where the edit asks

@@ -253,3 +253,17 @@ proc spare_grid {block} {
 proc is_spare {inst} {
   string match spare_* [$inst getName]
 }
+
+# Tell a spare that a metal fix took into use: an output drives another pin, ties aside
+proc spare_in_use {inst} {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -701,14 +701,7 @@ if {!$spare_expected} {
     foreach inst $insts {
       set master_name [[$inst getMaster] getName]
       # A spare that a metal fix took into use drives a load, and only its unused inputs stay tied
-      set used 0
-      if {$metal_fix && ![string match sg13g2_tie* $master_name]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
-            set used 1
-          }
-        }
-      }
+      set used [expr {$metal_fix && [spare_in_use $inst]}]
       if {$used} {
         lappend in_use "[$inst getName] ($master_name)"
       }

@@ -12,6 +12,8 @@ if {![file exists $::env(ODB)]} {
   exit 1
 }
 
+source [file join [file dirname [file normalize [info script]]] .. flow spare_plan.tcl]
+
 # Read the design
 puts "Image: reading $::env(ODB)"
 read_db $::env(ODB)
@@ -93,13 +95,9 @@ foreach inst [$block getInsts] {
   if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> cluster]} {
     puts $shapes "spare $cluster [microns [$inst getBBox]]"
     dict incr counts spare
-    # Mark a spare that a metal fix took into use, one whose output drives a net, ties aside
-    foreach iterm [expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? {} : [$inst getITerms]}] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        puts $shapes "spare_used $cluster [microns [$inst getBBox]]"
-        dict incr counts spare_used
-        break
-      }
+    if {[spare_in_use $inst]} {
+      puts $shapes "spare_used $cluster [microns [$inst getBBox]]"
+      dict incr counts spare_used
     }
     continue
   }

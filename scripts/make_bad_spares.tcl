@@ -16,22 +16,11 @@ if {[dict size $clusters] < 2} {
   exit 1
 }
 
-# Note the spares that a metal fix took into use: their outputs drive a load
-proc in_use {inst} {
-  if {[string match *_tie* [$inst getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-      return 1
-    }
-  }
-  return 0
-}
+# Note the spares that a metal fix took into use
 set used_clusters [dict create]
 dict for {cluster insts} $clusters {
   foreach inst $insts {
-    if {[in_use $inst]} {
+    if {[spare_in_use $inst]} {
       dict lappend used_clusters $cluster $inst
     }
   }

@@ -8,15 +8,17 @@ without a change to the chip's floorplan, grid or routing. Their only visible di
 is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
 Peak stream and Registers).
 
-Release 1.2 ships the base revision and the final revision with the ``velocity`` ECO,
-each with spare cells added to its signed layout of release 1.1 (section Changes in
-release 1.2). Release 1.1 shipped the base revision of release 1.0 unchanged and the final
-revision with the ``velocity`` ECO, which changes the pairing field's format and the ID
-register on the final revision's signed layout of release 1.0 (section Changes in release
-1.1). Section Release history gives the status of each release. Figures of the base and
-of release 1.0's final revision come from run R15, the ``make signoff`` of a clean
-checkout at commit ``b7c7888``, figures of the ECO from run R16, and figures of the spare
-layouts from runs R19 and R20, except where another run is named.
+Release 1.3 ships the base revision and the final revision with the ``velocity`` ECO,
+each with the EMPTY interrupt made in metal alone on its spare layout of release 1.2
+(section Changes in release 1.3). Release 1.2 added spare cells to the signed layouts of
+release 1.1 (section Changes in release 1.2). Release 1.1 shipped the base revision of
+release 1.0 unchanged and the final revision with the ``velocity`` ECO, which changes the
+pairing field's format and the ID register on the final revision's signed layout of
+release 1.0 (section Changes in release 1.1). Section Release history gives the status of
+each release. Figures of the base and of release 1.0's final revision come from run R15,
+the ``make signoff`` of a clean checkout at commit ``b7c7888``, figures of the ECO from
+run R16, figures of the spare layouts from runs R19 and R20, and figures of the layouts
+with the EMPTY fix from runs R23 and R24, except where another run is named.
 
 Changes in release 1.1
 ----------------------
@@ -64,13 +66,13 @@ and for the chip it changes the following.
 - The scan chains, their lengths and the test ports are those of release 1.1. The spare
   flops are in no chain.
 
-Release 1.3 in preparation
---------------------------
+Changes in release 1.3
+----------------------
 
-Release 1.3 is not made yet. It adds the EMPTY interrupt (IRQ_STATUS and IRQ_ENABLE bit
-2) to both shipped layouts in metal alone, on the spare layouts of release 1.2 (the
-specification, section EMPTY interrupt). In run R23, a development run of the stage and
-not a release run, it changes the following for the chip.
+Release 1.3 adds the EMPTY interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) to both shipped
+layouts in metal alone, on the spare layouts of release 1.2 (the specification, section
+EMPTY interrupt). Run R23 made both layouts, and the release run R24 rebuilt them byte for
+byte. For the chip it changes the following.
 
 - Software reads ID 0x4B420005 from the base and 0x4B420007 from the final revision, bit 2
   set in both, and finds EMPTY in IRQ_STATUS and IRQ_ENABLE bit 2. EMPTY is set whatever
@@ -134,6 +136,16 @@ that run's record, and ``signoff run --release`` passed on all five configuratio
 R20 rebuilt the layouts of release 1.1 byte for byte and the spare layouts of run R19 byte
 for byte, and its figures equal theirs.
 
+Release 1.3 is commit ``ad5a8ec``, and it is signed off in the requirements' sense. In run
+R24, ``make -j4 signoff NUM_CORES=6`` from a clean checkout at that commit with the locked
+limits beside it, ``signoff run --record`` gave SIGNOFF PASS for all seven configurations
+(the five of release 1.2, ``bsp_base_empty_irq`` and ``bsp_final_velocity_empty_irq``)
+with the lock check passing, every project script passed with its planted faults found,
+and make ended with status 0. ``signoff run --release`` then passed on all seven
+configurations at the same commit. R24 rebuilt the five layouts of release 1.2 byte for
+byte as R20 and the two layouts with the EMPTY fix byte for byte as R23, and its figures
+equal theirs.
+
 Views
 -----
 
@@ -145,7 +157,10 @@ You write the hand-off views of one revision with ``make REV=base views`` or
 ``final_velocity_eco``) into ``build/final/velocity/views/``. For release 1.2 you add
 ``SPARES=1`` to the base's or the ECO's command, which writes the views of the spare
 layout into ``build/base/spares/views/`` or ``build/final/velocity/spares/views/``
-(section Changes in release 1.2). The run takes about 4.5 minutes with at most four sessions at a
+(section Changes in release 1.2). For release 1.3 you give ``ECO=empty_irq`` instead, with
+``REV=base`` or ``REV=final``, which writes the views of the layout with the EMPTY fix into
+``build/base/empty_irq/views/`` or ``build/final/empty_irq/views/`` (section Changes in
+release 1.3). The run takes about 4.5 minutes with at most four sessions at a
 time (262 s for the base and 259 s for the final revision on the R10 layouts, with
 no other run beside them).
 
@@ -182,7 +197,8 @@ no other run beside them).
 The LEF and the three Liberty files of each revision are also kept in the repository
 under ``views/base/``, ``views/final/`` (release 1.0's final revision),
 ``views/final_velocity/`` (release 1.1's), ``views/base_spares/`` and
-``views/final_velocity_spares/`` (release 1.2's). Their first line names the command that
+``views/final_velocity_spares/`` (release 1.2's), ``views/base_empty_irq/`` and
+``views/final_velocity_empty_irq/`` (release 1.3's). Their first line names the command that
 generated them. The files hold no date or path, so a rebuild from the same commit gives
 identical files, and the sign-off compares the kept copies with the rebuilt ones.
 
@@ -440,7 +456,9 @@ Every flop is on one of eight scan chains. Chain ``n`` runs from ``scan_in[n]`` 
 The base holds 5,934 scan flops and release 1.0's final revision 6,270 (runs R7 and
 R15). The velocity ECO takes one flop out of chain 6, so release 1.1's final revision
 holds 6,269, with 878 flops on chains 0 to 5, 874 on chain 6 and 127 on chain 7 (run
-R16). ``scan_en`` opens
+R16). Release 1.3's EMPTY fix stitches its two spare flops into chain 6 of the base (829
+flops) and chain 5 of the final revision (880 flops), which gives 5,936 and 6,271 scan
+flops (run R24). ``scan_en`` opens
 every clock gate and selects the scan path. Hold it at 1 while shifting and at 0 in
 functional use. ``make REV=final scan-shift`` shifts through all eight chains of the
 routed netlist at 25 MHz.

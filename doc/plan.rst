@@ -588,8 +588,9 @@ layout of the base (``base_eco``) and of the velocity ECO (``final_velocity_eco`
 writes the variants ``base_spares`` and ``final_velocity_spares``. No spare cell is in the
 synthesized netlist, and the planned size is not changed. The plan's figures are set in
 ``flow/spare_plan.tcl``, which the stage and the routed check both read. The spares ship
-in release 1.2 (commit ``078a321``, signed off in run R20), and the chip takes the views of
-these two layouts from ``views/base_spares/`` and ``views/final_velocity_spares/``.
+in release 1.2 (commit ``078a321``, signed off in run R20), whose views of these two
+layouts are kept in ``views/base_spares/`` and ``views/final_velocity_spares/``. From
+release 1.3 the chip takes the layouts with the EMPTY fix (section EMPTY interrupt).
 
 The spares stand in clusters. Each cluster holds 15 spare cells and 5 tie cells, 248.57
 um2 in all:
@@ -760,7 +761,10 @@ EMPTY interrupt
 Release 1.3 adds the EMPTY interrupt (IRQ_STATUS and IRQ_ENABLE bit 2, interface
 specification, section Registers) to both shipped layouts as the first fix made in metal
 alone. It is the ``empty_irq`` ECO. Its patch of the sources applies to the base RTL and
-to the final RTL after the velocity patch, so the two revisions get the same logic.
+to the final RTL after the velocity patch, so the two revisions get the same logic. It
+ships in release 1.3 (commit ``ad5a8ec``, signed off in run R24), and the chip takes the
+views of its two layouts from ``views/base_empty_irq/`` and
+``views/final_velocity_empty_irq/``.
 
 The peak unit holds a list's EMPTY flag in the register behind ``pk_data[42]`` from
 before the list's first word until the next list is formed, and the next list is formed

@@ -792,6 +792,90 @@ standard-cell area without fill.
      - 0.990
      - 
      - :doc:`r23_metal_eco`
+   * - R24
+     - ad5a8ec (release 1.3)
+     - base
+     - release 1.3: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
+     - +0.533
+     - 0.00
+     - +0.048
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.903
+     - 
+     - :doc:`r24_release`
+   * - R24
+     - ad5a8ec (release 1.3)
+     - final
+     - release 1.3: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.952
+     - 
+     - :doc:`r24_release`
+   * - R24
+     - ad5a8ec (release 1.3)
+     - final with the velocity ECO
+     - release 1.3: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
+     - +0.256
+     - 0.00
+     - +0.050
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.953
+     - 
+     - :doc:`r24_release`
+   * - R24
+     - ad5a8ec (release 1.3)
+     - base with spare cells
+     - release 1.3: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
+     - +0.504
+     - 0.00
+     - +0.042
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.941
+     - 
+     - :doc:`r24_release`
+   * - R24
+     - ad5a8ec (release 1.3)
+     - final with the velocity ECO and spare cells
+     - release 1.3: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
+     - +0.249
+     - 0.00
+     - +0.043
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.990
+     - 
+     - :doc:`r24_release`
+   * - R24
+     - ad5a8ec (release 1.3)
+     - base with spare cells and the EMPTY fix
+     - release 1.3: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
+     - +0.503
+     - 0.00
+     - +0.042
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.941
+     - 
+     - :doc:`r24_release`
+   * - R24
+     - ad5a8ec (release 1.3)
+     - final with the velocity ECO, spare cells and the EMPTY fix
+     - release 1.3: clean make -j4 signoff with the lock beside it, every check, then signoff run --release: SIGNOFF PASS
+     - +0.249
+     - 0.00
+     - +0.043
+     - 0
+     - 0 (sign-off DRC clean); no antenna net
+     - 0.990
+     - 
+     - :doc:`r24_release`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 

@@ -10,65 +10,57 @@ SG13G2 at 115 MHz with 15 SRAMs, built by OpenROAD-flow-scripts and the project'
 hooks. Two revisions come from one tree: `base`, and `final`, which adds up/down-chirp
 pairing (define `BSP_FINAL`) in the same outline and pin placement.
 
-![Routed base revision with spare cells](runs/img/base_spares_route.png)
+![Routed base revision with the EMPTY fix](runs/img/base_empty_irq_route.png)
 
-The routed base revision with its spare cells (runs R19 and R20 in `runs/`): working
-banks (WB), record buffer (REC), phasor (PH), correction (CORR) and twiddle (TW) SRAMs in
-four rows around two streets, the northeast keep-out for the chip's fuse bank, the
-standard cells coloured by unit, and each spare cluster as a black square.
+The routed base revision of release 1.3 (runs R23 and R24 in `runs/`): working banks (WB),
+record buffer (REC), phasor (PH), correction (CORR) and twiddle (TW) SRAMs in four rows
+around two streets, the northeast keep-out for the chip's fuse bank, the standard cells
+coloured by unit, each spare cluster as a black square, and the spares that the EMPTY
+fix took into use ringed in red.
 
 ## Status
 
-Release 1.2 is commit `078a321`, and it is signed off in the requirements' sense. Run R20
-(runs/r20_release.rst), one `make signoff` of a clean checkout with the locked limits
-beside it, gave SIGNOFF PASS for all five configurations, every project script passed,
-and `signoff run --release` then passed on each. The chip takes the spare layouts of the
-base and of the final revision with the velocity ECO, from `views/base_spares/` and
-`views/final_velocity_spares/`.
-
-Release 1.3, in preparation, adds the EMPTY interrupt to both shipped layouts in metal alone
-(`eco/empty_irq/README.rst`). Its specification, review, patch and tests are in place and
-run in CI. Run R23 (runs/r23_metal_eco.rst) made both layouts with the `metal-eco` stage
-of `fc55d9a`: no cell added, removed, moved or resized, and every wire outside the fix's
-own nets (87 in the base, 85 in the ECO) held as in release 1.2. `signoff run --record`
-gave SIGNOFF PASS on both configurations (31 passed each), and every project check passed
-with its planted faults. Release 1.3 is not made: the release run of all seven
-configurations from a clean checkout, and `signoff run --release` after it, have not been
-run.
+Release 1.3 is commit `ad5a8ec`, and it is signed off in the requirements' sense. Run R24
+(runs/r24_release.rst), one `make signoff` of a clean checkout with the locked limits
+beside it, gave SIGNOFF PASS for all seven configurations, every project script passed,
+and `signoff run --release` then passed on each. The chip takes the layouts with the
+EMPTY interrupt made in metal alone (`eco/empty_irq/README.rst`), from
+`views/base_empty_irq/` and `views/final_velocity_empty_irq/`.
 
 ## Targets and results
 
-Release 1.2 ships the base revision and the final revision with the velocity ECO, each
-with 152 clusters of spare cells for later fixes in metal (specification, section Spare
-cells). The outline is a 2,346.24 x 1,455.30 um core in a 2,366.40 x 1,479.24 um die
-(`CORE_HEIGHT` 1460 in `flow/config.mk`), frozen at RTL freeze.
+Release 1.3 ships the base revision and the final revision with the velocity ECO, each
+with 152 clusters of spare cells (specification, section Spare cells) and the EMPTY
+interrupt wired from 34 and 31 of those spares in metal alone (specification, section
+EMPTY interrupt). The outline is a 2,346.24 x 1,455.30 um core in a 2,366.40 x 1,479.24 um
+die (`CORE_HEIGHT` 1460 in `flow/config.mk`), frozen at RTL freeze.
 
-The figures come from run R20 at `aa30ce4` (`make signoff`, its `signoff run --record`
+The figures come from run R24 at `ad5a8ec` (`make signoff`, its `signoff run --record`
 and its project checks) unless another run is named, and sign-off figures are the
-`signoff` command's. R20 rebuilt the spare layouts of run R19 byte for byte, so they
-equal R19's. The same figures for release 1.1, without spares, are compared in
-runs/r19_spare_cells.rst.
+`signoff` command's. R24 rebuilt the layouts of runs R20 and R23 byte for byte, so its
+figures equal theirs. The same figures for release 1.2, before the fix, are compared in
+runs/r24_release.rst.
 
-| target (specification) | base with spares | final with the velocity ECO and spares | run |
+| target (specification) | base with the EMPTY fix | final with the velocity ECO and the EMPTY fix | run |
 |---|---|---|---|
-| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.504 ns, met at every corner | +0.249 ns, met | R20 |
-| hold 50 ps | +0.042 ns at the fast corner, met | +0.043 ns, met | R20 |
-| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.027 ns (slow) and +0.054 ns (fast) after clk at the crossing registers | +0.000 and +0.051 ns | R20, `make clock-report` |
-| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains, and the spare flops are in none | same | R20 |
-| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | R20 |
+| core clock 115 MHz at the slow corner, 0.26 ns setup uncertainty, 5% OCV | setup +0.503 ns, met at every corner | +0.249 ns, met | R24 |
+| hold 50 ps | +0.042 ns at the fast corner, met | +0.043 ns, met | R24 |
+| AXI clock 57.5 MHz, generated from clk, synchronous | aclk +0.028 ns (slow) and +0.055 ns (fast) after clk at the crossing registers | +0.000 and +0.051 ns | R24, `make clock-report` |
+| scan shift 25 MHz | shift-mode setup and hold met; the shift simulation passes on all eight chains, chain 6 with the fix's two spare flops (829 flops) | same, chain 5 with the two spare flops (880 flops) | R24 |
+| port budgets (samples 3.5 ns, peaks 3.9 ns, AXI 9.6 ns) | met; port registers within 0.13 ns of the mean, scan chain ends within 0.39 ns (limit 0.5) | within 0.18 ns, scan chain ends 0.43 ns | R24 |
 | record time 9,216 cycles | bench `record_cycles` 8,848 | 8,848 | bench |
 | latency at most record time + 768 | bench `latency_cycles` 8,905 | 8,905 | bench |
-| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins; the frozen check passes | R20 |
-| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 51.4% with spares (49.4% without) | 54.2% with spares (52.1% without), under the 56% ceiling | R5, R20, `make check-routed` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R20 |
-| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | R20 |
-| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | R20 |
-| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan. 60,273 placed cells with the 3,040 spare and tie cells | 63,039 placed cells with the spares | R9, R20 |
-| self-checking bench, mutants, coverage | the 10 bench runs pass on the RTL and gate simulation on the spare layout's netlist; mutants 27 of 30; lines 99.86%, branches 99.80% | the 10 bench runs pass on the patched RTL (with the `velocity` case) and gate simulation on the netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R20 |
-| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | eight chains, chain 6 one flop shorter; both simulations pass | R20 |
+| outline 1.6:1 with the northeast keep-out | 2,366.40 x 1,479.24 um die (3,500,473 um2 against the goal's 3,500,474), keep-out 473.28 x 371.70 um, empty | same outline and pins; the frozen check passes | R24 |
+| utilization 51% with the base netlist, which fixes the outline at RTL freeze; the final near 55% | 50.9% routed at freeze (R5); 51.4% with spares (49.4% without) | 54.2% with spares (52.1% without), under the 56% ceiling | R5, R24, `make check-routed` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | met | R24 |
+| static IR drop, 1.5% per rail for the block (its share of the chip's 3%) | 0.23%, met | 0.24%, met | R24 |
+| DRC, LVS and antenna | clean, matched, no antenna net | clean, matched, no antenna net | R24 |
+| about 30,000 placed instances (base), 32,500 (final) | 53,150 cells at detailed placement, 56,126 after the clock tree; the size is corrected in the plan. 60,273 placed cells with the 3,040 spare and tie cells | 63,039 placed cells with the spares | R9, R24 |
+| self-checking bench, mutants, coverage | the 12 bench runs pass on the patched RTL (with the `empty_irq` and `counters` runs) and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80%; the register file's own mutant draw passes in `make test` | the 12 bench runs pass on the RTL with both patches and gate simulation on the netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R24 |
+| full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | eight chains; both simulations pass | R24 |
 
-The integration notes give what release 1.2 changes for the chip (section Changes in
-release 1.2) and the history of releases 1.0 and 1.1 (section Release history).
+The integration notes give what release 1.3 changes for the chip (section Changes in
+release 1.3) and the history of releases 1.0 to 1.2 (section Release history).
 
 ## What stays open
 
@@ -94,10 +86,9 @@ on the flow and the tests).
 - 8 of the base's and 53 of the ECO's register inputs in the peak unit have less slack than
   a fix at the spare clusters' reach needs (run R19, `make spare-budget`), so a fix there
   is timed on its extracted layout before it is accepted.
-- Release 1.3's layouts are signed off only in development run R23, not yet by a release
-  run. In their timing models the AXI ready outputs' clock to output is up to 0.154 ns
+- In release 1.3's timing models the AXI ready outputs' clock to output is up to 0.154 ns
   later than in release 1.2, because the fix taps the AXI side's registered reset
-  (integration notes, section Release 1.3 in preparation).
+  (integration notes, section Changes in release 1.3).
 
 ## Layout of the repository
 
@@ -137,9 +128,8 @@ ECO's register file on both copies (`eco/empty_irq/mutants_base.toml` and
 design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
 --early` on it and on the final revision's synthesized netlist, and holds the placed
 base to the floorplan and scan targets with `make check-floorplan`, which is also shown
-failing on a planted bad floorplan. A whole CI run took 1,674 s on this machine at
-`dc49da5`, beside a rebuild of a spare layout (979 s at `f94fb65` alone on it, before the
-EMPTY ECO's tests joined).
+failing on a planted bad floorplan. A whole CI run took 1,371 s on this machine at
+`afbc4c3`, beside the last release runs of run R24.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
 
@@ -198,14 +188,14 @@ planted faults, views and views-bad) and `signoff run --record` on each of the s
 configurations. Once a layout is built, every check runs even when one before it fails,
 and the target then fails. Run it as `make -j4 signoff NUM_CORES=6` to build the two
 revisions side by side and the ECO and the spare stages beside the other checks. At most
-two sign-off runs go at a time. In run R20, on 15 cores with nothing else on the machine,
-the five configurations of release 1.2 took 3 hours 39 minutes (the three of release 1.1 took 3
-hours 10 minutes in run R18). The seven of release 1.3 have not been run together yet. The
-run records give the time of each stage.
+two sign-off runs go at a time. In run R24, on 15 cores, the seven configurations of
+release 1.3 took 4 hours 24 minutes, with their release runs beside the later stages (the
+five of release 1.2 took 3 hours 39 minutes in run R20 with nothing else on the machine).
+The run records give the time of each stage.
 
 The hand-off views are built by `make REV=base views` into `build/base/views` (GDS, LEF,
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF
 per corner, SDC per mode). The LEF and Liberty files of both revisions, of the
-velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix (run
-R23) are kept under `views/` and compared by the sign-off with the ones just built. The integration notes
-(`doc/integration.rst`) describe them.
+velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix are kept
+under `views/` and compared by the sign-off with the ones just built. The integration
+notes (`doc/integration.rst`) describe them.

@@ -19,7 +19,18 @@ endif
 ECO ?=
 ECO_PATCHES_velocity := velocity
 ECO_PATCHES_empty_irq := $(if $(filter final,$(REV)),velocity) empty_irq
-ifeq ($(ECO),)
+# The layouts of release 2.0 (V2=1) take the RTL of release 1.3, the base with the EMPTY interrupt and
+# the final with the velocity format and the EMPTY interrupt, through the whole flow again as the
+# variant REV_v2, with spare cells placed before the clock tree. Their checks write to build/REV/v2.
+V2 ?=
+ifneq ($(V2),)
+ifneq ($(ECO),)
+$(error V2=1 takes the patches of release 1.3 itself, so ECO is left out)
+endif
+PATCHES := $(ECO_PATCHES_empty_irq)
+VARIANT := $(REV)_v2
+CHECKS := $(BUILD)/v2
+else ifeq ($(ECO),)
 VARIANT := $(REV)
 CHECKS := $(BUILD)
 else
@@ -29,9 +40,12 @@ endif
 ifeq ($(ECO)-$(REV),velocity-base)
 $(error ECO=velocity applies to REV=final)
 endif
-VARIANT := $(REV)_$(subst $() ,_,$(strip $(ECO_PATCHES_$(ECO))))
+PATCHES := $(ECO_PATCHES_$(ECO))
+VARIANT := $(REV)_$(subst $() ,_,$(strip $(PATCHES)))
 CHECKS := $(BUILD)/$(ECO)
 endif
+# The patched copy of the sources, build/velocity for the velocity ECO and build/VARIANT for the others
+ECO_COPY := build/$(patsubst final_velocity,velocity,$(VARIANT))
 
 # Run a stage of OpenROAD-flow-scripts on this revision, or on one of its variants
 ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -41,12 +55,17 @@ ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REV=$(REV) \
 	NUM_CORES=$(NUM_CORES)
 ORFS := $(call ORFS_IN,$(REV))
+ifneq ($(V2),)
+RESULTS := $(BUILD)/results/ihp-sg13g2/katahdin_bsp/$(VARIANT)
+REPORTS := $(BUILD)/reports/ihp-sg13g2/katahdin_bsp/$(VARIANT)
+ORFS := $(call ORFS_IN,$(VARIANT)) VERILOG_FILES="$$(ls $(abspath $(ECO_COPY))/rtl/*.sv | sort | tr '\n' ' ')"
+endif
 
 # The project's tests, as CI runs them: the reference model, the engine's schedule, and the bench
 # with mutants and coverage on the RTL of both revisions, of the final's velocity ECO and of the
 # EMPTY ECO's two patched copies, whose register file also gets a draw of its own. The spare
-# configurations have the design descriptions of the base and of the ECO, so only their lock and
-# design items run here.
+# configurations and those of release 2.0 share their design descriptions with configurations
+# tested here, so only their lock and design items run.
 .PHONY: test
 test: build
 	python3 -m pytest -q tests/test_model.py
@@ -65,6 +84,8 @@ test: build
 	$(MAKE) REV=final ECO=empty_irq eco-source
 	signoff run signoff/bsp_final_velocity_empty_irq.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	signoff run eco/empty_irq/mutants_final.toml --only mutants -j $(NUM_CORES)
+	signoff run signoff/bsp_base_v2.toml --only lock,design -j $(NUM_CORES)
+	signoff run signoff/bsp_final_v2.toml --only lock,design -j $(NUM_CORES)
 
 .PHONY: all build synth floorplan place cts grt route final eco units timing clock-report check-floorplan check-floorplan-bad image clean
 
@@ -115,6 +136,10 @@ ifneq ($(filter $(ECO),$(METAL_ECOS)),)
 # A metal-only ECO's layout is its variant itself, and it carries the spares
 LAYOUT_VARIANT := $(VARIANT)
 SPARES := 1
+else ifneq ($(V2),)
+# A layout of release 2.0 is its variant after the ECO rounds, and it carries the spares
+LAYOUT_VARIANT := $(ECO_VARIANT)
+SPARES := 1
 else ifeq ($(SPARES),)
 LAYOUT_VARIANT := $(ECO_VARIANT)
 else
@@ -143,16 +168,15 @@ eco: build
 
 # Copy the sources into build/velocity or build/VARIANT and apply the ECO's patches there in turn,
 # then renew the test cases with the patched model and run its tests. The tree itself is never patched.
-ECO_COPY := build/$(patsubst final_velocity,velocity,$(VARIANT))
 
 .PHONY: eco-source eco-layout
 
 eco-source:
-	test -n "$(ECO)" -a -f eco/$(ECO)/$(ECO).patch
+	test -n "$(PATCHES)"
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb model tests $(ECO_COPY)/
-	$(foreach patch,$(ECO_PATCHES_$(ECO)),patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < eco/$(patch)/$(patch).patch &&) true
+	$(foreach patch,$(PATCHES),patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < eco/$(patch)/$(patch).patch &&) true
 	cd $(ECO_COPY) && python3 model/gen_cases.py > cases.log
 	python3 -m pytest -q $(ECO_COPY)/tests/test_model.py
 
@@ -184,6 +208,15 @@ eco-layout: eco-source
 	$(call ORFS_IN,$(VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_1_eco_patch \
 		ECO_START=../$(REV)_eco/6_final ECO_EDITS=$(abspath $(ECO_WORK))/eco_edits.tcl
 	$(call ORFS_IN,$(VARIANT)) do-6_report
+	$(call eco_rounds,$(VARIANT))
+
+# Lay out the RTL of release 1.3 afresh (V2=1): the whole flow from the synthesis of the patched copy
+# into REV_v2, then the two ECO rounds into REV_v2_eco
+.PHONY: v2-layout
+
+v2-layout: eco-source
+	test -n "$(V2)"
+	$(ORFS) finish
 	$(call eco_rounds,$(VARIANT))
 
 # Make a functional ECO in metal alone on a shipped spare layout (ECO=empty_irq): synthesize the
@@ -328,7 +361,7 @@ FOUR_STATE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 
 .PHONY: four-state four-state-bad
 
-FOUR_STATE_BENCH := $(if $(ECO),$(ECO_COPY)/tb/four_state_tb.sv,tb/four_state_tb.sv)
+FOUR_STATE_BENCH := $(if $(PATCHES),$(ECO_COPY)/tb/four_state_tb.sv,tb/four_state_tb.sv)
 
 four-state: build
 	python3 scripts/four_state.py $(FOUR_STATE_NETLIST) --bench $(FOUR_STATE_BENCH) --work $(CHECKS)/four_state
@@ -345,7 +378,7 @@ four-state-bad: build
 # Write the hand-off views of the finished layout, or of the database that ODB names, into build/REV/views
 # (build/final/ECO/views for an ECO)
 VIEWS := $(CHECKS)/views
-VIEWS_SCRIPT = REV=$(REV) ECO=$(ECO) SPARES=$(if $(filter $(ECO),$(METAL_ECOS)),,$(SPARES)) ODB=$(or $(ODB),$(LAYOUT_RESULTS)/6_final.odb) scripts/views.sh
+VIEWS_SCRIPT = REV=$(REV) ECO=$(ECO) V2=$(V2) SPARES=$(if $(filter $(ECO),$(METAL_ECOS)),,$(SPARES)) ODB=$(or $(ODB),$(LAYOUT_RESULTS)/6_final.odb) scripts/views.sh
 
 .PHONY: views views-bad
 
@@ -401,7 +434,7 @@ scan-shift-bad: build
 	@echo "The scan shift simulation found the planted fault"
 
 # Hold the routed design to the frozen outline, the floorplan and scan targets, and its utilization ceiling
-CHECK_ROUTED := STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(REV)/5_1_grt.log \
+CHECK_ROUTED := STAGE=routed GRT_LOG=$(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(if $(V2),$(VARIANT),$(REV))/5_1_grt.log \
 	METAL_FIX=$(filter $(ECO),$(METAL_ECOS)) $(CHECK)
 
 check-routed:
@@ -433,19 +466,27 @@ check-spares-bad:
 		test "$(ECO)" != empty_irq || grep "FAIL: spares: 2 spare inputs not tied by a tie cell of their cluster .*$$pin" $(CHECKS)/bad_spares.log
 	@echo "The routed check found the removed cluster, the floating spare input and, on a metal fix, the spare in use on another cluster's tie"
 
-# Build both revisions and the final's velocity ECO to GDS from this checkout, add spare cells to the
-# two shipped layouts (the base and the velocity ECO), make the EMPTY fix in metal on both spare
-# layouts, then run the sign-off command and the project's own checks on each of the seven. It takes
-# hours and runs outside CI. With make -j4 the two revisions build side by side, each ECO, spare and
-# metal stage after the layout it starts from, beside the other checks. Sign-off runs take one of two
-# run-table locks, so at most two run at a time: one for the base's layouts and the final's own, one
-# for the velocity ECO's.
+# Build the two layouts of release 2.0, and the seven of release 1.3: both revisions and the final's
+# velocity ECO to GDS, spare cells on the two shipped layouts (the base and the velocity ECO), the
+# EMPTY fix in metal on both spare layouts. Then run the sign-off command and the project's own checks
+# on each of the nine. It takes hours and runs outside CI. With make -j4 the two layouts of release 2.0
+# start first, beside the two revisions of release 1.3, and each ECO, spare and metal stage follows
+# the layout it starts from, beside the other checks. Sign-off runs take one of two run-table locks,
+# so at most two run at a time: one for the base's layouts and the final's own, one for the final's
+# ECO layouts and release 2.0's final.
 .PHONY: signoff check-routed check-routed-bad check-spares-bad signoff-% layout-% signoff-velocity \
 	layout-velocity layout-base-spares layout-velocity-spares signoff-base-spares signoff-velocity-spares \
-	layout-base-empty-irq layout-velocity-empty-irq signoff-base-empty-irq signoff-velocity-empty-irq
+	layout-base-empty-irq layout-velocity-empty-irq signoff-base-empty-irq signoff-velocity-empty-irq \
+	layout-base-v2 layout-final-v2 signoff-base-v2 signoff-final-v2
 
-signoff: signoff-base signoff-final signoff-velocity signoff-base-spares signoff-velocity-spares \
-	signoff-base-empty-irq signoff-velocity-empty-irq
+signoff: signoff-base-v2 signoff-final-v2 signoff-base signoff-final signoff-velocity signoff-base-spares \
+	signoff-velocity-spares signoff-base-empty-irq signoff-velocity-empty-irq
+
+layout-base-v2:
+	$(MAKE) -j1 REV=base V2=1 v2-layout
+
+layout-final-v2:
+	$(MAKE) -j1 REV=final V2=1 v2-layout
 
 layout-%:
 	$(MAKE) -j1 REV=$* final eco
@@ -497,6 +538,24 @@ signoff-base-empty-irq: layout-base-empty-irq
 
 signoff-velocity-empty-irq: layout-velocity-empty-irq
 	$(call signoff_checks,REV=final ECO=empty_irq,bsp_final_velocity_empty_irq,velocity,check-spares-bad)
+
+signoff-base-v2: layout-base-v2
+	$(call signoff_checks,REV=base V2=1,bsp_base_v2,layouts,check-spares-bad)
+
+signoff-final-v2: layout-final-v2
+	$(call signoff_checks,REV=final V2=1,bsp_final_v2,velocity,check-spares-bad)
+
+# Run the kit's density rules on a finished layout, which the sign-off configurations of release 1.3
+# leave out: a copy of the configuration named by DENSITY with density on, checked by drc alone
+DENSITY ?= bsp_base_empty_irq
+
+.PHONY: density-check
+
+density-check: build
+	@mkdir -p build/density
+	{ cat signoff/$(DENSITY).toml; printf '\n# density rules on, for this check alone\n[decks]\ndensity = true\n'; } \
+		> build/density/$(DENSITY).toml
+	signoff run build/density/$(DENSITY).toml --only drc --out build/density/$(DENSITY) -j $(NUM_CORES)
 
 # Fit the layer parasitics of the flow's estimates to the extracted routed layout (flow/set_rc.tcl).
 # The sign-off's slow corner takes the extracted capacitance times 1.12, and setup is repaired there.

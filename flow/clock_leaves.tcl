@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {150 * $dbu}]
 set far {}
+
+# Take the clock gates too where the flow asks for it. The tree of release 2.0 hangs them on long
+# branches of the tree that the builder makes for its non-register sinks.
+set skipped {^sg13g2_(buf|inv|slgcp)}
+if {[info exists ::env(CLOCK_LEAF_GATES)] && $::env(CLOCK_LEAF_GATES)} {
+  set skipped {^sg13g2_(buf|inv)}
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -19,7 +26,7 @@ foreach net [$block getNets] {
   lassign [[$driver getInst] getLocation] driver_x driver_y
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp $skipped [[$inst getMaster] getName]]} {
       continue
     }
     lassign [$inst getLocation] x y

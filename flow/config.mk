@@ -3,6 +3,9 @@
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PROJECT_FLOW = $(PROJECT)/flow
 
+# Release 2.0 layouts (REV_v2 and their ECO rounds) differ from release 1.3 in spares, clock tree and margins
+V2_LAYOUT := $(filter %_v2 %_v2_eco,$(FLOW_VARIANT))
+
 # Design and revision
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = katahdin_bsp
@@ -78,6 +81,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_chains.tcl
+# Spare clusters go in fixed before global placement, so that the tree builder and the router see them
+ifneq ($(V2_LAYOUT),)
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place_spares.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
 # Clock tree
@@ -88,11 +95,28 @@ export CTS_BUF_DISTANCE = 100
 # extraction did, and aclk was balanced that much late at the crossing registers (run R4).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
+# The tree of release 2.0: leaf buffers sized by their load (sg13g2_buf_4 drives a leaf's eight sinks
+# and short wire within the slew limit), sg13g2_buf_16 in the trunk and branches with a repeater every
+# 600 um rather than 100, no dummy loads, and the SRAMs off the tree while it is built. After it the
+# trunk from the clk pin is buffered, and clock gates far from their branch get a buffer of their own.
+ifneq ($(V2_LAYOUT),)
+export PRE_CTS_TCL = $(PROJECT)/flow/clock_tree.tcl
+export CTS_BUF_DISTANCE = 600
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none -dont_use_dummy_load \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_buffer_max_cap_derate 1.0 \
+	-root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16
+export CLOCK_LEAF_GATES = 1
+export CLOCK_TRUNK = 1
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 # Repair margins. The routed base missed setup by 0.86 ns at sign-off where global routing showed
 # +0.03 ns, hold by 0.12 ns at the fast corner, and the slew limit on 183 pins (run R2).
 export SETUP_SLACK_MARGIN = 0.3
+ifneq ($(V2_LAYOUT),)
+export SETUP_SLACK_MARGIN = 0.2
+endif
 export HOLD_SLACK_MARGIN = 0.08
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -3,11 +3,32 @@
 # Estimate wires with the layer parasitics of the extracted layout
 source $::env(PROJECT_FLOW)/set_rc.tcl
 
+# Buffer the clk trunk from its pin where the flow asks for it
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source $::env(PROJECT_FLOW)/clock_trunk.tcl
+}
+
 # Clock the SRAMs ahead of their registers
 source $::env(PROJECT_FLOW)/sram_clocks.tcl
 
 # Buffer the clock pins that hang far from their driver
 source $::env(PROJECT_FLOW)/clock_leaves.tcl
+
+# Hang the spare flops placed before the tree on leaf nets with room
+source $::env(PROJECT_FLOW)/spare_plan.tcl
+set spare_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst] && [string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend spare_clocks [$inst findITerm CLK]
+  }
+}
+if {[llength $spare_clocks]} {
+  set leaves [spare_leaves [ord::get_db_block] [port_registers [ord::get_db_block]]]
+  lassign [assign_spare_leaves $spare_clocks $leaves [[ord::get_db_block] getDbUnitsPerMicron]] spare_nets spare_kinds spare_distance
+  puts [format "Spares: %d spare flops on %d clock leaf nets (%s), the farthest %.1f um from the leaf's sinks" \
+    [llength $spare_clocks] [dict size $spare_nets] [join [lmap {kind count} $spare_kinds {string cat $count " " $kind}] {, }] \
+    [expr {$spare_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
 
 # Balance the AXI clock's tree to the core clock's at the crossing registers
 source $::env(PROJECT_FLOW)/clock_balance.tcl

@@ -6,12 +6,12 @@ set core_chains 7
 
 source $::env(PROJECT_FLOW)/queries.tcl
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock, spares left out
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops(clk) {}
 set flops(aclk) {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port_of [$inst findITerm CLK]]

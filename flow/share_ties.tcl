@@ -10,10 +10,10 @@ set removed 0
 
 foreach master_name {sg13g2_tiehi sg13g2_tielo} {
 
-  # Group the tie cells by square
+  # Group the tie cells by square, spare clusters' own ties left out
   set squares [dict create]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ne $master_name || [string match spare_* [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y

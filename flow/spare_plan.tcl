@@ -136,6 +136,67 @@ proc spare_leaves {block port_flops} {
   return $leaves
 }
 
+# Give each spare flop's clock pin a leaf net within the leaf reach. The flop with the fewest leaves
+# left in reach goes first and takes its cheapest one, so that flops far from any free leaf are not
+# left without one, and ungated core-clock leaves are preferred by their lower cost. The result is
+# {nets taken distance}: the leaf nets by name, the count taken of each kind, and the farthest
+# distance from a flop to its leaf's sinks in database units.
+proc assign_spare_leaves {clock_pins leaves micron} {
+  set candidates [dict create]
+  foreach iterm $clock_pins {
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    set options {}
+    dict for {name leaf} $leaves {
+      lassign $leaf net leaf_x leaf_y room kind
+      set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
+      if {$distance <= $::spare_leaf_reach * $micron} {
+        lappend options [list [expr {$distance + round([dict get $::spare_leaf_penalty $kind] * $micron)}] $distance $name]
+      }
+    }
+    dict set candidates $iterm [lsort -integer -index 0 $options]
+  }
+  set assigned [dict create]
+  set clock_nets [dict create]
+  set taken [dict create]
+  set clock_distance 0
+  while {[dict size $candidates] > 0} {
+    set pick ""
+    set fewest 1e9
+    dict for {iterm options} $candidates {
+      set open 0
+      foreach option $options {
+        if {[lindex [dict get $leaves [lindex $option 2]] 3] > 0} {
+          incr open
+        }
+      }
+      if {$open < $fewest} {
+        set fewest $open
+        set pick $iterm
+      }
+    }
+    set options [dict get $candidates $pick]
+    dict unset candidates $pick
+    foreach option $options {
+      lassign $option cost distance name
+      lassign [dict get $leaves $name] net leaf_x leaf_y room kind
+      if {$room == 0} {
+        continue
+      }
+      $pick connect $net
+      dict set assigned $pick $name
+      dict set leaves $name [list $net $leaf_x $leaf_y [expr {$room - 1}] $kind]
+      dict set clock_nets $name $net
+      dict incr taken $kind
+      set clock_distance [expr {max($clock_distance, $distance)}]
+      break
+    }
+  }
+  if {[dict size $assigned] != [llength $clock_pins]} {
+    error "Spares: [expr {[llength $clock_pins] - [dict size $assigned]}] spare flops found no clock leaf net with room within $::spare_leaf_reach um"
+  }
+  return [list $clock_nets $taken $clock_distance]
+}
+
 # Name the clock port of a clock net and whether a clock gate stands between them
 proc clock_leaf_kind {net} {
   lassign [clock_source $net] port gate
@@ -166,6 +227,92 @@ proc spare_ties {} {
   }
   set fanout $::spare_tie_fanout
   return [list $low [expr {($low + $fanout - 1) / $fanout}] $high [expr {($high + $fanout - 1) / $fanout}]]
+}
+
+# Masters of one cluster in the plan's order, its tie cells last
+proc spare_masters {} {
+  set db [ord::get_db]
+  set masters {}
+  foreach {master_name count} $::spare_mix {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "Spares: no cell $master_name"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lappend masters $master
+    }
+  }
+  lassign [spare_ties] low_pins tie_low high_pins tie_high
+  for {set i 0} {$i < $tie_low} {incr i} {
+    lappend masters [$db findMaster sg13g2_tielo]
+  }
+  for {set i 0} {$i < $tie_high} {incr i} {
+    lappend masters [$db findMaster sg13g2_tiehi]
+  }
+  return $masters
+}
+
+# Create one cell of a cluster, named for the cluster, the cell's kind and its count of that kind
+# so far, and add it to the cluster's cells or tie cells. The caller's variables index, counts,
+# cells and tie_cells hold the counts by kind and by master and the two lists.
+proc create_spare_cell {block name master x y orient status} {
+  upvar index index counts counts cells cells tie_cells tie_cells
+  set kind [regsub {^sg13g2_} [$master getName] {}]
+  dict incr index $kind
+  set inst [odb::dbInst_create $block $master ${name}_${kind}_[expr {[dict get $index $kind] - 1}]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  dict incr counts [$master getName]
+  if {[string match sg13g2_tie* [$master getName]]} {
+    lappend tie_cells $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Tie every signal input of a cluster's cells through the cluster's tie cells, at most the fanout
+# limit on each. The clock pins stay open. The result is {tie_nets clock_pins}.
+proc tie_spare_cluster {block name cells tie_cells} {
+  set tie_nets [dict create lo {} hi {}]
+  set new_nets {}
+  foreach tie $tie_cells {
+    set level [expr {[string match *tiehi* [[$tie getMaster] getName]] ? "hi" : "lo"}]
+    set net [odb::dbNet_create $block "[$tie getName]_net"]
+    [$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] connect $net
+    dict lappend tie_nets $level [list $net 0]
+    lappend new_nets $net
+  }
+  set clock_pins {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK"} {
+        lappend clock_pins $iterm
+        continue
+      }
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set level [expr {[$mterm getName] in $::spare_flop_high ? "hi" : "lo"}]
+      set choices [dict get $tie_nets $level]
+      set chosen -1
+      for {set i 0} {$i < [llength $choices]} {incr i} {
+        if {[lindex $choices $i 1] < $::spare_tie_fanout} {
+          set chosen $i
+          break
+        }
+      }
+      if {$chosen < 0} {
+        error "Spares: cluster $name has no tie cell left for [$inst getName]/[$mterm getName]"
+      }
+      lassign [lindex $choices $chosen] net used
+      $iterm connect $net
+      lset choices $chosen [list $net [expr {$used + 1}]]
+      dict set tie_nets $level $choices
+    }
+  }
+  return [list $new_nets $clock_pins]
 }
 
 # Areas that a cluster's window must stay out of: the keep-out and the other hard placement
@@ -266,4 +413,225 @@ proc spare_in_use {inst} {
     }
   }
   return 0
+}
+
+# Shape of a pin on Metal1, placed
+proc metal1_rects {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set x1 [$shape xMax]
+      set y0 [$shape yMin]
+      set y1 [$shape yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend rects [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+    }
+  }
+  return $rects
+}
+
+# Find the free spares with a pin that the router cannot reach without moving another net: every
+# Metal2 track over one of the pin's Metal1 shapes is taken there by another net's Metal2 or Via1.
+# The pins checked are the outputs and signal inputs of the gates and the flop's data, scan and
+# output pins, and a pin's own net does not count against it. In release 1.2 the spare stage's route
+# moved about 1,100 nets that ran over the pins of the cells it placed, and the metal-eco stage's held
+# route does not move them. The free spares are given by master, as a dict of instance lists, and
+# the covered ones are returned as a dict by name.
+proc covered_spares {block free} {
+  set micron [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set metal2 [$tech findLayer Metal2]
+  # Metal2 runs north-south, so its tracks are columns
+  if {[$metal2 getDirection] ne "VERTICAL"} {
+    error "Metal ECO: the pin access test takes Metal2 to be vertical"
+  }
+  set track_xs [[$block findTrackGrid $metal2] getGridX]
+  set clearance [expr {[$metal2 getWidth] / 2 + [$metal2 getSpacing]}]
+  set reach [expr {[$metal2 getPitch] / 2}]
+  # A track counts as free where another net's Metal2 keeps its spacing from the pin. With 1.5 um
+  # beyond the pin as well, 46% of the base's free spares were left out, and the cones spread over
+  # clusters up to 770 um apart, so a spare that this test misses is refused after the held route.
+  set stub $clearance
+  # The router enters a pin at its preferred access point, which it puts at the same place in every
+  # instance of a master in one orientation and track offset: on sg13g2_o21ai_1's output, the vertical
+  # bar's track only, never the bar across the top. Learn those points from the signed layout's own
+  # cells and test a spare pin there. A pin that no signed cell shows is tested on every track over
+  # its Metal1 shapes. Run R22's held route left every violation of the base at two o21ai_1 outputs
+  # whose vertical bar lay under another net's Metal2.
+  set access_count [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_spare $inst] || ![dict exists $free $master]} {
+      continue
+    }
+    set offset [expr {[lindex [$inst getLocation] 0] % [$metal2 getPitch]}]
+    foreach iterm [$inst getITerms] {
+      foreach point [$iterm getPrefAccessPoints] {
+        dict incr access_count [list $master [$inst getOrient] $offset [[$iterm getMTerm] getName] [$point getPoint]]
+      }
+    }
+  }
+  set access [dict create]
+  dict for {key count} $access_count {
+    set pattern [lrange $key 0 3]
+    if {![dict exists $access $pattern] || $count > [lindex [dict get $access $pattern] 1]} {
+      dict set access $pattern [list [lindex $key 4] $count]
+    }
+  }
+  puts "Metal ECO: preferred access points of [dict size $access] pins of the spare masters, from the signed cells"
+
+  set bin [expr {20 * $micron}]
+  set pin_bins [dict create]
+  set pin_rects [dict create]
+  set pin_nets [dict create]
+  dict for {master insts} $free {
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK} || $name eq "RESET_B"} {
+          continue
+        }
+        set key "[$inst getName] $name"
+        lassign [$inst getLocation] x y
+        set pattern [list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % [$metal2 getPitch]}] $name]
+        if {[dict exists $access $pattern]} {
+          lassign [lindex [dict get $access $pattern] 0] point_x point_y
+          set rects [list [list [expr {$x + $point_x}] [expr {$y + $point_y}] [expr {$x + $point_x}] [expr {$y + $point_y}]]]
+        } else {
+          set rects [metal1_rects $iterm]
+        }
+        dict set pin_rects $key $rects
+        dict set pin_nets $key [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        foreach rect $rects {
+          lassign $rect x0 y0 x1 y1
+          for {set x [expr {($x0 - $clearance - $reach) / $bin}]} {$x <= ($x1 + $clearance + $reach) / $bin} {incr x} {
+            for {set y [expr {($y0 - $stub) / $bin}]} {$y <= ($y1 + $stub) / $bin} {incr y} {
+              dict lappend pin_bins "$x $y" $key
+            }
+          }
+        }
+      }
+    }
+  }
+  set blocking [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set net_name [$net getName]
+    foreach_wire_shape $wire shape {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "Metal1"} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+        continue
+      }
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      lassign $rect x0 y0 x1 y1
+      set keys {}
+      for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+          if {[dict exists $pin_bins "$x $y"]} {
+            lappend keys {*}[dict get $pin_bins "$x $y"]
+          }
+        }
+      }
+      foreach key [lsort -unique $keys] {
+        if {[dict get $pin_nets $key] ne $net_name} {
+          dict lappend blocking $key $rect
+        }
+      }
+    }
+  }
+  set covered [dict create]
+  dict for {key rects} $pin_rects {
+    if {![dict exists $blocking $key]} {
+      continue
+    }
+    set open 0
+    foreach rect $rects {
+      lassign $rect px0 py0 px1 py1
+      foreach track $track_xs {
+        if {$track < $px0 - $reach || $track > $px1 + $reach} {
+          continue
+        }
+        set free_track 1
+        foreach other [dict get $blocking $key] {
+          lassign $other x0 y0 x1 y1
+          if {$x0 < $track + $clearance && $x1 > $track - $clearance && $y0 < $py1 + $stub && $y1 > $py0 - $stub} {
+            set free_track 0
+            break
+          }
+        }
+        if {$free_track} {
+          set open 1
+        }
+      }
+    }
+    if {!$open} {
+      dict set covered [lindex $key 0] 1
+    }
+  }
+  return $covered
+}
+
+# Keep Metal2 off the open outputs of the spares while the layout is routed, so that a metal fix
+# finds a free track into each. A guard is a Metal2 obstruction over the pin's Metal1 shapes,
+# widened by half a track pitch either side.
+proc guard_spare_outputs {block} {
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set margin [expr {[$metal2 getPitch] / 2}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst] || [string match *_tie* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      foreach rect [metal1_rects $iterm] {
+        lassign $rect x0 y0 x1 y1
+        odb::dbObstruction_create $block $metal2 [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Take the guards off: the Metal2 obstructions smaller than a cell row is high
+proc remove_spare_guards {block} {
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set height [[[lindex [$block getRows] 0] getBBox] dy]
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $metal2 && [$box dx] < $height && [$box dy] < $height} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  return $count
 }

@@ -6,7 +6,6 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_FLOW)/set_rc.tcl
 source $::env(PROJECT_FLOW)/queries.tcl
 source $::env(PROJECT_FLOW)/spare_plan.tcl
-set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -157,23 +156,8 @@ puts "Spares: [dict size $port_flops] port registers, [dict size $leaves] clock 
 global_route -start_incremental
 
 # Place the clusters
-set masters {}
-foreach {master_name count} $::spare_mix {
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "Spares: no cell $master_name"
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    lappend masters $master
-  }
-}
+set masters [spare_masters]
 lassign [spare_ties] low_pins tie_low high_pins tie_high
-for {set i 0} {$i < $tie_low} {incr i} {
-  lappend masters [$db findMaster sg13g2_tielo]
-}
-for {set i 0} {$i < $tie_high} {incr i} {
-  lappend masters [$db findMaster sg13g2_tiehi]
-}
 set cluster_area 0
 foreach master $masters {
   incr cluster_area [expr {[$master getWidth] * [$master getHeight]}]
@@ -187,11 +171,9 @@ set window_sizes [dict create]
 puts "Spares: [llength $points] grid points clear of the keep-out, the SRAM halos and the pin strips, pitch $::spare_pitch um"
 set removed_fill 0
 set new_nets {}
-set clock_nets [dict create]
 set clock_pins {}
 set counts [dict create]
 set failed {}
-set clock_distance 0
 foreach point $points {
   lassign $point name x y window
   # Widen the window until the cluster fits in its fill
@@ -229,115 +211,19 @@ foreach point $points {
       }
     }
     dict set row_fill $cell_y $kept
-    set kind [regsub {^sg13g2_} [$master getName] {}]
-    dict incr index $kind
-    set inst [odb::dbInst_create $block $master ${name}_${kind}_[expr {[dict get $index $kind] - 1}]]
-    $inst setOrient $orient
-    $inst setLocation $cell_x $cell_y
-    $inst setPlacementStatus PLACED
-    dict incr counts [$master getName]
-    if {[string match sg13g2_tie* [$master getName]]} {
-      lappend tie_cells $inst
-    } else {
-      lappend cells $inst
-    }
+    create_spare_cell $block $name $master $cell_x $cell_y $orient PLACED
   }
 
   # Tie every input through the cluster's tie cells, at most the fanout limit on each
-  set tie_nets [dict create lo {} hi {}]
-  foreach tie $tie_cells {
-    set level [expr {[string match *tiehi* [[$tie getMaster] getName]] ? "hi" : "lo"}]
-    set net [odb::dbNet_create $block "[$tie getName]_net"]
-    [$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] connect $net
-    dict lappend tie_nets $level [list $net 0]
-    lappend new_nets $net
-  }
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] eq "CLOCK"} {
-        lappend clock_pins $iterm
-        continue
-      }
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set level [expr {[$mterm getName] in $::spare_flop_high ? "hi" : "lo"}]
-      set choices [dict get $tie_nets $level]
-      set chosen -1
-      for {set i 0} {$i < [llength $choices]} {incr i} {
-        if {[lindex $choices $i 1] < $::spare_tie_fanout} {
-          set chosen $i
-          break
-        }
-      }
-      if {$chosen < 0} {
-        error "Spares: cluster $name has no tie cell left for [$inst getName]/[$mterm getName]"
-      }
-      lassign [lindex $choices $chosen] net used
-      $iterm connect $net
-      lset choices $chosen [list $net [expr {$used + 1}]]
-      dict set tie_nets $level $choices
-    }
-  }
+  lassign [tie_spare_cluster $block $name $cells $tie_cells] cluster_nets cluster_clocks
+  lappend new_nets {*}$cluster_nets
+  lappend clock_pins {*}$cluster_clocks
 }
 if {[llength $failed]} {
   error "Spares: [llength $failed] clusters found no room: $failed"
 }
 
-# Give each spare flop a leaf net within the leaf reach. The flop with the fewest leaves left in
-# reach goes first and takes its cheapest one, so that flops far from any free leaf are not left
-# without one, and ungated core-clock leaves are preferred by their lower cost.
-set candidates [dict create]
-foreach iterm $clock_pins {
-  lassign [[$iterm getInst] getLocation] flop_x flop_y
-  set options {}
-  dict for {name leaf} $leaves {
-    lassign $leaf net leaf_x leaf_y room kind
-    set distance [expr {abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)}]
-    if {$distance <= $::spare_leaf_reach * $micron} {
-      lappend options [list [expr {$distance + round([dict get $::spare_leaf_penalty $kind] * $micron)}] $distance $name]
-    }
-  }
-  dict set candidates $iterm [lsort -integer -index 0 $options]
-}
-set assigned [dict create]
-set taken [dict create]
-while {[dict size $candidates] > 0} {
-  set pick ""
-  set fewest 1e9
-  dict for {iterm options} $candidates {
-    set open 0
-    foreach option $options {
-      if {[lindex [dict get $leaves [lindex $option 2]] 3] > 0} {
-        incr open
-      }
-    }
-    if {$open < $fewest} {
-      set fewest $open
-      set pick $iterm
-    }
-  }
-  set options [dict get $candidates $pick]
-  dict unset candidates $pick
-  foreach option $options {
-    lassign $option cost distance name
-    lassign [dict get $leaves $name] net leaf_x leaf_y room kind
-    if {$room == 0} {
-      continue
-    }
-    $pick connect $net
-    dict set assigned $pick $name
-    dict set leaves $name [list $net $leaf_x $leaf_y [expr {$room - 1}] $kind]
-    dict set clock_nets $name $net
-    dict incr taken $kind
-    set clock_distance [expr {max($clock_distance, $distance)}]
-    break
-  }
-}
-if {[dict size $assigned] != [llength $clock_pins]} {
-  error "Spares: [expr {[llength $clock_pins] - [dict size $assigned]}] spare flops found no clock leaf net with room within $::spare_leaf_reach um"
-}
+lassign [assign_spare_leaves $clock_pins $leaves $micron] clock_nets taken clock_distance
 puts "Spares: [expr {[llength $points] - [llength $failed]}] clusters placed, $removed_fill fill cells taken out"
 foreach size $::spare_windows {
   if {[dict exists $window_sizes $size]} {

@@ -12,6 +12,69 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
+# Find a net of the register tree of clk for a macro whose clock pins are open: driven by a buffer
+# between a window before a time and that time, and with a pin nearest the macro's clock pin. The
+# nets that lead to a clock gate and other SRAMs' own buffers are left out, since added load there
+# slows whole gated branches. Where no net arrives in the window, the latest one before it is taken.
+set ::tap_window 0.3
+set ::gate_feeds [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![dict exists $::gate_feeds [$net getName]]} {
+    dict set ::gate_feeds [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc early_tree_net {pin_box latest} {
+  set best "NULL"
+  set best_distance 1e18
+  set fallback "NULL"
+  set fallback_arrival -1e18
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $::gate_feeds [$net getName]] || [clock_source $net] ne {clk {}}} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] ||
+        [string match *_clock_lead [[$driver getInst] getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {$arrival > $latest} {
+      continue
+    }
+    if {$arrival > $fallback_arrival} {
+      set fallback $net
+      set fallback_arrival $arrival
+    }
+    if {$arrival < $latest - $::tap_window} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    set best $fallback
+  }
+  if {$best eq "NULL"} {
+    error "SRAM clock: no net of the clk tree is driven by [format %.3f $latest] ns"
+  }
+  return $best
+}
+
 foreach macro [get_cells -hierarchical *u_macro] {
   set name [get_full_name $macro]
   set inst [$block findInst $name]
@@ -30,8 +93,13 @@ foreach macro [get_cells -hierarchical *u_macro] {
     }
   }
 
-  # Climb the tree from the macro's clock net to the first net driven early enough
+  # Climb the tree from the macro's clock net to the first net driven early enough. A macro whose
+  # clock pins were left open through the tree build takes the nearest net of the ungated core
+  # clock tree that is driven early enough.
   set net [[lindex $clock_iterms 0] getNet]
+  if {$net eq "NULL"} {
+    set net [early_tree_net [[lindex $clock_iterms 0] getBBox] [expr {$target - $buffer_allowance}]]
+  }
   while {1} {
     set driver [net_driver $net]
     if {$driver eq ""} {

@@ -779,6 +779,22 @@ if {!$spare_expected} {
   report [expr {$flops > 0 && [llength $off_leaf] == 0}] spares "$flops spare flops, [llength $off_leaf] not on a clock-tree leaf net of at most $::spare_tie_fanout scan-flop sinks [lrange $off_leaf 0 4]"
   report [expr {[llength $port_leaf] == 0}] spares "[llength $port_leaf] spare flops on a leaf net that clocks one of the [dict size $port_flops] port registers [lrange [lsort -unique $port_leaf] 0 4]"
   puts "check: spares: spare flops by leaf clock: [join [lmap {kind count} $leaf_kinds {string cat $count " " $kind}] {, }]"
+
+  # Count the free spares that a metal fix could not wire without moving another net
+  if {$stage eq "routed"} {
+    set free [dict create]
+    set free_count 0
+    dict for {name insts} $spares {
+      foreach inst $insts {
+        if {![string match *_tie* [$inst getName]] && ![spare_in_use $inst]} {
+          dict lappend free [[$inst getMaster] getName] $inst
+          incr free_count
+        }
+      }
+    }
+    set covered [covered_spares $block $free]
+    puts "check: spares: [dict size $covered] of $free_count free spares have a pin whose every Metal2 track is taken by another net"
+  }
 }
 
 # Give the verdict

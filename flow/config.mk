@@ -114,9 +114,6 @@ export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 # Repair margins. The routed base missed setup by 0.86 ns at sign-off where global routing showed
 # +0.03 ns, hold by 0.12 ns at the fast corner, and the slew limit on 183 pins (run R2).
 export SETUP_SLACK_MARGIN = 0.3
-ifneq ($(V2_LAYOUT),)
-export SETUP_SLACK_MARGIN = 0.2
-endif
 export HOLD_SLACK_MARGIN = 0.08
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -567,15 +567,6 @@ if {[dict size $failures] > 0} {
   error "ECO: [dict size $failures] nets break an antenna rule: [dict keys $failures]"
 }
 
-# Take the guards off the open spare outputs after the last round, so that a metal fix finds the tracks
-if {$step eq "6_3_eco"} {
-  source $::env(PROJECT_FLOW)/spare_plan.tcl
-  set guards [remove_spare_guards [ord::get_db_block]]
-  if {$guards > 0} {
-    puts "ECO: $guards Metal2 guards taken off the open spare outputs"
-  }
-}
-
 # Fill the rows again and write the database that the final report reads
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -9,11 +9,3 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-
-# Guard the open outputs of spares placed before routing
-source $::env(PROJECT_FLOW)/queries.tcl
-source $::env(PROJECT_FLOW)/spare_plan.tcl
-set guards [guard_spare_outputs [ord::get_db_block]]
-if {$guards > 0} {
-  puts "Spares: $guards Metal2 guards over open spare outputs"
-}

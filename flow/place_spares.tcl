@@ -107,6 +107,7 @@ proc pack_cluster {x y masters} {
 }
 
 # Place the clusters, fixed, so that global placement works around them
+set clock_net [[$block findBTerm clk] getNet]
 set points [spare_grid $block]
 puts "Spares: [llength $points] grid points clear of the keep-out, the SRAM halos and the pin strips, pitch $::spare_pitch um"
 set counts [dict create]
@@ -129,9 +130,12 @@ foreach point $points {
   }
 
   # Tie every input through the cluster's tie cells, at most the fanout limit on each. The flop's
-  # clock pin stays open until the tree is built, and then takes a leaf net with room.
+  # clock pin is on the clock port's net until the tree is built, and then takes a leaf net with room.
   lassign [tie_spare_cluster $block $name $cells $tie_cells] tie_nets clock_pins
   lappend untouched {*}$tie_nets
+  foreach iterm $clock_pins {
+    $iterm connect $clock_net
+  }
   foreach inst [concat $cells $tie_cells] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       incr flops
@@ -152,7 +156,7 @@ foreach object $untouched {
   $object setDoNotTouch 1
 }
 
-puts "Spares: [llength $points] clusters placed and fixed, $flops spare flops left for the clock tree"
+puts "Spares: [llength $points] clusters placed and fixed, $flops spare flops on the clk port's net until the tree is built"
 dict for {master count} $counts {
   puts [format "Spares:   %-20s %5d" $master $count]
 }

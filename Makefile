@@ -218,6 +218,16 @@ v2-layout: eco-source
 	test -n "$(V2)"
 	$(ORFS) finish
 	$(call eco_rounds,$(VARIANT))
+	$(MAKE) --no-print-directory density-fill
+
+# Fill the finished GDS to the kit's density rules. The block's LEF obstructs Metal1 to Metal5, so
+# the chip's own fill can't reach inside it. TopMetal2 is the chip's and gets none.
+.PHONY: density-fill
+
+density-fill: build
+	test -n "$(V2)"
+	klayout -b -r scripts/density_fill.py -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd in_def=$(ECO_RESULTS)/6_final.def \
+		-rd out_gds=$(ECO_RESULTS)/6_final.gds -rd threads=$(NUM_CORES)
 
 # Make a functional ECO in metal alone on a shipped spare layout (ECO=empty_irq): synthesize the
 # patched RTL as the variant, find what it adds and map that onto spare gates and flops, then rewire
@@ -317,18 +327,19 @@ CHECK := PIN_ORDER=flow/pin_order.txt FLOW_CONFIG=flow/config.mk REV=$(REV) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 check-floorplan:
-	ODB=$(RESULTS)/3_place.odb $(CHECK)
+	ODB=$(RESULTS)/3_place.odb SPARES=$(SPARES) $(CHECK)
 
 # Plant faults in a copy of the placed design and expect the check to find each of them
 check-floorplan-bad:
-	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BUILD)/bad_floorplan.odb \
+	@mkdir -p $(CHECKS)
+	ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CHECKS)/bad_floorplan.odb \
 		openroad -no_init -no_splash -exit scripts/make_bad_floorplan.tcl
-	! ODB=$(BUILD)/bad_floorplan.odb $(CHECK) > $(BUILD)/bad_floorplan.log 2>&1
-	grep "FAIL: orientation: u_engine.u_bank0 " $(BUILD)/bad_floorplan.log
-	grep "FAIL: keep-out: [1-9][0-9]* cells inside" $(BUILD)/bad_floorplan.log
-	grep "FAIL: pins: .* astray pk_valid" $(BUILD)/bad_floorplan.log
-	grep "FAIL: supply: VDD: .* SRAMs u_phasor.u_table1" $(BUILD)/bad_floorplan.log
-	grep "FAIL: supply: VDD: u_phasor.u_table1 VDD! has [1-9][0-9]* of" $(BUILD)/bad_floorplan.log
+	! ODB=$(CHECKS)/bad_floorplan.odb SPARES=$(SPARES) $(CHECK) > $(CHECKS)/bad_floorplan.log 2>&1
+	grep "FAIL: orientation: u_engine.u_bank0 " $(CHECKS)/bad_floorplan.log
+	grep "FAIL: keep-out: [1-9][0-9]* cells inside" $(CHECKS)/bad_floorplan.log
+	grep "FAIL: pins: .* astray pk_valid" $(CHECKS)/bad_floorplan.log
+	grep "FAIL: supply: VDD: .* SRAMs u_phasor.u_table1" $(CHECKS)/bad_floorplan.log
+	grep "FAIL: supply: VDD: u_phasor.u_table1 VDD! has [1-9][0-9]* of" $(CHECKS)/bad_floorplan.log
 	@echo "The floorplan check found every planted fault"
 
 # Report the placed design's worst paths by class
@@ -544,6 +555,42 @@ signoff-base-v2: layout-base-v2
 
 signoff-final-v2: layout-final-v2
 	$(call signoff_checks,REV=final V2=1,bsp_final_v2,velocity,check-spares-bad)
+
+# Break down the clock power of a signed layout, from its sign-off folder, into build/clock_power/NAME
+CLOCK_CONFIG ?= bsp_base_v2
+CLOCK_SIGNOFF ?= build/signoff/$(CLOCK_CONFIG)
+CLOCK_OUT = build/clock_power/$(notdir $(CLOCK_SIGNOFF))
+CLOCK_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CLOCK_LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(CLOCK_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# The typical SRAM views are the sign-off's own copies, with which its power run kept the activity of the read data
+CLOCK_LIBERTY_TYPICAL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(CLOCK_SIGNOFF)/power/macro0.lib $(CLOCK_SIGNOFF)/power/macro1.lib $(CLOCK_SIGNOFF)/power/macro2.lib
+
+.PHONY: clock-power
+
+clock-power: build
+	@mkdir -p $(CLOCK_OUT)
+	SIGNOFF_DIR=$(CLOCK_SIGNOFF) OUT_DIR=$(CLOCK_OUT) LIBERTY_SLOW="$(CLOCK_LIBERTY_SLOW)" LIBERTY_TYPICAL="$(CLOCK_LIBERTY_TYPICAL)" \
+		openroad -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
+	python3 scripts/clock_power.py --signoff $(CLOCK_SIGNOFF) --tables $(CLOCK_OUT) \
+		--liberty $(word 1,$(CLOCK_LIBERTY_TYPICAL)) --out $(CLOCK_OUT)/breakdown.txt
+
+# Draw the clk trees of two clock tables (make clock-power) side by side
+CLOCK_IMAGE_LEFT ?= build/clock_power/bsp_base_empty_irq
+CLOCK_IMAGE_RIGHT ?= build/clock_power/bsp_base_v2
+CLOCK_IMAGE_LEFT_TITLE ?= Release 1.3 base
+CLOCK_IMAGE_RIGHT_TITLE ?= Release 2.0 base
+CLOCK_IMAGE ?= build/clock_image/clock_tree.png
+
+.PHONY: clock-image
+
+clock-image: build
+	@mkdir -p $(dir $(CLOCK_IMAGE))
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/clock_tree_image.py \
+		-rd left=$(CLOCK_IMAGE_LEFT) -rd right=$(CLOCK_IMAGE_RIGHT) \
+		-rd "left_title=$(CLOCK_IMAGE_LEFT_TITLE)" -rd "right_title=$(CLOCK_IMAGE_RIGHT_TITLE)" \
+		-rd sram_lef=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef -rd png_file=$(CLOCK_IMAGE)
 
 # Run the kit's density rules on a finished layout, which the sign-off configurations of release 1.3
 # leave out: a copy of the configuration named by DENSITY with density on, checked by drc alone

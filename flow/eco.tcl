@@ -289,6 +289,13 @@ for {set index 0} {$index < -$best} {incr index} {
   odb::dbNet_destroy $output_net
 }
 
+# Note each cell's master and place, so that the buffers added below count as new cells, which are
+# legalized and whose nets are routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 # Add buffers between the aclk pin and the chain, beside its first buffer
 set location [pin_location [get_pins [[lindex $balance 0] getName]/A]]
 for {set index 0} {$index < $best} {incr index} {
@@ -298,12 +305,6 @@ for {set index 0} {$index < $best} {incr index} {
 lassign [crossing_gaps $crossing] slow_gap fast_gap
 puts [format "ECO: clk minus aclk at the crossing now %+.3f ns slow, %+.3f ns fast, on the changed nets' old wires" \
   $slow_gap $fast_gap]
-
-# Note each cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 # Repair on the extracted parasitics, electrical rules first
 remove_fillers

@@ -16,6 +16,19 @@ if {[dict size $clusters] < 2} {
   exit 1
 }
 
+# Free the spares and their nets from repair's do-not-touch mark, which a layout that places its
+# spares before the tree keeps, since the database refuses to rewire such a cell or net
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
+
 # Note the spares that a metal fix took into use
 set used_clusters [dict create]
 dict for {cluster insts} $clusters {

@@ -231,13 +231,14 @@ proc pin_location {pin} {
 # clk pin to the tree's root about 0.15 ns slower than extraction does, so aclk came 0.25 ns late
 # at the crossing registers in the routed base (run R7). Take buffers off the end of the balance
 # chain, or add them at its start, by the count that brings the slow and fast gaps nearest zero.
+# The chain starts with the trim buffers that an earlier round added.
 set axi_net [[$block findBTerm aclk] getNet]
 set balance {}
 set net $axi_net
 while {1} {
   set next ""
   foreach iterm [$net getITerms] {
-    if {[string match aclk_balance_* [[$iterm getInst] getName]] && [$iterm getIoType] eq "INPUT"} {
+    if {[regexp {^aclk_(balance|trim)_} [[$iterm getInst] getName]] && [$iterm getIoType] eq "INPUT"} {
       set next [$iterm getInst]
     }
   }

@@ -124,7 +124,7 @@ def kind_of(name, cell, load_kinds):
         return "lead"
     if re.search(r"(^|/)clock_leaf_\d+$", name):
         return "far"
-    if re.match(r"aclk_balance_\d+$", name):
+    if re.match(r"aclk_(balance|trim)_\d+$", name):
         return "balance"
     if re.match(r"clk_(root|trunk_)\d+$", name):
         return "trunk"

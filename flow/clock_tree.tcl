@@ -19,14 +19,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock tree: $count SRAM clock pins left open for the SRAM clock step"
-
-# Take the spare flops off the clock too. They take leaf nets with room once the tree is built, so
-# that the builder neither makes leaves for them nor puts them on a port register's leaf.
-set count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    [$inst findITerm CLK] disconnect
-    incr count
-  }
-}
-puts "Clock tree: $count spare flop clock pins left open for the leaf step"

@@ -96,12 +96,14 @@ export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 # The tree of release 2.0: leaf buffers sized by their load (sg13g2_buf_4 drives a leaf's eight sinks
-# and short wire within the slew limit), sg13g2_buf_16 in the trunk and branches with a repeater every
-# 600 um rather than 100, no dummy loads, and the SRAMs off the tree while it is built. After it the
-# trunk from the clk pin is buffered, and clock gates far from their branch get a buffer of their own.
+# and short wire within the slew limit), sg13g2_buf_16 in the trunk and branches, no dummy loads, and
+# the SRAMs off the tree while it is built. After it the trunk from the clk pin is buffered, and clock
+# gates far from their branch get a buffer of their own. A repeater every 200 um rather than 100: at
+# 600 um the builder fanned the roots of the aclk and register file trees out to 32 (run R25), over
+# the kit's limit of 8.
 ifneq ($(V2_LAYOUT),)
 export PRE_CTS_TCL = $(PROJECT)/flow/clock_tree.tcl
-export CTS_BUF_DISTANCE = 600
+export CTS_BUF_DISTANCE = 200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none -dont_use_dummy_load \
 	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_buffer_max_cap_derate 1.0 \
@@ -125,3 +127,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
 
 # Finishing, fill without decap
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Repair after routing: the rounds may buffer the nets into earlier rounds' antenna buffers
+ifneq ($(V2_LAYOUT),)
+export ECO_FREE_ANTENNA_BUFFERS = 1
+endif

@@ -359,8 +359,22 @@ foreach name [dict get $violators capacitance] {
   incr index
 }
 
+# Let repair buffer the nets into the antenna buffers of an earlier round where the flow asks for it,
+# since it can't insert a buffer ahead of a load that it may not touch (RSZ-3006 in the base of run R25)
+set freed {}
+if {[info exists ::env(ECO_FREE_ANTENNA_BUFFERS)] && $::env(ECO_FREE_ANTENNA_BUFFERS)} {
+  foreach inst [$block getInsts] {
+    if {[string match *eco_antenna_* [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend freed $inst
+    }
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
+foreach inst $freed {
+  $inst setDoNotTouch 1
+}
 
 # Legalize the new and resized cells only
 set changed [dict create]

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
-proc early_tree_net {pin_box latest} {
+proc early_tree_net {pin_box latest {tried {}}} {
   set best "NULL"
   set best_distance 1e18
   set fallback "NULL"
@@ -43,7 +43,11 @@ proc early_tree_net {pin_box latest} {
     }
     set driver [net_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] ||
-        [string match *_clock_lead [[$driver getInst] getName]]} {
+        [string match *_clock_lead [[$driver getInst] getName]] || $net in $tried} {
+      continue
+    }
+    # Keep within the kit's fanout limit of 8
+    if {[llength [$net getITerms]] > 8} {
       continue
     }
     set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
@@ -97,8 +101,10 @@ foreach macro [get_cells -hierarchical *u_macro] {
   # clock pins were left open through the tree build takes the nearest net of the ungated core
   # clock tree that is driven early enough.
   set net [[lindex $clock_iterms 0] getNet]
-  if {$net eq "NULL"} {
-    set net [early_tree_net [[lindex $clock_iterms 0] getBBox] [expr {$target - $buffer_allowance}]]
+  set open_pins [expr {$net eq "NULL"}]
+  if {$open_pins} {
+    set latest [expr {$target - $buffer_allowance}]
+    set net [early_tree_net [[lindex $clock_iterms 0] getBBox] $latest]
   }
   while {1} {
     set driver [net_driver $net]
@@ -132,6 +138,37 @@ foreach macro [get_cells -hierarchical *u_macro] {
   }
   $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
+
+  # Move the buffer's input to another net while the macro's clock pin lands more than 0.15 ns
+  # from its lead, by the miss, since the tap's wire and load and the buffer itself add to the net's arrival
+  if {$open_pins} {
+    set tried [list $net]
+    set clock_pin [get_pins $name/[[[lindex $clock_iterms 0] getMTerm] getName]]
+    set best_net $net
+    set best_miss 1e9
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+      estimate_parasitics -placement
+      set around [lindex [arrival_spread $neighbours arrival_max_rise] 0]
+      set miss [expr {[get_property $clock_pin arrival_max_rise] - $around + $sram_lead}]
+      if {abs($miss) < abs($best_miss)} {
+        set best_net $net
+        set best_miss $miss
+      }
+      if {abs($miss) <= 0.15 || $attempt == 4} {
+        break
+      }
+      set latest [expr {$latest - $miss}]
+      set net [early_tree_net $pin_box $latest $tried]
+      lappend tried $net
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+    }
+    if {$net ne $best_net} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best_net
+      set net $best_net
+    }
+  }
   puts [format "SRAM clock: %s fed from %s, target %.3f ns" $name [$net getName] $target]
 }
 

@@ -696,6 +696,7 @@ if {!$spare_expected} {
   set port_flops [port_registers $block]
   set leaf_kinds [dict create]
   set flops 0
+  set open_clocks 0
   set in_use {}
   dict for {name insts} $spares {
     foreach inst $insts {
@@ -728,6 +729,12 @@ if {!$spare_expected} {
         }
         if {[$mterm getSigType] eq "CLOCK"} {
           incr flops
+          # A layout that places its spares before the tree keeps their clock pins on the port's net
+          # until then, and hangs them on leaves after it
+          if {$stage eq "placed" && $net ne "NULL" && [lindex [clock_source $net] 0] eq "clk" && [net_driver $net] eq ""} {
+            incr open_clocks
+            continue
+          }
           set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
           set leaf [expr {$driver ne "" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] && [$net getSigType] eq "CLOCK"}]
           set sinks 0
@@ -776,7 +783,7 @@ if {!$spare_expected} {
   report [expr {[llength $wrong_level] == 0}] spares "[llength $wrong_level] spare inputs tied to the wrong level [lrange $wrong_level 0 4] (flop $::spare_flop_high high, every other input low)"
   report [expr {[llength $overloaded] == 0}] spares "[llength $overloaded] tie cells over $::spare_tie_fanout pins [lrange $overloaded 0 4]"
   report [expr {[llength $loaded] == 0}] spares "[llength $loaded] spare outputs with a load [lrange $loaded 0 4]"
-  report [expr {$flops > 0 && [llength $off_leaf] == 0}] spares "$flops spare flops, [llength $off_leaf] not on a clock-tree leaf net of at most $::spare_tie_fanout scan-flop sinks [lrange $off_leaf 0 4]"
+  report [expr {$flops > 0 && [llength $off_leaf] == 0}] spares "$flops spare flops, [llength $off_leaf] not on a clock-tree leaf net of at most $::spare_tie_fanout scan-flop sinks [lrange $off_leaf 0 4], $open_clocks on the clk port's net until the tree is built"
   report [expr {[llength $port_leaf] == 0}] spares "[llength $port_leaf] spare flops on a leaf net that clocks one of the [dict size $port_flops] port registers [lrange [lsort -unique $port_leaf] 0 4]"
   puts "check: spares: spare flops by leaf clock: [join [lmap {kind count} $leaf_kinds {string cat $count " " $kind}] {, }]"
 

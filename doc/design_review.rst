@@ -513,3 +513,116 @@ after another. The text was then fixed.
      - Not changed in release 1.3, because it concerns every register and not the
        EMPTY bit. It stays open.
      - none
+
+Release 2.0 clock review
+------------------------
+
+The plan of release 2.0 (this specification's sections Clock trees and Power, as they
+stood before the first layouts of run R25) was reviewed once by one reader who had only
+the requirements and the plan, and the kit's Liberty and SRAM views for the figures. The
+reader worked the budgets through it with a ramp-driver model of each buffer and a
+distributed RC line for each wire, checked against the plan's own figures (126 ps for a
+600 um branch to eight ``sg13g2_buf_4`` inputs, 97 ps for a 44 fF leaf). Found sound: the
+leaf size (``sg13g2_buf_2`` reaches the limit at 43 fF, ``sg13g2_buf_4`` at 83 fF), a
+trunk segment of 600 um (112 ps slow), setup between registers with the slower leaf edge
+(19 ps), the SRAM read path at the slow corner with 5% OCV (about +1.8 ns), fast-corner
+hold without dummy loads (0.18 ns of tolerance against about 0.15 ns of new skew sources
+before repair), scan shift, the static IR drop (about 7% less current), utilization (the
+final near 51% with spares, against the 56% ceiling) and the power arithmetic. The
+plan was then fixed where the text was at fault. The cases that the first layouts had
+to settle are covered by run R25's measurements, and the fixes that followed are in
+``f5878ba``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - C1
+     - A spare flop may take a leaf up to 450 um from its sinks. On a ``sg13g2_buf_4``
+       leaf with seven flops, a stub of 150 um gives 141 ps of slew at the slow corner,
+       211 um gives 161 ps and 450 um gives 253 ps, and the leaf's own flops move 71 ps
+       later. The ``sg13g2_buf_16`` leaves of release 1.3 took 415 um at 89 ps.
+     - high
+     - The spare flops stay on the clock while the tree is built, so that the builder
+       clusters them like any flop, and only those that land on a port register's leaf
+       move, to the nearest leaf with room (``f5878ba``). A load rule for a clock pin that
+       a metal fix moves is planned.
+     - run R25, whose spares took leaves after the tree: the farthest 156.7 um (base) and
+       91.9 um (final) from its leaf's sinks, and a sign-off clock slew of 79.5 ps in the
+       final; the base's clock tree stage at ``f5878ba``: 7 spare flops moved, the farthest
+       67 um from its leaf's sinks
+   * - C2
+     - The SRAM clock could be tapped from a net behind a clock gate, whose clock stops
+       while the unit is idle, and then the tables, written while the block is idle, would
+       lose their writes.
+     - high
+     - The flow takes only nets whose path to the ``clk`` port holds no gate, and the plan
+       says so.
+     - the sign-off's ``equiv`` on both layouts, which compares each register's and
+       macro's clock with the RTL; the SRAM clock step's log in run R25
+   * - C3
+     - The SRAM tap has no distance bound and no slew check, and its window of 0.3 ns is
+       set on the tapped net, not on the macro pin behind its own buffer. A tap of 300 um
+       on a 600 um branch raises that branch's slew to 224 ps and delays its subtree by
+       46 ps, and a macro that ends 0.6 ns early instead of 0.8 ns has -0.15 ns of input
+       hold at the slow corner before repair.
+     - medium
+     - The step measures the macro's clock pin after each tap and moves the tap by the
+       miss until the pin lands within 0.15 ns of its lead, and it taps only nets with
+       fewer than 8 loads (``f5878ba``). A distance bound is not set.
+     - run R25: 0.47 to 1.42 ns ahead in the base without the measurement; the base's clock
+       tree stage at ``f5878ba``: 0.67 to 0.99 ns
+   * - C4
+     - A repeater every 600 um holds the slew limit only for light loads: eight
+       ``sg13g2_buf_16`` inputs at the end of 600 um give 247 ps at the slow corner.
+     - medium
+     - No clock pin broke the slew limit in run R25, but the spacing broke the fanout
+       limit: the builder hung 32 branches on two roots. The repeater distance is 200 um
+       (``f5878ba``).
+     - the sign-off's slew and fanout items on both layouts of run R25; no clock net over
+       8 loads at the base's clock tree stage at ``f5878ba``
+   * - C5
+     - Without dummy loads, and with buffers of 4x at the leaves, the port registers and
+       the scan chain ends spread further around their clock's mean (a lone port register
+       on a light leaf arrives 100 ps before one on a full leaf), and nothing but the
+       ``eco`` step's move of chain ends holds them to 0.5 ns.
+     - medium
+     - None needed so far: the sign-off's port-register skew was 0.369 ns in the final of
+       run R25, against 0.409 ns in release 1.3 and the limit of 0.5 ns.
+     - the sign-off's port-register skew item on both layouts of each run
+   * - C6
+     - The insertion delay of ``clk`` changes, about 0.3 ns shorter at the slow corner by
+       the plan's figures, and the ``clk`` pin's load falls from about 360 fF of wire to
+       one buffer input. A chip that keeps the balance of release 1.3 loses setup on the
+       sample inputs and hold at the peak outputs.
+     - medium
+     - Planned for the release: the integration notes give the new insertion delay of each
+       clock at each corner, and the timing models carry it, so that the chip balances to
+       the new views. Run R25 measured 2.652 ns for ``clk`` at the slow corner in the
+       final, against 3.395 ns.
+     - the views of both layouts and the integration notes of release 2.0 (planned)
+   * - C7
+     - The plan did not say which sources the new layouts take. A rebuild of the tree's
+       RTL would ship release 1.0's ID and lack the EMPTY bit.
+     - medium
+     - The plan names the sources (the base RTL with ``empty_irq``, the final RTL with
+       ``velocity`` and ``empty_irq``, patched in a copy) and the IDs.
+     - the bench on the patched copies in ``make test``; the sign-off's ``equiv`` and
+       ``rtl`` against the patched RTL
+   * - C8
+     - The table of steps read as if each step had been tried alone, which would add up
+       to 159%. With a clock at 42% of release 1.3's, the other logic could grow by
+       10 mW and still pass the block's goal, so the goal does not stop a saving being
+       spent elsewhere. The plan also said that slower leaf edges raise the flops' own
+       clock power, which the kit's tables contradict.
+     - low
+     - The table says that the steps were added one at a time, and the claim about the
+       flops is corrected. The power of the rest of the block is compared with release
+       1.3's in the run record of each layout.
+     - the run record of run R25: the rest of the final revision drew 73.231 mW against
+       74.251 mW

@@ -490,6 +490,57 @@ and runs about 2 mm from the west pin to the tree's root, is still about 0.15 ns
 because the fitted wire resistance suits short signal nets. The ``eco`` step therefore
 trims the balance on the extracted layout (section Repair after routing).
 
+Release 2.0 builds the tree again for the layouts ``base_v2`` and ``final_v2`` (section
+Power). The 1.3 tree holds 2,102 clock cells, all but 63 of them ``sg13g2_buf_16``: 942
+leaf buffers that drive at most eight sinks each, 463 tree buffers with a repeater every
+100 um, 505 dummy loads that the builder adds to balance its branches, and 89 delay
+buffers that balance the SRAM clock pins to the registers before the SRAM clock step
+takes the macros off those chains again. The ungated ``clk`` tree is 19 cells deep. The
+2.0 tree keeps the three steps above and the ``aclk`` balance, and differs as follows:
+
+- The leaf buffer is ``sg13g2_buf_4``. A leaf drives eight scan-flop clock pins of
+  2.94 fF and a cluster of at most 50 um across, about 20 fF of wire, so about 44 fF.
+  At the slow corner ``sg13g2_buf_4`` switches that load in about 90 ps, and it reaches
+  the 150 ps limit at about 83 fF. ``sg13g2_buf_2`` reaches the limit at 43 fF, which
+  leaves no margin, and ``sg13g2_buf_16`` spends about four times the internal power of
+  ``sg13g2_buf_4`` on the same load.
+- Trunk and branches keep ``sg13g2_buf_16``, with a repeater every 200 um rather than
+  every 100 um. The spacing also sets how far the builder fans out the root of a small
+  tree: at 600 um it hung 32 branches on the roots of the ``aclk`` and register file trees
+  (run R25), against the kit's fanout limit of 8, and at 200 um none of its nets has more
+  than 8 loads. A 200 um branch is about 39 fF of wire, which ``sg13g2_buf_16`` drives
+  well inside the slew limit with eight ``sg13g2_buf_16`` inputs at its end.
+- No dummy loads. The builder balances its branches by them, and the skew that they
+  remove is left to the resizer's hold repair, which the flow runs anyway.
+- The SRAM clock pins are off the tree while it is built (``flow/clock_tree.tcl``). Each
+  macro is then fed by its own buffer from a net of the ungated register tree with fewer
+  than 8 loads, which arrives within 0.3 ns before the macro's target and has a pin
+  nearest the macro's clock pin. The step then measures the macro's clock pin, and while
+  it lands more than 0.15 ns from its 0.8 ns lead, moves the buffer's input to the net
+  that the miss points to, five times at most, keeping the best. In run R25, without that
+  measurement, the macros landed 0.47 to 1.42 ns ahead of their registers. No net behind
+  a clock gate is used, since the tables are written while the units are idle, and no net
+  that leads to a gate, because extra load there slows whole gated branches.
+- A root buffer stands beside the ``clk`` pin, and repeaters split the trunk from it to
+  the tree's root wherever a wire would run over 600 um (``flow/clock_trunk.tcl``). The
+  chip then drives one buffer input, and the root's input slew, 0.32 ns at the slow
+  corner with the chip driving the whole 1.8 mm wire, falls to 0.07 ns, for 0.16 ns more
+  insertion delay.
+- A clock gate more than 150 um from its driver gets a buffer beside it, like a far
+  register, since the builder hangs the five gates on long branches of the tree that it
+  makes for its non-register sinks.
+
+The spare flops are clocked, as in release 1.3 (section Spare cells), so a fix can use
+one without a new clock pin. They stand on the ``clk`` port's net through placement and
+the tree build, and the builder clusters them with the other flops. A spare flop that
+lands on a leaf of a port register then moves to the nearest leaf with room, because a
+port register's clock sets the block's port timing. In run R25 the spares took leaves
+after the tree was built instead, up to 157 um from their sinks, which on a leaf of
+``sg13g2_buf_4`` is near the slew limit (review case C1).
+The clock gates stay where placement puts them. Moving a gate nearer its sinks moves
+wire from the gated part of the tree to the free-running part, which only pays for the
+lanes, whose clocks run 94% of the time.
+
 Port budgets count from each clock's mean arrival at its registers. ``make clock-report``
 gives the insertion delay and spread of each clock, the balance at the crossing at both
 corners, the distance of the port registers (scan chain ends included) from the mean and
@@ -874,6 +925,69 @@ extracted, and a second round repeats the step on that extraction, because the f
 R8 it read +0.050 ns of hold where the sign-off found -0.041 ns). The result is the
 variant ``REV_eco`` in the build folder, which holds the final database, netlist,
 parasitics and GDS that the sign-off and the hand-off views read.
+
+Power
+-----
+
+The block's power is measured by the sign-off over the steady records of the bench's
+sustained workload, at the typical corner, with extracted parasitics. In release 1.3 it
+is 104.745 mW for the base and 104.927 mW for the final revision (run R24). The clock
+network (every cell that drives a clock) takes 30.563 and 30.676 mW of it, 29%. The
+SRAMs take 33.6 mW, the registers 25.8 mW and the rest of the logic 14.8 mW in the
+base. Of the clock power, 20.0 mW is the internal power of the clock buffers and
+10.6 mW the switching of the clock nets. The leaf buffers alone take 14.3 mW, the dummy
+loads 1.9 mW and the SRAM delay buffers 2.2 mW. The clock gates leave the lanes' clocks
+running 94% of the time, the de-ramp unit's 22%, the peak unit's 3.4% and the register
+file's almost never, so 70% of the clock power is in the free-running ``clk`` tree and
+the lanes.
+
+Release 2.0 lays out the RTL of release 1.3 again: the base RTL with the ``empty_irq``
+patch as ``base_v2``, and the final RTL with the ``velocity`` and ``empty_irq`` patches as
+``final_v2``, each patched in a copy of the sources as the ECOs are (``make V2=1
+eco-source``). Their IDs are 1.3's, 0x4B420005 and 0x4B420007. The layouts take the tree of
+section Clock trees. Its steps were added one at a time to the tree builder's run on the
+base's placement, with the flow's wire estimates, and the table gives the clock power left
+after each step, with the ones above it, as a share of what the tree builder leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock power left
+     - cost in timing
+   * - tree builder as in release 1.3
+     - 100%
+     - insertion delay 3.7 ns at most
+   * - no dummy loads
+     - 89%
+     - none seen before repair
+   * - ``sg13g2_buf_4`` leaves
+     - 61%
+     - 0.24 ns more insertion delay
+   * - a repeater every 600 um, ``sg13g2_buf_16`` trunk
+     - 49%
+     - 0.7 ns less insertion delay
+   * - SRAMs off the tree
+     - 42%
+     - registers spread over 0.55 ns
+
+The tree of section Clock trees places a repeater every 200 um, not 600 um, for the fanout
+limit, and that costs 12% more clock power at the same stage (a tree builder run on the
+base placement of release 2.0 with both spacings), so about 47% is left. Run R25, with 600
+um, measured 13.88 mW for the final revision at sign-off, 45% of release 1.3's. These are
+estimates at the clock tree stage and one run, so the goal of the sign-off is set with a
+margin: the clock power must come to at most 75% of release 1.3's, 22.922 mW for the base
+and 23.007 mW for the final revision, and the block's power must fall by at least 7.5 mW,
+to 97.245 and 97.427 mW, so that no saving in the clock is spent elsewhere. The
+registers' own clock power does not rise with the slower leaf edges, because the
+flops' CLK tables are almost flat in the input slew (0.0111 pJ at 19 ps, 0.0107 pJ at
+97 ps).
+
+The repair margin for setup stays at 0.3 ns. In release 1.3 it cost almost no power:
+setup repair upsized three cells of the base after the clock tree and at global route,
+where the resizer met 0.3 ns everywhere else already. The cells that repair adds are hold
+buffers (1,383 in the base) and buffers for slew and capacitance (168). With the 2.0
+tree the same stages added 646 hold buffers to the base (run R25).
 
 Power grid
 ----------

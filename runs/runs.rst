@@ -876,6 +876,42 @@ standard-cell area without fill.
      - 0.990
      - 
      - :doc:`r24_release`
+   * - C2
+     - ad5a8ec (release 1.3), read from R24's sign-off
+     - both layouts with the EMPTY fix
+     - clock power breakdown (make clock-power): 30.56 and 30.68 mW, two thirds buffer internal power, the sg13g2_buf_16 leaves half of that
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`c2_clock_power`
+   * - R25
+     - bc5541d to 2f7e170
+     - base of release 2.0 (the RTL of 1.3 laid out again)
+     - first ECO round, its second stopped on RSZ-3006; sign-off FAIL on slack, fanout, slew, TM2.c, views and record; clock 13.790 mW, block 86.892 mW
+     - -0.437
+     - -0.62
+     - +0.056
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net
+     - 0.876
+     - 
+     - :doc:`r25_v2_layouts`
+   * - R25
+     - bc5541d to 2f7e170
+     - final of release 2.0 (the RTL of 1.3 laid out again)
+     - both ECO rounds and the fill; sign-off FAIL on fanout, TM2.c, views and record, every other check and both power goals passed; clock 13.881 mW, block 87.112 mW
+     - +0.873
+     - 0.00
+     - +0.051
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net
+     - 0.916
+     - 
+     - :doc:`r25_v2_layouts`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 

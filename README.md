@@ -27,6 +27,18 @@ and `signoff run --release` then passed on each. The chip takes the layouts with
 EMPTY interrupt made in metal alone (`eco/empty_irq/README.rst`), from
 `views/base_empty_irq/` and `views/final_velocity_empty_irq/`.
 
+Release 2.0, the next mask set's layouts of both revisions with the clock power recovered
+(specification, sections Clock trees and Power), is in progress and not signed off. Its
+flow is in the tree (`make REV=base V2=1 v2-layout`, `make REV=final V2=1 v2-layout`, and
+both in `make signoff`), with the configurations `signoff/bsp_base_v2.toml` and
+`signoff/bsp_final_v2.toml`. Their first layouts (run R25, runs/r25_v2_layouts.rst, made
+at commits `bc5541d` to `2f7e170`) cut the clock power of the final revision from 30.68 to
+13.88 mW and the block's from 104.93 to 87.11 mW, passing both power goals, but the
+sign-off failed on clock-net fanout, the
+base's timing and the items listed under What stays open. The fixes are in `f5878ba` and
+have run only to the clock tree. Until release 2.0 is signed off, the chip takes release
+1.3's views.
+
 ## Targets and results
 
 Release 1.3 ships the base revision and the final revision with the velocity ECO, each
@@ -64,7 +76,17 @@ release 1.3) and the history of releases 1.0 to 1.2 (section Release history).
 
 ## What stays open
 
-None of these is a miss of a target. They are what a chip integrator needs to know: gaps
+Release 2.0 stands in `signoff/pending` with its figures from run R25: clock nets over the
+fanout limit of 8 (fixed in `f5878ba`, not yet routed), the base's second ECO round and
+with it a -0.437 ns clock-gating path and one slew miss (fixed, not yet run), no views and
+no run-table rows yet, and TopMetal2 density (TM2.c), which the block can't meet because
+TopMetal2 is the chip's; the project's own fill passes every other density rule. The
+routed check of R25's final revision also failed on one spare flop that the ECO step's
+chain-end move left on a port register's leaf, and 617 of 2,280 free spares still have
+no free Metal2 track into a pin. The kit's density rules fail on the GDS of release 1.3,
+which carries no fill (run R25).
+
+None of the items below is a miss of a target. They are what a chip integrator needs to know: gaps
 in the timing models, limits of the pairing fields and checks that were not run. Notes on
 the flow scripts and the tests are kept with the runs (runs/runs.rst, section Open notes
 on the flow and the tests).
@@ -124,14 +146,16 @@ must fail), `signoff run --only lock,design,bench,mutants,coverage` on both
 revisions, on the velocity ECO's patched copy (`make REV=final ECO=velocity
 eco-source` makes it) and on the EMPTY ECO's two patched copies, the mutants of the EMPTY
 ECO's register file on both copies (`eco/empty_irq/mutants_base.toml` and
-`mutants_final.toml`), and `--only lock,design` on the two spare configurations, whose
-design descriptions are the base's and the ECO's. CI (`.ci/run`) then places the base revision, runs `signoff run
---early` on it and on the final revision's synthesized netlist, and holds the placed
-base to the floorplan and scan targets with `make check-floorplan`, which is also shown
-failing on a planted bad floorplan. A whole CI run took 1,371 s on this machine at
-`afbc4c3`, beside the last release runs of run R24.
+`mutants_final.toml`), and `--only lock,design` on the two spare configurations and the
+two of release 2.0, whose design descriptions are those of configurations tested before.
+CI (`.ci/run`) then places the base of release 2.0 (`make REV=base V2=1 place`), runs
+`signoff run --early` on it and on the final's synthesized netlist of release 2.0, and
+holds the placed base to the floorplan, spare and scan targets with `make REV=base V2=1
+check-floorplan`, which is also shown failing on a planted bad floorplan. A whole CI run
+took CI_SECONDS s on this machine at CI_COMMIT, beside other runs.
 
-The flow, for `REV=base` (default) or `REV=final`, into `build/REV`:
+The flow, for `REV=base` (default) or `REV=final`, into `build/REV` (add `V2=1` for the
+layouts of release 2.0, variant `REV_v2`, whose checks write to `build/REV/v2`):
 
     make REV=base synth | floorplan | place | cts | grt | route | final | eco
     make REV=base units timing image check-floorplan check-routed clock-report
@@ -165,6 +189,17 @@ The EMPTY interrupt made in metal alone on the two spare layouts, into the varia
     make REV=final ECO=empty_irq eco-source      # velocity and EMPTY patches in build/final_velocity_empty_irq
     make REV=base ECO=empty_irq metal-eco        # synthesis, patch on spares, held route, report, slack before and after
     make REV=final ECO=empty_irq metal-eco
+
+The layouts of release 2.0, from the RTL of release 1.3 patched in a copy, with spares
+placed before the clock tree and the project's fill (specification, sections Clock trees
+and Power):
+
+    make REV=base V2=1 v2-layout                 # patched copy in build/base_v2, whole flow, ECO rounds, fill
+    make REV=final V2=1 v2-layout
+    make REV=base V2=1 density-fill              # the fill alone, into the layout's 6_final.gds
+    make density-check DENSITY=bsp_base_empty_irq  # the kit's density rules on a layout of release 1.3
+    make clock-power CLOCK_SIGNOFF=build/signoff/bsp_base_v2   # clock power breakdown from a sign-off folder
+    make clock-image                             # the clk trees of two breakdowns side by side
 
 Checks of the routed design and the hand-off views (add `ECO=velocity` to run them on the
 ECO's layout, into `build/final/velocity`, `SPARES=1` to run them on a spare layout, into

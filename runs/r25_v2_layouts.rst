@@ -163,6 +163,40 @@ The sign-off in figures
      - 0.237% (2.84 mV)
      - 0.163% (1.96 mV)
 
+.. list-table:: clock cells of the final revision by kind (make clock-power), mW
+   :header-rows: 1
+
+   * - kind
+     - 1.3 (R24): cells, internal, switching
+     - 2.0 (R25): cells, internal, switching
+   * - leaf buffers
+     - 1,001 ``sg13g2_buf_16``, 10.33, 3.75
+     - 996 (933 ``sg13g2_buf_4``, 63 ``sg13g2_buf_16``), 2.84, 3.30
+   * - tree buffers
+     - 524, 5.42, 5.72
+     - 260, 2.82, 3.65
+   * - dummy loads
+     - 578, 1.73, 0
+     - none
+   * - delay buffers
+     - 108, 1.81, 0.74
+     - 7, 0.12, 0.12
+   * - trunk from the ``clk`` pin
+     - none
+     - 4, 0.07, 0.07
+   * - SRAM lead, far-sink and ``aclk`` balance buffers
+     - 109, 0.85, 0.32
+     - 74, 0.73, 0.09
+   * - depth of the free-running ``clk`` tree
+     - 23
+     - 13
+
+.. image:: img/clock_tree_final_r24_r25.png
+   :alt: the clk trees of the final revision in release 1.3 and in run R25, buffers coloured by level
+
+.. image:: img/final_v2_r25_route.png
+   :alt: the routed final revision of run R25 with its spare clusters
+
 The base's first-round database read 13.790 mW for the clock and 86.892 mW for the block
 against 30.563 and 104.745 mW, and its mean ``clk`` arrival at the slow corner fell from
 3.006 to 2.519 ns. The chip must balance to the new insertion delay (review case C6).
@@ -174,10 +208,19 @@ takes (release 1.3: 631 and 642). It failed on one spare flop, ``spare_r02_c04_s
 whose leaf clocks a port register: the ECO step's move of a scan chain end made a flop of
 that leaf a chain end after the spare had taken it.
 
+On the final revision the clock report (``make REV=final V2=1 clock-report
+CLOCK_STAGE=6_final``) gave ``aclk`` +0.044 ns after ``clk`` at the crossing registers at
+the slow corner and -0.011 ns at the fast corner (release 1.3: +0.000 and +0.051 ns), and
+scan chain ends within 0.391 ns of their clock's mean. The scan shift simulation passed on
+all eight chains, six of 878 flops, one of 876 and the ``aclk`` chain of 127, with none of
+the 152 spare flops in a chain. The four-state simulation passed after each reset, and the
+scan shift, the four-state simulation and the routed check (``check-spares-bad``) each
+found their planted faults on this layout.
+
 What was not run
 ----------------
 
-The clock report, scan shift, four-state and views were not run on these layouts, and no
-views were written, so the sign-off's ``rebuilt`` items had nothing to compare. The base
+No views were written, so the sign-off's ``rebuilt`` items had nothing to compare, and
+no project check ran on the base. The base
 has no finished layout. The fixes of ``f5878ba`` have been run up to the clock tree of the
 base only.

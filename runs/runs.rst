@@ -955,3 +955,15 @@ Each names the run whose work found it, where there is one.
 - The bench's counter check prints its "as expected" line even after one of its reads has
   failed; the ``BENCH FAIL`` line that follows gives the right verdict (run R23).
 - The bench now has 12 runs in each ECO configuration, the most that the sign-off takes.
+- With the spares placed before routing, 617 of the final's 2,280 free spares of release
+  2.0 have a pin whose every Metal2 track another net takes, about as many as in release
+  1.3 (631 and 642). Metal2 obstructions over the open spare outputs kept the base's
+  detailed route from converging (5,938 violations after four iterations, run R25), so
+  the flow has none, and no other guard has been tried.
+- The ECO step moves scan chain ends after the spare flops of release 2.0 have their
+  leaves, so a chain end can land on a spare flop's leaf, which the routed check fails
+  (one in the final of run R25).
+- The first ECO round's slew and fanout repair can string ``sg13g2_buf_1`` fanout buffers
+  on the core reset's tree, with 1.3 to 1.7 ns of slew, which cost the base of run R25
+  0.437 ns on a clock-gating check. Only the second round's timing repair mends such a
+  path.

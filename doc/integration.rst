@@ -94,6 +94,22 @@ byte. For the chip it changes the following.
   ns at the fast corner. The fix taps the AXI side's registered reset for the next state
   of the ``irq`` register, and the ready outputs follow that net through one gate.
 
+Release 2.0
+-----------
+
+Release 2.0 is to be the next mask set's layouts of both revisions: the function of
+release 1.3 laid out again with a clock tree of about half the power (the specification,
+sections Clock trees and Power), in the same outline, pins and pin order, with the IDs of
+release 1.3. It is not released. Its first layouts (run R25) are not signed off, and until
+it is, the chip takes the views of release 1.3. Two changes will reach the chip with it.
+The clock insertion delay falls, by 0.74 ns at the slow corner and 0.29 ns at the fast
+corner for ``clk`` in the final revision of R25 (to 2.65 and 1.20 ns), so the chip
+balances its clocks to the new timing models. The ``clk`` pin drives a root buffer beside
+it instead of a 1.8 mm wire, so its load falls to one buffer input. The GDS also carries a
+fill of the project's own on Activ, Metal1 to Metal5 and TopMetal1, which meets the kit's
+density rules inside the block. TopMetal2, the chip's layer, carries none, and the chip's
+own TopMetal2 over the block must meet its global density.
+
 Release history
 ---------------
 

@@ -220,6 +220,19 @@ v2-layout: eco-source
 	$(call eco_rounds,$(VARIANT))
 	$(MAKE) --no-print-directory density-fill
 
+# Cover a copy of the finished GDS with one Metal2 slab, which no fill can bring under the density
+# maximum, and expect the fill to fail on it
+.PHONY: density-fill-bad
+
+density-fill-bad: build
+	test -n "$(V2)"
+	@mkdir -p $(CHECKS)
+	klayout -b -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd out_gds=$(CHECKS)/bad_fill_in.gds -r scripts/density_slab.py
+	! klayout -b -r scripts/density_fill.py -rd in_gds=$(CHECKS)/bad_fill_in.gds -rd in_def=$(ECO_RESULTS)/6_final.def \
+		-rd out_gds=$(CHECKS)/bad_fill_out.gds -rd threads=$(NUM_CORES) > $(CHECKS)/bad_fill.log 2>&1
+	grep "density_fill: .*Metal2.* outside the limits" $(CHECKS)/bad_fill.log
+	@echo "The density fill found the planted Metal2 slab"
+
 # Fill the finished GDS to the kit's density rules. The block's LEF obstructs Metal1 to Metal5, so
 # the chip's own fill can't reach inside it. TopMetal2 is the chip's and gets none.
 .PHONY: density-fill
@@ -551,10 +564,10 @@ signoff-velocity-empty-irq: layout-velocity-empty-irq
 	$(call signoff_checks,REV=final ECO=empty_irq,bsp_final_velocity_empty_irq,velocity,check-spares-bad)
 
 signoff-base-v2: layout-base-v2
-	$(call signoff_checks,REV=base V2=1,bsp_base_v2,layouts,check-spares-bad)
+	$(call signoff_checks,REV=base V2=1,bsp_base_v2,layouts,check-spares-bad density-fill-bad)
 
 signoff-final-v2: layout-final-v2
-	$(call signoff_checks,REV=final V2=1,bsp_final_v2,velocity,check-spares-bad)
+	$(call signoff_checks,REV=final V2=1,bsp_final_v2,velocity,check-spares-bad density-fill-bad)
 
 # Break down the clock power of a signed layout, from its sign-off folder, into build/clock_power/NAME
 CLOCK_CONFIG ?= bsp_base_v2

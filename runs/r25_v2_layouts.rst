@@ -110,7 +110,9 @@ The project's fill (``make density-fill``, ``scripts/density_fill.py``) was adde
 GDS of both layouts after the ECO rounds. In the final revision it brought Activ from
 31.6% to 38.3% and Metal1 to Metal5 from 11.7 to 28.4% to between 36.2 and 45.8%, with
 every 800 um window at 25% or more, and TopMetal1 from 5.4% to 37.9%, by its own count.
-TopMetal2 gets none, because it belongs to the chip. The kit's density rules had failed on
+TopMetal2 gets none, because it belongs to the chip. The fill's own check, which fails when
+a layer ends outside the kit's limits, failed as it must on a copy of the final's GDS under
+one Metal2 slab (``make REV=final V2=1 density-fill-bad``). The kit's density rules had failed on
 both layouts of release 1.3 (``make density-check``, about 52 minutes each): Activ at 31.86%
 against 35%, Metal1 to Metal5 at 11.7 to 28.7% against 35%, TopMetal1 at 5.4% against 25%
 and TopMetal2 at 0%, with 14 of the 17 items failing in the base.

@@ -967,3 +967,8 @@ Each names the run whose work found it, where there is one.
   on the core reset's tree, with 1.3 to 1.7 ns of slew, which cost the base of run R25
   0.437 ns on a clock-gating check. Only the second round's timing repair mends such a
   path.
+- The project's fill is in the GDS alone, so extraction, which reads the database, leaves
+  out the capacitance of the filler beside signal wires on Metal1 to Metal4, and no run
+  has measured what it adds. The final of run R25 reaches Metal2 at 35.80% against the
+  35% minimum with the densest pattern, so a later Metal2 change needs the fill run and
+  checked again. The sign-off's LVS passed on the filled GDS of both R25 layouts.

@@ -152,7 +152,7 @@ CI (`.ci/run`) then places the base of release 2.0 (`make REV=base V2=1 place`),
 `signoff run --early` on it and on the final's synthesized netlist of release 2.0, and
 holds the placed base to the floorplan, spare and scan targets with `make REV=base V2=1
 check-floorplan`, which is also shown failing on a planted bad floorplan. A whole CI run
-took CI_SECONDS s on this machine at CI_COMMIT, beside other runs.
+took 1,602 s on this machine at `d92adb7`, beside other runs.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV` (add `V2=1` for the
 layouts of release 2.0, variant `REV_v2`, whose checks write to `build/REV/v2`):
@@ -197,6 +197,7 @@ and Power):
     make REV=base V2=1 v2-layout                 # patched copy in build/base_v2, whole flow, ECO rounds, fill
     make REV=final V2=1 v2-layout
     make REV=base V2=1 density-fill              # the fill alone, into the layout's 6_final.gds
+    make REV=base V2=1 density-fill-bad          # a copy under one Metal2 slab must fail the fill's own check
     make density-check DENSITY=bsp_base_empty_irq  # the kit's density rules on a layout of release 1.3
     make clock-power CLOCK_SIGNOFF=build/signoff/bsp_base_v2   # clock power breakdown from a sign-off folder
     make clock-image                             # the clk trees of two breakdowns side by side

@@ -1,8 +1,12 @@
 # Layout picture
 
+import os
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import picture  # noqa: E402
 
 # Size the picture
 width_pixels = 1000
@@ -272,53 +276,11 @@ for x in (bar_left, bar_left + 250, bar_left + 500):
     layer(ink).insert(pya.DBox(x - pixels(1), bar_middle - pixels(4), x + pixels(1), bar_middle + pixels(4)))
 legend_texts.append(("500 um", pya.DPoint(bar_left + 500 + pixels(8), bar_middle)))
 
-# Give every layer its colour, solid and framed in the same colour
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-for colour, index in colours.items():
-    properties = pya.LayerPropertiesNode()
-    info = layout.get_info(index)
-    properties.source = f"{info.layer}/{info.datatype}"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.max_hier()
-
 # Render the shapes
-image = view.get_image_with_options(width_pixels, height_pixels, 0, oversampling, 0, canvas, False)
+image = picture.render(layout, colours, width_pixels, height_pixels, oversampling, canvas)
 print(f"Image: drew {len(colours)} layers, {len(bins)} density bins of {bin_size:.1f} um")
-
-# Paint the labels with a system font, because the stroke font of KLayout has capitals only
-painter = pya.QPainter(image)
-painter.setRenderHint(pya.QPainter.Antialiasing, True)
-painter.setRenderHint(pya.QPainter.TextAntialiasing, True)
-
-
-# Write text level with a point in microns
-def write(text, point, size, colour, bold=False, align="left", backing=False):
-    font = pya.QFont("DejaVu Sans")
-    font.setPixelSize(size)
-    font.setBold(bold)
-    painter.setFont(font)
-    metrics = pya.QFontMetricsF(font)
-    centre = pya.QPointF((point.x - canvas.left) / scale, (canvas.top - point.y) / scale)
-    width = metrics.horizontalAdvance(text)
-    height = metrics.capHeight()
-    if align == "centre":
-        left = centre.x - width / 2
-    elif align == "right":
-        left = centre.x - width
-    else:
-        left = centre.x
-    baseline = centre.y + height / 2
-    if backing:
-        painter.fillRect(pya.QRectF(left - 5, baseline - height - 5, width + 10, height + 10), pya.QColor(255, 255, 255))
-    painter.setPen(pya.QColor((colour >> 16) & 0xFF, (colour >> 8) & 0xFF, colour & 0xFF))
-    painter.drawText(pya.QPointF(left, baseline), text)
+labels = picture.Labels(image, canvas, scale)
+write = labels.write
 
 
 # Label the SRAMs and the keep-out
@@ -331,7 +293,7 @@ for text, point in legend_texts:
     write(text, point, 12, ink)
 caption = f"KATAHDIN-BSP {revision}, {database}"
 write(caption, pya.DPoint(canvas.right - pixels(margin_pixels), bar_middle), 12, ink, align="right")
-painter.end()
+labels.end()
 
 # Save the picture
 if not image.save(png_file, "PNG"):

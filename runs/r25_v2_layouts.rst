@@ -226,3 +226,25 @@ No views were written, so the sign-off's ``rebuilt`` items had nothing to compar
 no project check ran on the base. The base
 has no finished layout. The fixes of ``f5878ba`` have been run up to the clock tree of the
 base only.
+
+Run R26, begun
+--------------
+
+Run R26 started the whole flow of both layouts again at ``ba03403`` (the fixes of
+``f5878ba`` and the ECO fixes), ``make REV=base V2=1 v2-layout`` and ``make REV=final V2=1
+v2-layout`` at ``NUM_CORES=6``, so that the release run finds the flow tried end to end.
+The session ended while it ran. What it reached:
+
+- Both clock tree stages repeated the base's trial exactly (base: SRAMs 0.67 to 0.99 ns
+  ahead, 7 spare flops moved; final: 0.66 to 0.92 ns, 5 moved, the farthest 53.2 um), with
+  454 and 411 hold buffers, and both global routes ended without overflow.
+- Both detailed routes converged (base 19,429, 6,307, then 0 violations).
+- The base's two ECO rounds ended cleanly, the second with 3 new or resized cells and 6
+  nets routed again, at +0.618 ns of setup at the slow corner and +0.052 ns of hold at the
+  fast corner by the rounds' own timing, with no slew or capacitance violation, where R25's
+  second round had stopped. The final's first round read +0.876 ns and -0.006 ns.
+- ``signoff run signoff/bsp_base_v2.toml --only electrical,slack`` on the base of R26
+  passed both: no clock net over 8 loads, no slew or capacitance miss, setup +0.618 ns and
+  hold +0.052 ns, so the base's pending rows for fanout, slew and setup were removed. The
+  final was routed and in its ECO rounds when the session ended, and the rest of the
+  sign-off ran on neither layout.

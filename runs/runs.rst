@@ -912,6 +912,18 @@ standard-cell area without fill.
      - 0.916
      - 
      - :doc:`r25_v2_layouts`
+   * - R26
+     - ba03403
+     - base and final of release 2.0
+     - whole flow again with the fixes of f5878ba; both routed, the base's two ECO rounds clean and its sign-off electrical and slack passed; the final's rounds and every other check stopped by the end of the session
+     - +0.618 (base)
+     - 0.00 (base)
+     - +0.052 (base)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - :doc:`r25_v2_layouts`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 

@@ -35,8 +35,9 @@ both in `make signoff`), with the configurations `signoff/bsp_base_v2.toml` and
 at commits `bc5541d` to `2f7e170`) cut the clock power of the final revision from 30.68 to
 13.88 mW and the block's from 104.93 to 87.11 mW, passing both power goals, but the
 sign-off failed on clock-net fanout, the
-base's timing and the items listed under What stays open. The fixes are in `f5878ba` and
-have run only to the clock tree. Until release 2.0 is signed off, the chip takes release
+base's timing and the items listed under What stays open. The fixes are in `f5878ba`: run
+R26 routed both layouts with them, and the base's sign-off then passed electrical and
+slack (setup +0.618 ns, hold +0.052 ns); the rest of R26 did not finish in the session. Until release 2.0 is signed off, the chip takes release
 1.3's views.
 
 ## Targets and results
@@ -76,9 +77,9 @@ release 1.3) and the history of releases 1.0 to 1.2 (section Release history).
 
 ## What stays open
 
-Release 2.0 stands in `signoff/pending` with its figures from run R25: clock nets over the
-fanout limit of 8 (fixed in `f5878ba`, not yet routed), the base's second ECO round and
-with it a -0.437 ns clock-gating path and one slew miss (fixed, not yet run), no views and
+Release 2.0 stands in `signoff/pending` with its figures: clock nets over the fanout limit
+of 8 in the final of run R25 (the fixes of `f5878ba` pass fanout, slew and timing on the
+base of run R26, whose final was not signed off before the session ended), no views and
 no run-table rows yet, and TopMetal2 density (TM2.c), which the block can't meet because
 TopMetal2 is the chip's; the project's own fill passes every other density rule. The
 routed check of R25's final revision also failed on one spare flop that the ECO step's

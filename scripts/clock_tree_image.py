@@ -298,47 +298,14 @@ canvas = pya.DBox(die.center().x - panel_width / 2, die.top + pixels(title_pixel
                   die.center().x - panel_width / 2 + 2 * panel_width, die.top + pixels(title_pixels))
 
 # Set up one layer per colour and stroke, drawn in the order of first use
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("KATAHDIN_BSP_CLOCK")
-layers = {}
-
-
-# Find or add a layer of one colour
-def layer(key):
-    if key not in layers:
-        layers[key] = layout.layer(len(layers) + 1, 0)
-    return top.shapes(layers[key])
-
-
-# Mix a colour with white
-def tint(colour, strength):
-    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
-    mixed = [round(255 - strength * (255 - channel)) for channel in channels]
-    return (mixed[0] << 16) | (mixed[1] << 8) | mixed[2]
-
-
-# Draw a box outline as a ring
-def ring(colour, box, thickness):
-    outer = pya.Region(box.to_itype(layout.dbu))
-    inner = pya.Region(box.enlarged(-thickness, -thickness).to_itype(layout.dbu))
-    layer(colour).insert(outer - inner)
-
-
-# Cut diagonal stripes to a box
-def hatching(box, pitch, thickness):
-    stripes = pya.Region()
-    step = 0.0
-    while step < box.width() + box.height():
-        x = box.left - box.height() + step
-        stripes.insert(pya.DPolygon([
-            pya.DPoint(x, box.bottom),
-            pya.DPoint(x + thickness, box.bottom),
-            pya.DPoint(x + thickness + box.height(), box.top),
-            pya.DPoint(x + box.height(), box.top),
-        ]).to_itype(layout.dbu))
-        step += pitch
-    return stripes & pya.Region(box.to_itype(layout.dbu))
+drawing = picture.Drawing("KATAHDIN_BSP_CLOCK")
+layout = drawing.layout
+top = drawing.top
+layers = drawing.layers
+layer = drawing.layer
+hatching = drawing.hatching
+ring = drawing.ring
+tint = picture.tint
 
 
 # Draw a straight segment

@@ -104,42 +104,14 @@ legend_left = canvas.left + pixels(margin_pixels)
 legend_top = die.bottom - pixels(margin_pixels + 12)
 
 # Set up one layer per colour, drawn in the order of first use
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("KATAHDIN_BSP")
-colours = {}
-
-
-# Find or add a colour's layer
-def layer(colour):
-    if colour not in colours:
-        colours[colour] = layout.layer(len(colours) + 1, 0)
-    return top.shapes(colours[colour])
-
-
-# Cut diagonal stripes to a box
-def hatching(box, pitch, thickness):
-    stripes = pya.Region()
-    step = 0.0
-    while step < box.width() + box.height():
-        x = box.left - box.height() + step
-        stripe = pya.DPolygon([
-            pya.DPoint(x, box.bottom),
-            pya.DPoint(x + thickness, box.bottom),
-            pya.DPoint(x + thickness + box.height(), box.top),
-            pya.DPoint(x + box.height(), box.top),
-        ])
-        stripes.insert(stripe.to_itype(layout.dbu))
-        step += pitch
-    return stripes & pya.Region(box.to_itype(layout.dbu))
-
-
-# Draw a box outline as a ring
-def ring(colour, box, thickness):
-    outer = pya.Region(box.to_itype(layout.dbu))
-    inner = pya.Region(box.enlarged(-thickness, -thickness).to_itype(layout.dbu))
-    layer(colour).insert(outer - inner)
-
+drawing = picture.Drawing("KATAHDIN_BSP")
+layout = drawing.layout
+top = drawing.top
+colours = drawing.layers
+layer = drawing.layer
+hatching = drawing.hatching
+ring = drawing.ring
+tint = picture.tint
 
 # Sum the cell area of each unit in square bins
 bin_size = pixels(bin_pixels)
@@ -156,13 +128,6 @@ bin_area = bin_size * bin_size
 
 # Average the density over each bin and its eight neighbours, so the shade does not flicker from row to row
 bands = [(0.3, 1.0), (0.12, 0.6), (0.02, 0.3)]
-
-
-# Mix a colour with white
-def tint(colour, strength):
-    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
-    mixed = [round(255 - strength * (255 - channel)) for channel in channels]
-    return (mixed[0] << 16) | (mixed[1] << 8) | mixed[2]
 
 
 for (column, row), areas in sorted(bins.items()):

@@ -3,6 +3,49 @@
 import pya
 
 
+# Shapes of a picture on one layer per colour, drawn in the order of first use
+class Drawing:
+    def __init__(self, cell_name):
+        self.layout = pya.Layout()
+        self.layout.dbu = 0.001
+        self.top = self.layout.create_cell(cell_name)
+        self.layers = {}
+
+    # Find or add a colour's layer
+    def layer(self, colour):
+        if colour not in self.layers:
+            self.layers[colour] = self.layout.layer(len(self.layers) + 1, 0)
+        return self.top.shapes(self.layers[colour])
+
+    # Cut diagonal stripes to a box
+    def hatching(self, box, pitch, thickness):
+        stripes = pya.Region()
+        step = 0.0
+        while step < box.width() + box.height():
+            x = box.left - box.height() + step
+            stripes.insert(pya.DPolygon([
+                pya.DPoint(x, box.bottom),
+                pya.DPoint(x + thickness, box.bottom),
+                pya.DPoint(x + thickness + box.height(), box.top),
+                pya.DPoint(x + box.height(), box.top),
+            ]).to_itype(self.layout.dbu))
+            step += pitch
+        return stripes & pya.Region(box.to_itype(self.layout.dbu))
+
+    # Draw a box outline as a ring
+    def ring(self, colour, box, thickness):
+        outer = pya.Region(box.to_itype(self.layout.dbu))
+        inner = pya.Region(box.enlarged(-thickness, -thickness).to_itype(self.layout.dbu))
+        self.layer(colour).insert(outer - inner)
+
+
+# Mix a colour with white
+def tint(colour, strength):
+    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
+    mixed = [round(255 - strength * (255 - channel)) for channel in channels]
+    return (mixed[0] << 16) | (mixed[1] << 8) | mixed[2]
+
+
 # Render every layer of a layout in its colour, solid and framed in the same colour
 def render(layout, layers, width_pixels, height_pixels, oversampling, canvas, workers=None):
     view = pya.LayoutView()

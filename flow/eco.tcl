@@ -28,6 +28,7 @@ proc report_eco {label} {
 # sign-off found -0.041 ns on the new wires.
 set step $::env(ECO_STEP)
 source $::env(PROJECT_FLOW)/queries.tcl
+source $::env(PROJECT_FLOW)/spare_plan.tcl
 read_corner_spef $::env(RESULTS_DIR)/6_final.spef $::env(ECO_RESULTS)/$step
 report_eco "routed design as read"
 
@@ -128,6 +129,8 @@ proc cut_from_chain {chosen successor} {
 
 # Choose the first candidate within 0.15 ns of the mean, since it is nearest the end and needs the
 # shortest scan wire, else the nearest within 0.3 ns. Give none when the end flop is within 0.45 ns.
+# A flop whose leaf clocks a spare flop is passed over, since an end flop is a port register and
+# spare flops keep off their leaves (in run R25 a move put one there).
 # Candidates within 100 um of the end flop come first, so that the new wire to the port takes the old
 # one's way. In run R8 a flop 200 um away was chosen, and its new wire crossed an SRAM on Metal5, where
 # the router left it shorted to the straps.
@@ -135,6 +138,14 @@ proc manhattan {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
   expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+proc clocks_spare {flop} {
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[is_spare [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
 }
 proc nearest_flop {candidates} {
   set distances {}
@@ -147,7 +158,7 @@ proc nearest_flop {candidates} {
   foreach reach {100 1e9} {
     set best -1
     for {set index 1} {$index < [llength $candidates]} {incr index} {
-      if {[manhattan [lindex $candidates 0] [lindex $candidates $index]] > $reach} {
+      if {[manhattan [lindex $candidates 0] [lindex $candidates $index]] > $reach || [clocks_spare [lindex $candidates $index]]} {
         continue
       }
       if {[lindex $distances $index] <= 0.15} {

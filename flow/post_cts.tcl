@@ -14,9 +14,10 @@ source $::env(PROJECT_FLOW)/sram_clocks.tcl
 # Buffer the clock pins that hang far from their driver
 source $::env(PROJECT_FLOW)/clock_leaves.tcl
 
-# Move the spare flops that the tree builder put on a port register's leaf to other leaves with room.
-# The spares are placed before the tree, so the builder clusters their flops like any other, and a
-# port register's clock sets the block's port timing.
+# Move the spare flops that the tree builder left off a leaf net, or put on a port register's leaf,
+# to other leaves with room. The spares are placed before the tree, so the builder clusters their
+# flops like any other. In run R26 the far-pin buffers left 35 of them on branch nets beside leaf
+# buffers, and a port register's clock sets the block's port timing.
 source $::env(PROJECT_FLOW)/spare_plan.tcl
 set port_flops [port_registers [ord::get_db_block]]
 set spare_clocks {}
@@ -24,12 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![is_spare $inst] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  foreach iterm [$clock_net getITerms] {
-    if {[dict exists $port_flops [[$iterm getInst] getName]]} {
-      lappend spare_clocks [$inst findITerm CLK]
-      break
-    }
+  set sinks [leaf_sinks [[$inst findITerm CLK] getNet] $port_flops]
+  if {$sinks < 0 || $sinks > $::spare_tie_fanout} {
+    lappend spare_clocks [$inst findITerm CLK]
   }
 }
 if {[llength $spare_clocks]} {
@@ -38,7 +36,7 @@ if {[llength $spare_clocks]} {
   }
   set leaves [spare_leaves [ord::get_db_block] $port_flops]
   lassign [assign_spare_leaves $spare_clocks $leaves [[ord::get_db_block] getDbUnitsPerMicron]] spare_nets spare_kinds spare_distance
-  puts [format "Spares: %d spare flops moved off port registers' leaves onto %d leaf nets (%s), the farthest %.1f um from the leaf's sinks" \
+  puts [format "Spares: %d spare flops moved onto %d leaf nets (%s), the farthest %.1f um from the leaf's sinks" \
     [llength $spare_clocks] [dict size $spare_nets] [join [lmap {kind count} $spare_kinds {string cat $count " " $kind}] {, }] \
     [expr {$spare_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }

@@ -95,43 +95,54 @@ proc port_registers {block} {
   return $registers
 }
 
-# Leaf nets of the clock trees that may take a spare flop: driven by a clock buffer, with only scan
-# flops as loads, none of them a port register, and fewer than the fanout limit. Each is given by
-# name as {net x y room kind}, with the mean place of its sinks and the sinks it has room for.
+# Count the sinks of a clock leaf net, which a clock buffer drives and whose every load is a scan flop
+# other than a port register, or give -1 for any other net
+proc leaf_sinks {net port_flops} {
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return -1
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    return -1
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || [dict exists $port_flops [[$iterm getInst] getName]]} {
+      return -1
+    }
+    incr sinks
+  }
+  return $sinks
+}
+
+# Leaf nets of the clock trees that may take a spare flop: leaf nets with fewer sinks than the
+# fanout limit. Each is given by name as {net x y room kind}, with the mean place of its sinks and
+# the sinks it has room for.
 proc spare_leaves {block port_flops} {
   set leaves [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    set sinks [leaf_sinks $net $port_flops]
+    if {$sinks <= 0 || $sinks >= $::spare_tie_fanout} {
+      continue
+    }
+    set kind [clock_leaf_kind $net]
+    if {![dict exists $::spare_leaf_penalty $kind]} {
       continue
     }
     set driver [net_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set sinks 0
     set xs 0
     set ys 0
-    set leaf 1
     foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} {
-        continue
+      if {$iterm ne $driver} {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr xs $sink_x
+        incr ys $sink_y
       }
-      if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || [dict exists $port_flops [[$iterm getInst] getName]]} {
-        set leaf 0
-        break
-      }
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr sinks
-      incr xs $sink_x
-      incr ys $sink_y
     }
-    if {$leaf && $sinks > 0 && $sinks < $::spare_tie_fanout} {
-      set kind [clock_leaf_kind $net]
-      if {![dict exists $::spare_leaf_penalty $kind]} {
-        continue
-      }
-      dict set leaves [$net getName] [list $net [expr {$xs / $sinks}] [expr {$ys / $sinks}] [expr {$::spare_tie_fanout - $sinks}] $kind]
-    }
+    dict set leaves [$net getName] [list $net [expr {$xs / $sinks}] [expr {$ys / $sinks}] [expr {$::spare_tie_fanout - $sinks}] $kind]
   }
   return $leaves
 }

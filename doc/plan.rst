@@ -533,8 +533,12 @@ takes the macros off those chains again. The ungated ``clk`` tree is 19 cells de
 The spare flops are clocked, as in release 1.3 (section Spare cells), so a fix can use
 one without a new clock pin. They stand on the ``clk`` port's net through placement and
 the tree build, and the builder clusters them with the other flops. A spare flop that
-lands on a leaf of a port register then moves to the nearest leaf with room, because a
-port register's clock sets the block's port timing. In run R25 the spares took leaves
+lands on a leaf of a port register, or on a net that is not a leaf, then moves to the
+nearest leaf with room. A port register's clock sets the block's port timing, and the
+buffers that the step after the tree adds for far pins turn some of the builder's leaves
+into branches (in run R26, 35 spare flops of the base were left on such nets beside
+``sg13g2_buf_4`` leaf buffers). The ECO step's move of a scan chain end passes over flops
+whose leaf clocks a spare flop, since an end flop is a port register. In run R25 the spares took leaves
 after the tree was built instead, up to 157 um from their sinks, which on a leaf of
 ``sg13g2_buf_4`` is near the slew limit (review case C1).
 The clock gates stay where placement puts them. Moving a gate nearer its sinks moves

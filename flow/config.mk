@@ -100,7 +100,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # the SRAMs off the tree while it is built. After it the trunk from the clk pin is buffered, and clock
 # gates far from their branch get a buffer of their own. A repeater every 200 um rather than 100: at
 # 600 um the builder fanned the roots of the aclk and register file trees out to 32 (run R25), over
-# the kit's limit of 8.
+# the kit's limit of 8. A compact tree can still do so at 200 um (the final's aclk in run R27), so
+# clock nets over the limit are split after the tree.
 ifneq ($(V2_LAYOUT),)
 export PRE_CTS_TCL = $(PROJECT)/flow/clock_tree.tcl
 export CTS_BUF_DISTANCE = 200
@@ -110,6 +111,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 	-root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16
 export CLOCK_LEAF_GATES = 1
 export CLOCK_TRUNK = 1
+export CLOCK_FANOUT_SPLIT = 1
 endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl

@@ -14,6 +14,11 @@ source $::env(PROJECT_FLOW)/sram_clocks.tcl
 # Buffer the clock pins that hang far from their driver
 source $::env(PROJECT_FLOW)/clock_leaves.tcl
 
+# Split clock nets over the fanout limit where the flow asks for it
+if {[info exists ::env(CLOCK_FANOUT_SPLIT)] && $::env(CLOCK_FANOUT_SPLIT)} {
+  source $::env(PROJECT_FLOW)/clock_fanout.tcl
+}
+
 # Move the spare flops that the tree builder left off a leaf net, or put on a port register's leaf,
 # to other leaves with room. The spares are placed before the tree, so the builder clusters their
 # flops like any other. In run R26 the far-pin buffers left 35 of them on branch nets beside leaf

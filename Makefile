@@ -221,17 +221,17 @@ v2-layout: eco-source
 	$(MAKE) --no-print-directory eco-converge
 	$(MAKE) --no-print-directory density-fill
 
-# Repeat the ECO round on the extraction of the one before until a round changes no cell, four more
-# at most. A round times the nets that its own repair adds without their wires, so only the next
-# round sees them: in run R27 the base's second round split a reset net with an sg13g2_buf_1 that
-# drove 287 fF, and the sign-off found a clock gate's enable 0.62 ns late.
+# Repeat the ECO round on the extraction of the one before, sizing cells alone, until a round changes
+# no cell, four more at most. A round times the nets that its own repair adds without their wires, so
+# only the next round sees them: in run R27 the base's second round split a reset net with an
+# sg13g2_buf_1 that drove 287 fF, and the sign-off found a clock gate's enable 0.62 ns late.
 ECO_LOGS := $(BUILD)/logs/ihp-sg13g2/katahdin_bsp/$(ECO_VARIANT)
 
 eco-converge: build
 	test -n "$(V2)"
 	for round in 4 5 6 7; do \
 		if grep -q "^ECO: 0 new or resized cells" $(ECO_LOGS)/6_$$((round - 1))_eco.log; then exit 0; fi; \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_$${round}_eco ECO_STEP=6_$${round}_eco \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_$${round}_eco ECO_STEP=6_$${round}_eco ECO_SIZING_ONLY=1 \
 			ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) || exit 1; \
 		$(ORFS_ECO) do-6_report do-gds || exit 1; \
 		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \

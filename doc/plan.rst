@@ -507,9 +507,13 @@ takes the macros off those chains again. The ungated ``clk`` tree is 19 cells de
 - Trunk and branches keep ``sg13g2_buf_16``, with a repeater every 200 um rather than
   every 100 um. The spacing also sets how far the builder fans out the root of a small
   tree: at 600 um it hung 32 branches on the roots of the ``aclk`` and register file trees
-  (run R25), against the kit's fanout limit of 8, and at 200 um none of its nets has more
-  than 8 loads. A 200 um branch is about 39 fF of wire, which ``sg13g2_buf_16`` drives
-  well inside the slew limit with eight ``sg13g2_buf_16`` inputs at its end.
+  (run R25), against the kit's fanout limit of 8. At 200 um a compact tree can still stay
+  flat: the final's 127 ``aclk`` sinks lie within 270 x 90 um, no level reached the buffer
+  distance, and the root drove 32 cluster buffers (run R27). After the tree, any clock
+  net over 8 loads is therefore split by place into groups of at most 8, each behind an
+  ``sg13g2_buf_16`` at its centre (``flow/clock_fanout.tcl``). A 200 um branch is about
+  39 fF of wire, which ``sg13g2_buf_16`` drives well inside the slew limit with eight
+  ``sg13g2_buf_16`` inputs at its end.
 - No dummy loads. The builder balances its branches by them, and the skew that they
   remove is left to the resizer's hold repair, which the flow runs anyway.
 - The SRAM clock pins are off the tree while it is built (``flow/clock_tree.tcl``). Each
@@ -926,7 +930,12 @@ run R12 a new route of each such net from scratch left it failing. The new buffe
 kept from later resizing, and the step stops with an error if any net fails after
 the buffers. The result is
 extracted, and a second round repeats the step on that extraction, because the first round times its rerouted nets on their old wires (in run
-R8 it read +0.050 ns of hold where the sign-off found -0.041 ns). The result is the
+R8 it read +0.050 ns of hold where the sign-off found -0.041 ns). A round also times the
+nets that its own repair adds without their wires, so in the layouts of release 2.0 the
+round is repeated on the extraction of the one before until a round changes no cell, at
+most four more times, and these rounds size cells alone, since a resized cell keeps the
+wires that the extraction has (in run R27 the second round's new ``sg13g2_buf_1`` on a
+reset net left a clock gate's enable 0.622 ns late at sign-off). The result is the
 variant ``REV_eco`` in the build folder, which holds the final database, netlist,
 parasitics and GDS that the sign-off and the hand-off views read.
 

@@ -382,8 +382,8 @@ if {[info exists ::env(ECO_FREE_ANTENNA_BUFFERS)] && $::env(ECO_FREE_ANTENNA_BUF
   }
 }
 # Size cells alone in the rounds that only settle earlier ones. A net that repair adds is timed
-# without its wires until the next round reads its extraction (in run R28 each buffering round left
-# the base's clock-gate enable path 0.5 to 0.6 ns late).
+# without its wires until the next round reads its extraction (in runs R27 and R28 a buffering round
+# left the base's clock-gate enable path 0.54 to 0.62 ns late).
 if {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)} {
   repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose

@@ -50,6 +50,23 @@ bsp_base_spares,setup_slack_ns,0.503886
 bsp_base_spares,synth_cells,50206
 bsp_base_spares,timed_endpoints,25790
 bsp_base_spares,wire_length_um,3.83864e+06
+bsp_base_v2,bench_latency_cycles,8905
+bsp_base_v2,bench_power_from_ns,276359
+bsp_base_v2,bench_power_to_ns,601868
+bsp_base_v2,bench_record_cycles,8848
+bsp_base_v2,cell_area_um2,885380
+bsp_base_v2,core_area_um2,3.41448e+06
+bsp_base_v2,die_area_um2,3.50047e+06
+bsp_base_v2,excepted_endpoints,0
+bsp_base_v2,exceptions,2
+bsp_base_v2,hold_slack_ns,0.004794
+bsp_base_v2,latency_over_record_cycles,57
+bsp_base_v2,period_ns,8.695
+bsp_base_v2,power_mw,89.9424
+bsp_base_v2,setup_slack_ns,0.066489
+bsp_base_v2,synth_cells,50208
+bsp_base_v2,timed_endpoints,25798
+bsp_base_v2,wire_length_um,3.79492e+06
 bsp_final,bench_latency_cycles,8905
 bsp_final,bench_power_from_ns,276359
 bsp_final,bench_power_to_ns,601868
@@ -67,6 +84,23 @@ bsp_final,setup_slack_ns,0.256152
 bsp_final,synth_cells,52359
 bsp_final,timed_endpoints,27166
 bsp_final,wire_length_um,3.96479e+06
+bsp_final_v2,bench_latency_cycles,8905
+bsp_final_v2,bench_power_from_ns,276359
+bsp_final_v2,bench_power_to_ns,601868
+bsp_final_v2,bench_record_cycles,8848
+bsp_final_v2,cell_area_um2,926151
+bsp_final_v2,core_area_um2,3.41448e+06
+bsp_final_v2,die_area_um2,3.50047e+06
+bsp_final_v2,excepted_endpoints,0
+bsp_final_v2,exceptions,2
+bsp_final_v2,hold_slack_ns,0.052027
+bsp_final_v2,latency_over_record_cycles,57
+bsp_final_v2,period_ns,8.695
+bsp_final_v2,power_mw,89.8695
+bsp_final_v2,setup_slack_ns,0.801208
+bsp_final_v2,synth_cells,52149
+bsp_final_v2,timed_endpoints,27170
+bsp_final_v2,wire_length_um,3.88883e+06
 bsp_final_velocity,bench_latency_cycles,8905
 bsp_final_velocity,bench_power_from_ns,276359
 bsp_final_velocity,bench_power_to_ns,601868

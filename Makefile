@@ -236,7 +236,7 @@ eco-converge: build
 		$(ORFS_ECO) do-6_report do-gds || exit 1; \
 		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
 	done; \
-	grep -q "^ECO: 0 new or resized cells" $(ECO_LOGS)/6_7_eco.log || { echo "ECO: the rounds still change cells after round 7"; exit 1; }
+	grep -q "^ECO: 0 new or resized cells" $(ECO_LOGS)/6_7_eco.log || { echo "ECO: the rounds still change cells in 6_7_eco"; exit 1; }
 
 # Cover a copy of the finished GDS with one Metal2 slab, which no fill can bring under the density
 # maximum, and expect the fill to fail on it

@@ -554,8 +554,8 @@ to settle are covered by run R25's measurements, and the fixes that followed are
        a metal fix moves is planned.
      - run R25, whose spares took leaves after the tree: the farthest 156.7 um (base) and
        91.9 um (final) from its leaf's sinks, and a sign-off clock slew of 79.5 ps in the
-       final; the base's clock tree stage at ``f5878ba``: 7 spare flops moved, the farthest
-       67 um from its leaf's sinks
+       final; run R28, where spares off a leaf move too (``6f0c46b``): 42 and 29 moved, the
+       farthest 118.9 um (base) and 80.8 um (final), sign-off clock slew 80.1 and 78.1 ps
    * - C2
      - The SRAM clock could be tapped from a net behind a clock gate, whose clock stops
        while the unit is idle, and then the tables, written while the block is idle, would
@@ -575,25 +575,28 @@ to settle are covered by run R25's measurements, and the fixes that followed are
      - The step measures the macro's clock pin after each tap and moves the tap by the
        miss until the pin lands within 0.15 ns of its lead, and it taps only nets with
        fewer than 8 loads (``f5878ba``). A distance bound is not set.
-     - run R25: 0.47 to 1.42 ns ahead in the base without the measurement; the base's clock
-       tree stage at ``f5878ba``: 0.67 to 0.99 ns
+     - run R25: 0.47 to 1.42 ns ahead in the base without the measurement; run R28 after
+       the ECO rounds: 0.48 to 0.98 ns (base) and 0.58 to 1.05 ns (final) ahead at the slow
+       corner, ``make clock-report``
    * - C4
      - A repeater every 600 um holds the slew limit only for light loads: eight
        ``sg13g2_buf_16`` inputs at the end of 600 um give 247 ps at the slow corner.
      - medium
      - No clock pin broke the slew limit in run R25, but the spacing broke the fanout
        limit: the builder hung 32 branches on two roots. The repeater distance is 200 um
-       (``f5878ba``).
-     - the sign-off's slew and fanout items on both layouts of run R25; no clock net over
-       8 loads at the base's clock tree stage at ``f5878ba``
+       (``f5878ba``), and any clock net still over 8 loads is split after the tree
+       (``f366895``; the final's flat ``aclk`` root in run R27).
+     - the sign-off's slew and fanout items on both layouts of runs R25, R27 and R28; both
+       pass in R28
    * - C5
      - Without dummy loads, and with buffers of 4x at the leaves, the port registers and
        the scan chain ends spread further around their clock's mean (a lone port register
        on a light leaf arrives 100 ps before one on a full leaf), and nothing but the
        ``eco`` step's move of chain ends holds them to 0.5 ns.
      - medium
-     - None needed so far: the sign-off's port-register skew was 0.369 ns in the final of
-       run R25, against 0.409 ns in release 1.3 and the limit of 0.5 ns.
+     - None needed so far: the sign-off's port-register skew was 0.352 ns (base) and
+       0.341 ns (final) in run R28, against 0.365 and 0.409 ns in release 1.3 and the limit
+       of 0.5 ns.
      - the sign-off's port-register skew item on both layouts of each run
    * - C6
      - The insertion delay of ``clk`` changes, about 0.3 ns shorter at the slow corner by
@@ -603,9 +606,10 @@ to settle are covered by run R25's measurements, and the fixes that followed are
      - medium
      - Planned for the release: the integration notes give the new insertion delay of each
        clock at each corner, and the timing models carry it, so that the chip balances to
-       the new views. Run R25 measured 2.652 ns for ``clk`` at the slow corner in the
-       final, against 3.395 ns.
-     - the views of both layouts and the integration notes of release 2.0 (planned)
+       the new views. Run R28 measured 2.754 and 2.767 ns for ``clk`` at the slow corner,
+       against 3.006 and 3.395 ns.
+     - the views of run R28 (``views/base_v2``, ``views/final_v2``) and the integration
+       notes, section Release 2.0
    * - C7
      - The plan did not say which sources the new layouts take. A rebuild of the tree's
        RTL would ship release 1.0's ID and lack the EMPTY bit.
@@ -624,5 +628,5 @@ to settle are covered by run R25's measurements, and the fixes that followed are
      - The table says that the steps were added one at a time, and the claim about the
        flops is corrected. The power of the rest of the block is compared with release
        1.3's in the run record of each layout.
-     - the run record of run R25: the rest of the final revision drew 73.231 mW against
-       74.251 mW
+     - the run records of runs R25 and R28: in R28 the rest of the block drew 73.387 mW
+       (base) and 73.426 mW (final) against 74.182 and 74.251 mW

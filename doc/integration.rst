@@ -100,15 +100,39 @@ Release 2.0
 Release 2.0 is to be the next mask set's layouts of both revisions: the function of
 release 1.3 laid out again with a clock tree of about half the power (the specification,
 sections Clock trees and Power), in the same outline, pins and pin order, with the IDs of
-release 1.3. It is not released. Its first layouts (run R25) are not signed off, and until
-it is, the chip takes the views of release 1.3. Two changes will reach the chip with it.
-The clock insertion delay falls, by 0.74 ns at the slow corner and 0.29 ns at the fast
-corner for ``clk`` in the final revision of R25 (to 2.65 and 1.20 ns), so the chip
-balances its clocks to the new timing models. The ``clk`` pin drives a root buffer beside
-it instead of a 1.8 mm wire, so its load falls to one buffer input. The GDS also carries a
-fill of the project's own on Activ, Metal1 to Metal5 and TopMetal1, which meets the kit's
-density rules inside the block. TopMetal2, the chip's layer, carries none, and the chip's
-own TopMetal2 over the block must meet its global density.
+release 1.3. It is not released: its layouts of run R28 pass every sign-off check but
+TopMetal2 density (below) and every project check, but the release run from one clean
+checkout has not been run. Until it is, the chip takes the views of release 1.3. The
+views of R28 are under ``views/base_v2/`` and ``views/final_v2/``, and this is what they
+change for the chip:
+
+- Each LEF is release 1.3's byte for byte.
+- The clocks arrive earlier. The mean insertion delay of ``clk`` at the slow corner falls
+  from 3.006 to 2.754 ns in the base and from 3.395 to 2.767 ns in the final revision, and
+  that of ``aclk`` from 3.168 to 2.770 ns and from 3.344 to 2.657 ns (fast corner: ``clk``
+  1.223 and 1.229 ns, ``aclk`` 1.243 and 1.180 ns). Every output's clock to output falls and
+  every input's setup requirement rises by about as much. The largest changes in the
+  timing models are at the AXI port: in the final revision ``s_axi_wready`` comes 1.463 ns
+  earlier and ``s_axi_awaddr`` needs 1.248 ns more setup at the slow corner, in the base
+  ``s_axi_arready`` 0.639 ns earlier and ``s_axi_arvalid`` 0.994 ns more setup. The AXI
+  ready outputs that release 1.3's metal fix made up to 0.154 ns later are now earlier
+  than in releases 1.2 and 1.3.
+- The ``clk`` pin drives a root buffer beside it instead of a 1.8 mm wire, so its load is
+  one buffer input.
+- Power over the workload falls to 89.94 mW for the base and 89.87 mW for the final
+  revision (release 1.3: 104.75 and 104.93 mW), of which the clock network draws 16.56 and
+  16.44 mW.
+- The scan chains keep their ports, with new lengths: in the base six
+  chains of 830 flops and one of 829, in the final revision six of 878 and one of 876, and
+  the ``aclk`` chain 127 in both. Generate test patterns from the new netlists.
+- The 152 spare clusters keep their grid. They are placed before the clock tree, so every
+  spare flop sits on a leaf of the tree as built, none on a port register's leaf. A fix
+  in metal can reach a spare from any standard cell within 123.7 um (base) and 129.2 um
+  (final) against the plan's 140 um.
+- The GDS carries a fill of the project's own on Activ, Metal1 to Metal5 and TopMetal1,
+  which meets the kit's density rules inside the block. TopMetal2, the chip's layer,
+  carries none, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block
+  alone, and the chip's own TopMetal2 over the block must meet it.
 
 Release history
 ---------------

@@ -915,7 +915,7 @@ standard-cell area without fill.
    * - R26
      - ba03403
      - base and final of release 2.0
-     - whole flow again with the fixes of f5878ba; both routed, the base's two ECO rounds clean and its sign-off electrical and slack passed; the final's rounds and every other check stopped by the end of the session
+     - whole flow again with the fixes of f5878ba; both routed, the base's two ECO rounds clean and its sign-off electrical and slack passed; its routed check then failed on 35 spare flops left on branch nets; the final's rounds stopped by the end of the session
      - +0.618 (base)
      - 0.00 (base)
      - +0.052 (base)
@@ -923,7 +923,43 @@ standard-cell area without fill.
      - 0 (router)
      - 
      - 
-     - :doc:`r25_v2_layouts`
+     - :doc:`r25_v2_layouts`, :doc:`r28_v2_layouts`
+   * - R27
+     - 6f0c46b
+     - base and final of release 2.0
+     - from the clock tree with spare flops kept on leaves; both routed checks passed; final's sign-off failed on fanout (flat aclk tree, 32 loads); base's on setup (-0.622 ns at a clock-gate enable after the last ECO round's buffer)
+     - -0.622 (base), +0.868 (final)
+     - 
+     - +0.050 (final)
+     - 0
+     - 0 (router)
+     - 0.885, 0.926
+     - 
+     - :doc:`r28_v2_layouts`
+   * - R28
+     - f366895 to 98455ae
+     - base of release 2.0
+     - ECO rounds again on R27's route, settling rounds until none changes a cell; every check passed but TM2.c (tool: row); clock 16.555 mW, block 89.942 mW
+     - +0.066
+     - 0.00
+     - +0.005
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net
+     - 0.885
+     - 58,918
+     - :doc:`r28_v2_layouts`
+   * - R28
+     - f366895 to 98455ae
+     - final of release 2.0
+     - from the clock tree with clock nets split to the fanout limit; every check passed but TM2.c (tool: row); clock 16.444 mW, block 89.870 mW
+     - +0.801
+     - 0.00
+     - +0.052
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net
+     - 0.926
+     - 61,174
+     - :doc:`r28_v2_layouts`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 
@@ -967,18 +1003,25 @@ Each names the run whose work found it, where there is one.
 - The bench's counter check prints its "as expected" line even after one of its reads has
   failed; the ``BENCH FAIL`` line that follows gives the right verdict (run R23).
 - The bench now has 12 runs in each ECO configuration, the most that the sign-off takes.
-- With the spares placed before routing, 617 of the final's 2,280 free spares of release
-  2.0 have a pin whose every Metal2 track another net takes, about as many as in release
-  1.3 (631 and 642). Metal2 obstructions over the open spare outputs kept the base's
+- With the spares placed before routing, 615 and 582 of the 2,280 free spares of
+  release 2.0's base and final have a pin whose every Metal2 track another net takes
+  (run R28), about as many as in release 1.3 (631 and 642). Metal2 obstructions over the open spare outputs kept the base's
   detailed route from converging (5,938 violations after four iterations, run R25), so
   the flow has none, and no other guard has been tried.
-- The ECO step moves scan chain ends after the spare flops of release 2.0 have their
-  leaves, so a chain end can land on a spare flop's leaf, which the routed check fails
-  (one in the final of run R25).
-- The first ECO round's slew and fanout repair can string ``sg13g2_buf_1`` fanout buffers
-  on the core reset's tree, with 1.3 to 1.7 ns of slew, which cost the base of run R25
-  0.437 ns on a clock-gating check. Only the second round's timing repair mends such a
-  path.
+- The ECO rounds' slew and fanout repair strings ``sg13g2_buf_1`` fanout buffers on the
+  core reset's tree, with 1.3 to 1.8 ns of slew, and times each new net without its wire
+  until the next round's extraction. It cost the base of run R25 0.437 ns and the base of
+  run R27 0.622 ns on a clock-gating check. Since run R28 the rounds after the second size
+  cells alone until one changes nothing, which settled the base at +0.066 ns by the
+  rounds' own timing. The buffers stay weak, and a path that needs a new buffer after
+  the second round is left to the sign-off to find.
+- In the base of run R28 the ECO rounds' own timing gave +0.050 ns of hold at the fast
+  corner, while the sign-off found +0.005 ns in ``func`` mode on ``scan_in[7]`` to
+  ``u_reset/aresetn_q``, the first flop of the ``aclk`` chain. Why the rounds see that
+  input path with more slack has not been traced.
+- The routed check keeps its own test of a clock leaf beside ``leaf_sinks`` in
+  ``flow/spare_plan.tcl``, which the flow uses since run R28. Both hold a spare flop to a
+  net that a buffer drives with scan flops alone, and they have not been merged.
 - The project's fill is in the GDS alone, so extraction, which reads the database, leaves
   out the capacitance of the filler beside signal wires on Metal1 to Metal4, and no run
   has measured what it adds. The final of run R25 reaches Metal2 at 35.80% against the

@@ -28,17 +28,18 @@ EMPTY interrupt made in metal alone (`eco/empty_irq/README.rst`), from
 `views/base_empty_irq/` and `views/final_velocity_empty_irq/`.
 
 Release 2.0, the next mask set's layouts of both revisions with the clock power recovered
-(specification, sections Clock trees and Power), is in progress and not signed off. Its
-flow is in the tree (`make REV=base V2=1 v2-layout`, `make REV=final V2=1 v2-layout`, and
-both in `make signoff`), with the configurations `signoff/bsp_base_v2.toml` and
-`signoff/bsp_final_v2.toml`. Their first layouts (run R25, runs/r25_v2_layouts.rst, made
-at commits `bc5541d` to `2f7e170`) cut the clock power of the final revision from 30.68 to
-13.88 mW and the block's from 104.93 to 87.11 mW, passing both power goals, but the
-sign-off failed on clock-net fanout, the
-base's timing and the items listed under What stays open. The fixes are in `f5878ba`: run
-R26 routed both layouts with them, and the base's sign-off then passed electrical and
-slack (setup +0.618 ns, hold +0.052 ns); the rest of R26 did not finish in the session. Until release 2.0 is signed off, the chip takes release
-1.3's views.
+(specification, sections Clock trees and Power), is laid out and checked but not released.
+Its flow is in the tree (`make REV=base V2=1 v2-layout`, `make REV=final V2=1 v2-layout`,
+and both in `make signoff`), with the configurations `signoff/bsp_base_v2.toml` and
+`signoff/bsp_final_v2.toml`. In run R28 (runs/r28_v2_layouts.rst, flow of `98455ae`) both
+layouts passed every sign-off check but the kit's global TopMetal2 density (TM2.c), which
+stands in `signoff/pending` as a `tool:` row because TopMetal2 is the chip's layer, so
+`signoff run` gives SIGNOFF OPEN, not PASS. Every project check passed on both. The
+clock network draws 16.56 and 16.44 mW against 30.56 and 30.68 mW in release 1.3, and
+the block 89.94 and 89.87 mW against 104.75 and 104.93 mW, so both power goals are met.
+R28 was built stage by stage over commits `f366895` to `98455ae`; the release run (one
+`make signoff` of a clean checkout for all nine configurations, then `signoff run
+--release`) has not been run. Until it is, the chip takes release 1.3's views.
 
 ## Targets and results
 
@@ -72,20 +73,38 @@ runs/r24_release.rst.
 | self-checking bench, mutants, coverage | the 12 bench runs pass on the patched RTL (with the `empty_irq` and `counters` runs) and gate simulation on the netlist; mutants 27 of 30; lines 99.86%, branches 99.80%; the register file's own mutant draw passes in `make test` | the 12 bench runs pass on the RTL with both patches and gate simulation on the netlist; mutants 29 of 30; lines 99.87%, branches 99.82% | R24 |
 | full scan, eight chains, clock gating | eight chains; shift and four-state simulations pass | eight chains; both simulations pass | R24 |
 
+Release 2.0 (run R28, `signoff run` on both configurations and the project's checks,
+figures against release 1.3's in runs/r28_v2_layouts.rst):
+
+| target | base of release 2.0 | final of release 2.0 | run |
+|---|---|---|---|
+| clock power at most 75% of release 1.3's | 16.555 mW (goal 22.922) | 16.444 mW (goal 23.007) | R28 |
+| block power at least 7.5 mW below release 1.3's | 89.942 mW (goal 97.245) | 89.870 mW (goal 97.427) | R28 |
+| setup at every corner, both modes | +0.066 ns at the slow corner, met | +0.801 ns, met | R28 |
+| hold 50 ps | +0.005 ns at the fast corner, met | +0.052 ns, met | R28 |
+| clk/aclk crossing balance | aclk +0.035 ns (slow) and +0.026 ns (fast) after clk | +0.024 and +0.018 ns | R28, `make clock-report` |
+| port registers and scan chain ends | within 0.153 ns of the mean, chain ends 0.372 ns (limit 0.5) | 0.226 ns, chain ends 0.361 ns | R28 |
+| scan shift 25 MHz, eight chains | six chains of 830, one of 829, aclk 127; passes | six of 878, one of 876, aclk 127; passes | R28 |
+| outline, pins, pin order | release 1.3's; LEF equal byte for byte; frozen check passes | same | R28 |
+| utilization under the 56% ceiling | 48.4% | 50.6% | R28, `make check-routed` |
+| static IR drop 1.5% | 0.18% | 0.22% | R28 |
+| DRC (density rules on), LVS, antenna | TM2.c open (tool:), the rest clean; matched; no antenna net | same | R28 |
+| bench, mutants, coverage, gate simulation, equiv, rtl | pass | pass | R28 |
+
 The integration notes give what release 1.3 changes for the chip (section Changes in
 release 1.3) and the history of releases 1.0 to 1.2 (section Release history).
 
 ## What stays open
 
-Release 2.0 stands in `signoff/pending` with its figures: clock nets over the fanout limit
-of 8 in the final of run R25 (the fixes of `f5878ba` pass fanout, slew and timing on the
-base of run R26, whose final was not signed off before the session ended), no views and
-no run-table rows yet, and TopMetal2 density (TM2.c), which the block can't meet because
-TopMetal2 is the chip's; the project's own fill passes every other density rule. The
-routed check of R25's final revision also failed on one spare flop that the ECO step's
-chain-end move left on a port register's leaf, and 617 of 2,280 free spares still have
-no free Metal2 track into a pin. The kit's density rules fail on the GDS of release 1.3,
-which carries no fill (run R25).
+Release 2.0 stands in `signoff/pending` with TopMetal2 density (TM2.c) alone, which the
+block can't meet because TopMetal2 is the chip's; the project's own fill passes every
+other density rule (run R28). Its release run has not been run. The base's setup margin
+is +0.066 ns at the slow corner against +0.503 ns in release 1.3, on the core reset's
+path to a lane's clock-gate enable through weak fanout buffers, and its hold margin in
+`func` mode at the fast corner +0.005 ns against +0.042 ns (runs/r28_v2_layouts.rst,
+section Margins against release 1.3). 615 and 582 of the 2,280 free spares still have no
+free Metal2 track into a pin (release 1.3: 631 and 642). The kit's density rules fail on
+the GDS of release 1.3, which carries no fill (run R25).
 
 None of the items below is a miss of a target. They are what a chip integrator needs to know: gaps
 in the timing models, limits of the pairing fields and checks that were not run. Notes on
@@ -153,7 +172,7 @@ CI (`.ci/run`) then places the base of release 2.0 (`make REV=base V2=1 place`),
 `signoff run --early` on it and on the final's synthesized netlist of release 2.0, and
 holds the placed base to the floorplan, spare and scan targets with `make REV=base V2=1
 check-floorplan`, which is also shown failing on a planted bad floorplan. A whole CI run
-took 1,602 s on this machine at `d92adb7`, beside other runs.
+took 1,806 s on this machine at `98455ae`, beside other runs.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV` (add `V2=1` for the
 layouts of release 2.0, variant `REV_v2`, whose checks write to `build/REV/v2`):
@@ -196,6 +215,7 @@ placed before the clock tree and the project's fill (specification, sections Clo
 and Power):
 
     make REV=base V2=1 v2-layout                 # patched copy in build/base_v2, whole flow, ECO rounds, fill
+    make REV=base V2=1 eco-converge              # sizing-only ECO rounds until one changes no cell (in v2-layout)
     make REV=final V2=1 v2-layout
     make REV=base V2=1 density-fill              # the fill alone, into the layout's 6_final.gds
     make REV=base V2=1 density-fill-bad          # a copy under one Metal2 slab must fail the fill's own check
@@ -219,10 +239,11 @@ Each `-bad` target plants a fault in a copy and expects its check to fail.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, then the velocity
 ECO from the final revision's layout, the spare layouts from the base's and the ECO's and
-the EMPTY fix from both spare layouts, runs the project's own checks (routed check with its planted outline change, and on the
+the EMPTY fix from both spare layouts, and the two layouts of release 2.0 beside them,
+runs the project's own checks (routed check with its planted outline change, and on the
 spare layouts its planted spare faults, clock report, scan shift and four-state with their
-planted faults, views and views-bad) and `signoff run --record` on each of the seven
-configurations. Once a layout is built, every check runs even when one before it fails,
+planted faults, views and views-bad, and on release 2.0 the density fill's planted slab)
+and `signoff run --record` on each of the nine configurations. Once a layout is built, every check runs even when one before it fails,
 and the target then fails. Run it as `make -j4 signoff NUM_CORES=6` to build the two
 revisions side by side and the ECO and the spare stages beside the other checks. At most
 two sign-off runs go at a time. In run R24, on 15 cores, the seven configurations of
@@ -234,5 +255,6 @@ The hand-off views are built by `make REV=base views` into `build/base/views` (G
 Liberty at the slow, typical and fast corners, netlists with and without supplies, SPEF
 per corner, SDC per mode). The LEF and Liberty files of both revisions, of the
 velocity ECO, of the two spare layouts and of the two layouts with the EMPTY fix are kept
-under `views/` and compared by the sign-off with the ones just built. The integration
+under `views/` and compared by the sign-off with the ones just built, with those of release
+2.0 under `views/base_v2/` and `views/final_v2/` (run R28). The integration
 notes (`doc/integration.rst`) describe them.

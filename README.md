@@ -172,7 +172,7 @@ CI (`.ci/run`) then places the base of release 2.0 (`make REV=base V2=1 place`),
 `signoff run --early` on it and on the final's synthesized netlist of release 2.0, and
 holds the placed base to the floorplan, spare and scan targets with `make REV=base V2=1
 check-floorplan`, which is also shown failing on a planted bad floorplan. A whole CI run
-took 1,806 s on this machine at `98455ae`, beside other runs.
+took 1,930 s on this machine at `6f9f1b3`, beside other runs.
 
 The flow, for `REV=base` (default) or `REV=final`, into `build/REV` (add `V2=1` for the
 layouts of release 2.0, variant `REV_v2`, whose checks write to `build/REV/v2`):

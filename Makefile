@@ -152,13 +152,16 @@ endif
 LAYOUT_RESULTS := $(call RESULTS_IN,$(LAYOUT_VARIANT))
 ORFS_LAYOUT := $(call ORFS_IN,$(LAYOUT_VARIANT))
 
+# One round on the layout of the variant $(1), as the step $(3), into the variant $(2)_eco, with any
+# further settings $(4)
+eco_round = $(call ORFS_IN,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_STEP=$(3) \
+	ECO_RESULTS=$(abspath $(call RESULTS_IN,$(2)_eco)) ECO_REPORTS=$(abspath $(call REPORTS_IN,$(2)_eco)) $(4)
+
 define eco_rounds
 	@mkdir -p $(call RESULTS_IN,$(1)_eco) $(call REPORTS_IN,$(1)_eco)
-	$(call ORFS_IN,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_2_eco ECO_STEP=6_2_eco \
-		ECO_RESULTS=$(abspath $(call RESULTS_IN,$(1)_eco)) ECO_REPORTS=$(abspath $(call REPORTS_IN,$(1)_eco))
+	$(call eco_round,$(1),$(1),6_2_eco)
 	$(call ORFS_IN,$(1)_eco) do-6_report
-	$(call ORFS_IN,$(1)_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_3_eco ECO_STEP=6_3_eco \
-		ECO_RESULTS=$(abspath $(call RESULTS_IN,$(1)_eco)) ECO_REPORTS=$(abspath $(call REPORTS_IN,$(1)_eco))
+	$(call eco_round,$(1)_eco,$(1),6_3_eco)
 	$(call ORFS_IN,$(1)_eco) do-6_report do-gds
 	cp $(call RESULTS_IN,$(1)_eco)/6_1_fill.sdc $(call RESULTS_IN,$(1)_eco)/6_final.sdc
 endef
@@ -231,8 +234,7 @@ eco-converge: build
 	test -n "$(V2)"
 	for round in 4 5 6 7; do \
 		if grep -q "^ECO: 0 new or resized cells" $(ECO_LOGS)/6_$$((round - 1))_eco.log; then exit 0; fi; \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_$${round}_eco ECO_STEP=6_$${round}_eco ECO_SIZING_ONLY=1 \
-			ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) || exit 1; \
+		$(call eco_round,$(ECO_VARIANT),$(VARIANT),6_$${round}_eco,ECO_SIZING_ONLY=1) || exit 1; \
 		$(ORFS_ECO) do-6_report do-gds || exit 1; \
 		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
 	done; \

@@ -20,14 +20,15 @@ ECO ?=
 ECO_PATCHES_velocity := velocity
 ECO_PATCHES_empty_irq := $(if $(filter final,$(REV)),velocity) empty_irq
 # The layouts of release 2.0 (V2=1) take the RTL of release 1.3, the base with the EMPTY interrupt and
-# the final with the velocity format and the EMPTY interrupt, through the whole flow again as the
-# variant REV_v2, with spare cells placed before the clock tree. Their checks write to build/REV/v2.
+# the final with the velocity format and the EMPTY interrupt, with the pairing and AXI reset fixes on
+# top, through the whole flow again as the variant REV_v2, with spare cells placed before the clock
+# tree. Their checks write to build/REV/v2.
 V2 ?=
 ifneq ($(V2),)
 ifneq ($(ECO),)
-$(error V2=1 takes the patches of release 1.3 itself, so ECO is left out)
+$(error V2=1 takes the patches of release 1.3 and the fixes itself, so ECO is left out)
 endif
-PATCHES := $(ECO_PATCHES_empty_irq)
+PATCHES := $(ECO_PATCHES_empty_irq) pairing_axi_reset
 VARIANT := $(REV)_v2
 CHECKS := $(BUILD)/v2
 else ifeq ($(ECO),)

@@ -47,9 +47,10 @@ set east_outputs [get_ports {pk_valid pk_last pk_data*}]
 set_output_delay {*}$core_outside -max 3.9 $east_outputs
 set_output_delay {*}$core_outside -min 0.0 $east_outputs
 
-# Scan ports, idle in functional use
-set_input_delay {*}$core_outside -max 3.5 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+# Scan ports of chains 0 to 6, idle in functional use
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 3.5 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 3.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
@@ -63,5 +64,7 @@ set_output_delay {*}$axi_outside -max 9.6 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # Last scan chain, on the AXI clock
+set_input_delay {*}$axi_outside -max 3.9 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$axi_outside -max 3.9 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[7]}]

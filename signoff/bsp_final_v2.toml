@@ -1,19 +1,12 @@
-# KATAHDIN-BSP sign-off, final revision of release 2.0: the RTL of release 1.3 laid out again
+# KATAHDIN-BSP sign-off, final revision of release 2.0: the RTL of release 1.3 with the pairing and AXI reset fixes, laid out again
 include = "signoff/bsp_final.limits.toml"
-design = "designs/bsp_final_velocity_empty_irq.json"
+design = "designs/bsp_final_v2.json"
 patience = 4
 
 [files]
 synth = "build/final/results/ihp-sg13g2/katahdin_bsp/final_v2/1_2_yosys.v"
 odb = "build/final/results/ihp-sg13g2/katahdin_bsp/final_v2_eco/6_final.odb"
 gds = "build/final/results/ihp-sg13g2/katahdin_bsp/final_v2_eco/6_final.gds"
-
-# the layout of release 1.3 for this revision. The chip takes the new views without a change of its
-# floorplan, so the ports, pin shapes, pin order and outline must stay. The netlist, logic, placement,
-# layers and clock tree are left out, because the whole layout is made again.
-[frozen]
-start = "build/final/results/ihp-sg13g2/katahdin_bsp/final_velocity_empty_irq/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
 
 # the kit's density rules, which the block must pass by itself, since its obstructions keep the chip's
 # fill out
@@ -63,6 +56,13 @@ built = "build/final/v2/views/*.lef"
 [[rebuilt]]
 committed = "views/final_v2/*.lib"
 built = "build/final/v2/views/*.lib"
+
+# the abstract of release 1.3 for this revision, kept in the repository. The chip takes the new views
+# without a change of its floorplan, so the size, pin shapes, pin order and obstructions must stay
+# byte for byte. Release 1.3's layouts are no longer built, so no [frozen] start database is at hand.
+[[rebuilt]]
+committed = "views/final_velocity_empty_irq/katahdin_bsp.lef"
+built = "build/final/v2/views/katahdin_bsp.lef"
 
 # clock power at most 75% of release 1.3's, 30.676 mW in run R24
 [[goal]]

@@ -63,30 +63,17 @@ ORFS := $(call ORFS_IN,$(VARIANT)) VERILOG_FILES="$$(ls $(abspath $(ECO_COPY))/r
 endif
 
 # The project's tests, as CI runs them: the reference model, the engine's schedule, and the bench
-# with mutants and coverage on the RTL of both revisions, of the final's velocity ECO and of the
-# EMPTY ECO's two patched copies, whose register file also gets a draw of its own. The spare
-# configurations and those of release 2.0 share their design descriptions with configurations
-# tested here, so only their lock and design items run.
+# with mutants and coverage on the patched RTL of both revisions of release 2.0
 .PHONY: test
 test: build
 	python3 -m pytest -q tests/test_model.py
 	python3 model/schedule.py
 	! python3 model/schedule.py --bad-map range > build/schedule_bad.log 2>&1
 	grep "SCHEDULE FAIL" build/schedule_bad.log
-	signoff run signoff/bsp_base.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
-	signoff run signoff/bsp_final.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
-	$(MAKE) REV=final ECO=velocity eco-source
-	signoff run signoff/bsp_final_velocity.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
-	signoff run signoff/bsp_base_spares.toml --only lock,design -j $(NUM_CORES)
-	signoff run signoff/bsp_final_velocity_spares.toml --only lock,design -j $(NUM_CORES)
-	$(MAKE) REV=base ECO=empty_irq eco-source
-	signoff run signoff/bsp_base_empty_irq.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
-	signoff run eco/empty_irq/mutants_base.toml --only mutants -j $(NUM_CORES)
-	$(MAKE) REV=final ECO=empty_irq eco-source
-	signoff run signoff/bsp_final_velocity_empty_irq.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
-	signoff run eco/empty_irq/mutants_final.toml --only mutants -j $(NUM_CORES)
-	signoff run signoff/bsp_base_v2.toml --only lock,design -j $(NUM_CORES)
-	signoff run signoff/bsp_final_v2.toml --only lock,design -j $(NUM_CORES)
+	$(MAKE) REV=base V2=1 eco-source
+	signoff run signoff/bsp_base_v2.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	$(MAKE) REV=final V2=1 eco-source
+	signoff run signoff/bsp_final_v2.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 
 .PHONY: all build synth floorplan place cts grt route final eco units timing clock-report check-floorplan check-floorplan-bad image clean
 
@@ -511,21 +498,16 @@ check-spares-bad:
 		test "$(ECO)" != empty_irq || grep "FAIL: spares: 2 spare inputs not tied by a tie cell of their cluster .*$$pin" $(CHECKS)/bad_spares.log
 	@echo "The routed check found the removed cluster, the floating spare input and, on a metal fix, the spare in use on another cluster's tie"
 
-# Build the two layouts of release 2.0, and the seven of release 1.3: both revisions and the final's
-# velocity ECO to GDS, spare cells on the two shipped layouts (the base and the velocity ECO), the
-# EMPTY fix in metal on both spare layouts. Then run the sign-off command and the project's own checks
-# on each of the nine. It takes hours and runs outside CI. With make -j4 the two layouts of release 2.0
-# start first, beside the two revisions of release 1.3, and each ECO, spare and metal stage follows
-# the layout it starts from, beside the other checks. Sign-off runs take one of two run-table locks,
-# so at most two run at a time: one for the base's layouts and the final's own, one for the final's
-# ECO layouts and release 2.0's final.
+# Build the two layouts of release 2.0 and run the sign-off command and the project's own checks on
+# each. It takes hours and runs outside CI; make -j2 runs the two side by side. The layouts of release
+# 1.3 and their ECO, spare and metal stages below are no longer part of it (the README names the
+# commit that builds them).
 .PHONY: signoff check-routed check-routed-bad check-spares-bad signoff-% layout-% signoff-velocity \
 	layout-velocity layout-base-spares layout-velocity-spares signoff-base-spares signoff-velocity-spares \
 	layout-base-empty-irq layout-velocity-empty-irq signoff-base-empty-irq signoff-velocity-empty-irq \
 	layout-base-v2 layout-final-v2 signoff-base-v2 signoff-final-v2
 
-signoff: signoff-base-v2 signoff-final-v2 signoff-base signoff-final signoff-velocity signoff-base-spares \
-	signoff-velocity-spares signoff-base-empty-irq signoff-velocity-empty-irq
+signoff: signoff-base-v2 signoff-final-v2
 
 layout-base-v2:
 	$(MAKE) -j1 REV=base V2=1 v2-layout

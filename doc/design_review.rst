@@ -142,8 +142,8 @@ Plan review
      - A full-scale sample at 45 degrees reaches 2,896 input steps per part, so the
        de-ramp output has room for only 3 fraction bits. Negating a sine of -1.0 wraps.
      - low
-     - The output has 3 fraction bits, tables stay within plus or minus 32767, and
-       conjugation saturates.
+     - The output has 3 fraction bits, every phasor has |c| + |s| at most 65,534 (any
+       parts within plus or minus 32767 meet it), and conjugation saturates.
      - ``+test=cases`` (full-scale samples at 45 degrees, down-chirp)
    * - R16
      - The record half was chosen by record number, so after a short record was dropped

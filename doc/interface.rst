@@ -136,9 +136,14 @@ order of their starts.
    * - ``smp_valid`` in two consecutive cycles
      - Outside the contract, and the outcome is undefined.
 
-A half is busy (``STATUS.HALF_BUSY``) from the accepted start until the engine has read
-the record for the last time, which is in the last overlap-save segment, or until the
-record is abandoned. Records already complete when ``CTRL.ENABLE`` is cleared are still
+A half is busy (``STATUS.HALF_BUSY``) from the accepted start until the engine releases
+it, or until the record is abandoned. The engine releases the half at edge ``T + 5,262 +
+S``, where ``T`` is the edge at which it takes the record (``STATUS.ENGINE`` rises) and
+``S``, from 0 to 57, counts the writes of the next record into the record buffer that
+meet the engine's first-stage reads. A start at edge ``s`` finds the half free when the
+release is at edge ``s`` or earlier. A start before edge ``T + 5,262`` therefore finds it
+busy, one at edge ``T + 5,319`` or later finds it free, and one in between can find
+either. Records already complete when ``CTRL.ENABLE`` is cleared are still
 processed and their lists sent. The block is idle once its lists have been taken.
 
 Peak stream
@@ -181,10 +186,13 @@ core reset drops it (section Resets).
      - PAIR
      - 0 in the base revision, pairing fields in the final revision (see below)
 
-In the final revision a list is paired with the list of the record directly before it
-when their directions differ and neither list is empty, and each matched word of the
-later list carries the pair's range and radial velocity (KATAHDIN-BSP specification,
-section Up/down-chirp pairing). Let ``S`` be a word's RANGE read as a signed 16-bit
+In the final revision a list is paired with the list of the record directly before it,
+which is the record of the start just before its own start, when that record was
+accepted and received to its 1,024th sample, their directions differ and neither list
+is empty. A dropped or abandoned record has no list, so the records on either side of it
+are never paired, however many starts come between them. Each matched word of the later
+list carries the pair's range and radial velocity (KATAHDIN-BSP specification, section
+Up/down-chirp pairing). Let ``S`` be a word's RANGE read as a signed 16-bit
 number, and ``S_up`` and ``S_down`` the values of the pair's up-chirp and down-chirp
 words. ``asr(x, n)`` is an arithmetic right shift. Release 1.1 gives bits 63:48 as
 follows.
@@ -220,8 +228,8 @@ held ``asr(S_up - S_down, 6)`` clamped to 0 .. 1023 in half bins, and bits 52:48
 apart.
 
 Latency from a record's last sample to the acceptance of its last peak word is at most
-the record time (9,216 cycles) plus 768 cycles, when ``pk_ready`` is high and each
-record's last sample comes at least one record time after the previous record's.
+the record time (9,216 cycles) plus 768 cycles, when ``pk_ready`` is high and each kept
+record's 1,024th sample comes at least one record time after the previous kept record's.
 
 The block holds one finished list. The engine starts the last stage of the next record's
 range transform only after the held list has been taken completely, and the records
@@ -238,8 +246,11 @@ One write and one read can be outstanding, and each channel answers in order. ``
 the core, a write once both its handshakes are done and a read once its address
 handshake is done. It passes an access at the ``aclk`` edge of its last handshake or, if
 the core still holds an earlier access, one ``aclk`` cycle after the earlier access's
-``s_axi_bvalid`` or ``s_axi_rvalid`` rises. When a write and a read can pass at the same
-edge, the write goes first.
+``s_axi_bvalid`` or ``s_axi_rvalid`` rises. The core still holds an access at the edge at
+which its response rises. When a write and a read can pass at the same edge, the write
+goes first. The response rises one ``aclk`` cycle after the pass for a register access, a
+refused table access and an unmapped address, and three or four ``aclk`` cycles after it
+for a table access answered OKAY.
 
 The core carries out an access at its commit edge, which is the ``clk`` edge after the
 ``aclk`` edge at which the access was passed. A write takes effect at its commit edge,
@@ -261,6 +272,8 @@ register or table entry held just before its commit edge.
    * - ``s_axi_arready``
      - at the ``aclk`` edge of a read address handshake
      - at the ``aclk`` edge of that read's data handshake
+
+A ready rises again only when no reason in its row still holds.
 
 Each reset also holds the readies low, as given in section Resets. A write whose address
 or data is still missing when a read is accepted therefore waits until the read has been
@@ -399,19 +412,19 @@ Registers
    * - STATUS
      - 1
      - CAPTURE
-     - a record is being received, or its samples are still in the de-ramp unit
+     - a record is being received, or its samples are still in the de-ramp unit. Rises at edge ``e + 1`` for a start accepted at edge ``e``. Falls 10 cycles after the record's 1,024th sample, or 9 cycles after the last sample taken from an abandoned record, unless the unit takes a sample of another record by then. A record abandoned by a CTRL write committing at edge ``c`` lowers it no earlier than ``c + 1``.
    * - STATUS
      - 2
      - ENGINE
-     - a record is in the engine, from its take until its last range bins have passed to the peak unit
+     - a record is in the engine, from its take until its last range bins have passed to the peak unit. Rises at the take, edge ``T``, which is ``e + 11`` for a record whose 1,024th sample is at edge ``e`` while the engine is idle, and otherwise one cycle after ENGINE falls for the record before it. Falls at ``T + 8,817 + S``, where ``S`` (0 to 57) counts the record-buffer writes that meet the engine's first-stage reads, or later while a list waits for ``pk_ready`` (section Peak stream). The list's first word appears 32 to 96 cycles after the fall, and up to 140 cycles after it in the final revision when the list is paired.
    * - STATUS
      - 3
      - PEAK
-     - a list is being formed, held or sent
+     - a list is being formed, held or sent. Rises 255 cycles before ENGINE falls for the list's record, and falls at the edge at which the list's last word is taken.
    * - STATUS
      - 5:4
      - HALF_BUSY
-     - bit 4 for half 0 and bit 5 for half 1 (section Sample stream)
+     - bit 4 for half 0 and bit 5 for half 1. Rises at edge ``e + 1`` for a start accepted at edge ``e``. Falls at the half's release (section Sample stream), or at edge ``e + 1`` or ``c + 1`` for a record abandoned by a start at edge ``e`` or by a CTRL write committing at edge ``c``.
    * - THRESHOLD
      - 11:0
      - FACTOR
@@ -583,11 +596,11 @@ high again at ``aclk`` edge ``v``. The master must hold ``s_axi_awvalid``,
    * - what
      - outcome
    * - AXI registers
-     - take their reset values at the ``aclk`` edges after ``t`` up to ``v``. The readies are low from edge ``t``, so no handshake completes at the next ``aclk`` edge, and the other AXI outputs are low from the first ``aclk`` edge after ``t``.
+     - take their reset values at the ``aclk`` edges after ``t`` up to ``v``. The readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from edge ``t``, so no handshake completes at the next ``aclk`` edge, and the other AXI outputs are low from the first ``aclk`` edge after ``t``.
    * - core
      - Processing continues, and registers, counters and tables are unchanged. A list taken while ``aresetn`` is low sets LIST, and EMPTY if the list is empty, as usual.
    * - access passed to the core at or before edge ``t``
-     - Carried out. Its response is lost unless its handshake completes by the first ``aclk`` edge after ``t``.
+     - Carried out. Its response is lost unless its handshake completes by edge ``t``.
    * - access accepted but not passed to the core by edge ``t``
      - Dropped with no effect and no response. This includes a write with only its address or only its data accepted.
    * - AXI readies

@@ -53,9 +53,11 @@ saturation, ``p = (c, sat16(-s))``. The de-ramp output is
 
 ``y = (rnd(xr*c - xi*s, 12), rnd(xr*s + xi*c, 12))``
 
-which is 16 bits with 3 fraction bits. With tables within plus or minus 32767 the output
-stays within plus or minus 23,170, so no saturation is needed. The unit keeps
-``Mrec = max over the record of amax(y)`` for the first transform stage.
+which is 16 bits with 3 fraction bits. Every phasor must have |c| + |s| at most 65,534,
+which any parts within plus or minus 32767 meet. The output then stays within plus or
+minus 32,767, and within plus or minus 23,170 for a phasor of magnitude at most one, so
+no saturation is needed. The unit keeps ``Mrec = max over the record of amax(y)`` for
+the first transform stage.
 
 Overlap-save filtering
 ----------------------
@@ -181,9 +183,11 @@ Up/down-chirp pairing (final revision)
 The format below is the one approved for release 1.1, made as the ``velocity`` ECO on the
 final revision's signed layout of release 1.0 (KATAHDIN-BSP integration notes, section Changes in release 1.1).
 A list is paired with the list
-of the record directly before it (sequence number one less) when their directions differ
-and neither list is empty. A dropped record has no list, so the records on either side of
-it are never paired.
+of the record directly before it, which is the record of the start just before its own
+start, when that record was accepted and received to its 1,024th sample, their
+directions differ and neither list is empty. A dropped or abandoned record has no list,
+so the records on either side of it are never paired, however many starts come between
+them. A core reset clears the kept list, so the first list after it is never paired.
 
 Let ``S`` be a word's ``RANGE`` read as a signed 16-bit number (bins 512 .. 1023 are
 negative), so an up-chirp target shows at ``S > 0`` and a down-chirp target at ``S < 0``.
@@ -266,9 +270,10 @@ Record buffer
   ``i``, the samples ``i``, ``i+1``, ``i+128`` and ``i+129`` also fall in four different
   banks, because ``i+128`` moves the bank by exactly 2, so the first stage of a segment
   reads its two butterflies in one cycle. A full half joins a queue with its direction,
-  sequence number and ``Mrec``. The de-ramp write has priority, and the engine treats a
-  refused read as a bubble. The engine frees the half after its last first-stage read of
-  segment 5.
+  sequence number, pairing mark and ``Mrec``. The de-ramp write has priority, and the
+  engine treats a refused read as a bubble. The engine frees the half at the end of
+  segment 5's first stage, 18 cycles after its last read of the record (interface
+  specification, section Sample stream).
 
 Engine
   A sequencer runs the 16 stages of each of the six segments and then the ten stages of
@@ -299,8 +304,12 @@ Peak
   last stage.
 
 Pairing (final revision)
-  The unit keeps the ``S`` values, direction and sequence number of ranks 0 to 3 of the
-  previous list. When a list is complete, it matches the list's ranks 0 to 3 one at a
+  The unit keeps the ``S`` values and direction of ranks 0 to 3 of the previous list.
+  The de-ramp unit marks each accepted record with whether the record of the start just
+  before it was received whole, and the mark travels with the record through the record
+  buffer and the engine. A list is matched only when its record carries the mark,
+  because the 6-bit sequence number can't tell the start just before a record from one
+  64 starts earlier. When a list is complete, it matches the list's ranks 0 to 3 one at a
   time against the kept words, before the first word is sent, and fills bits 63:48 as
   the words go out. It then keeps the new list's values for the next record.
 
@@ -351,9 +360,9 @@ The latency from a record's last sample to the acceptance of its last peak word 
 10 cycles of de-ramp and buffer write, at most 9,100 cycles of engine, and under 300
 cycles of peak tail (the seam bins, the floor, eight divisions and eight words). That is
 under 9,410 cycles, against the specification's limit of 9,216 + 768 = 9,984. The bound
-holds when ``pk_ready`` is high and each record's last sample comes at least one record
-time after the previous record's, because the engine is then idle when a record is
-complete.
+holds when ``pk_ready`` is high and each kept record's 1,024th sample comes at least one
+record time after the previous kept record's, because the engine is then idle when a
+record is complete.
 
 Otherwise a backlog forms, in these cases:
 

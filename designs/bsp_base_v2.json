@@ -44,12 +44,12 @@
       "+test=resets",
       "+test=idle_reset",
       "+test=axi",
-      "+test=axi_reset",
+      "+test=axi_reset,axi_reset_responses",
       "+test=overrun",
       "+test=backpressure",
       "+test=cases",
       "+test=reload",
-      "+test=pairing",
+      "+test=pairing,pairing_gaps",
       "+test=empty_irq",
       "+test=counters"
     ]

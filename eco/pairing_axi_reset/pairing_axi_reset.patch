@@ -447,8 +447,8 @@
 +    start_pair_fields[start] |= data[63:48];
 +`ifdef BSP_FINAL
 +
-+    // Clear the list held by the check on SEQ unless this list's start directly follows the held
-+    // list's start, because the five-bit SEQ repeats every 32 starts, dropped ones included
++    // Forget the list held by the final revision's check on SEQ unless this list's start directly
++    // follows the held list's start, because SEQ repeats every 32 starts, dropped ones included
 +    if (index == 0 && (held_start < 0 || start_previous[start] != held_start))
 +      earlier_length = 0;
 +`endif
@@ -620,7 +620,7 @@
          fail($sformatf("%s: %0d responses, the last at edge %0d, to an access taken at edge %0d before aresetn at %0d",
                         what, responses, response_edge, last_edge, reset_edge));
      end else begin
-@@ -2828,6 +2953,309 @@ module bsp_tb;
+@@ -2828,6 +2953,308 @@ module bsp_tb;
      check_counters("after the core resets");
    endtask
  
@@ -809,7 +809,6 @@
 +    int late_writes;
 +    int late_reads;
 +    longint reset_edge;
-+    logic [31:0] data;
 +    string what;
 +    what = $sformatf("aresetn with bready %0b and rready %0b at its edge", bready_at_reset, rready_at_reset);
 +    address_taken = 1'b0;
@@ -930,7 +929,7 @@
    // Pairing run
    task automatic run_pairing();
      ready_mode = READY_UNEVEN;
-@@ -2865,44 +3293,69 @@ module bsp_tb;
+@@ -2865,44 +3292,69 @@ module bsp_tb;
  
    // Run the test named on the command line
    initial begin

@@ -81,8 +81,10 @@ Plan review
      - medium
      - The AXI side owns every response. An access commits at the first ``clk`` edge
        after its handshakes. During a core reset, held accesses get SLVERR and nothing
-       new is accepted. Counters are not cleared by reading.
-     - ``+test=resets``
+       new is accepted. During an AXI reset the readies and both valids are low from the
+       edge that samples it. Counters are not cleared by reading.
+     - ``+test=resets``, and ``+test=axi_reset_responses`` (both responses waiting across
+       a one-cycle ``aresetn``)
    * - R8
      - Tables could be written while records were captured, so a record could mix old
        and new phasors, and an AXI write could meet a de-ramp read on one single-port
@@ -164,9 +166,13 @@ Plan review
    * - R18
      - Which up and down records are paired was not stated.
      - low
-     - A record is paired with the record directly before it when their directions
-       differ and neither was dropped. The format stays provisional.
-     - ``+test=pairing`` (up, down, up, down with one record dropped)
+     - A record is paired with the record of the start just before its own when their
+       directions differ and that record was received whole, so a dropped or abandoned
+       record breaks the pair however many starts come between. The format stays
+       provisional.
+     - ``+test=pairing`` (up, down, up, down with one record dropped) and
+       ``+test=pairing_gaps`` (64 dropped starts, 64 abandoned records, 64 starts
+       dropped on busy halves behind a ``pk_ready`` stall)
    * - R19
      - The cell ceiling of twice the estimate, with the sign-off command's ratio of 1.5,
        admits three times the planned size.

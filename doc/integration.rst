@@ -8,9 +8,11 @@ without a change to the chip's floorplan, grid or routing. Their only visible di
 is the PAIR field of the peak word and the ID register (KATAHDIN-BSP interface, sections
 Peak stream and Registers).
 
-Release 1.3 ships the base revision and the final revision with the ``velocity`` ECO,
-each with the EMPTY interrupt made in metal alone on its spare layout of release 1.2
-(section Changes in release 1.3). Release 1.2 added spare cells to the signed layouts of
+Release 2.0, the next mask set's layouts, lays out both revisions again with the pairing
+and AXI reset fixes (section Release 2.0). Release 1.3, the current mask set's fix, ships
+the base revision and the final revision with the ``velocity`` ECO, each with the EMPTY
+interrupt made in metal alone on its spare layout of release 1.2 (section Changes in
+release 1.3). Release 1.2 added spare cells to the signed layouts of
 release 1.1 (section Changes in release 1.2). Release 1.1 shipped the base revision of
 release 1.0 unchanged and the final revision with the ``velocity`` ECO, which changes the
 pairing field's format and the ID register on the final revision's signed layout of
@@ -18,7 +20,8 @@ release 1.0 (section Changes in release 1.1). Section Release history gives the 
 each release. Figures of the base and of release 1.0's final revision come from run R15,
 the ``make signoff`` of a clean checkout at commit ``b7c7888``, figures of the ECO from
 run R16, figures of the spare layouts from runs R19 and R20, and figures of the layouts
-with the EMPTY fix from runs R23 and R24, except where another run is named.
+with the EMPTY fix from runs R23 and R24, and figures of release 2.0 from run R29, except
+where another run is named.
 
 Changes in release 1.1
 ----------------------
@@ -97,38 +100,49 @@ byte. For the chip it changes the following.
 Release 2.0
 -----------
 
-Release 2.0 is to be the next mask set's layouts of both revisions: the function of
-release 1.3 laid out again with a clock tree of about half the power (the specification,
-sections Clock trees and Power), in the same outline, pins and pin order, with the IDs of
-release 1.3. It is not released: its layouts of run R28 pass every sign-off check but
-TopMetal2 density (below) and every project check, but the release run from one clean
-checkout has not been run. Until it is, the chip takes the views of release 1.3. The
-views of R28 are under ``views/base_v2/`` and ``views/final_v2/``, and this is what they
-change for the chip:
+Release 2.0 is the next mask set's layouts of both revisions: the function of release 1.3
+with the pairing and AXI reset fixes (``eco/pairing_axi_reset/README.rst``), laid out
+again with a clock tree of about half the power (the specification, sections Clock trees
+and Power), in the same outline, pins and pin order, with the IDs of release 1.3. Run R29 made both layouts, and
+``signoff run`` passed every check on both but the kit's TopMetal2 density (below), so its
+verdict is SIGNOFF OPEN, not PASS. The chip's next mask set takes the views under ``views/base_v2/`` and
+``views/final_v2/``, and release 1.3's views stay the current mask set's fix. For the
+chip and its software release 2.0 changes the following.
 
+- The final revision pairs a list only with the list of the record of the start just
+  before its own, received to its 1,024th sample. In release 1.3 a list could pair with
+  a list from 64 starts earlier, when a multiple of 64 dropped or abandoned starts came
+  between them (interface specification, section Peak stream).
+- Both revisions hold ``s_axi_bvalid`` and ``s_axi_rvalid`` low from the ``aclk`` edge
+  that samples ``aresetn`` low, as the readies. In release 1.3 a response could still
+  complete a handshake at the next edge (interface specification, section Resets).
+- The functional constraints time ``scan_in[7]`` on ``aclk``, like ``scan_out[7]``, with
+  3.9 ns each way. In release 1.3 they timed it on ``clk``.
+- The IDs stay 0x4B420005 and 0x4B420007, so software can't tell release 2.0 from 1.3 by
+  the ID. The fixes change only outcomes that release 1.3 got wrong.
 - Each LEF is release 1.3's byte for byte.
 - The clocks arrive earlier. The mean insertion delay of ``clk`` at the slow corner falls
-  from 3.006 to 2.754 ns in the base and from 3.395 to 2.767 ns in the final revision, and
-  that of ``aclk`` from 3.168 to 2.770 ns and from 3.344 to 2.657 ns (fast corner: ``clk``
-  1.223 and 1.229 ns, ``aclk`` 1.243 and 1.180 ns). Every output's clock to output falls and
+  from 3.006 to 2.748 ns in the base and from 3.395 to 2.857 ns in the final revision, and
+  that of ``aclk`` from 3.168 to 2.628 ns and from 3.344 to 2.758 ns (fast corner: ``clk``
+  1.228 and 1.274 ns, ``aclk`` 1.169 and 1.225 ns). Every output's clock to output falls and
   every input's setup requirement rises by about as much. The largest changes in the
-  timing models are at the AXI port: in the final revision ``s_axi_wready`` comes 1.463 ns
-  earlier and ``s_axi_awaddr`` needs 1.248 ns more setup at the slow corner, in the base
-  ``s_axi_arready`` 0.639 ns earlier and ``s_axi_arvalid`` 0.994 ns more setup. The AXI
-  ready outputs that release 1.3's metal fix made up to 0.154 ns later are now earlier
-  than in releases 1.2 and 1.3.
+  timing models are at the AXI port: in the base ``s_axi_awvalid`` needs 1.648 ns more
+  setup at the slow corner, and in the final revision ``s_axi_wdata`` 1.170 ns more while
+  ``s_axi_wready`` comes 1.154 ns earlier. The AXI ready outputs that release 1.3's metal
+  fix made up to 0.154 ns later are now earlier than in releases 1.2 and 1.3.
 - The ``clk`` pin drives a root buffer beside it instead of a 1.8 mm wire, so its load is
   one buffer input.
-- Power over the workload falls to 89.94 mW for the base and 89.87 mW for the final
-  revision (release 1.3: 104.75 and 104.93 mW), of which the clock network draws 16.56 and
-  16.44 mW.
+- Power over the workload falls to 89.75 mW for the base and 90.16 mW for the final
+  revision (release 1.3: 104.75 and 104.93 mW), of which the clock network draws 16.47 and
+  16.56 mW.
 - The scan chains keep their ports, with new lengths: in the base six
-  chains of 830 flops and one of 829, in the final revision six of 878 and one of 876, and
+  chains of 830 flops and one of 829, in the final revision six of 877 and one of 876, and
   the ``aclk`` chain 127 in both. Generate test patterns from the new netlists.
 - The 152 spare clusters keep their grid. They are placed before the clock tree, so every
   spare flop sits on a leaf of the tree as built, none on a port register's leaf. A fix
-  in metal can reach a spare from any standard cell within 123.7 um (base) and 129.2 um
-  (final) against the plan's 140 um.
+  in metal can reach a spare from any standard cell within 127.0 um (base) and 128.7 um
+  (final) against the plan's 140 um. 587 and 616 of the 2,280 free spares have a pin
+  whose every Metal2 track another net takes (release 1.3: 631 and 642).
 - The GDS carries a fill of the project's own on Activ, Metal1 to Metal5 and TopMetal1,
   which meets the kit's density rules inside the block. TopMetal2, the chip's layer,
   carries none, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block
@@ -200,7 +214,8 @@ layout into ``build/base/spares/views/`` or ``build/final/velocity/spares/views/
 (section Changes in release 1.2). For release 1.3 you give ``ECO=empty_irq`` instead, with
 ``REV=base`` or ``REV=final``, which writes the views of the layout with the EMPTY fix into
 ``build/base/empty_irq/views/`` or ``build/final/empty_irq/views/`` (section Changes in
-release 1.3). The run takes about 4.5 minutes with at most four sessions at a
+release 1.3). For release 2.0 you give ``V2=1``, which writes them into
+``build/base/v2/views/`` or ``build/final/v2/views/`` (section Release 2.0). The run takes about 4.5 minutes with at most four sessions at a
 time (262 s for the base and 259 s for the final revision on the R10 layouts, with
 no other run beside them).
 
@@ -238,7 +253,8 @@ The LEF and the three Liberty files of each revision are also kept in the reposi
 under ``views/base/``, ``views/final/`` (release 1.0's final revision),
 ``views/final_velocity/`` (release 1.1's), ``views/base_spares/`` and
 ``views/final_velocity_spares/`` (release 1.2's), ``views/base_empty_irq/`` and
-``views/final_velocity_empty_irq/`` (release 1.3's). Their first line names the command that
+``views/final_velocity_empty_irq/`` (release 1.3's), ``views/base_v2/`` and
+``views/final_v2/`` (release 2.0's). Their first line names the command that
 generated them. The files hold no date or path, so a rebuild from the same commit gives
 identical files, and the sign-off compares the kept copies with the rebuilt ones.
 
@@ -420,8 +436,9 @@ gives every position.
      - Metal2
      - between twiddle table 0 and correction table 0
      - ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
-     - shift clock
-     - 16 ns each way in shift mode
+     - shift clock; in functional mode ``clk`` for chains 0 to 6 and ``aclk`` for chain 7
+     - 16 ns each way in shift mode; in functional mode, where the ports are idle, 3.5 ns
+       input and 3.9 ns output for chains 0 to 6 and 3.9 ns each way for chain 7
    * - south
      - Metal2
      - from correction table 1 to the core's east end

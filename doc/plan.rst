@@ -963,8 +963,9 @@ running 94% of the time, the de-ramp unit's 22%, the peak unit's 3.4% and the re
 file's almost never, so 70% of the clock power is in the free-running ``clk`` tree and
 the lanes.
 
-Release 2.0 lays out the RTL of release 1.3 again: the base RTL with the ``empty_irq``
-patch as ``base_v2``, and the final RTL with the ``velocity`` and ``empty_irq`` patches as
+Release 2.0 lays out the RTL of release 1.3 again with the pairing and AXI reset fixes:
+the base RTL with the ``empty_irq`` and ``pairing_axi_reset`` patches as ``base_v2``, and
+the final RTL with the ``velocity``, ``empty_irq`` and ``pairing_axi_reset`` patches as
 ``final_v2``, each patched in a copy of the sources as the ECOs are (``make V2=1
 eco-source``). Their IDs are 1.3's, 0x4B420005 and 0x4B420007. The layouts take the tree of
 section Clock trees. Its steps were added one at a time to the tree builder's run on the

@@ -960,6 +960,30 @@ standard-cell area without fill.
      - 0.926
      - 61,174
      - :doc:`r28_v2_layouts`
+   * - R29
+     - 6c4599f (layout), dd1ec8c (sign-off)
+     - base of release 2.0
+     - the pairing and AXI reset fixes and ``scan_in[7]`` on ``aclk``, whole flow; every check passed but TM2.c (tool: row); clock 16.472 mW, block 89.745 mW
+     - +0.473
+     - 0.00
+     - +0.050
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net
+     - 0.882
+     - 58,716
+     - :doc:`r29_fixes`
+   * - R29
+     - 6c4599f (layout), dd1ec8c (sign-off)
+     - final of release 2.0
+     - the pairing and AXI reset fixes and ``scan_in[7]`` on ``aclk``, whole flow; every check passed but TM2.c (tool: row); clock 16.559 mW, block 90.159 mW
+     - +0.427
+     - 0.00
+     - +0.055
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net
+     - 0.924
+     - 60,790
+     - :doc:`r29_fixes`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 
@@ -1003,9 +1027,9 @@ Each names the run whose work found it, where there is one.
 - The bench's counter check prints its "as expected" line even after one of its reads has
   failed; the ``BENCH FAIL`` line that follows gives the right verdict (run R23).
 - The bench now has 12 runs in each ECO configuration, the most that the sign-off takes.
-- With the spares placed before routing, 615 and 582 of the 2,280 free spares of
+- With the spares placed before routing, 587 and 616 of the 2,280 free spares of
   release 2.0's base and final have a pin whose every Metal2 track another net takes
-  (run R28), about as many as in release 1.3 (631 and 642). Metal2 obstructions over the open spare outputs kept the base's
+  (run R29, 615 and 582 in run R28), about as many as in release 1.3 (631 and 642). Metal2 obstructions over the open spare outputs kept the base's
   detailed route from converging (5,938 violations after four iterations, run R25), so
   the flow has none, and no other guard has been tried.
 - The ECO rounds' slew and fanout repair strings ``sg13g2_buf_1`` fanout buffers on the
@@ -1014,11 +1038,17 @@ Each names the run whose work found it, where there is one.
   run R27 0.622 ns on a clock-gating check. Since run R28 the rounds after the second size
   cells alone until one changes nothing, which settled the base at +0.066 ns by the
   rounds' own timing. The buffers stay weak, and a path that needs a new buffer after
-  the second round is left to the sign-off to find.
+  the second round is left to the sign-off to find. In run R29 the reset path was not
+  among the worst in either layout.
 - In the base of run R28 the ECO rounds' own timing gave +0.050 ns of hold at the fast
   corner, while the sign-off found +0.005 ns in ``func`` mode on ``scan_in[7]`` to
-  ``u_reset/aresetn_q``, the first flop of the ``aclk`` chain. Why the rounds see that
-  input path with more slack has not been traced.
+  ``u_reset/aresetn_q``, the first flop of the ``aclk`` chain, which the functional
+  constraints then timed on ``clk``. Why the rounds saw that path with more slack was not
+  traced. With ``scan_in[7]`` on ``aclk`` (run R29) the rounds and the sign-off agree on
+  both layouts (+0.050 and +0.055 ns).
+- The bench's ``counters`` run sends record starts that the bench's own record of starts
+  does not count, so the bench's pairing check by starts would be wrong for a list after
+  them. No list follows them in that run (run R29).
 - The routed check keeps its own test of a clock leaf beside ``leaf_sinks`` in
   ``flow/spare_plan.tcl``, which the flow uses since run R28. Both hold a spare flop to a
   net that a buffer drives with scan flops alone, and they have not been merged.

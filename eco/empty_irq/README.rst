@@ -57,6 +57,8 @@ the spare layout ``base_spares`` (or ``final_velocity_spares``), which must exis
    A violation refuses the spares near it, and make tries again, four times at most.
 4. The final report extracts and reports the result, and the GDS is written.
 
-``make signoff`` runs all of this after the spare stage, followed by the project's checks
-and the sign-off command on both configurations. With ``ECO=empty_irq`` the check targets
+At release 1.3's commit ``ad5a8ec``, ``make signoff`` runs all of this after the spare
+stage, followed by the project's checks and the sign-off command on both configurations.
+Release 2.0's ``make signoff`` no longer does, because its layouts synthesize the
+patched RTL through the whole flow. With ``ECO=empty_irq`` the check targets
 read the fixed layout and write to ``build/REV/empty_irq``.

@@ -45,7 +45,9 @@ which must exist:
    the final revision (timing and electrical repair, antenna buffers, a stop on any
    router or antenna violation), into the variant ``final_velocity_eco``.
 
-``make signoff`` runs all of this after the final revision's layout, followed by the
-project's checks and the sign-off command on ``bsp_final_velocity``. With ``ECO=velocity``
+At release 1.3's commit ``ad5a8ec``, ``make signoff`` runs all of this after the final
+revision's layout, followed by the project's checks and the sign-off command on
+``bsp_final_velocity``. Release 2.0's ``make signoff`` no longer does, because its layouts
+synthesize the patched RTL through the whole flow. With ``ECO=velocity``
 the check targets (``check-routed``, ``scan-shift``, ``four-state``, ``views`` and their
 planted faults) read the ECO's layout and write to ``build/final/velocity``.

@@ -186,16 +186,12 @@ core reset drops it (section Resets).
      - PAIR
      - 0 in the base revision, pairing fields in the final revision (see below)
 
-In the final revision a list is paired with the list of the record directly before it,
-which is the record of the start just before its own start, when that record was
-accepted and received to its 1,024th sample, their directions differ and neither list
-is empty. A dropped or abandoned record has no list, so the records on either side of it
-are never paired, however many starts come between them. Each matched word of the later
-list carries the pair's range and radial velocity (KATAHDIN-BSP specification, section
-Up/down-chirp pairing). Let ``S`` be a word's RANGE read as a signed 16-bit
-number, and ``S_up`` and ``S_down`` the values of the pair's up-chirp and down-chirp
-words. ``asr(x, n)`` is an arithmetic right shift. Release 1.1 gives bits 63:48 as
-follows.
+In the final revision each matched word of a paired list carries the pair's range and
+radial velocity. Which lists pair and how their words match is given in the KATAHDIN-BSP
+specification, section Up/down-chirp pairing. Let ``S`` be a word's RANGE read as a
+signed 16-bit number, and ``S_up`` and ``S_down`` the values of the pair's up-chirp and
+down-chirp words. ``asr(x, n)`` is an arithmetic right shift. Release 1.1 gives bits
+63:48 as follows.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +420,7 @@ Registers
    * - STATUS
      - 5:4
      - HALF_BUSY
-     - bit 4 for half 0 and bit 5 for half 1. Rises at edge ``e + 1`` for a start accepted at edge ``e``. Falls at the half's release (section Sample stream), or at edge ``e + 1`` or ``c + 1`` for a record abandoned by a start at edge ``e`` or by a CTRL write committing at edge ``c``.
+     - bit 4 for half 0 and bit 5 for half 1. Rises at edge ``e + 1`` for a start accepted at edge ``e``. Falls at the half's release (section Sample stream), or at edge ``e + 1`` or ``c + 1`` for a record abandoned by a start at edge ``e`` or by a CTRL write committing at edge ``c``. It stays high when the abandoning start takes the same half.
    * - THRESHOLD
      - 11:0
      - FACTOR

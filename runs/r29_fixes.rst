@@ -39,7 +39,7 @@ alone they fail:
      aclk edge 51, which sampled aresetn low
 
 The pairing test fails on the final revision only, since the base has no pairing unit.
-With the patch, the bench passes on both revisions (12 runs, lines 99.87% and 99.87%,
+With the patch, the bench passes on both revisions (12 runs, lines 99.86% and 99.87%,
 branches 99.80% and 99.82%). The mutant draws caught 27 and 29 of 30, with no survivor
 in the changed code. The draws held no mutant of the de-ramp's mark, so eight mutants
 written by hand into scratch copies (the mark without ``enable``, at ``count == 1022``,
@@ -101,7 +101,7 @@ With ``scan_in[7]`` on ``aclk``, the worst functional hold path at the fast corn
 final, inside the sequencer (``pipe_valid[0][6]`` to ``pipe_stage[0][14]``). The worst
 hold path on ``aclk`` in the base is the read data crossing from the register file
 (``u_regfile/rsp_rdata[21]`` to ``u_axi/s_axi_rdata[21]``, +0.060 ns). ``scan_in[7]``
-is not among the ten worst of either report.
+is not among the five worst hold paths of either clock in either report.
 
 Before and after
 ----------------
@@ -371,4 +371,4 @@ targets in the working tree and the checks and sign-off by hand after them, in t
 order that ``make signoff`` runs them. ``signoff run --release`` was not run, because the
 open TM2.c item would fail it. The clock power was not broken down by part
 (``make clock-power``) for these layouts. The hold slack of the ``scan_in[7]`` path itself
-was not reported, only that it is outside the ten worst paths of each report.
+was not reported, only that it is outside the five worst of each clock in each report.

@@ -346,6 +346,35 @@ one balance buffer moves it by about 0.046 ns, so the small negative gaps are wi
 step. The crossings are timed with the 0.10 ns pin-skew limit on top of their
 uncertainty, and slack passed at every corner.
 
+Clock power by part, from ``make clock-power`` on the two sign-off folders (typical
+corner, the sign-off's workload), internal plus switching power with the cell count, as
+R28's record gives it for R28 and release 1.3:
+
+.. list-table:: clock cells by kind, mW
+   :header-rows: 1
+
+   * - kind
+     - base R29
+     - final R29
+   * - ``clk`` trunk buffers from the pin
+     - 0.142 (4)
+     - 0.142 (4)
+   * - tree buffers
+     - 8.514 (338)
+     - 8.610 (408)
+   * - leaf buffers
+     - 6.247 (963)
+     - 6.246 (1,015)
+   * - delay buffers
+     - 0.246 (9)
+     - 0.227 (9)
+   * - SRAM lead, far-sink and ``aclk`` balance buffers, clock gates and other cells
+     - 1.322
+     - 1.332
+   * - total
+     - 16.472
+     - 16.559
+
 .. image:: img/base_v2_r29_route.png
    :alt: the routed base of run R29
 
@@ -369,6 +398,5 @@ What was not run
 R29 was not one ``make signoff`` of a clean checkout: the layouts ran by their make
 targets in the working tree and the checks and sign-off by hand after them, in the same
 order that ``make signoff`` runs them. ``signoff run --release`` was not run, because the
-open TM2.c item would fail it. The clock power was not broken down by part
-(``make clock-power``) for these layouts. The hold slack of the ``scan_in[7]`` path itself
+open TM2.c item would fail it. The hold slack of the ``scan_in[7]`` path itself
 was not reported, only that it is outside the five worst of each clock in each report.

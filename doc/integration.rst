@@ -103,16 +103,17 @@ Release 2.0
 Release 2.0 is the next mask set's layouts of both revisions: the function of release 1.3
 with the pairing and AXI reset fixes (``eco/pairing_axi_reset/README.rst``), laid out
 again with a clock tree of about half the power (the specification, sections Clock trees
-and Power), in the same outline, pins and pin order, with the IDs of release 1.3. Run R29 made both layouts, and
-``signoff run`` passed every check on both but the kit's TopMetal2 density (below), so its
-verdict is SIGNOFF OPEN, not PASS. The chip's next mask set takes the views under ``views/base_v2/`` and
-``views/final_v2/``, and release 1.3's views stay the current mask set's fix. For the
-chip and its software release 2.0 changes the following.
+and Power), in the same outline, pins and pin order, with the IDs of release 1.3. Run
+R29 made both layouts, and ``signoff run`` passed every check on both but the kit's
+TopMetal2 density (below), so its verdict is SIGNOFF OPEN, not PASS. The chip's next mask
+set takes the views under ``views/base_v2/`` and ``views/final_v2/``, and release 1.3's
+views stay the current mask set's fix. For the chip and its software release 2.0 changes
+the following.
 
 - The final revision pairs a list only with the list of the record of the start just
   before its own, received to its 1,024th sample. In release 1.3 a list could pair with
   a list from 64 starts earlier, when a multiple of 64 dropped or abandoned starts came
-  between them (interface specification, section Peak stream).
+  between them (specification, section Up/down-chirp pairing).
 - Both revisions hold ``s_axi_bvalid`` and ``s_axi_rvalid`` low from the ``aclk`` edge
   that samples ``aresetn`` low, as the readies. In release 1.3 a response could still
   complete a handshake at the next edge (interface specification, section Resets).

@@ -392,11 +392,28 @@ changes are ``s_axi_awvalid``'s setup, +1.195 ns in the base, ``scan_in[1]``'s h
 +0.948 ns in the base, and ``smp_q``'s setup, 1.032 ns less in the final, all from the new
 placement and chain order. The scan inputs are idle in functional mode.
 
+Clean checkout
+--------------
+
+``make -j2 signoff NUM_CORES=6`` then ran in a clean clone at ``cd3473f`` (the flow, RTL
+and views of R29) with the locked limits beside it and an empty build folder, from 15:19
+beside a CI run. By 18:11, when it was left running for the stop, it had rebuilt both
+layouts byte for byte as R29: ``6_final.odb``, ``6_final.v`` and ``6_final.def`` of ``base_v2_eco``
+and ``final_v2_eco`` are equal, and so are both GDS files once their date records are
+zeroed. Every project check of both layouts passed with its planted fault found, and the
+base's ``signoff run --record`` gave the same verdict as above, with every figure of its report
+equal to R29's but the bench's simulation time:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bsp_base_v2 (not signed off): 29 passed; open: drc; not applicable: frozen, levels, faults, record
+
+The final's sign-off was still in DRC at 18:11 and ended with the stop, so its verdict
+and make's status of this run are not known.
+
 What was not run
 ----------------
 
-R29 was not one ``make signoff`` of a clean checkout: the layouts ran by their make
-targets in the working tree and the checks and sign-off by hand after them, in the same
-order that ``make signoff`` runs them. ``signoff run --release`` was not run, because the
-open TM2.c item would fail it. The hold slack of the ``scan_in[7]`` path itself
-was not reported, only that it is outside the five worst of each clock in each report.
+``signoff run --release`` was not run, because the open TM2.c item would fail it. The
+hold slack of the ``scan_in[7]`` path itself was not reported, only that it is outside
+the five worst of each clock in each report.

@@ -30,9 +30,11 @@ block draws none. `signoff run` therefore gives SIGNOFF OPEN for `bsp_base_v2` a
 `bsp_final_v2`, not SIGNOFF PASS, so release 2.0 is not signed off in the requirements'
 sense. Every project check passed on both. The chip's next mask set takes
 `views/base_v2/` and `views/final_v2/`, whose LEF files are release 1.3's byte for byte.
-R29 ran the layouts by their make targets and the checks after them in the working tree,
-not as one `make signoff` of a clean checkout, and `signoff run --release` has not been
-run.
+R29 ran the layouts by their make targets and the checks after them in the working tree.
+One `make signoff` of a clean checkout at `cd3473f` then rebuilt both layouts byte for
+byte and passed every project check, and its base sign-off gave the same verdict with the
+same figures; the final's sign-off was still running at the stop (runs/r29_fixes.rst,
+section Clean checkout). `signoff run --release` has not been run.
 
 Release 1.3 (commit `ad5a8ec`, run R24, SIGNOFF PASS for all seven configurations) stays
 the current mask set's fix, from `views/base_empty_irq/` and
@@ -75,8 +77,8 @@ Both layouts of release 2.0 stand in `signoff/pending` with TopMetal2 density (T
 alone, which the block can't meet because TopMetal2 is the chip's; the project's own fill
 passes every other density rule (run R29). The release run of release 2.0 (one `make
 signoff` of a clean checkout, then `signoff run --release`, which fails while an item is
-open) has not been run. 587 and 616 of the 2,280 free spares have no free Metal2 track
-into a pin (release 1.3: 631 and 642). The kit's density rules fail on the GDS of release
+open) has not been run to its end. 587 and 616 of the 2,280 free spares have no free
+Metal2 track into a pin (release 1.3: 631 and 642). The kit's density rules fail on the GDS of release
 1.3, which carries no fill (run R25).
 
 None of the items below is a miss of a target. They are what a chip integrator needs to

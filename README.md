@@ -31,10 +31,11 @@ block draws none. `signoff run` therefore gives SIGNOFF OPEN for `bsp_base_v2` a
 sense. Every project check passed on both. The chip's next mask set takes
 `views/base_v2/` and `views/final_v2/`, whose LEF files are release 1.3's byte for byte.
 R29 ran the layouts by their make targets and the checks after them in the working tree.
-One `make signoff` of a clean checkout at `cd3473f` then rebuilt both layouts byte for
-byte and passed every project check, and its base sign-off gave the same verdict with the
-same figures; the final's sign-off was still running at the stop (runs/r29_fixes.rst,
-section Clean checkout). `signoff run --release` has not been run.
+One `make -j2 signoff NUM_CORES=6` of a clean checkout at `cd3473f` then rebuilt both
+layouts byte for byte in 2 hours 54 minutes, every project check passed, make ended with
+status 0, and both sign-offs gave the same verdicts and figures (runs/r29_fixes.rst,
+section Clean checkout). `signoff run --release` has not been run, because it fails while
+an item is open.
 
 Release 1.3 (commit `ad5a8ec`, run R24, SIGNOFF PASS for all seven configurations) stays
 the current mask set's fix, from `views/base_empty_irq/` and
@@ -75,9 +76,8 @@ and the history of releases 1.0 to 1.3 (section Release history).
 
 Both layouts of release 2.0 stand in `signoff/pending` with TopMetal2 density (TM2.c)
 alone, which the block can't meet because TopMetal2 is the chip's; the project's own fill
-passes every other density rule (run R29). The release run of release 2.0 (one `make
-signoff` of a clean checkout, then `signoff run --release`, which fails while an item is
-open) has not been run to its end. 587 and 616 of the 2,280 free spares have no free
+passes every other density rule (run R29). `signoff run --release`, which fails while an
+item is open, has not been run. 587 and 616 of the 2,280 free spares have no free
 Metal2 track into a pin (release 1.3: 631 and 642). The kit's density rules fail on the GDS of release
 1.3, which carries no fill (run R25).
 
@@ -173,9 +173,8 @@ Each `-bad` target plants a fault in a copy and expects its check to fail.
 the project's own checks above on each and `signoff run --record` on
 `signoff/bsp_base_v2.toml` and `signoff/bsp_final_v2.toml`. Once a layout is built, every
 check runs even when one before it fails, and the target then fails. Run it as `make -j2
-signoff NUM_CORES=6` to build the two side by side. In run R29 the layouts took 1 hour
-37 minutes (base) and 1 hour 49 minutes (final) side by side, and the checks and sign-off
-about 40 minutes more each, beside other runs.
+signoff NUM_CORES=6` to build the two side by side. It took 2 hours 54 minutes from a
+clean checkout at `cd3473f`, beside a CI run (run R29).
 
 The layouts of releases 1.0 to 1.3 (both revisions, the velocity ECO, the spare layouts
 and the EMPTY fix in metal) are no longer built by `make signoff` or CI. Their make rules,

@@ -1046,6 +1046,10 @@ Each names the run whose work found it, where there is one.
   constraints then timed on ``clk``. Why the rounds saw that path with more slack was not
   traced. With ``scan_in[7]`` on ``aclk`` (run R29) the rounds and the sign-off agree on
   both layouts (+0.050 and +0.055 ns).
+- Since run R29 ``s_axi_bvalid`` and ``s_axi_rvalid`` are an AND gate of their held
+  register and the inverted registered AXI reset, not register outputs, so they can
+  glitch at the edge where both change. AXI samples them only at ``aclk`` edges, and
+  their clock to output is timed against the 9.6 ns budget.
 - The bench's ``counters`` run sends record starts that the bench's own record of starts
   does not count, so the bench's pairing check by starts would be wrong for a list after
   them. No list follows them in that run (run R29).

@@ -250,6 +250,41 @@ density-fill: build
 	klayout -b -r scripts/density_fill.py -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd in_def=$(ECO_RESULTS)/6_final.def \
 		-rd out_gds=$(ECO_RESULTS)/6_final.gds -rd threads=$(NUM_CORES)
 
+# Check the antenna rules on the finished GDS with a copy of the kit's deck, made at run time, that
+# credits a diode or a driver to a gate only from the metal that joins them. check_antennas does not
+# see the SRAMs' own wire, and the kit's deck credits a driver that only a higher metal joins, so
+# both pass SRAM nets that this finds. It takes over half an hour on the whole block.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(LAYOUT_RESULTS)/6_final.gds
+ANTENNA_WORK ?= $(CHECKS)/antenna
+ANTENNA_RUN = klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(1) -rd topcell=katahdin_bsp \
+	-rd report=$(ANTENNA_WORK)/$(2).lyrdb -rd threads=$(NUM_CORES) > $(ANTENNA_WORK)/$(2).log 2>&1 && \
+	python3 scripts/antenna_report.py $(ANTENNA_WORK)/$(2).lyrdb --log $(ANTENNA_WORK)/$(2).log > $(ANTENNA_WORK)/$(2).txt
+
+.PHONY: antenna-deck antenna-strict antenna-strict-bad
+
+antenna-deck: build
+	@mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	# Make sure that each change took, since the kit's deck may have moved on
+	grep -q "put('has_diode', 0)" $(ANTENNA_WORK)/strict.drc
+	grep -q '{ "d" => diode, var => eval' $(ANTENNA_WORK)/strict.drc
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $(ANTENNA_WORK)/strict.drc
+	grep -q "^script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_WORK)/strict.drc
+
+antenna-strict: antenna-deck
+	$(call ANTENNA_RUN,$(ANTENNA_GDS),antenna); status=$$?; cat $(ANTENNA_WORK)/antenna.txt; exit $$status
+
+# Run the deck on one planted gate, whose Metal2 plate joins its diode only on Metal3, and expect it
+# to fail there, where the kit's own deck passes
+antenna-strict-bad: antenna-deck
+	klayout -b -r scripts/antenna_plant.py -rd top_cell=katahdin_bsp -rd out_gds=$(ANTENNA_WORK)/bad_antenna.gds
+	! { $(call ANTENNA_RUN,$(ANTENNA_WORK)/bad_antenna.gds,bad_antenna); }
+	grep "antenna: Ant.b_Metal2 at .*, cumulative metal ratio 1004.8 at Ant.b_Metal2" $(ANTENNA_WORK)/bad_antenna.txt
+	grep "ANTENNA STRICT FAIL" $(ANTENNA_WORK)/bad_antenna.txt
+	@echo "The strict antenna deck found the planted gate"
+
 # Make a functional ECO in metal alone on a shipped spare layout (ECO=empty_irq): synthesize the
 # patched RTL as the variant, find what it adds and map that onto spare gates and flops, then rewire
 # the spares of the spare layout, route the fix's nets alone and write the variant's final database
@@ -567,10 +602,10 @@ signoff-velocity-empty-irq: layout-velocity-empty-irq
 	$(call signoff_checks,REV=final ECO=empty_irq,bsp_final_velocity_empty_irq,velocity,check-spares-bad)
 
 signoff-base-v2: layout-base-v2
-	$(call signoff_checks,REV=base V2=1,bsp_base_v2,layouts,check-spares-bad density-fill-bad)
+	$(call signoff_checks,REV=base V2=1,bsp_base_v2,layouts,check-spares-bad density-fill-bad antenna-strict antenna-strict-bad)
 
 signoff-final-v2: layout-final-v2
-	$(call signoff_checks,REV=final V2=1,bsp_final_v2,velocity,check-spares-bad density-fill-bad)
+	$(call signoff_checks,REV=final V2=1,bsp_final_v2,velocity,check-spares-bad density-fill-bad antenna-strict antenna-strict-bad)
 
 # Break down the clock power of a signed layout, from its sign-off folder, into build/clock_power/NAME
 CLOCK_CONFIG ?= bsp_base_v2

@@ -134,3 +134,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ifneq ($(V2_LAYOUT),)
 export ECO_FREE_ANTENNA_BUFFERS = 1
 endif
+
+# A diode beside every SRAM input and every gate on an SRAM output, from global routing on, since
+# check_antennas does not see the SRAMs' own wire (flow/macro_diodes.tcl)
+ifneq ($(V2_LAYOUT),)
+export MACRO_DIODES = 1
+endif

@@ -395,6 +395,13 @@ foreach inst $freed {
   $inst setDoNotTouch 1
 }
 
+# Give a diode to each SRAM pin or gate on an SRAM output whose net the repair split from its diode
+if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES)} {
+  source $::env(PROJECT_FLOW)/macro_diodes.tcl
+  set diodes [protect_macro_pins $block eco_diode_$step $::macro_diode_reach]
+  puts "ECO: [llength $diodes] diodes added at SRAM pins and the gates on SRAM outputs"
+}
+
 # Legalize the new and resized cells only
 set changed [dict create]
 foreach inst [$block getInsts] {
@@ -600,6 +607,9 @@ if {[dict size $failures] > 0} {
 set failures [antenna_failures $antenna_report]
 if {[dict size $failures] > 0} {
   error "ECO: [dict size $failures] nets break an antenna rule: [dict keys $failures]"
+}
+if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) && [report_macro_diodes $block "after the ECO"] > 0} {
+  error "ECO: SRAM pins or gates left without a diode"
 }
 
 # Fill the rows again and write the database that the final report reads

@@ -257,8 +257,9 @@ density-fill: build
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(LAYOUT_RESULTS)/6_final.gds
 ANTENNA_WORK ?= $(CHECKS)/antenna
-ANTENNA_RUN = klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(1) -rd topcell=katahdin_bsp \
-	-rd report=$(ANTENNA_WORK)/$(2).lyrdb -rd threads=$(NUM_CORES) > $(ANTENNA_WORK)/$(2).log 2>&1 && \
+# The deck opens its report relative to the input's folder, so both paths are absolute
+ANTENNA_RUN = klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(1)) -rd topcell=katahdin_bsp \
+	-rd report=$(abspath $(ANTENNA_WORK)/$(2).lyrdb) -rd threads=$(NUM_CORES) > $(ANTENNA_WORK)/$(2).log 2>&1 && \
 	python3 scripts/antenna_report.py $(ANTENNA_WORK)/$(2).lyrdb --log $(ANTENNA_WORK)/$(2).log > $(ANTENNA_WORK)/$(2).txt
 
 .PHONY: antenna-deck antenna-strict antenna-strict-bad

@@ -253,7 +253,7 @@ density-fill: build
 # Check the antenna rules on the finished GDS with a copy of the kit's deck, made at run time, that
 # credits a diode or a driver to a gate only from the metal that joins them. check_antennas does not
 # see the SRAMs' own wire, and the kit's deck credits a driver that only a higher metal joins, so
-# both pass SRAM nets that this finds. It takes over half an hour on the whole block.
+# both pass SRAM nets that this finds. It takes about 15 minutes at four threads on the whole block.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(LAYOUT_RESULTS)/6_final.gds
 ANTENNA_WORK ?= $(CHECKS)/antenna

@@ -20,7 +20,7 @@ release 1.0 (section Changes in release 1.1). Section Release history gives the 
 each release. Figures of the base and of release 1.0's final revision come from run R15,
 the ``make signoff`` of a clean checkout at commit ``b7c7888``, figures of the ECO from
 run R16, figures of the spare layouts from runs R19 and R20, and figures of the layouts
-with the EMPTY fix from runs R23 and R24, and figures of release 2.0 from run R29, except
+with the EMPTY fix from runs R23 and R24, and figures of release 2.0 from run R30, except
 where another run is named.
 
 Changes in release 1.1
@@ -104,7 +104,7 @@ Release 2.0 is the next mask set's layouts of both revisions: the function of re
 with the pairing and AXI reset fixes (``eco/pairing_axi_reset/README.rst``), laid out
 again with a clock tree of about half the power (the specification, sections Clock trees
 and Power), in the same outline, pins and pin order, with the IDs of release 1.3. Run
-R29 made both layouts, and ``signoff run`` passed every check on both but the kit's
+R30 made both layouts, and ``signoff run`` passed every check on both but the kit's
 TopMetal2 density (below), so its verdict is SIGNOFF OPEN, not PASS. The chip's next mask
 set takes the views under ``views/base_v2/`` and ``views/final_v2/``, and release 1.3's
 views stay the current mask set's fix. For the chip and its software release 2.0 changes
@@ -123,27 +123,34 @@ the following.
   the ID. The fixes change only outcomes that release 1.3 got wrong.
 - Each LEF is release 1.3's byte for byte.
 - The clocks arrive earlier. The mean insertion delay of ``clk`` at the slow corner falls
-  from 3.006 to 2.748 ns in the base and from 3.395 to 2.857 ns in the final revision, and
-  that of ``aclk`` from 3.168 to 2.628 ns and from 3.344 to 2.758 ns (fast corner: ``clk``
-  1.228 and 1.274 ns, ``aclk`` 1.169 and 1.225 ns). Every output's clock to output falls and
+  from 3.006 to 2.758 ns in the base and from 3.395 to 2.882 ns in the final revision, and
+  that of ``aclk`` from 3.168 to 2.630 ns and from 3.344 to 2.756 ns (fast corner: ``clk``
+  1.236 and 1.285 ns, ``aclk`` 1.170 and 1.226 ns). Every output's clock to output falls and
   every input's setup requirement rises by about as much. The largest changes in the
-  timing models are at the AXI port: in the base ``s_axi_awvalid`` needs 1.648 ns more
-  setup at the slow corner, and in the final revision ``s_axi_wdata`` 1.170 ns more while
-  ``s_axi_wready`` comes 1.154 ns earlier. The AXI ready outputs that release 1.3's metal
+  timing models are at the AXI port: in the base ``s_axi_awvalid`` needs 1.646 ns more
+  setup at the slow corner, and in the final revision ``s_axi_wdata`` 1.145 ns more while
+  ``s_axi_wready`` comes 1.111 ns earlier. In the final revision ``scan_in[5]`` needs
+  0.706 ns more hold at the slow corner than in run R29's model. The AXI ready outputs that release 1.3's metal
   fix made up to 0.154 ns later are now earlier than in releases 1.2 and 1.3.
 - The ``clk`` pin drives a root buffer beside it instead of a 1.8 mm wire, so its load is
   one buffer input.
-- Power over the workload falls to 89.75 mW for the base and 90.16 mW for the final
-  revision (release 1.3: 104.75 and 104.93 mW), of which the clock network draws 16.47 and
-  16.56 mW.
+- Power over the workload falls to 89.83 mW for the base and 90.18 mW for the final
+  revision (release 1.3: 104.75 and 104.93 mW), of which the clock network draws 16.50 and
+  16.60 mW.
 - The scan chains keep their ports, with new lengths: in the base six
   chains of 830 flops and one of 829, in the final revision six of 877 and one of 876, and
   the ``aclk`` chain 127 in both. Generate test patterns from the new netlists.
 - The 152 spare clusters keep their grid. They are placed before the clock tree, so every
   spare flop sits on a leaf of the tree as built, none on a port register's leaf. A fix
   in metal can reach a spare from any standard cell within 127.0 um (base) and 128.7 um
-  (final) against the plan's 140 um. 587 and 616 of the 2,280 free spares have a pin
+  (final) against the plan's 140 um. 600 and 623 of the 2,280 free spares have a pin
   whose every Metal2 track another net takes (release 1.3: 631 and 642).
+- Every SRAM input and every gate on an SRAM output has an antenna diode
+  (``sg13g2_antennanp``) of its own, 3,456 in the base and 3,450 in the final revision
+  (run R30), because the SRAMs' own wire and drivers left SRAM input nets over the kit's
+  antenna ratio in run R29's layouts, which the sign-off's antenna check does not see
+  (specification, section Antenna protection at the SRAMs). The diodes are in the GDS
+  and both netlists and change no port or timing arc.
 - The GDS carries a fill of the project's own on Activ, Metal1 to Metal5 and TopMetal1,
   which meets the kit's density rules inside the block. TopMetal2, the chip's layer,
   carries none, so the kit's global TopMetal2 minimum (TM2.c, 25%) fails on the block

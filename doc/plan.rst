@@ -907,6 +907,31 @@ points from the signed cells and takes a spare only where no other net's Metal2 
 lies within spacing of the point's track. A spare next to a violation that the route
 still leaves is refused in the next of at most four attempts.
 
+Antenna protection at the SRAMs
+-------------------------------
+
+The kit's antenna rule holds each gate to 200 for the metal area joined to it, summed
+over the layers up to the one being etched, over its gate area. A diode or a driver
+protects a gate only from the layer that joins them. ``check_antennas`` judges an SRAM
+pin by the macro's LEF and leaves out the macro's own wire, which takes up to 41% of the
+limit on an input with a gate area of 0.2 um2. The kit's deck credits a driver to a
+gate even when only a higher metal joins them. Both therefore pass SRAM nets that break
+the rule in the GDS.
+
+In the layouts of release 2.0, every SRAM input and every gate that an SRAM output drives
+gets an ``sg13g2_antennanp`` diode of its own before global routing
+(``flow/macro_diodes.tcl``). Each diode starts beside its pin, outside the macro's halo,
+and is legalized with the rest. That is 2,960 SRAM inputs (the tied BIST and delay
+inputs among them) and 480 gates, 3,440 diodes in each revision. A repair that buffers
+such a net leaves the pin's new net without its diode, so each ECO round gives a diode to
+every listed pin that has none on its net within 40 um and routes it with the round's
+other nets, and the round stops with an error if a pin is left without one.
+
+``make antenna-strict`` runs a copy of the kit's deck on the finished GDS, with the
+macros' contents. The copy is made at run time and credits a diode or a driver to a gate
+only from the metal that joins them. Any gate over a limit fails it. It takes about 15
+minutes at four threads on the whole block, so it runs in ``make signoff``, not in CI.
+
 Repair after routing
 --------------------
 

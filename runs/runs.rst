@@ -968,7 +968,7 @@ standard-cell area without fill.
      - 0.00
      - +0.050
      - 0
-     - 1 (TM2.c, the chip's layer); no antenna net
+     - 1 (TM2.c, the chip's layer); no antenna net by the sign-off, 6 SRAM inputs over the ratio by the strict copy of the kit's deck (run R30)
      - 0.882
      - 58,716
      - :doc:`r29_fixes`
@@ -980,10 +980,46 @@ standard-cell area without fill.
      - 0.00
      - +0.055
      - 0
-     - 1 (TM2.c, the chip's layer); no antenna net
+     - 1 (TM2.c, the chip's layer); no antenna net by the sign-off, not run with the strict copy of the kit's deck
      - 0.924
      - 60,790
      - :doc:`r29_fixes`
+   * - R30
+     - 6b94788
+     - base of release 2.0, R29's flow rebuilt
+     - R29's base rebuilt in a clone from R30's clock-tree database (ECO rounds 33, 1, 0 cells, Liberty views equal to R29's); make antenna-strict: 12 gates on 6 SRAM inputs over the ratio, up to 234.4
+     - 
+     - 
+     - 
+     - 
+     - 6 SRAM inputs over the antenna ratio by the strict copy of the kit's deck
+     - 
+     - 
+     - :doc:`r30_sram_antennas`
+   * - R30
+     - f0daf72 (layout), cc81e89 (sign-off)
+     - base of release 2.0
+     - a diode at every SRAM input and every gate on an SRAM output, from the clock-tree database on; every check passed but TM2.c (tool: row); make antenna-strict passed; clock 16.497 mW, block 89.826 mW
+     - +0.643
+     - 0.00
+     - +0.052
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net by the sign-off or the strict copy of the kit's deck
+     - 0.901
+     - 62,139
+     - :doc:`r30_sram_antennas`
+   * - R30
+     - f0daf72 (layout), 52952c7 (sign-off)
+     - final of release 2.0
+     - a diode at every SRAM input and every gate on an SRAM output, from the clock-tree database on; every check passed but TM2.c (tool: row); make antenna-strict passed; clock 16.605 mW, block 90.183 mW
+     - +0.497
+     - 0.00
+     - +0.023
+     - 0
+     - 1 (TM2.c, the chip's layer); no antenna net by the sign-off or the strict copy of the kit's deck
+     - 0.942
+     - 64,233
+     - :doc:`r30_sram_antennas`
 
 Function runs (``signoff run --only``) are in :doc:`b1_bench_and_mutants`.
 
@@ -1029,7 +1065,7 @@ Each names the run whose work found it, where there is one.
 - The bench now has 12 runs in each ECO configuration, the most that the sign-off takes.
 - With the spares placed before routing, 587 and 616 of the 2,280 free spares of
   release 2.0's base and final have a pin whose every Metal2 track another net takes
-  (run R29, 615 and 582 in run R28), about as many as in release 1.3 (631 and 642). Metal2 obstructions over the open spare outputs kept the base's
+  (run R29, 615 and 582 in run R28; 600 and 623 in run R30), about as many as in release 1.3 (631 and 642). Metal2 obstructions over the open spare outputs kept the base's
   detailed route from converging (5,938 violations after four iterations, run R25), so
   the flow has none, and no other guard has been tried.
 - The ECO rounds' slew and fanout repair strings ``sg13g2_buf_1`` fanout buffers on the
@@ -1061,3 +1097,10 @@ Each names the run whose work found it, where there is one.
   has measured what it adds. The final of run R25 reaches Metal2 at 35.80% against the
   35% minimum with the densest pattern, so a later Metal2 change needs the fill run and
   checked again. The sign-off's LVS passed on the filled GDS of both R25 layouts.
+- The SRAM diodes stand up to 27.4 um (base) and 31.9 um (final) from their pins after
+  legalization, and up to 34.7 um after the ECO rounds. Nothing holds a diode nearer its
+  pin than the ECO's 40 um, or checks on which metal its route joins the pin. The diode's
+  wire took nine SRAM inputs of the base over their slew limit, which the first ECO round
+  buffered beside the pin (run R30).
+- ``make antenna-strict`` names each failing gate by its place, not by its net. The pins
+  in run R30's record were found by the nearest SRAM input pin in x.

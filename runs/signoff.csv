@@ -54,19 +54,19 @@ bsp_base_v2,bench_latency_cycles,8905
 bsp_base_v2,bench_power_from_ns,276359
 bsp_base_v2,bench_power_to_ns,601868
 bsp_base_v2,bench_record_cycles,8848
-bsp_base_v2,cell_area_um2,882332
+bsp_base_v2,cell_area_um2,900893
 bsp_base_v2,core_area_um2,3.41448e+06
 bsp_base_v2,die_area_um2,3.50047e+06
 bsp_base_v2,excepted_endpoints,0
 bsp_base_v2,exceptions,2
-bsp_base_v2,hold_slack_ns,0.050425
+bsp_base_v2,hold_slack_ns,0.051566
 bsp_base_v2,latency_over_record_cycles,57
 bsp_base_v2,period_ns,8.695
-bsp_base_v2,power_mw,89.7453
-bsp_base_v2,setup_slack_ns,0.473161
+bsp_base_v2,power_mw,89.8257
+bsp_base_v2,setup_slack_ns,0.643224
 bsp_base_v2,synth_cells,50235
 bsp_base_v2,timed_endpoints,25798
-bsp_base_v2,wire_length_um,3.808e+06
+bsp_base_v2,wire_length_um,3.82212e+06
 bsp_final,bench_latency_cycles,8905
 bsp_final,bench_power_from_ns,276359
 bsp_final,bench_power_to_ns,601868
@@ -88,19 +88,19 @@ bsp_final_v2,bench_latency_cycles,8905
 bsp_final_v2,bench_power_from_ns,276359
 bsp_final_v2,bench_power_to_ns,601868
 bsp_final_v2,bench_record_cycles,8848
-bsp_final_v2,cell_area_um2,923604
+bsp_final_v2,cell_area_um2,942238
 bsp_final_v2,core_area_um2,3.41448e+06
 bsp_final_v2,die_area_um2,3.50047e+06
 bsp_final_v2,excepted_endpoints,0
 bsp_final_v2,exceptions,2
-bsp_final_v2,hold_slack_ns,0.054791
+bsp_final_v2,hold_slack_ns,0.023345
 bsp_final_v2,latency_over_record_cycles,57
 bsp_final_v2,period_ns,8.695
-bsp_final_v2,power_mw,90.1586
-bsp_final_v2,setup_slack_ns,0.426746
+bsp_final_v2,power_mw,90.1827
+bsp_final_v2,setup_slack_ns,0.497045
 bsp_final_v2,synth_cells,51881
 bsp_final_v2,timed_endpoints,27146
-bsp_final_v2,wire_length_um,3.89926e+06
+bsp_final_v2,wire_length_um,3.91479e+06
 bsp_final_velocity,bench_latency_cycles,8905
 bsp_final_velocity,bench_power_from_ns,276359
 bsp_final_velocity,bench_power_to_ns,601868

@@ -46,20 +46,21 @@ proc macro_diode_pins {block} {
   return $pins
 }
 
-# Find a diode on the pin's net within reach of the pin
-proc has_near_diode {iterm reach} {
+# Give the distance from a pin to the nearest diode on its net, or -1 where the net has none
+proc nearest_diode {iterm} {
   lassign [iterm_center $iterm] x y
+  set nearest -1
   foreach other [[$iterm getNet] getITerms] {
-    set inst [$other getInst]
-    if {![is_diode $inst]} {
+    if {![is_diode [$other getInst]]} {
       continue
     }
     lassign [iterm_center $other] diode_x diode_y
-    if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
-      return 1
+    set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
     }
   }
-  return 0
+  return $nearest
 }
 
 # Start a diode beside the pin, outside the macro's halo for an SRAM pin, for the legalizer to place
@@ -94,8 +95,11 @@ proc protect_macro_pins {block prefix reach} {
   set added {}
   set index 0
   foreach iterm [macro_diode_pins $block] {
-    if {$reach > 0 && [has_near_diode $iterm $reach]} {
-      continue
+    if {$reach > 0} {
+      set nearest [nearest_diode $iterm]
+      if {$nearest >= 0 && $nearest <= $reach} {
+        continue
+      }
     }
     while {[$block findInst ${prefix}_$index] ne "NULL"} {
       incr index
@@ -116,18 +120,7 @@ proc report_macro_diodes {block label} {
   set farthest 0
   set without 0
   foreach iterm $pins {
-    lassign [iterm_center $iterm] x y
-    set nearest -1
-    foreach other [[$iterm getNet] getITerms] {
-      if {![is_diode [$other getInst]]} {
-        continue
-      }
-      lassign [iterm_center $other] diode_x diode_y
-      set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
-      if {$nearest < 0 || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
+    set nearest [nearest_diode $iterm]
     if {$nearest < 0} {
       incr without
     } elseif {$nearest > $farthest} {

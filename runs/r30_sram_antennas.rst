@@ -155,11 +155,24 @@ final netlist was not rebuilt here, so its antenna cell count is not given.
 .. image:: img/final_v2_r30_route.png
    :alt: the routed final revision of run R30
 
+Clean checkout
+--------------
+
+``make -j2 layout-base-v2 layout-final-v2 NUM_CORES=6`` then ran in a clean clone at
+``f3bfe31`` with the locked limits beside it, an empty build folder and an empty ``HOME``,
+from 10:31 to 12:05 (base) and 12:11 (final), beside a CI run. It rebuilt both layouts
+byte for byte as this run's: ``6_final.odb``, ``6_final.v``, ``6_final.def`` and
+``6_final.gds`` of ``base_v2_eco`` and ``final_v2_eco`` are equal. ``83e2608`` then joined
+two loops of ``flow/macro_diodes.tcl`` into one proc, and on this run's clock-tree database
+and routed base it adds the same diodes and reports the same distances; no layout was
+rebuilt with it.
+
 What was not run
 ----------------
 
 The layouts of release 1.3 were not checked with the copy of the deck. They were made
 without these diodes by the same SRAM placement and a similar route, so the same kind of
 fault is likely in them. The final revision of R29 was not rebuilt or checked with the
-copy. ``signoff run --release`` was not run. The layouts were built from the working tree
-in stages, and no ``make signoff`` of a clean checkout has run at this run's commits.
+copy. ``signoff run --release`` was not run. No ``make signoff`` of a clean checkout ran
+end to end at this run's commits: the clean clone built the layouts alone, and the
+project's checks and the sign-off ran on the working tree's layouts, which it matched.

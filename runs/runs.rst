@@ -999,7 +999,7 @@ standard-cell area without fill.
    * - R30
      - f0daf72 (layout), cc81e89 (sign-off)
      - base of release 2.0
-     - a diode at every SRAM input and every gate on an SRAM output, from the clock-tree database on; every check passed but TM2.c (tool: row); make antenna-strict passed; clock 16.497 mW, block 89.826 mW
+     - a diode at every SRAM input and every gate on an SRAM output, from the clock-tree database on; every check passed but TM2.c (tool: row); make antenna-strict passed; clock 16.497 mW, block 89.826 mW; rebuilt byte for byte from a clean checkout at f3bfe31
      - +0.643
      - 0.00
      - +0.052
@@ -1011,7 +1011,7 @@ standard-cell area without fill.
    * - R30
      - f0daf72 (layout), 52952c7 (sign-off)
      - final of release 2.0
-     - a diode at every SRAM input and every gate on an SRAM output, from the clock-tree database on; every check passed but TM2.c (tool: row); make antenna-strict passed; clock 16.605 mW, block 90.183 mW
+     - a diode at every SRAM input and every gate on an SRAM output, from the clock-tree database on; every check passed but TM2.c (tool: row); make antenna-strict passed; clock 16.605 mW, block 90.183 mW; rebuilt byte for byte from a clean checkout at f3bfe31
      - +0.497
      - 0.00
      - +0.023

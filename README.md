@@ -32,10 +32,12 @@ draws none. `signoff run` therefore gives SIGNOFF OPEN for `bsp_base_v2` and
 `bsp_final_v2`, not SIGNOFF PASS, so release 2.0 is not signed off in the requirements'
 sense. Every project check passed on both, `make antenna-strict` among them. The chip's
 next mask set takes `views/base_v2/` and `views/final_v2/`, whose LEF files are release
-1.3's byte for byte. R30 ran the layouts and the checks in the working tree in stages. No
-`make signoff` of a clean checkout has run at R30's commits. The last one, at `cd3473f`
-before the diodes, rebuilt R29's layouts byte for byte in 2 hours 54 minutes
-(runs/r29_fixes.rst, section Clean checkout). `signoff run --release` has not been run,
+1.3's byte for byte. R30 ran the layouts and the checks in the working tree in stages,
+and `make -j2 layout-base-v2 layout-final-v2 NUM_CORES=6` of a clean checkout at
+`f3bfe31` then rebuilt both layouts byte for byte in 1 hour 40 minutes
+(runs/r30_sram_antennas.rst, section Clean checkout). No `make signoff` of a clean
+checkout has run end to end at R30's commits. The last one, at `cd3473f` before the
+diodes, took 2 hours 54 minutes (runs/r29_fixes.rst, section Clean checkout). `signoff run --release` has not been run,
 because it fails while an item is open.
 
 The sign-off's antenna check passed run R29's layouts, yet a copy of the kit's deck that
@@ -150,8 +152,8 @@ lock,design,bench,mutants,coverage` on each. CI (`.ci/run`) then places the base
 release 2.0 (`make REV=base V2=1 place`), runs `signoff run --early` on it and on the
 final's synthesized netlist, and holds the placed base to the floorplan, spare and scan
 targets with `make REV=base V2=1 check-floorplan`, which is also shown failing on a
-planted bad floorplan. A whole CI run took 1,436 s on this machine at `52952c7`, beside
-two sign-off runs.
+planted bad floorplan. A whole CI run took 1,177 s on this machine at `83e2608`, beside
+two layout runs.
 
 The layouts of release 2.0, from the RTL of release 1.3 with the pairing and AXI reset
 fixes patched in a copy (`eco/pairing_axi_reset/README.rst`), with spares placed before

@@ -913,9 +913,10 @@ Antenna protection at the SRAMs
 The kit's antenna rule holds each gate to 200 for the metal area joined to it, summed
 over the layers up to the one being etched, over its gate area. A diode or a driver
 protects a gate only from the layer that joins them. ``check_antennas`` judges an SRAM
-pin by the macro's LEF and leaves out the macro's own wire, which takes up to 41% of the
-limit on an input with a gate area of 0.2 um2. The kit's deck credits a driver to a
-gate even when only a higher metal joins them. Both therefore pass SRAM nets that break
+pin by the macro's LEF and leaves out the macro's own wire. ``A_ADDR[6]`` of the 512x32
+macro, for example, carries 10.95 um2 of its own Metal2 over a gate of 0.20 um2, 55 of
+the 200 before any route. The kit's deck credits a driver to a gate even when only a
+higher metal joins them. Both therefore pass SRAM nets that break
 the rule in the GDS.
 
 In the layouts of release 2.0, every SRAM input and every gate that an SRAM output drives

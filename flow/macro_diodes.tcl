@@ -1,8 +1,8 @@
 # Antenna diodes at the SRAM pins
 
-# An SRAM input's own wire inside the macro takes up to 41% of the kit's antenna limit, which
-# check_antennas does not count, and the kit's deck credits an SRAM's output driver to a gate only
-# from the metal that joins them. So every SRAM input, and every gate that an SRAM output drives, gets
+# An SRAM input's own wire inside the macro takes part of the kit's antenna limit (55 of 200 on the
+# 512x32 macro's A_ADDR[6]), which check_antennas does not count, and a strict reading of the kit's
+# rule credits an SRAM's output driver to a gate only from the metal that joins them. So every SRAM input, and every gate that an SRAM output drives, gets
 # a diode on its net within reach of the pin. A later repair or route that splits such a net leaves
 # the pin without one, so each stage that may do so calls this again.
 set ::macro_diode_master sg13g2_antennanp

@@ -37,8 +37,8 @@ and `make -j2 layout-base-v2 layout-final-v2 NUM_CORES=6` of a clean checkout at
 `f3bfe31` then rebuilt both layouts byte for byte in 1 hour 40 minutes
 (runs/r30_sram_antennas.rst, section Clean checkout). No `make signoff` of a clean
 checkout has run end to end at R30's commits. The last one, at `cd3473f` before the
-diodes, took 2 hours 54 minutes (runs/r29_fixes.rst, section Clean checkout). `signoff run --release` has not been run,
-because it fails while an item is open.
+diodes, took 2 hours 54 minutes (runs/r29_fixes.rst, section Clean checkout).
+`signoff run --release` has not been run, because it fails while an item is open.
 
 The sign-off's antenna check passed run R29's layouts, yet a copy of the kit's deck that
 credits a diode or a driver to a gate only from the metal that joins them finds six SRAM
